@@ -306,8 +306,10 @@ lane, bank_xbar   upd_valid, upd_ready,    per requester: lanes 0 to LANES-1, th
                   upd_bank[1:0],
                   upd_slot[7:0]
 lane, lm_unit     we_valid, we_ready,      per lane; word-end arc that passed the first beam test
-                  we_lm[7:0], we_word[11:0],
-                  we_cost[15:0], we_bp[15:0]
+                  we_lm[7:0],
+                  we_word[11:0],
+                  we_cost[15:0],
+                  we_bp[15:0]
 bank_xbar, bank   req_valid, req_ready,    per bank; round robin among the
 _ctrl             req_token[63:0],         requesters
                   req_slot[7:0]

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. design_review.rst    Review of the plan: findings and their fixes
+.. ============================================================================
+
+=====================
+Plan review findings
+=====================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who took no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported eleven faults, each with a failing case. The plan was fixed for
+each of them. The table below gives every finding, its severity, the fix now in
+the specification, and the testbench run (``+test=NAME``) or flow run that
+covers it. Runs are described in the testbench (``tb/vdec_tb.sv``) and in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Word-end walks stall the lanes: 2,400 arcs a frame, one in ten a word end, depths 0 to 2 at two cycles a probe give at least 1,680 cycles a frame against 1,500.
+     - high
+     - Word-end arcs go to an LM queue and the lane goes on; two interleaved walks; the LM unit is a crossbar requester; each bank arbitrates locally behind a short queue; the workload states its beam pass rate.
+     - bench ``workload`` (FIGURE frame_cycles, goal lane_cycles); cycle model report ``model/cycle_report.txt``
+   * - 2
+     - Equal-cost updates to one key depend on arrival order, so a one-cycle stall changes the lattice.
+     - high
+     - An update replaces the stored token only when it is lower in the total order cost, lexicon state, LM state, word, backpointer; forwarding uses the same order.
+     - bench ``tie``
+   * - 3
+     - Utterance start and end undefined: frame 1 finds no token, the last word tokens never write records, and the offsets never leave the block.
+     - high
+     - START inserts a start token (backpointer 0xFFFF); END scans the last bank and writes a final record; each frame writes a frame record with its offset.
+     - bench ``utterance``, and every run that compares frame and final records
+   * - 4
+     - A core reset in mid-frame shifts every later frame; a reset between the two entries of a record misaligns the host.
+     - high
+     - ``score_last`` and ``lat_last``; after a core reset the score input discards up to the next ``score_last`` and the lattice starts on a whole record.
+     - bench ``reset_core``
+   * - 5
+     - ``scan_en`` held by case analysis in both modes leaves its paths untimed, and ``scan_out`` has no budget in ``func``.
+     - high
+     - In ``shift`` only ``test_mode`` is held and ``scan_en`` is timed as an input; the test ports have 3.3 ns in ``func``.
+     - sign-off timing in both modes; ``signoff run --early`` in CI
+   * - 6
+     - The back-off walk is unbounded: a word that misses at the root follows the root's own back-off entry for ever.
+     - medium
+     - Seeded slot hash with two slots a level, at most three levels (six probes); a root miss drops the token and counts in LM_MISSES.
+     - bench ``backoff``
+   * - 7
+     - SRAM hold is 1.0 and 0.9 ns at the slow corner; a 0.5 ns clock lead still misses and breaks the skew limit.
+     - medium
+     - Corrected hold figures; bit masks tied high; SRAM clocks balanced with the register leaves; hold cells budgeted at up to 6% of cell area.
+     - first routed run (hold-buffer area, skew and insertion); open until that run
+   * - 8
+     - The B-step budget rests on unenforced slews: about 600 long X1 nets pass 1.2 ns and fail 0.8 ns.
+     - medium
+     - The A-step flow repairs maximum transition to 0.8 ns.
+     - placement run (slew at 0.8 ns); the routed A-step check is open until the first routed run
+   * - 9
+     - Lattice pins over the lattice buffer cannot be reached.
+     - medium
+     - The lattice buffer sits off the north edge and no pin lies on an edge span that a macro touches.
+     - CI floorplan check (``make place-check``), seen failing once on a moved pin
+   * - 10
+     - Registered ready inputs repeat transfers.
+     - medium
+     - Each ready input also enables its own channel's output register.
+     - bench ``backpressure``
+   * - 11
+     - Lane count chosen against throughput: one lane needs 2,400 cycles against 1,500.
+     - medium
+     - The throughput goal is per lane (frame cycles times lanes at most 3,000).
+     - locked goal lane_cycles; trial synthesis record in ``runs/``
