@@ -1,0 +1,69 @@
+# ==============================================================================
+# vdec.toml    Sign-off configuration of the decoder block
+# ==============================================================================
+
+include = "signoff/vdec.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/vdec.synth.v"
+def   = "build/flow/final/vdec.def"
+gds   = "build/flow/final/vdec.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vdec_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so scan controls the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
