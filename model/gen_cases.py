@@ -303,10 +303,109 @@ def build_smoke(seed):
 
 
 # ----------------------------------------------------------------------------
+# workload
+# ----------------------------------------------------------------------------
+
+WORKLOAD_NODES = 75
+WORKLOAD_CONTEXTS = [0x20 * j for j in range(8)]
+WORKLOAD_BIGRAMS = [0x10 + j for j in range(8)]
+WORKLOAD_ROOT = 0x1F
+WORKLOAD_FRAMES = 28
+PASS_PDFS = range(0, 256)
+FAIL_PDFS = range(256, 512)
+
+
+def node_lex(node):
+    """Lexicon state of a workload node.
+
+    Node i sits in block i mod 4 of 128 arcs at offset (i mod 4) + 4 (i div 4).
+    Its hash then has bank i mod 4 and distinct low bits for every node, and
+    the LM states 0x20 j flip only hash bits 9 to 7, so the 600 keys of the
+    steady frames never share a slot.
+    """
+    block = node % 4
+    return 128 * block + block + 4 * (node // 4)
+
+
+def build_workload(seed):
+    case = Case("workload")
+    rng = random.Random(seed)
+    case.beam = 0x0400
+    case.start_lex = node_lex(0)
+    case.start_lm = WORKLOAD_CONTEXTS[0]
+    case.seed = rng.randrange(512)
+    nodes = WORKLOAD_NODES
+
+    # Word-end arcs: 15 that pass and 15 that fail, one arc in ten
+    chosen = rng.sample(range(1, 0x1000), 30)
+    passing_words = {5 * m + 1: chosen[m] for m in range(15)}
+    failing_words = {5 * m + 3: chosen[15 + m] for m in range(15)}
+    words = sorted(passing_words.values())
+
+    for node in range(nodes):
+        arcs = [(0, rng.choice(PASS_PDFS), rng.randint(0, 40), node_lex((2 * node) % nodes))]
+        if node in passing_words:
+            arcs.append((1, rng.choice(PASS_PDFS), rng.randint(0, 40), passing_words[node]))
+        else:
+            arcs.append((0, rng.choice(PASS_PDFS), rng.randint(0, 40),
+                         node_lex((2 * node + 1) % nodes)))
+        arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
+                     node_lex(rng.randrange(nodes))))
+        if node in failing_words:
+            arcs.append((1, rng.choice(FAIL_PDFS), rng.randint(0, 255), failing_words[node]))
+        else:
+            arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
+                         node_lex(rng.randrange(nodes))))
+        rng.shuffle(arcs)
+        case.add_state(node_lex(node), arcs)
+
+    # LM: depth (j + i) mod 3 for context j and word i
+    for j, context in enumerate(WORKLOAD_CONTEXTS):
+        case.backoff[context] = vm.backoff_entry(WORKLOAD_BIGRAMS[j], rng.randint(2, 10))
+        case.backoff[WORKLOAD_BIGRAMS[j]] = vm.backoff_entry(WORKLOAD_ROOT, rng.randint(2, 10))
+    case.backoff[WORKLOAD_ROOT] = 0
+    for i, word in enumerate(words):
+        target = WORKLOAD_CONTEXTS[(3 * i + 1) % 8]
+        if case.place_lm(WORKLOAD_ROOT, word, target, rng.randint(0, 12)) is None:
+            return None
+        for j, context in enumerate(WORKLOAD_CONTEXTS):
+            depth = (j + i) % 3
+            target = WORKLOAD_CONTEXTS[(j + i + 1) % 8]
+            if depth == 0:
+                slot = case.place_lm(context, word, target, rng.randint(0, 12))
+            elif depth == 1:
+                slot = case.place_lm(WORKLOAD_BIGRAMS[j], word, target, rng.randint(0, 12))
+            else:
+                continue
+            if slot is None:
+                return None
+
+    # Scores
+    case.utterances = [[random_scores(rng, set(PASS_PDFS), (0, 30), (0x500, 0x1000))
+                        for _ in range(WORKLOAD_FRAMES)]]
+    return case
+
+
+def case_workload():
+    for seed in range(1, 100):
+        case = build_workload(seed)
+        if case is None:
+            continue
+        entries, results = case.decoder().run(case.utterances)
+        tokens = [frame["stats"]["tokens"] for frame in results[0]["frames"]]
+        steady = max(tokens)
+        first = next(index for index, count in enumerate(tokens) if count >= 0.99 * steady)
+        case.window = (first, len(tokens) - 1)
+        if len(tokens) - first >= 10:
+            return case
+    raise RuntimeError("no seed gives a fitting workload")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-CASES = [case_smoke]
+CASES = [case_smoke, case_workload]
 
 
 def main():
