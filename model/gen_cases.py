@@ -187,10 +187,15 @@ def summarize(case, results, meta):
         walks = total["depth0"] + total["depth1"] + total["depth2"]
         lines.append("  utterance %d: tokens a frame %s" % (number, tokens))
         lines.append("    arcs %d, passed %d (%.1f%%), word-end arcs %d (%.1f%% of arcs), "
-                     "walks %d, misses %d, second-slot hits %d"
+                     "walks %d, misses %d (%s), second-slot hits %d"
                      % (total["arcs"], total["passed"], percent(total["passed"], total["arcs"]),
                         total["wordend_arcs"], percent(total["wordend_arcs"], total["arcs"]),
-                        total["wordend_passed"], total["lm_misses"], total["second_slot_hits"]))
+                        total["wordend_passed"], total["lm_misses"],
+                        ", ".join("%d after %d probes" % (total[key], int(key[11:]))
+                                  for key in sorted(total) if key.startswith("miss_probes")),
+                        total["second_slot_hits"]))
+        if total["saturated_updates"]:
+            lines.append("    updates saturated at 0xFFFF: %d" % total["saturated_updates"])
         lines.append("    depth shares 0/1/2: %s, word records %d + %d at end, final %s"
                      % ("/".join("%.0f%%" % percent(total["depth%d" % d], walks) for d in range(3)),
                         total["word_records"], result["end_word_records"], result["final"]))
@@ -402,10 +407,376 @@ def case_workload():
 
 
 # ----------------------------------------------------------------------------
+# Random models
+# ----------------------------------------------------------------------------
+
+def build_random(name, seed, states, arc_counts, wordend_share, contexts, words,
+                 frames, beam, low_share, low_range, high_range, weight_range=(0, 40),
+                 lm_weights=(0, 20), root_share=0.8):
+    """A random lexicon and LM of the given size.
+
+    Context j backs off to its own bigram state 0x80 + j, which backs off to
+    the root 0x7F. Each pair of context and word gets a random depth, and a
+    word is held by the root with probability root_share.
+    """
+    case = Case(name)
+    rng = random.Random(seed)
+    case.beam = beam
+    case.seed = rng.randrange(512)
+    root = 0x7F
+
+    positions = []
+    lex = 0
+    for _ in range(states):
+        count = rng.randint(*arc_counts)
+        positions.append((lex, count))
+        lex += count + rng.randint(0, 1)
+    case.start_lex = positions[0][0]
+    case.start_lm = contexts[0]
+    word_list = rng.sample(range(1, 0x1000), words)
+    low_pdfs = set(rng.sample(range(vm.PDFS), int(vm.PDFS * low_share)))
+
+    for lex, count in positions:
+        arcs = []
+        for _ in range(count):
+            pdf = rng.randrange(vm.PDFS)
+            weight = rng.randint(*weight_range)
+            if rng.random() < wordend_share:
+                arcs.append((1, pdf, weight, rng.choice(word_list)))
+            else:
+                arcs.append((0, pdf, weight, rng.choice(positions)[0]))
+        case.add_state(lex, arcs)
+
+    case.backoff[root] = 0
+    for j, context in enumerate(contexts):
+        bigram = 0x80 + j
+        case.backoff[context] = vm.backoff_entry(bigram, rng.randint(*lm_weights))
+        case.backoff[bigram] = vm.backoff_entry(root, rng.randint(*lm_weights))
+    for word in word_list:
+        in_root = rng.random() < root_share
+        if in_root and case.place_lm(root, word, rng.choice(contexts), rng.randint(*lm_weights)) is None:
+            return None
+        for j, context in enumerate(contexts):
+            depth = rng.randrange(3)
+            state = (context, 0x80 + j, None)[depth]
+            if state is not None:
+                if case.place_lm(state, word, rng.choice(contexts), rng.randint(*lm_weights)) is None:
+                    return None
+
+    case.utterances = [[random_scores(rng, low_pdfs, low_range, high_range)
+                        for _ in range(frames)]]
+    return case
+
+
+def fitting_random(check, *args, **options):
+    for seed in range(1, 300):
+        case = build_random(*args[:1], seed, *args[1:], **options)
+        if case is None:
+            continue
+        entries, results = case.decoder().run(case.utterances)
+        if check(case, results):
+            return case
+    raise RuntimeError("no seed gives a fitting %s case" % args[0])
+
+
+def peak_tokens(result):
+    return max(frame["stats"]["tokens"] for frame in result["frames"])
+
+
+def record_count(result):
+    return totals(result)["word_records"] + result["end_word_records"]
+
+
+# ----------------------------------------------------------------------------
+# reset_core, reset_axi, backpressure
+# ----------------------------------------------------------------------------
+
+def case_reset_core():
+    def check(case, results):
+        total = totals(results[0])
+        return (100 <= total["tokens"] <= 500 and record_count(results[0]) >= 4
+                and total["passed"] < total["arcs"])
+    return fitting_random(check, "reset_core", 64, (8, 12), 0.12, [0x00, 0x31, 0x52, 0x64],
+                          12, 4, 0x0300, 0.8, (0, 60), (0x400, 0x800))
+
+
+def case_reset_axi():
+    def check(case, results):
+        total = totals(results[0])
+        return 80 <= total["tokens"] <= 400 and record_count(results[0]) >= 3
+    return fitting_random(check, "reset_axi", 40, (5, 8), 0.15, [0x05, 0x23, 0x47],
+                          10, 5, 0x0300, 0.7, (0, 60), (0x400, 0x800))
+
+
+def case_backpressure():
+    def check(case, results):
+        total = totals(results[0])
+        return 100 <= total["tokens"] <= 500 and record_count(results[0]) >= 5
+    return fitting_random(check, "backpressure", 48, (5, 8), 0.15, [0x0A, 0x1B, 0x2C, 0x3D],
+                          10, 5, 0x0300, 0.7, (0, 60), (0x400, 0x800))
+
+
+# ----------------------------------------------------------------------------
+# collisions
+# ----------------------------------------------------------------------------
+
+def case_collisions():
+    # The LM states differ in hash bits 2 to 4 only, so every key of one
+    # lexicon state meets keys of the states 4 to 28 arcs away.
+    def check(case, results):
+        total = totals(results[0])
+        return (results[0]["status"]["collisions_min"] > 20 and total["tokens"] <= 2500
+                and total["saturated_updates"] > 50)
+    case = fitting_random(check, "collisions", 40, (2, 4), 0.1,
+                          [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07],
+                          8, 10, 0xFFFF, 0.5, (0, 0x2000), (0x6000, 0xFFFF),
+                          weight_range=(0, 255), lm_weights=(0, 0x4000))
+    return case
+
+
+# ----------------------------------------------------------------------------
+# utterance
+# ----------------------------------------------------------------------------
+
+def case_utterance():
+    def build(seed):
+        case = build_random("utterance", seed, 30, (3, 5), 0.2, [0x00, 0x44, 0x18],
+                            10, 4, 0x0300, 0.7, (0, 60), (0x400, 0x800))
+        if case is None:
+            return None
+        rng = random.Random(seed)
+
+        # Last frame of utterance 0 lets only word-end arcs pass
+        wordend_pdfs = {vm.decode_arc(arc)["pdf"] for arc in case.lexicon
+                        if arc is not None and vm.decode_arc(arc)["wordend"]}
+        first = case.utterances[0]
+        first[-1] = [rng.randint(0, 40) if pdf in wordend_pdfs else 0x800 for pdf in range(vm.PDFS)]
+
+        # Utterance 1 prunes everything in its first frame
+        pruned = [[0x800] * vm.PDFS, [rng.randint(0, 40) for _ in range(vm.PDFS)]]
+        single = [[rng.randint(0, 200) for _ in range(vm.PDFS)]]
+        case.utterances = [first, pruned, single]
+        return case
+
+    for seed in range(1, 300):
+        case = build(seed)
+        if case is None:
+            continue
+        entries, results = case.decoder().run(case.utterances)
+        final = results[0]["final"]
+        if (final is not None and results[0]["end_word_records"] >= 2
+                and final[2] != vm.NONE and results[1]["final"] is None
+                and peak_tokens(results[0]) >= 10 and results[2]["end_tokens"] >= 2):
+            return case
+    raise RuntimeError("no seed gives a fitting utterance case")
+
+
+# ----------------------------------------------------------------------------
+# lattice_full
+# ----------------------------------------------------------------------------
+
+def case_lattice_full():
+    """Frame 1 sends 16 tokens through 16 word-end arcs each into all 256 LM
+    states, so frame 2 reads 256 word tokens and writes 257 records."""
+    case = Case("lattice_full")
+    rng = random.Random(7)
+    case.beam = 0x0200
+    case.start_lex = 0x010
+    case.start_lm = 0x00
+    case.seed = 0x000
+
+    fans = [0x100 + 20 * index for index in range(16)]
+    case.add_state(case.start_lex, [(0, 1, rng.randint(0, 30), lex) for lex in fans])
+    for index, lex in enumerate(fans):
+        arcs = []
+        for position in range(16):
+            state = 16 * index + position
+            word = 0x200 | (2 * state)
+            arcs.append((1, 2 + state % 200, rng.randint(0, 30), word))
+            assert case.place_lm(case.start_lm, word, state, rng.randint(0, 60)) is not None
+        case.add_state(lex, arcs)
+    for state in range(vm.LM_STATES):
+        case.backoff[state] = 0
+
+    frames = []
+    for number in range(3):
+        frame = [0x400] * vm.PDFS
+        if number == 0:
+            frame[1] = rng.randint(0, 30)
+        if number == 1:
+            for pdf in range(2, 202):
+                frame[pdf] = rng.randint(0, 100)
+        frames.append(frame)
+    case.utterances = [frames]
+    return case
+
+
+# ----------------------------------------------------------------------------
+# backoff
+# ----------------------------------------------------------------------------
+
+def case_backoff():
+    """Walks of every depth, a second-slot hit, misses and looping back-off.
+
+    Context 0x10 backs off to 0x11 and then to the root 0x12, which backs off
+    to itself. 0x25 and 0x26 back off to each other, and 0x27 has no
+    back-off entry.
+    """
+    case = Case("backoff")
+    rng = random.Random(11)
+    case.beam = 0x0300
+    case.start_lex = 0x020
+    case.start_lm = 0x10
+    case.seed = 0x133
+
+    context, bigram, root = 0x10, 0x11, 0x12
+    loop_a, loop_b, dead_end = 0x25, 0x26, 0x27
+    case.backoff[context] = vm.backoff_entry(bigram, 7)
+    case.backoff[bigram] = vm.backoff_entry(root, 11)
+    case.backoff[root] = vm.backoff_entry(root, 5)
+    case.backoff[loop_a] = vm.backoff_entry(loop_b, 3)
+    case.backoff[loop_b] = vm.backoff_entry(loop_a, 4)
+    case.backoff[dead_end] = 0
+
+    word_depth0 = 0x0A1
+    word_shared = word_depth0 ^ 0x240
+    word_depth1 = 0x1B2
+    word_depth2 = 0x2C3
+    word_absent = 0x3D4
+    word_to_loop = 0x4E5
+    word_to_loop_b = 0x5F6
+    word_to_dead = 0x607
+    word_loop_hit = 0x718
+
+    assert vm.probe_start(context, word_shared, case.seed) == vm.probe_start(context, word_depth0, case.seed)
+    entries = [
+        (context, word_depth0, context, 9),
+        (context, word_shared, context, 14),
+        (bigram, word_depth1, context, 6),
+        (root, word_depth2, context, 21),
+        (context, word_to_loop, loop_a, 2),
+        (context, word_to_loop_b, loop_b, 3),
+        (context, word_to_dead, dead_end, 4),
+        (loop_a, word_loop_hit, context, 8),
+        (root, word_to_loop, loop_a, 30),
+    ]
+    for state, word, next_state, weight in entries:
+        assert case.place_lm(state, word, next_state, weight) is not None
+    assert vm.decode_lm_entry(case.lm_arcs[(vm.probe_start(context, word_shared, case.seed) + 1) % 512])["word"] == word_shared
+
+    words = [word_depth0, word_shared, word_depth1, word_depth2, word_absent,
+             word_to_loop, word_to_loop_b, word_to_dead, word_loop_hit]
+    arcs = [(1, 1 + index, rng.randint(0, 20), word) for index, word in enumerate(words)]
+    arcs.append((0, 20, 3, case.start_lex))
+    case.add_state(case.start_lex, arcs)
+
+    frames = []
+    for _ in range(3):
+        frame = [0x800] * vm.PDFS
+        for pdf in range(1, 21):
+            frame[pdf] = rng.randint(0, 30)
+        frames.append(frame)
+    case.utterances = [frames]
+    return case
+
+
+# ----------------------------------------------------------------------------
+# tie
+# ----------------------------------------------------------------------------
+
+TIE_LM = 0x30
+TIE_NEXT = {1: 0x41, 2: 0x42}
+TIE_FAIL_PDF = 0x1FF
+
+
+def case_tie():
+    """Equal-cost updates to one key from two tokens handed to two lanes.
+
+    Utterance g runs on pdfs 10 g to 10 g + 2, one for each of its frames.
+    Frame 1 has tokens D and E whose word-end arcs reach the key (start,
+    next) at cost 0 with different words. Frame 2 has tokens A and B, with
+    backpointers from a word record and none, whose arcs reach (X, 0x30) at
+    cost 0. In utterance 1 the first-scanned token presents its tie arc
+    first and the other token last, after three arcs into the same bank; in
+    utterance 2 it is the other way round.
+    """
+    case = Case("tie")
+    case.beam = 0x0100
+    case.start_lex = 0x000
+    case.start_lm = TIE_LM
+    case.seed = 0x0C5
+
+    layout = {}
+    lex = 0x040
+    for group in (1, 2):
+        for name in ("A", "B", "C", "D", "E", "X", "Z1", "Z2", "Z3"):
+            layout[(name, group)] = lex
+            lex += 8 + 5 * group
+
+    start_arcs = []
+    for group in (1, 2):
+        pdf0, pdf1, pdf2 = 10 * group, 10 * group + 1, 10 * group + 2
+        word_first = 0x100 * group + 0x01
+        word_low = 0x100 * group + 0x11
+        word_high = 0x100 * group + 0x12
+        place = lambda name: layout[(name, group)]
+        assert case.place_lm(TIE_LM, word_first, TIE_LM, 0) is not None
+        assert case.place_lm(TIE_LM, word_low, TIE_NEXT[group], 0) is not None
+        assert case.place_lm(TIE_LM, word_high, TIE_NEXT[group], 0) is not None
+
+        start_arcs += [(0, pdf0, 0, place("C")), (1, pdf0, 0, word_first),
+                       (0, pdf0, 0, place("D")), (0, pdf0, 0, place("E")),
+                       (0, pdf1, 0, place("A"))]
+        case.add_state(place("C"), [(0, pdf1, 0, place("B"))])
+
+        # Word pair: D and E in scan order
+        order = sorted(("D", "E"), key=lambda name: vm.token_hash(place(name), TIE_LM))
+        conflicts = [(0, pdf1, 5, place(name)) for name in ("Z1", "Z2", "Z3")]
+        first_arcs = [(1, pdf1, 0, word_low)] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
+        last_arcs = conflicts + [(1, pdf1, 0, word_high)]
+        if group == 2:
+            first_arcs, last_arcs = conflicts + [(1, pdf1, 0, word_low)], \
+                [(1, pdf1, 0, word_high)] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
+        case.add_state(place(order[0]), first_arcs)
+        case.add_state(place(order[1]), last_arcs)
+
+        # Backpointer pair: A and B in scan order
+        order = sorted(("A", "B"), key=lambda name: vm.token_hash(place(name), TIE_LM))
+        conflicts = [(0, pdf2, 5, place(name)) for name in ("Z1", "Z2", "Z3")]
+        first_arcs = [(0, pdf2, 0, place("X"))] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
+        last_arcs = conflicts + [(0, pdf2, 0, place("X"))]
+        if group == 2:
+            first_arcs, last_arcs = conflicts + [(0, pdf2, 0, place("X"))], \
+                [(0, pdf2, 0, place("X"))] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
+        case.add_state(place(order[0]), first_arcs)
+        case.add_state(place(order[1]), last_arcs)
+
+        for name in ("X", "Z1", "Z2", "Z3"):
+            case.add_state(place(name), [(0, TIE_FAIL_PDF, 0, place(name))])
+
+    case.add_state(case.start_lex, start_arcs)
+    for state in (TIE_LM, TIE_NEXT[1], TIE_NEXT[2]):
+        case.backoff[state] = 0
+
+    utterances = []
+    for group in (1, 2):
+        frames = []
+        for frame_number in range(3):
+            frame = [0x200] * vm.PDFS
+            frame[10 * group + frame_number] = 0
+            frames.append(frame)
+        utterances.append(frames)
+    case.utterances = utterances
+    case.layout = layout
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-CASES = [case_smoke, case_workload]
+CASES = [case_smoke, case_workload, case_reset_core, case_reset_axi, case_backpressure,
+         case_tie, case_backoff, case_lattice_full, case_collisions, case_utterance]
 
 
 def main():

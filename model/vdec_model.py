@@ -241,6 +241,7 @@ class Decoder:
                     stats["probes"] += probes
                     if walk_cost is None:
                         stats["lm_misses"] += 1
+                        stats["miss_probes%d" % probes] += 1
                         events.append(("walk_drop", index, None, probes))
                         continue
                     stats["depth%d" % level] += 1
@@ -268,6 +269,7 @@ class Decoder:
                 stats["collisions_min"] += least
                 stats["collisions_max"] += most
             stats["updates"] = len(all_updates)
+            stats["saturated_updates"] = sum(1 for u in all_updates if u[0] == SATURATED)
             stats["next_tokens"] = len(next_slots)
 
             status["lm_misses"] = min(SATURATED, status["lm_misses"] + stats["lm_misses"])
