@@ -224,7 +224,7 @@ class Decoder:
                     if arc["wordend"]:
                         stats["wordend_arcs"] += 1
                     if new > self.beam:
-                        events.append(("drop", index, None, 0))
+                        events.append(("drop", index, None, 0, None))
                         continue
                     stats["passed"] += 1
 
@@ -232,7 +232,7 @@ class Decoder:
                         update = (new, arc["target"] & 0x7FF, lm, 0, bp)
                         key_hash = token_hash(update[1], update[2])
                         next_slots.setdefault(key_hash, []).append(update)
-                        events.append(("update", index, key_hash, 0))
+                        events.append(("update", index, key_hash, 0, update))
                         continue
 
                     stats["wordend_passed"] += 1
@@ -242,19 +242,19 @@ class Decoder:
                     if walk_cost is None:
                         stats["lm_misses"] += 1
                         stats["miss_probes%d" % probes] += 1
-                        events.append(("walk_drop", index, None, probes))
+                        events.append(("walk_drop", index, None, probes, None))
                         continue
                     stats["depth%d" % level] += 1
                     if second:
                         stats["second_slot_hits"] += 1
                     if walk_cost > self.beam:
                         stats["walk_beam_drops"] += 1
-                        events.append(("walk_drop", index, None, probes))
+                        events.append(("walk_drop", index, None, probes, None))
                         continue
                     update = (walk_cost, self.start_lex, walk_lm, word_out, bp)
                     key_hash = token_hash(update[1], update[2])
                     next_slots.setdefault(key_hash, []).append(update)
-                    events.append(("walk_update", index, key_hash, probes))
+                    events.append(("walk_update", index, key_hash, probes, update))
 
                 trace.append((h, lex, events))
 
