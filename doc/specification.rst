@@ -347,3 +347,121 @@ The BIST ports are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and
 the bit masks are tied high, since every memory is written in whole words.
 Score word ``{half, pdf[8:1]}`` holds pdf ``pdf & ~1`` in bits [15:0] and the
 odd pdf in bits [31:16].
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The pad ring divides ``axi_aclk`` from the core clock, so its rising edges meet
+every other rising edge of ``clk`` at the pins. Both clocks are created on their
+ports with the same origin and the paths between them are timed as
+synchronous, so no synchronizer stands between the domains. The AXI tree is
+padded at its root to the mean latency of the core tree within 0.1 ns, which
+keeps the cross-domain paths as short as the timing of either domain allows.
+
+The command channel between ``vdec_axi`` and ``vdec_loader`` is a 4-phase
+handshake, so that it is correct whichever edge of ``clk`` meets an edge of
+``axi_aclk``. The sampled configuration (BEAM, START_STATE, LM_SEED) is stable
+while the loader handles START, because the AXI slave serves one access at a
+time and the START write is that access.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``vdec_clock_gate``, test enable on
+``scan_en``) stop each lane, each bank controller, the LM unit and the lattice
+writer when idle. A gate's enable is the unit's incoming activity or its own
+busy state.
+
+6.2 Resets
+----------
+
+Each domain has its own reset. It is asserted asynchronously and released
+through a two-stage ``vdec_reset_sync`` in its own domain, which ``test_mode``
+bypasses so that scan controls the resets directly. The effect of each reset
+alone is given in section 2.2 of the interface document. The AXI slave learns
+that the core is in reset from the core synchronizer's output, sampled through
+two flops; since a reset is held for at least four core cycles, that output is
+low across at least one edge of ``axi_aclk``.
+
+6.3 Modes
+---------
+
+The two sign-off modes are given in the table below.
+
+====== ========================================= =================================
+Mode   Clocks                                    Case analysis
+====== ========================================= =================================
+func   ``clk`` 8.333 ns, ``axi_aclk`` 16.667 ns  ``scan_en`` 0, ``test_mode`` 0
+shift  ``clk`` and ``axi_aclk`` 50 ns each       ``test_mode`` 1; ``scan_en`` is
+                                                 timed as an input
+====== ========================================= =================================
+
+Scan is full scan with eight chains. Chain 7 holds the AXI-domain flops and
+chains 0 to 6 the core flops, so no chain crosses between the two clock trees.
+Flops are swapped for scan flops after the floorplan and the chains are
+stitched by location after global placement. No chain ends on a reset
+synchronizer.
+
+7 Timing budgets
+================
+
+7.1 Uncertainty and variation
+-----------------------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 0.25 ns of
+uncertainty and 5% on-chip variation on cells and nets, early and late. Hold is
+checked at the slow and fast corners with 0.04 ns of uncertainty. Port delays
+count from the mean clock arrival at the registers.
+
+7.2 Budgets
+-----------
+
+The table below derives the tightest budgets from the targets. A budget is the
+period less the outside delay and the setup uncertainty, and the register's
+own setup time and clock-to-output come out of it.
+
+================================= ==================================== ==========
+Path                              Derivation                           Budget
+================================= ==================================== ==========
+score input to its register       8.333 - 3.3 - 0.25                   4.78 ns
+register to ``score_ready``       8.333 - 3.3 - 0.25                   4.78 ns
+``lat_ready`` to output register  8.333 - 4.2 - 0.25                   3.88 ns
+register to ``lat_*`` output      8.333 - 4.5 - 0.25                   3.58 ns
+AXI input or output               16.667 - 7.5 - 0.25                  8.92 ns
+two-port score read to capture    8.333 - 0.25 - 6.9 x 1.05            0.84 ns
+lexicon read to capture           8.333 - 0.25 - 6.7 x 1.05            1.05 ns
+bank read to capture              8.333 - 0.25 - 5.5 x 1.05            2.31 ns
+================================= ==================================== ==========
+
+The three SRAM rows leave the capture register's setup time, the wire from the
+macro pins and the clock skew between the macro and its capture register. They
+are the reason why every macro output is captured with no logic in between and
+why the macro clock pins are balanced with the register leaves. The SRAM inputs
+need about 1.0 ns (data) and 0.9 ns (address) of hold at the slow corner and
+about 0.4 ns at the fast corner, which the hold repair after the clock tree
+covers with one or two delay cells an input, budgeted at up to 6% of the cell
+area against the limit of 10%.
+
+The bank controller's cycle 7 (63-bit compare, minimum, forwarding, write data
+to the macro) and the LM unit's next-address cycle (compare of the registered
+entry, hash of the back-off state, address to both LM macros) are the tightest
+cycles of logic. The lane to bank request crosses up to 1.6 mm and is repeated
+on Metal3 to Metal5.
+
+8 Verification
+==============
+
+The reference model in ``model/`` implements section 3 literally and writes the
+test cases in ``tests/cases/``. The self-checking testbench ``tb/vdec_tb.sv``
+drives every case through the ports, compares every lattice entry and status
+register with the model, and checks the port protocols. Its runs are listed in
+the review table (Plan review findings) and in the testbench.
+
+The sustained workload has 600 active tokens a frame in steady state, four arcs
+a token, half of the arcs passing the beam, one word-end arc in ten and
+back-off depths of 0, 1 and 2 in equal shares, over eleven steady frames. The
+testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
+``FIGURE lanes``, read from the ID register. Their product is held to at most
+3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
+for bank conflicts, back-off stalls and the frame turn-around. The cycle-level
+model predicts 1,410 cycles a frame at two lanes (``model/cycle_report.txt``).
