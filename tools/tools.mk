@@ -1,0 +1,15 @@
+# ==============================================================================
+# tools.mk    Tool commands of the build
+# ==============================================================================
+
+# Synthesis, by a Tcl script of its own
+SYNTH      := gatesyn
+SYNTH_RUN   = $(SYNTH) tools/synth.tcl
+
+# Place and route, which takes OpenROAD's command line and Tcl
+PNR        := laypnr
+PNR_RUN     = $(PNR) -exit
+
+# Simulation and equivalence
+SIM        := poppy
+EQUIV      := eqcheck
