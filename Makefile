@@ -1,0 +1,122 @@
+# ==============================================================================
+# Makefile    Build targets of the decoder block
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL      := /bin/bash
+BUILD      := build/flow
+THREADS    := 8
+OPENROAD   := openroad -exit
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_BUILD   := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
+               constraints/vdec_flow.sdc constraints/vdec_func.sdc
+
+.PHONY: all synth floorplan place detailed-place place-check place-check-fault FORCE
+
+all: place-check
+
+# A stamp holds the hashes of its inputs and is rewritten only when they
+# change, so that a stage reruns on new content and not on new dates
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A tool run that fails shows the end of its log
+define run_logged
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_flow.sdc constraints/vdec_func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/synth/vdec.synth.v: $(BUILD)/synth.inputs
+	@mkdir -p $(BUILD)/synth
+	$(call run_logged,$(SYNTH_RUN) $(BUILD)/synth constraints/vdec_flow.sdc $(THREADS) $(RTL_FILES),$(BUILD)/synth/synth.log)
+	@grep -h "cells" $(BUILD)/synth/results.txt || true
+
+synth: $(BUILD)/synth/vdec.synth.v
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, pins and power grid
+# ------------------------------------------------------------------------------
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/macros.tcl \
+                           flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/1_floorplan.def: $(BUILD)/floorplan.inputs
+	$(call run_logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+
+floorplan: $(BUILD)/1_floorplan.def
+
+# ------------------------------------------------------------------------------
+# Scan swap, global placement and scan stitching
+# ------------------------------------------------------------------------------
+
+$(BUILD)/scan_swap.inputs: $(BUILD)/1_floorplan.def flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/2_scan_swap.def: $(BUILD)/scan_swap.inputs
+	$(call run_logged,$(PNR_RUN) flow/scan_swap.tcl,$(BUILD)/2_scan_swap.log)
+
+$(BUILD)/global_place.inputs: $(BUILD)/2_scan_swap.def flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/3_global_place.def: $(BUILD)/global_place.inputs
+	$(call run_logged,$(PNR_RUN) flow/global_place.tcl,$(BUILD)/3_global_place.log)
+
+$(BUILD)/scan_stitch.inputs: $(BUILD)/3_global_place.def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/4_scan_stitch.def: $(BUILD)/scan_stitch.inputs
+	$(call run_logged,$(PNR_RUN) flow/scan_stitch.tcl,$(BUILD)/4_scan_stitch.log)
+
+place: $(BUILD)/4_scan_stitch.def
+
+# ------------------------------------------------------------------------------
+# Repair and detailed placement
+# ------------------------------------------------------------------------------
+
+$(BUILD)/place.inputs: $(BUILD)/4_scan_stitch.def flow/place.tcl flow/image.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/5_place.def: $(BUILD)/place.inputs
+	$(call run_logged,$(PNR_RUN) flow/place.tcl,$(BUILD)/5_place.log)
+	@grep -h "^worst slack\|^tns" $(BUILD)/5_place.log
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$@ IMAGE_FILE=$(BUILD)/5_place.png $(OPENROAD) flow/image.tcl,$(BUILD)/5_place_image.log)
+
+detailed-place: $(BUILD)/5_place.def
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+# Halos hold only once the cells are legalized, so the check reads the
+# detailed placement
+place-check: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
+	CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design with a north pin moved
+# over the LM arc memory
+place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
+	FAULT_IN=$(BUILD)/5_place.def FAULT_OUT=$(BUILD)/fault_pin_over_macro.def \
+	    $(OPENROAD) tests/floorplan/pin_over_macro.tcl > $(BUILD)/fault_pin_over_macro.log 2>&1
+	! CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/fault_pin_over_macro.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault_check.log 2>&1
+	grep "FAIL pins: axi_rdata\[0\] lies on the span of u_lm_unit.u_sram_arc.u_macro" $(BUILD)/fault_check.log
+
+FORCE:

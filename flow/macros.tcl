@@ -1,0 +1,144 @@
+# ==============================================================================
+# macros.tcl    Memory placement by data flow
+# ==============================================================================
+
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set scale_x [expr {($core_x1 - $core_x0) / $draft_width}]
+set scale_y [expr {($core_y1 - $core_y0) / $draft_height}]
+
+# The one instance of a master whose path matches, with either separator
+proc find_macro {master path} {
+    set pattern "^[string map {/ {[./]}} $path]\$"
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master at $path, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_width {inst} {
+    expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc macro_height {inst} {
+    expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Lower left corner down onto the site grid and the rows, then a 20 um keep-out on
+# the pin edge, which faces south in R0 and north in MX
+proc put_macro {inst x y orient} {
+    global core_x0 core_y0 site_width row_height macro_halo core_y1
+    set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+    set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [$inst getBBox]
+    if {$orient eq "R0"} {
+        set y0 [expr {max([$box yMin] - round($macro_halo * $dbu), round($core_y0 * $dbu))}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {min([$box yMax] + round($macro_halo * $dbu), round($core_y1 * $dbu))}]
+    }
+    if {$y1 > $y0} {
+        odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1
+    }
+}
+
+# ------------------------------------------------------------------------------
+# West zone
+# ------------------------------------------------------------------------------
+
+# Score memories face each other across the score channel, whose inputs
+# enter on the west edge
+set score_0 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/u_sram_0/u_macro]
+set score_1 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/u_sram_1/u_macro]
+set west_width [expr {[lindex $draft_spine 0] * $scale_x}]
+set score_x [expr {$core_x0 + ($west_width - [macro_width $score_0]) / 2}]
+set score_channel_y0 [expr {$core_y0 + [lindex $draft_score_gap 0] * $scale_y}]
+set score_channel_y1 [expr {$core_y0 + [lindex $draft_score_gap 1] * $scale_y}]
+put_macro $score_0 $score_x [expr {$score_channel_y0 - [macro_height $score_0]}] MX
+put_macro $score_1 $score_x $score_channel_y1 R0
+
+# Lattice buffer faces the north channel, away from the north edge
+set lattice [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_lattice/u_sram/u_macro]
+set lattice_x [expr {$core_x0 + ($west_width - [macro_width $lattice]) / 2}]
+put_macro $lattice $lattice_x [expr {$core_y0 + $draft_lattice_y * $scale_y}] MX
+
+# ------------------------------------------------------------------------------
+# Token and model blocks
+# ------------------------------------------------------------------------------
+
+set token_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set model_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set token_height [macro_height [find_macro $token_master u_bank_ctrl_0/u_sram_0/u_macro]]
+set model_height [macro_height [find_macro $model_master u_lex_store/u_sram_0/u_macro]]
+set token_width  [macro_width [find_macro $token_master u_bank_ctrl_0/u_sram_0/u_macro]]
+
+# Two columns, the east one flush with the core edge
+set east_x [expr {$core_x1 - $token_width}]
+set west_x [expr {$core_x0 + ([lindex $draft_spine 1] + 20.0) * $scale_x}]
+if {$west_x + $token_width + $macro_gap > $east_x} {
+    error "token columns overlap: core too narrow"
+}
+
+# Three channels of equal height: two in the token block, one in the model block
+set channel [expr {($core_y1 - $core_y0 - 4 * $token_height - 2 * $model_height - 2 * $macro_gap) / 3}]
+puts [format "Floorplan: macro channels %.1f um" $channel]
+if {$channel < $min_channel} {
+    error [format "macro channels of %.1f um are below %.1f um: core too low" $channel $min_channel]
+}
+
+# Token rows from the south: MX, R0, MX, R0. Hash banks 0 and 1 share the
+# south channel, 2 and 3 the north one, each bank between its two macros.
+set row_y [list $core_y0]
+lappend row_y [expr {[lindex $row_y 0] + $token_height + $channel}]
+lappend row_y [expr {[lindex $row_y 1] + $token_height + $macro_gap}]
+lappend row_y [expr {[lindex $row_y 2] + $token_height + $channel}]
+foreach bank {0 1 2 3} column_x [list $west_x $east_x $west_x $east_x] pair {0 0 1 1} {
+    set lower [find_macro $token_master u_bank_ctrl_$bank/u_sram_0/u_macro]
+    set upper [find_macro $token_master u_bank_ctrl_$bank/u_sram_1/u_macro]
+    put_macro $lower $column_x [lindex $row_y [expr {2 * $pair}]] MX
+    put_macro $upper $column_x [lindex $row_y [expr {2 * $pair + 1}]] R0
+}
+
+# Model block: LM memories under the north edge facing south, lexicon
+# memories facing north across the model channel
+set lm_y  [expr {$core_y1 - $model_height}]
+set lex_y [expr {$lm_y - $channel - $model_height}]
+put_macro [find_macro $model_master u_lex_store/u_sram_0/u_macro] $west_x $lex_y MX
+put_macro [find_macro $model_master u_lex_store/u_sram_1/u_macro] $east_x $lex_y MX
+put_macro [find_macro $model_master u_lm_unit/u_sram_arc/u_macro] $west_x $lm_y R0
+put_macro [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist u_lm_unit/u_sram_backoff/u_macro] $east_x $lm_y R0
+
+# Cells stranded between back-to-back macro rows could not be reached
+set stacked [list u_bank_ctrl_0/u_sram_1/u_macro u_bank_ctrl_2/u_sram_0/u_macro \
+                  u_bank_ctrl_2/u_sram_1/u_macro u_lex_store/u_sram_0/u_macro]
+foreach {below above} $stacked {
+    set below [[find_macro [expr {[string match u_lex* $below] ? $model_master : $token_master}] $below] getBBox]
+    set above [[find_macro [expr {[string match u_lex* $above] ? $model_master : $token_master}] $above] getBBox]
+    odb::dbBlockage_create $block [$below xMin] [$below yMax] [[$block getCoreArea] xMax] [$above yMin]
+}
+
+# Rows end at the macros, and the row next to each macro goes, so that no
+# rail lies on a macro edge
+cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 10.0
+
+# Every macro of the netlist has a place
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+        error "[$inst getName] has no place in the floorplan"
+    }
+}

@@ -1,0 +1,99 @@
+# ==============================================================================
+# settings.tcl    Layout flow settings of the decoder
+# ==============================================================================
+
+set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build_dir   $::env(FLOW_BUILD)
+set sdc_file    constraints/vdec_flow.sdc
+set corner      slow_1p08V_125C
+set threads     $::env(FLOW_THREADS)
+
+set macro_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# Views as sign-off reads them: the flow platform's copy of a kit view where
+# it has one, else the kit's own
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set lib_files [list $platform/lib/sg13g2_stdcell_${corner}.lib]
+foreach macro $macro_masters {
+    foreach {kind folder} {lef lef lib lib} {
+        set suffix [expr {$kind eq "lef" ? ".lef" : "_${corner}.lib"}]
+        set file $platform/$folder/${macro}$suffix
+        if {![file exists $file]} { set file $kit/sg13g2_sram/$folder/${macro}$suffix }
+        lappend ${kind}_files $file
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site             CoreSite
+set utilization      0.52
+set aspect_ratio     0.5
+set core_margin      10.0
+set macro_halo       20.0
+set macro_gap        10.0
+set min_channel      120.0
+
+# Extents of the first floorplan on a 2,900 by 1,450 um core, scaled to the
+# real core. The west zone and the spine share the west 1,270 um.
+set draft_width      2900.0
+set draft_height     1450.0
+set draft_spine      {720.0 1270.0}
+set draft_score_gap  {600.0 800.0}
+set draft_lattice_y  1040.0
+
+# Dont-use cells, as in synthesis, but for the hold delay cells that later
+# stages may need
+set dont_use_cells {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+                    sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh*
+                    sg13g2_dll* sg13g2_lgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_hor_layer    Metal3
+set pin_ver_layer    Metal2
+set pin_clearance    40.0
+set clock_pin_offset 30.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set clock_gate_master  sg13g2_slgcp_1
+set scan_chains        8
+set scan_axi_chain     7
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.65
+set max_transition   0.8
+set slew_margin      0
+set cap_margin       0
