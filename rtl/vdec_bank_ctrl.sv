@@ -52,6 +52,8 @@ module vdec_bank_ctrl (
     logic [7:0]  compare_slot;
     logic [62:0] forward_token;
     logic [63:0] stored;
+    logic [62:0] update_order;
+    logic [62:0] stored_order;
     logic        write_now;
 
     logic        scan_clear;
@@ -148,7 +150,9 @@ module vdec_bank_ctrl (
 
     // Total order on {cost, lex, lm, word, bp} gives the lowest token
     // whatever the arrival order
-    assign write_now = compare_valid & (~stored[63] | (compare_token[62:0] < stored[62:0]));
+    assign update_order = {compare_token[31:16], compare_token[62:32], compare_token[15:0]};
+    assign stored_order = {stored[31:16], stored[62:32], stored[15:0]};
+    assign write_now    = compare_valid & (~stored[63] | (update_order < stored_order));
 
     always_ff @(posedge gated_clk) begin
         forward_token <= write_now ? compare_token[62:0] : stored[62:0];
