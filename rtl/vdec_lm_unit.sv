@@ -54,7 +54,7 @@ module vdec_lm_unit #(
 
     vdec_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    ((|we_valid) | ld_lm_req | loader_access | ld_lm_rvalid | lm_miss | ~lm_idle),
+        .enable    ((|we_valid) | ld_lm_req | loader_access | ld_lm_rvalid | ~lm_idle),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -415,6 +415,7 @@ module vdec_lm_unit #(
         upd_slot  = out_hash[9:2];
     end
 
-    assign lm_idle = ~queue_valid[0] & (walk_state[0] == WALK_IDLE) & (walk_state[1] == WALK_IDLE) & ~upd_valid;
+    // A pending miss pulse keeps the unit busy, so that it is counted before idle
+    assign lm_idle = ~queue_valid[0] & (walk_state[0] == WALK_IDLE) & (walk_state[1] == WALK_IDLE) & ~upd_valid & ~lm_miss;
 
 endmodule
