@@ -277,7 +277,7 @@ score_in,         score_frame_ready,       a complete frame is held (oldest firs
 frame_ctrl        score_frame_half,        buffer half; score_release (pulse) frees it;
                   score_release,           score_at_boundary: no beat of an unfinished frame taken
                   score_at_boundary
-lane, score_in    score_raddr[8:0] per      lane reads its own score memory; address {half, pdf[8:1]}
+lane, score_in    score_raddr[8:0] per     lane reads its own score memory; address {half, pdf[8:1]}
                   lane, score_rdata[31:0]  at cycle 2, data registered at the macro, used in cycle 4
 frame_ctrl, bank  bank_swap, bank_clear,   swap: pulse at frame start; clear: pulse at START, clears
 _ctrl             bank_clear_done,         both macros (256 cycles); bank_idle: queue and pipeline
