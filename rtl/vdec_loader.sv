@@ -108,6 +108,7 @@ module vdec_loader (
     // ------------------------------------------------------------------------
 
     logic        idle;
+    logic        committing;
     logic        reading;
     logic        read_lm;
     logic        read_high;
@@ -116,7 +117,7 @@ module vdec_loader (
     logic [63:0] read_word;
     logic        read_valid;
 
-    assign idle = ~cack & ~reading;
+    assign idle = ~cack & ~committing & ~reading;
     assign take = idle & armed & creq_sampled;
 
     always_comb begin
@@ -126,7 +127,7 @@ module vdec_loader (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cack       <= 1'b0;
+            committing <= 1'b0;
             reading    <= 1'b0;
             cmd_start  <= 1'b0;
             cmd_end    <= 1'b0;
@@ -134,38 +135,41 @@ module vdec_loader (
             ld_lm_req  <= 1'b0;
             staging    <= 32'd0;
         end else begin
+            committing <= 1'b0;
             cmd_start  <= 1'b0;
             cmd_end    <= 1'b0;
             ld_lex_req <= 1'b0;
             ld_lm_req  <= 1'b0;
 
             if (take) begin
-                if (window & st_active) begin
-                    cack <= 1'b1;
-                end else if (window) begin
+                committing <= ~window | st_active | creq_write;
+                reading    <= window & ~st_active & ~creq_write;
+                if (window & ~st_active) begin
                     if (low_half_write) begin
                         staging <= creq_wdata;
-                        cack    <= 1'b1;
                     end else begin
                         ld_lex_req <= lexicon;
                         ld_lm_req  <= ~lexicon;
-                        cack       <= creq_write;
-                        reading    <= ~creq_write;
                     end
-                end else begin
-                    if (creq_write & ~command_error) begin
-                        cmd_start <= command[0];
-                        cmd_end   <= command[1];
-                    end
-                    cack <= 1'b1;
+                end
+                if (~window & creq_write & ~command_error) begin
+                    cmd_start <= command[0];
+                    cmd_end   <= command[1];
                 end
             end else if (reading & read_valid) begin
                 reading <= 1'b0;
-                cack    <= 1'b1;
-            end else if (cack & ~creq_sampled) begin
-                cack <= 1'b0;
             end
         end
+    end
+
+    // The acknowledge is raised in the cycle after a write or command leaves,
+    // at the edge that commits it, and survives a core reset until the slave
+    // drops its request. A core reset can therefore never cut off the answer
+    // to an access that took effect, and the slave answers SLVERR only for
+    // accesses that had none. The raw request clears it, so that the AXI
+    // reset alone brings it to a known value.
+    always_ff @(posedge clk) begin
+        cack <= committing | (reading & read_valid) | (cack & creq);
     end
 
     // ------------------------------------------------------------------------
