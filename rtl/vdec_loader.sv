@@ -162,12 +162,9 @@ module vdec_loader (
         end
     end
 
-    // The acknowledge is raised in the cycle after a write or command leaves,
-    // at the edge that commits it, and survives a core reset until the slave
-    // drops its request. A core reset can therefore never cut off the answer
-    // to an access that took effect, and the slave answers SLVERR only for
-    // accesses that had none. The raw request clears it, so that the AXI
-    // reset alone brings it to a known value.
+    // The acknowledge rises at the edge that commits a write and has no reset,
+    // so that a core reset cannot hide an access that took effect. The raw
+    // request clears it, which the AXI reset alone brings to a known value.
     always_ff @(posedge clk) begin
         cack <= committing | (reading & read_valid) | (cack & creq);
     end
