@@ -9,7 +9,11 @@
 # Both clocks start on the same edge, because the pad ring divides axi_aclk
 # from the core clock. Paths between them are timed as synchronous.
 create_clock -name clk      -period 8.333  [get_ports clk]
-create_clock -name axi_aclk -period 16.667 [get_ports axi_aclk]
+
+# Exactly twice the core period, 1 ps under the specification's 16.667 ns.
+# With 16.667 the two periods share no multiple, and the timer then pairs a
+# core edge with an AXI edge 1 ps later and times that as the setup window.
+create_clock -name axi_aclk -period 16.666 [get_ports axi_aclk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.04 [all_clocks]

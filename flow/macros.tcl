@@ -12,7 +12,7 @@ set scale_y [expr {($core_y1 - $core_y0) / $draft_height}]
 
 # The one instance of a master whose path matches, with either separator
 proc find_macro {master path} {
-    set pattern "^[string map {/ {[./]}} $path]\$"
+    set pattern "^[string map {/ {[./]} \[ {\\?\[} \] {\\?\]}} $path]\$"
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
@@ -63,8 +63,8 @@ proc put_macro {inst x y orient} {
 
 # Score memories face each other across the score channel, whose inputs
 # enter on the west edge
-set score_0 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/u_sram_0/u_macro]
-set score_1 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/u_sram_1/u_macro]
+set score_0 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/g_sram\[0\]/u_sram/u_macro]
+set score_1 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/g_sram\[1\]/u_sram/u_macro]
 set west_width [expr {[lindex $draft_spine 0] * $scale_x}]
 set score_x [expr {$core_x0 + ($west_width - [macro_width $score_0]) / 2}]
 set score_channel_y0 [expr {$core_y0 + [lindex $draft_score_gap 0] * $scale_y}]
@@ -83,9 +83,9 @@ put_macro $lattice $lattice_x [expr {$core_y0 + $draft_lattice_y * $scale_y}] MX
 
 set token_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set model_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set token_height [macro_height [find_macro $token_master u_bank_ctrl_0/u_sram_0/u_macro]]
+set token_height [macro_height [find_macro $token_master g_bank\[0\]/u_bank_ctrl/u_sram_0/u_macro]]
 set model_height [macro_height [find_macro $model_master u_lex_store/u_sram_0/u_macro]]
-set token_width  [macro_width [find_macro $token_master u_bank_ctrl_0/u_sram_0/u_macro]]
+set token_width  [macro_width [find_macro $token_master g_bank\[0\]/u_bank_ctrl/u_sram_0/u_macro]]
 
 # Two columns, the east one flush with the core edge
 set east_x [expr {$core_x1 - $token_width}]
@@ -108,8 +108,8 @@ lappend row_y [expr {[lindex $row_y 0] + $token_height + $channel}]
 lappend row_y [expr {[lindex $row_y 1] + $token_height + $macro_gap}]
 lappend row_y [expr {[lindex $row_y 2] + $token_height + $channel}]
 foreach bank {0 1 2 3} column_x [list $west_x $east_x $west_x $east_x] pair {0 0 1 1} {
-    set lower [find_macro $token_master u_bank_ctrl_$bank/u_sram_0/u_macro]
-    set upper [find_macro $token_master u_bank_ctrl_$bank/u_sram_1/u_macro]
+    set lower [find_macro $token_master g_bank\[$bank\]/u_bank_ctrl/u_sram_0/u_macro]
+    set upper [find_macro $token_master g_bank\[$bank\]/u_bank_ctrl/u_sram_1/u_macro]
     put_macro $lower $column_x [lindex $row_y [expr {2 * $pair}]] MX
     put_macro $upper $column_x [lindex $row_y [expr {2 * $pair + 1}]] R0
 }
@@ -124,8 +124,8 @@ put_macro [find_macro $model_master u_lm_unit/u_sram_arc/u_macro] $west_x $lm_y 
 put_macro [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist u_lm_unit/u_sram_backoff/u_macro] $east_x $lm_y R0
 
 # Cells stranded between back-to-back macro rows could not be reached
-set stacked [list u_bank_ctrl_0/u_sram_1/u_macro u_bank_ctrl_2/u_sram_0/u_macro \
-                  u_bank_ctrl_2/u_sram_1/u_macro u_lex_store/u_sram_0/u_macro]
+set stacked [list g_bank\[0\]/u_bank_ctrl/u_sram_1/u_macro g_bank\[2\]/u_bank_ctrl/u_sram_0/u_macro \
+                  g_bank\[2\]/u_bank_ctrl/u_sram_1/u_macro u_lex_store/u_sram_0/u_macro]
 foreach {below above} $stacked {
     set below [[find_macro [expr {[string match u_lex* $below] ? $model_master : $token_master}] $below] getBBox]
     set above [[find_macro [expr {[string match u_lex* $above] ? $model_master : $token_master}] $above] getBBox]

@@ -123,8 +123,8 @@ proc pin_edge {bterm} {
     return inside
 }
 
-set score_0 [$block findInst u_score_in.u_sram_0.u_macro]
-set score_1 [$block findInst u_score_in.u_sram_1.u_macro]
+set score_0 [$block findInst {u_score_in.g_sram\[0\].u_sram.u_macro}]
+set score_1 [$block findInst {u_score_in.g_sram\[1\].u_sram.u_macro}]
 set faults {}
 set clearance [expr {round($pin_clearance * [$block getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
