@@ -13,3 +13,4 @@ PNR_RUN     = $(PNR) -exit
 # Simulation and equivalence
 SIM        := poppy
 EQUIV      := eqcheck
+EQUIV_RUN   = tools/equiv.sh

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# equiv.sh    Equivalence of a layout netlist with the RTL (eqcheck)
+# ==============================================================================
+# Usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES...
+set -euo pipefail
+
+work=$1
+netlist=$2
+stages=$3
+shift 3
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+corner=slow_1p08V_125C
+libs=("$platform/lib/sg13g2_stdcell_${corner}.lib")
+for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+             RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+             RM_IHPSG13_2P_512x32_c2_bm_bist; do
+    lib=$platform/lib/${macro}_${corner}.lib
+    [ -f "$lib" ] || lib=$kit/sg13g2_sram/lib/${macro}_${corner}.lib
+    libs+=("$lib")
+done
+
+# eqcheck refuses paths through links and inputs in its own folder
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+
+# Reference from the RTL, without the scan outputs that only the layout drives
+gatesyn ref --top vdec "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+
+# The netlist less its scan outputs
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'\boutput\s*\[7:0\]\s*scan_out\s*;', 'wire [7:0] scan_out;', text)
+text = re.sub(r'(module\s+vdec\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r',?\s*\bscan_out\b', '', m.group(2)) + ');', text, count=1, flags=re.S)
+open(sys.argv[2], 'w').write(text)
+PY
+cp -r "$(realpath "$stages")" "$work/in/stages"
+
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'vdec'
+verilog_design2_top: 'vdec'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'axi_aclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+budget_wall_s: 1800
+threads: 8
+YAML
+
+cd "$work"
+eqcheck --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
+tail -n 5 equiv.log
+exit $status
