@@ -3,6 +3,8 @@
 # ==============================================================================
 
 include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
 
 SHELL      := /bin/bash
 BUILD      := build/flow
@@ -17,7 +19,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc
 
-.PHONY: all synth floorplan place detailed-place place-check place-check-fault FORCE
+.PHONY: all ci synth floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -118,5 +120,19 @@ place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 	! CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/fault_pin_over_macro.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault_check.log 2>&1
 	grep "FAIL pins: axi_rdata\[0\] lies on the span of u_lm_unit.u_sram_arc.u_macro" $(BUILD)/fault_check.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+equiv: $(BUILD)/5_place.def
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/stages $(RTL_FILES)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 FORCE:

@@ -33,3 +33,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 
 write_db  $build_dir/5_place.odb
 write_def $build_dir/5_place.def
+write_verilog $build_dir/5_place.v

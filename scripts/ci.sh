@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh    Checks run on every landing
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# One step: its name, then its command; the log goes to build/ci/NAME.log
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A sign-off run passes on PARTIAL or OPEN only, never on FAIL or ERROR
+signoff_step() {
+    signoff run signoff/vdec.toml "$@"
+}
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+step model      make model-test cases
+step function   signoff_step --only lock,design,bench
+
+# ------------------------------------------------------------------------------
+# Flow through placement
+# ------------------------------------------------------------------------------
+
+step place       make place-check
+step place-fault make place-check-fault
+step equiv       make equiv
+step early       signoff_step --early build/flow/5_place.def
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
