@@ -60,7 +60,12 @@ set_design_rules -same_polarity
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top vdec {*}$sources
+# The trial synthesis of the lane count sets LANES from the environment
+set parameters {}
+if {[info exists ::env(SYNTH_LANES)]} {
+    lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top vdec {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
