@@ -19,7 +19,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc
 
-.PHONY: all ci synth floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -50,6 +50,15 @@ $(BUILD)/synth/vdec.synth.v: $(BUILD)/synth.inputs
 	@grep -h "cells" $(BUILD)/synth/results.txt || true
 
 synth: $(BUILD)/synth/vdec.synth.v
+
+# Trial synthesis of each accepted lane count, which sets LANES
+trial-lanes:
+	@for lanes in 1 2 3; do \
+	    mkdir -p $(BUILD)/trial/lanes$$lanes; \
+	    SYNTH_LANES=$$lanes $(SYNTH_RUN) $(BUILD)/trial/lanes$$lanes constraints/vdec_flow.sdc $(THREADS) $(RTL_FILES) \
+	        > $(BUILD)/trial/lanes$$lanes/synth.log 2>&1 || exit 1; \
+	    echo "LANES $$lanes: $$(grep -h '^cells\|^registers\|^area' $(BUILD)/trial/lanes$$lanes/results.txt | tr '\n' ' ')"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Floorplan, macros, pins and power grid

@@ -61,16 +61,28 @@ proc put_macro {inst x y orient} {
 # West zone
 # ------------------------------------------------------------------------------
 
-# Score memories face each other across the score channel, whose inputs
-# enter on the west edge
-set score_0 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/g_sram\[0\]/u_sram/u_macro]
-set score_1 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist u_score_in/g_sram\[1\]/u_sram/u_macro]
-set west_width [expr {[lindex $draft_spine 0] * $scale_x}]
-set score_x [expr {$core_x0 + ($west_width - [macro_width $score_0]) / 2}]
+# Score memories, one for each lane, face the score channel, whose inputs
+# enter on the west edge: the first from the south (pins north), the second
+# from the north (pins south)
+set score_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set scores {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $score_master} {
+        lappend scores [list [$inst getName] $inst]
+    }
+}
+set scores [lmap entry [lsort -index 0 $scores] {lindex $entry 1}]
+if {[llength $scores] < 1 || [llength $scores] > 2} {
+    error "the west zone holds one or two score memories, the netlist has [llength $scores]"
+}
+set west_width [expr {max([lindex $draft_spine 0] * $scale_x, [macro_width [lindex $scores 0]] + 2 * $macro_gap)}]
+set score_x [expr {$core_x0 + ($west_width - [macro_width [lindex $scores 0]]) / 2}]
 set score_channel_y0 [expr {$core_y0 + [lindex $draft_score_gap 0] * $scale_y}]
 set score_channel_y1 [expr {$core_y0 + [lindex $draft_score_gap 1] * $scale_y}]
-put_macro $score_0 $score_x [expr {$score_channel_y0 - [macro_height $score_0]}] MX
-put_macro $score_1 $score_x $score_channel_y1 R0
+put_macro [lindex $scores 0] $score_x [expr {$score_channel_y0 - [macro_height [lindex $scores 0]]}] MX
+if {[llength $scores] == 2} {
+    put_macro [lindex $scores 1] $score_x $score_channel_y1 R0
+}
 
 # Lattice buffer faces the north channel, away from the north edge
 set lattice [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_lattice/u_sram/u_macro]
@@ -87,11 +99,14 @@ set token_height [macro_height [find_macro $token_master g_bank\[0\]/u_bank_ctrl
 set model_height [macro_height [find_macro $model_master u_lex_store/u_sram_0/u_macro]]
 set token_width  [macro_width [find_macro $token_master g_bank\[0\]/u_bank_ctrl/u_sram_0/u_macro]]
 
-# Two columns, the east one flush with the core edge
+# Two columns, the east one flush with the core edge. The west column keeps
+# the plan's spine where the core is wide enough and else moves east, as far
+# as a column gap for north-south wires allows.
 set east_x [expr {$core_x1 - $token_width}]
-set west_x [expr {$core_x0 + ([lindex $draft_spine 1] + 20.0) * $scale_x}]
-if {$west_x + $token_width + $macro_gap > $east_x} {
-    error "token columns overlap: core too narrow"
+set west_x [expr {min($core_x0 + ([lindex $draft_spine 1] + 20.0) * $scale_x,
+                      $east_x - $token_width - $column_gap)}]
+if {$west_x < $core_x0 + $west_width + $min_spine} {
+    error "the spine is under $min_spine um: core too narrow"
 }
 
 # Three channels of equal height: two in the token block, one in the model block

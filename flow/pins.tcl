@@ -59,7 +59,7 @@ set_io_pin_constraint -pin_names $score_ports \
 # Lattice stream and AXI4-Lite on the north edge, over the west zone and spine
 set north_ports [get_ports {lat_valid lat_ready lat_data[*] lat_last
                             axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
-set north_x1 [expr {$core_x0 + [lindex $draft_spine 1] * $scale_x}]
+set north_x1 [expr {$west_x - $pin_clearance}]
 set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $core_x0 $north_x1]
 
 # Test ports on the south edge, east of the clock and reset pins

@@ -41,6 +41,8 @@ set core_margin      10.0
 set macro_halo       20.0
 set macro_gap        10.0
 set min_channel      120.0
+set min_spine        300.0
+set column_gap       40.0
 
 # Extents of the first floorplan on a 2,900 by 1,450 um core, scaled to the
 # real core. The west zone and the spine share the west 1,270 um.

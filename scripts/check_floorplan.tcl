@@ -77,7 +77,17 @@ puts [format "  utilization %.2f%% of %d cells over a core of %.1f x %.1f um" [e
 
 # Macro orientation and grid
 set faults {}
-if {[llength $macros] != 15} { lappend faults "[llength $macros] macros, not 15" }
+# Every memory of the plan, with one score memory for each lane
+set counts {}
+foreach inst $macros { dict incr counts [[$inst getMaster] getName] }
+foreach {master wanted} {RM_IHPSG13_1P_256x64_c2_bm_bist 8 RM_IHPSG13_1P_512x64_c2_bm_bist 3
+                         RM_IHPSG13_1P_256x32_c2_bm_bist 1 RM_IHPSG13_1P_512x32_c2_bm_bist 1} {
+    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$found != $wanted} { lappend faults "$found of $master, not $wanted" }
+}
+set scores [expr {[dict exists $counts RM_IHPSG13_2P_512x32_c2_bm_bist] ? [dict get $counts RM_IHPSG13_2P_512x32_c2_bm_bist] : 0}]
+if {$scores < 1 || $scores > 3} { lappend faults "$scores score memories, not one for each of 1 to 3 lanes" }
+if {[llength $macros] != 13 + $scores} { lappend faults "[llength $macros] macros, not [expr {13 + $scores}]" }
 foreach inst $macros {
     if {[$inst getOrient] ni {R0 MX}} { lappend faults "[$inst getName] is [$inst getOrient]" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "[$inst getName] is not fixed" }
@@ -125,6 +135,12 @@ proc pin_edge {bterm} {
 
 set score_0 [$block findInst {u_score_in.g_sram\[0\].u_sram.u_macro}]
 set score_1 [$block findInst {u_score_in.g_sram\[1\].u_sram.u_macro}]
+set lattice [$block findInst u_lattice.u_sram.u_macro]
+
+# The score channel runs from the first score memory up to the second, or
+# with one lane up to the lattice buffer
+set score_south [expr {$score_0 eq "NULL" ? 0 : [[$score_0 getBBox] yMax]}]
+set score_north [expr {$score_1 ne "NULL" ? [[$score_1 getBBox] yMin] : [[$lattice getBBox] yMin]}]
 set faults {}
 set clearance [expr {round($pin_clearance * [$block getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
@@ -142,8 +158,7 @@ foreach bterm [$block getBTerms] {
         if {[microns [expr {$x - [$die xMin]}]] > 150} { lappend faults "$name is not at the southwest corner" }
     } elseif {[string match score_* $name]} {
         set wanted left
-        if {$score_0 ne "NULL" && $score_1 ne "NULL" &&
-            ($y < [[$score_0 getBBox] yMax] || $y > [[$score_1 getBBox] yMin])} {
+        if {$score_0 eq "NULL" || $y < $score_south || $y > $score_north} {
             lappend faults "$name lies off the score channel"
         }
     } elseif {[string match lat_* $name] || [string match axi_* $name]} {
