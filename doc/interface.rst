@@ -87,8 +87,10 @@ rst_n        The decoder is idle, the lanes and queues are flushed and the
              lattice stream starts on a whole record (entries of a record that
              was cut are not sent). The lexicon and language-model memories
              keep their contents. Score frames and lattice entries held in the
-             block are lost. AXI accesses to core resources (section 4) get
-             SLVERR and have no effect while the core is in reset.
+             block are lost. AXI accesses to core resources (section 3) get
+             SLVERR and have no effect from the fall of ``rst_n`` until at
+             most four ``axi_aclk`` cycles after its rise. An access that
+             starts in the fifth cycle after the rise or later is served.
 axi_aresetn  The AXI slave is idle and ``axi_awready``, ``axi_wready``,
              ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low while
              the reset is active. BEAM, START_STATE and LM_SEED return to their
@@ -182,7 +184,7 @@ to:
 * an access to an address that is in neither table,
 * a write with ``axi_wstrb`` other than ``4'hF``,
 * a write to a read-only register,
-* an access to a core resource while the core is in reset,
+* an access to a core resource while the core is in reset (section 2.2),
 * an access to a model window while STATUS.ACTIVE is 1,
 * a CONTROL write that sets both bits, START while ACTIVE is 1, or END while
   ACTIVE is 0 or END_PENDING is 1.

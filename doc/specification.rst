@@ -381,7 +381,10 @@ bypasses so that scan controls the resets directly. The effect of each reset
 alone is given in section 2.2 of the interface document. The AXI slave learns
 that the core is in reset from the core synchronizer's output, sampled through
 two flops; since a reset is held for at least four core cycles, that output is
-low across at least one edge of ``axi_aclk``.
+low across at least one edge of ``axi_aclk``. The two flops and the release
+edge of the synchronizer make the AXI side see the core up to four
+``axi_aclk`` cycles after ``rst_n`` rises, which the interface document
+states as the SLVERR window.
 
 6.3 Modes
 ---------

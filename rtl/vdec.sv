@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vdec #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic        clk,
     input  logic        axi_aclk,
