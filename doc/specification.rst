@@ -19,11 +19,13 @@ record formats are given in the interface document (Bonny-VDEC block
 interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
-The block is one flat level, ``vdec``, with 15 SRAM macros and about 30,000
-standard cells. The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI
-clock ``axi_aclk`` at 60 MHz, divided from the core clock outside the block.
-The sizing parameter ``LANES`` (1 to 3, planned 2) sets the number of expansion
-lanes and score memories.
+The block is one flat level, ``vdec``, with 14 SRAM macros and about 31,000
+standard cells as placed. The core clock ``clk`` runs at 120 MHz (8.333 ns)
+and the AXI clock ``axi_aclk`` at 60 MHz, divided from the core clock outside
+the block. The sizing parameter ``LANES`` (1 to 3, planned 2) sets the number
+of expansion lanes and score memories. The trial synthesis set it to 1, the
+count that comes nearest 30,000 placed cells (section 9); the throughput goal
+is stated per lane, so one lane is held to the same arc rate as two.
 
 2 Data formats
 ==============
@@ -327,8 +329,8 @@ frame_ctrl also gives every unit the sampled configuration (``beam``,
 5 Memories
 ==========
 
-The block contains 15 macros at ``LANES`` = 2, as listed in the table below. A
-third lane adds one score memory.
+The block contains 13 macros and one score memory for each lane, as listed in
+the table below: 14 macros at ``LANES`` = 1 and 15 at the planned 2.
 
 ============== ================================ ===== ==================================
 Memory         Macro                            Count Use
@@ -468,3 +470,23 @@ testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
 for bank conflicts, back-off stalls and the frame turn-around. The cycle-level
 model predicts 1,410 cycles a frame at two lanes (``model/cycle_report.txt``).
+
+9 Size and floorplan
+====================
+
+9.1 Lane count
+--------------
+
+The lane count was set by trial synthesis and placement, as the table below
+gives (make trial-lanes; runs/ keeps the record). One lane comes nearest the
+planned 30,000 placed cells. Its throughput figure is held to the same goal
+as any lane count, frame cycles times lanes at most 3,000, and the cycle model
+predicts 2,492 cycles a frame at one lane.
+
+===== ================= =========== ===============
+Lanes Synthesized cells Registers   Placed cells
+===== ================= =========== ===============
+1     23,351            5,157       31,425
+2     27,076            5,951       35,950
+3     30,843            6,746       not placed
+===== ================= =========== ===============
