@@ -139,7 +139,12 @@ module vdec_frame_ctrl #(
         if (frame_go || end_go) begin
             feed_offset <= (best_high < best_low) ? best_high : best_low;
         end
-        if (frame_go) begin
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_half <= 1'b0;
+        end else if (frame_go) begin
             frame_half <= score_frame_half;
         end
     end
