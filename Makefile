@@ -83,7 +83,7 @@ $(BUILD)/scan_swap.inputs: $(BUILD)/1_floorplan.def flow/scan_swap.tcl $(FLOW_CO
 $(BUILD)/2_scan_swap.def: $(BUILD)/scan_swap.inputs
 	$(call run_logged,$(PNR_RUN) flow/scan_swap.tcl,$(BUILD)/2_scan_swap.log)
 
-$(BUILD)/global_place.inputs: $(BUILD)/2_scan_swap.def flow/global_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/global_place.inputs: $(BUILD)/2_scan_swap.def flow/global_place.tcl flow/capture.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/3_global_place.def: $(BUILD)/global_place.inputs

@@ -7,6 +7,8 @@ source flow/load.tcl
 
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
 
+source flow/capture.tcl
+
 # The scan enable tree is built by location once the chains are stitched,
 # so the placer's repair leaves its net alone, and its unbuffered paths are
 # held out of the timing that steers this placement

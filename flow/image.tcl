@@ -9,4 +9,6 @@ foreach lef $lef_files {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 2.0 $::env(IMAGE_FILE)
+# Supply wires hidden, so that cells and macros show
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)

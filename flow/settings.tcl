@@ -17,17 +17,17 @@ set macro_masters {
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
-# Views as sign-off reads them: the flow platform's copy of a kit view where
-# it has one, else the kit's own
+# Cell and technology views of the flow platform, as sign-off reads them, and
+# the macros' Liberty from the kit. The platform's copies of the memory
+# Liberty give the output pins a capacitance limit of 6.4e-14 pF, a unit
+# slip for the kit's 0.064 pF, which no wire meets.
 set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 set lib_files [list $platform/lib/sg13g2_stdcell_${corner}.lib]
 foreach macro $macro_masters {
-    foreach {kind folder} {lef lef lib lib} {
-        set suffix [expr {$kind eq "lef" ? ".lef" : "_${corner}.lib"}]
-        set file $platform/$folder/${macro}$suffix
-        if {![file exists $file]} { set file $kit/sg13g2_sram/$folder/${macro}$suffix }
-        lappend ${kind}_files $file
-    }
+    set lef $platform/lef/${macro}.lef
+    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/${macro}.lef }
+    lappend lef_files $lef
+    lappend lib_files $kit/sg13g2_sram/lib/${macro}_${corner}.lib
 }
 
 # ------------------------------------------------------------------------------
