@@ -17,9 +17,7 @@ libs=("$platform/lib/sg13g2_stdcell_${corner}.lib")
 for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
              RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
              RM_IHPSG13_2P_512x32_c2_bm_bist; do
-    lib=$platform/lib/${macro}_${corner}.lib
-    [ -f "$lib" ] || lib=$kit/sg13g2_sram/lib/${macro}_${corner}.lib
-    libs+=("$lib")
+    libs+=("$kit/sg13g2_sram/lib/${macro}_${corner}.lib")
 done
 
 # eqcheck refuses paths through links and inputs in its own folder

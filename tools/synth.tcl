@@ -27,8 +27,10 @@ proc view {macro folder suffix} {
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_${corner}.lib
+# Memory Liberty from the kit: the platform's copies carry a unit slip in
+# the output capacitance limit
 foreach macro $macros {
-    read_liberty [view $macro lib _${corner}.lib]
+    read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}.lib
 }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
