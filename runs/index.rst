@@ -1,0 +1,61 @@
+.. ============================================================================
+.. index.rst    Table of layout runs
+.. ============================================================================
+
+==========
+Run table
+==========
+
+1 Runs
+======
+
+The table below lists every run that decided something, oldest first. WNS and
+TNS are setup figures of the ``func`` mode at the slow corner with 5% OCV and
+0.25 ns uncertainty; at placement they rest on placement parasitics. Hold,
+overflow and DRC columns read "not run" until a stage reaches them. Cells are
+standard cells as placed, without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 9 9 9 9 9 12
+
+   * - Run
+     - Commit
+     - Stage
+     - Lanes
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+   * - trial-lanes
+     - 2fe5c27
+     - synthesis, placement
+     - 1, 2, 3
+     - +0.74, +0.72
+     - 0, 0
+     - not run
+     - not run
+     - not run
+     - 31,425 and 35,950
+   * - place-1
+     - 2fe5c27
+     - detailed placement
+     - 2
+     - -6.20
+     - -924.13
+     - not run
+     - not run
+     - not run
+     - 35,874
+   * - place-1
+     - df6bb6f
+     - detailed placement
+     - 1
+     - +0.76
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 30,677
