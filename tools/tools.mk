@@ -12,5 +12,7 @@ PNR_RUN     = $(PNR) -exit
 
 # Simulation and equivalence
 SIM        := poppy
+# Four-state simulation of a netlist or the RTL: files, then --top and plusargs
+SIM_RUN     = $(SIM) sim -nospecify
 EQUIV      := eqcheck
 EQUIV_RUN   = tools/equiv.sh
