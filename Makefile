@@ -19,7 +19,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc
 
-.PHONY: all ci synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -136,6 +136,49 @@ place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 
 equiv: $(BUILD)/5_place.def
 	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/stages $(RTL_FILES)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the placed netlist
+# ------------------------------------------------------------------------------
+
+# Chain lengths come from the stitching report, one plusarg a chain
+SCAN_LENGTHS = $(shell awk '{n[$$1]++} END {for (c in n) printf "+chain%s=%d ", c, n[c]}' $(BUILD)/scan_chains.txt)
+
+scan-shift: $(BUILD)/5_place.def
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(BUILD)/5_place.v tests/scan/vdec_scan_tb.sv --top vdec_scan_tb $(SCAN_LENGTHS),$(BUILD)/scan_shift.log)
+	@grep -h "SCAN" $(BUILD)/scan_shift.log
+	@grep -q "^SCAN PASS" $(BUILD)/scan_shift.log
+
+# The same simulation must fail on a copy of the netlist in which one scan
+# flop of chain 3 takes a constant in place of its predecessor
+scan-shift-fault: $(BUILD)/5_place.def
+	python3 tests/scan/break_chain.py $(BUILD)/scan_chains.txt $(BUILD)/5_place.v $(BUILD)/scan_fault.v
+	$(SIM_RUN) -f tb/kit_models.f $(BUILD)/scan_fault.v tests/scan/vdec_scan_tb.sv --top vdec_scan_tb \
+	    $(SCAN_LENGTHS) > $(BUILD)/scan_shift_fault.log 2>&1 || true
+	@grep -h "^SCAN" $(BUILD)/scan_shift_fault.log | tail -n 1
+	@grep -q "^SCAN FAIL .*chain 3" $(BUILD)/scan_shift_fault.log
+
+# ------------------------------------------------------------------------------
+# Four-state check: control outputs known after reset, RTL and placed netlist
+# ------------------------------------------------------------------------------
+
+XCHECK_TB := tests/xcheck/vdec_xcheck_tb.sv
+
+xcheck: $(BUILD)/5_place.def
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(RTL_FILES) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_rtl.log)
+	@grep -h "^XCHECK" $(BUILD)/xcheck_rtl.log
+	@grep -q "^XCHECK PASS" $(BUILD)/xcheck_rtl.log
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(BUILD)/5_place.v $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_netlist.log)
+	@grep -h "^XCHECK" $(BUILD)/xcheck_netlist.log
+	@grep -q "^XCHECK PASS" $(BUILD)/xcheck_netlist.log
+
+# The check must fail on a netlist whose lat_valid flop has no reset
+xcheck-fault: $(BUILD)/5_place.def
+	python3 tests/xcheck/drop_reset.py $(BUILD)/5_place.v $(BUILD)/xcheck_fault.v
+	$(SIM_RUN) -f tb/kit_models.f $(BUILD)/xcheck_fault.v $(XCHECK_TB) --top vdec_xcheck_tb \
+	    > $(BUILD)/xcheck_fault.log 2>&1 || true
+	@grep -h "^XCHECK" $(BUILD)/xcheck_fault.log | tail -n 1
+	@grep -q "^XCHECK FAIL" $(BUILD)/xcheck_fault.log
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -45,6 +45,10 @@ step function   signoff_step --only lock,design,bench
 step place       make place-check
 step place-fault make place-check-fault
 step equiv       make equiv
+step scan        make scan-shift
+step scan-fault  make scan-shift-fault
+step xcheck      make xcheck
+step xcheck-fault make xcheck-fault
 step early       signoff_step --early build/flow/5_place.def
 
 echo "ci: $passed passed, $failed failed"
