@@ -241,7 +241,10 @@ Every SRAM output is captured in a register at the macro's pins with no logic
 in between, because the slow-corner access time leaves less than 1 ns of the
 period. A lane reads one 64-bit lexicon word for every two arcs, so two lanes
 use one lexicon read a cycle between the two interleaved memories; a lane that
-loses arbitration for a memory waits one cycle.
+loses arbitration for a memory waits one cycle. The lane reaches one arc a
+cycle when every state starts on an even arc and has an even number of arcs,
+which is how the model compiler lays out the lexicon. A word that holds only
+one arc of a state costs one more cycle, because the read takes two.
 
 4.3 Unit interfaces
 -------------------

@@ -323,13 +323,15 @@ FAIL_PDFS = range(256, 512)
 def node_lex(node):
     """Lexicon state of a workload node.
 
-    Node i sits in block i mod 4 of 128 arcs at offset (i mod 4) + 4 (i div 4).
-    Its hash then has bank i mod 4 and distinct low bits for every node, and
-    the LM states 0x20 j flip only hash bits 9 to 7, so the 600 keys of the
-    steady frames never share a slot.
+    Node i of group b = i mod 4 starts at arc 1024 (b mod 2) + 514 (b div 2)
+    + 4 (i div 4). Every state starts on an even arc, so its four arcs fill
+    two lexicon words, as the model compiler lays them out for full rate.
+    The hash then has bank b and distinct slots for every node, and the LM
+    states 0x20 j flip only slot bits 7 to 5, so the 600 keys of the steady
+    frames never share a slot.
     """
-    block = node % 4
-    return 128 * block + block + 4 * (node // 4)
+    group = node % 4
+    return 1024 * (group % 2) + 514 * (group // 2) + 4 * (node // 4)
 
 
 def build_workload(seed):
