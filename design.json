@@ -23,20 +23,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "axi_aclk", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_aresetn", "active": "low", "sync": false}
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vdec_tb",
-    "files": ["tb/vdec_tb.sv"],
+    "files": [
+      "tb/vdec_tb_monitor.sv",
+      "tb/vdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=backpressure",
+      "+test=tie",
+      "+test=backoff",
+      "+test=lattice_full",
+      "+test=axi_errors",
+      "+test=collisions",
+      "+test=utterance",
+      "+test=framing",
+      "+test=smoke"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdec_model.py",
@@ -48,7 +82,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/vdec_func.sdc"]},
-  "goal": {"figure": "lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/vdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
