@@ -281,7 +281,15 @@ module vdec_tb;
         $display("NOTE  %0t, cycle %0d: %s", $time, cycle, message);
     endtask
 
+    // The simulator ends the run at the end of the time step, so the caller
+    // is held here to keep anything from printing after the verdict.
+    bit   run_finished = 1'b0;
+    event never;
+
     task automatic finish_run();
+        if (run_finished)
+            @(never);
+        run_finished = 1'b1;
         if (errors == 0 && monitor_errors == 0) begin
             $display("Run %s on case %s: %0d cycles, no errors", test_name, case_name, cycle);
             $display("FIGURE cycles %0d", cycle);
@@ -292,6 +300,7 @@ module vdec_tb;
             $display("BENCH FAIL");
         end
         $finish;
+        @(never);
     endtask
 
     initial begin
@@ -532,9 +541,9 @@ module vdec_tb;
     task automatic power_on_reset();
         rst_n = 1'b0;
         axi_aresetn = 1'b0;
-        repeat (2) @(posedge clk);
+        repeat (4) @(posedge clk);
         monitor_armed = 1'b1;
-        repeat (10) @(posedge clk);
+        repeat (8) @(posedge clk);
         core_reset_release();
         repeat (3) @(posedge axi_aclk);
         axi_reset_release();
