@@ -1803,11 +1803,12 @@ module vdec_tb;
                     @(posedge clk);
                 hold_rready = 1'b1;
                 limit = cycle + 4000;
-                while (!axi_rvalid && cycle < limit)
-                    @(posedge clk);
-                repeat (6) @(posedge axi_aclk);
-                if (!axi_rvalid)
-                    fail("reset_axi: no read response was pending before the first reset");
+                do
+                    @(posedge axi_aclk);
+                while (!(axi_rvalid && !axi_rready) && cycle < limit);
+                repeat (3) @(posedge axi_aclk);
+                if (!axi_rvalid || axi_rready)
+                    fail("reset_axi: no read response was held before the first reset");
                 note("reset_axi: AXI reset with a read response held");
                 axi_reset_assert();
                 hold_rready = 1'b0;
