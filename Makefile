@@ -112,6 +112,95 @@ $(BUILD)/5_place.def: $(BUILD)/place.inputs
 detailed-place: $(BUILD)/5_place.def
 
 # ------------------------------------------------------------------------------
+# Clock trees and repair at both corners
+# ------------------------------------------------------------------------------
+
+FLOW_ROUTE := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_pads.tcl
+
+$(BUILD)/cts.inputs: $(BUILD)/5_place.def flow/cts.tcl $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/6_cts.def: $(BUILD)/cts.inputs
+	$(call run_logged,$(PNR_RUN) flow/cts.tcl,$(BUILD)/6_cts.log)
+	@grep -h "^Clock: mean\|^Clock: trunk\|^Hold buffers\|^worst slack\|^tns" $(BUILD)/6_cts.log
+
+cts: $(BUILD)/6_cts.def
+
+# Insertion delay, skew and hold buffer area of the tree
+clock-check: $(BUILD)/6_cts.def
+	CHECK_DEF=$(BUILD)/6_cts.def $(OPENROAD) scripts/check_clock.tcl
+
+# The check must fail on the placement, whose clock nets have no tree yet
+clock-check-fault: $(BUILD)/5_place.def
+	! CHECK_DEF=$(BUILD)/5_place.def $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_clock.log 2>&1
+	grep "^FAIL clock clk: skew" $(BUILD)/fault_clock.log
+
+# ------------------------------------------------------------------------------
+# Global route with antenna and timing repair
+# ------------------------------------------------------------------------------
+
+$(BUILD)/global_route.inputs: $(BUILD)/6_cts.def flow/global_route.tcl $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/7_global_route.def: $(BUILD)/global_route.inputs
+	$(call run_logged,$(PNR_RUN) flow/global_route.tcl,$(BUILD)/7_global_route.log)
+	@grep -h "^Hold buffers\|^worst slack\|^tns" $(BUILD)/7_global_route.log
+
+global-route: $(BUILD)/7_global_route.def
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+$(BUILD)/route.inputs: $(BUILD)/7_global_route.def flow/route.tcl $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/8_route.def: $(BUILD)/route.inputs
+	$(call run_logged,$(PNR_RUN) flow/route.tcl,$(BUILD)/8_route.log)
+	@grep -h "^Router violations" $(BUILD)/8_route.log
+
+route: $(BUILD)/8_route.def
+
+# ------------------------------------------------------------------------------
+# Fill, final views and GDS
+# ------------------------------------------------------------------------------
+
+$(BUILD)/finish.inputs: $(BUILD)/8_route.def flow/finish.tcl flow/stream_gds.py $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/final/vdec.def: $(BUILD)/finish.inputs
+	$(call run_logged,$(PNR_RUN) flow/finish.tcl,$(BUILD)/9_final.log)
+	@grep -h "^worst slack\|^tns" $(BUILD)/9_final.log
+
+$(BUILD)/final/vdec.gds: $(BUILD)/final/vdec.def
+	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
+	    -rd def_file=$(BUILD)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(BUILD)/final/stream.log)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/vdec.def IMAGE_FILE=$(BUILD)/9_final.png \
+	    $(OPENROAD) flow/image.tcl,$(BUILD)/9_final_image.log)
+
+final: $(BUILD)/final/vdec.gds
+
+# Every net's slew at the slow corner on the routed design
+slew-check: $(BUILD)/final/vdec.def
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl
+
+# The check must fail on the first global placement, before slew repair
+slew-check-fault: $(BUILD)/3_global_place.def
+	! CHECK_DEF=$(BUILD)/3_global_place.def $(OPENROAD) scripts/check_slew.tcl > $(BUILD)/fault_slew.log 2>&1
+	grep "^FAIL slew" $(BUILD)/fault_slew.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole chain from synthesis, the project's own checks on the routed
+# design, then the sign-off command
+signoff: place-check final
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl
+	signoff run signoff/vdec.toml
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 

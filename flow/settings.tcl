@@ -99,3 +99,52 @@ set place_density    0.65
 set max_transition   0.8
 set slew_margin      0
 set cap_margin       0
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+
+# Fast corner views, for hold
+set fast_corner       fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+set fast_lib_files [list $platform/lib/sg13g2_stdcell_${fast_corner}.lib]
+foreach macro $macro_masters {
+    lappend fast_lib_files $kit/sg13g2_sram/lib/${macro}_${fast_macro_corner}.lib
+}
+
+# Clock trunk and trees
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trunk_buffer   sg13g2_buf_16
+set clock_branch_buffer  sg13g2_buf_8
+set clock_trunk_step     800.0
+set clock_cluster_size   8
+set clock_max_skew       0.3
+set clock_max_slew       0.25
+set clock_pad_window     0.1
+set clock_pad_passes     40
+
+# Root padding uses plain buffers, whose delay follows the tree's buffers
+# from corner to corner. Delay cells matched the trees at the slow corner
+# and left the AXI tree 0.3 ns late at the fast one.
+set clock_pad_cells      {sg13g2_buf_2}
+set max_insertion_delay  3.0
+set max_skew             0.6
+
+# Slew is repaired with a fifth of the limit in hand from the tree on,
+# because detailed routing lengthens some nets past their global routes
+set route_slew_margin    20
+
+# Hold repair keeps 0.1 ns in hand for the memory inputs, whose hold checks
+# are the largest of the block
+set hold_margin          0.1
+set hold_area_budget     0.06
+set hold_area_limit      0.10
+
+# Routing capacity held back on the lower layers, which carry the pin access
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+set route_time_limit  3600
+
+# Plain fill only, because the decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
