@@ -36,7 +36,7 @@ signoff_step() {
 # ------------------------------------------------------------------------------
 
 step model      make model-test cases
-step function   signoff_step --only lock,design,bench
+step function   signoff_step --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # ------------------------------------------------------------------------------
 # Flow through placement
