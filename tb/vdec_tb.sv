@@ -303,6 +303,7 @@ module vdec_tb;
         @(never);
     endtask
 
+    // Watchdog
     initial begin
         wait (half_ps > 0);
         wait (watchdog_cycles > 0);
@@ -493,6 +494,10 @@ module vdec_tb;
     longint core_fall_cycle = 0;
     longint core_release_cycle = 0;
 
+    // Core resources answer SLVERR from the fall of rst_n. An access that
+    // starts in the fifth axi_aclk cycle after the rise or later is served.
+    localparam int CORE_UP_CYCLES = 5;
+
     // Resets fall between clock edges, as an asynchronous reset may. They rise
     // a quarter period after an axi_aclk edge, so that the next edge is the
     // first of both domains with the reset released.
@@ -502,7 +507,7 @@ module vdec_tb;
         rst_n = 1'b0;
         core_in_reset = 1'b1;
         core_reset_count++;
-        core_fall_cycle = cycle;
+        core_fall_cycle = axi_cycle;
         lattice_restart();
     endtask
 
@@ -511,7 +516,7 @@ module vdec_tb;
         settle();
         rst_n = 1'b1;
         core_in_reset = 1'b0;
-        core_release_cycle = cycle;
+        core_release_cycle = axi_cycle;
     endtask
 
     task automatic axi_reset_assert();
@@ -565,9 +570,7 @@ module vdec_tb;
     // AXI4-Lite master
     // ------------------------------------------------------------------------
 
-    // Channel timing: 0 drives valid at once and keeps every ready high, 1
-    // draws gaps and ready patterns, with long stretches of bready and rready
-    // low.
+    // Random channel timing
     bit     axi_random = 1'b0;
     bit     write_busy = 1'b0;
     bit     read_busy = 1'b0;
@@ -603,6 +606,7 @@ module vdec_tb;
     logic [1:0]  read_response = '0;
     bit          read_answered = 1'b0;
     bit          read_start = 1'b0;
+    longint      read_start_cycle = 0;
 
     task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
                              output logic [1:0] response, output bit answered);
@@ -747,6 +751,7 @@ module vdec_tb;
             settle();
 
             if (generation == axi_reset_count) begin
+                read_start_cycle = axi_cycle;
                 axi_araddr = read_address;
                 axi_arvalid = 1'b1;
                 waited = 0;
@@ -1025,7 +1030,7 @@ module vdec_tb;
         read_expect(BACKOFF_BASE + 16'(entry * 4), backoff_shadow[entry], OKAY, what);
     endtask
 
-    // Every loaded word when complete, else the first and last of each memory
+    // All loaded words, or the first and last of each memory
     task automatic check_model(input bit complete, input string what);
         int first;
         int last;
@@ -1262,22 +1267,20 @@ module vdec_tb;
     bit traffic_writes = 1'b0;
     int traffic_accesses = 0;
 
-    localparam int MARGIN_DOWN = 12;
-    localparam int MARGIN_UP = 32;
 
     function automatic bit is_core_register(input logic [15:0] address);
         return address[15:2] inside {ADDR_CONTROL[15:2], ADDR_STATUS[15:2], ADDR_FRAMES[15:2], ADDR_LM_MISSES[15:2],
                                      ADDR_COLLISIONS[15:2], ADDR_TOKENS[15:2]};
     endfunction
 
-    // Core state seen by an access from its start to its answer: 2 in reset
-    // throughout, 1 out of reset throughout, 0 when it may have met either.
+    // Core state seen by an access from its start (in axi_aclk cycles) to its
+    // answer: 2 in reset, 1 served, 0 when it may have met either.
     function automatic int core_state_over(input int generation, input longint start_cycle);
         if (generation != core_reset_count)
             return 0;
-        if (core_in_reset && start_cycle >= core_fall_cycle + MARGIN_DOWN)
+        if (core_in_reset && start_cycle > core_fall_cycle)
             return 2;
-        if (!core_in_reset && start_cycle >= core_release_cycle + MARGIN_UP)
+        if (!core_in_reset && start_cycle >= core_release_cycle + CORE_UP_CYCLES)
             return 1;
         return 0;
     endfunction
@@ -1334,7 +1337,7 @@ module vdec_tb;
             address = registers[random_below(11)] | 16'(random_below(4));
             generation = core_reset_count;
             axi_generation = axi_reset_count;
-            start_cycle = cycle;
+            start_cycle = axi_cycle;
             if (traffic_writes && random_below(4) == 0) begin
                 case (random_below(4))
                     0:       begin address = ADDR_BEAM;        data = beam_now;  end
@@ -1649,31 +1652,41 @@ module vdec_tb;
     bit remainder_sent = 1'b0;
 
     // Reads of a loaded lexicon word from the first cycle after the release.
-    // Each answer is SLVERR with 0 while the core is still seen in reset, or
-    // OKAY with the loaded value, and SLVERR never follows OKAY.
+    // Each answer is SLVERR with 0 or OKAY with the loaded value, SLVERR
+    // never follows OKAY, and a read that starts in the fifth cycle or later
+    // is served.
     task automatic access_after_core_reset(input int word);
         logic [31:0] data;
         logic [1:0]  response;
         bit          answered;
         int          slverr_count;
         int          okay_count;
+        longint      start_cycle;
 
         slverr_count = 0;
         okay_count = 0;
-        while (okay_count < 3 && slverr_count < 40) begin
+        start_cycle = core_release_cycle;
+        while ((okay_count < 3 || start_cycle < core_release_cycle + CORE_UP_CYCLES) && slverr_count < 20) begin
             axi_read(LEXICON_BASE + 16'(word * 8), data, response, answered);
+            start_cycle = read_start_cycle;
             if (!answered)
-                fail("first access after the core reset got no response");
+                fail("access after the core reset got no response");
             else if (response == SLVERR) begin
                 if (data != 0)
                     fail($sformatf("SLVERR read after the core reset returned 0x%08h", data));
                 if (okay_count > 0)
                     fail("lexicon read after the core reset got SLVERR after an OKAY");
+                if (start_cycle >= core_release_cycle + CORE_UP_CYCLES)
+                    fail($sformatf("lexicon read started %0d axi_aclk cycles after the core reset got SLVERR",
+                                   start_cycle - core_release_cycle));
                 slverr_count++;
             end else if (response == OKAY) begin
                 if (data !== lexicon_shadow[word][31:0])
                     fail($sformatf("lexicon word %0d reads 0x%08h after the core reset, loaded 0x%08h", word, data,
                                    lexicon_shadow[word][31:0]));
+                if (okay_count == 0)
+                    note($sformatf("reset_core: first OKAY for a read started %0d cycles after the release, %0d SLVERR before",
+                                   start_cycle - core_release_cycle, slverr_count));
                 okay_count++;
             end else
                 fail($sformatf("lexicon read after the core reset got %s", response_name(response)));
@@ -1681,8 +1694,6 @@ module vdec_tb;
         if (okay_count == 0)
             fail($sformatf("core resources still answer SLVERR after %0d reads following the core reset",
                            slverr_count));
-        else
-            note($sformatf("reset_core: %0d reads answered SLVERR before the first OKAY", slverr_count));
     endtask
 
     task automatic run_reset_core();
@@ -1737,7 +1748,7 @@ module vdec_tb;
         join_none
 
         // Accesses while the core is in reset
-        repeat (MARGIN_DOWN) @(posedge clk);
+        repeat (2) @(posedge axi_aclk);
         read_expect(ADDR_STATUS, 32'h0, SLVERR, "core reset");
         read_expect(ADDR_FRAMES, 32'h0, SLVERR, "core reset");
         read_expect(ADDR_CONTROL, 32'h0, SLVERR, "core reset");
@@ -1798,7 +1809,7 @@ module vdec_tb;
         fork
             send_frames(utterance_first_frame[0], utterance_frames[0]);
             begin
-                // First reset: a read is answered but its response is held
+                // First reset: read response held
                 while (beats_sent < 128 + 40)
                     @(posedge clk);
                 hold_rready = 1'b1;
@@ -1821,7 +1832,7 @@ module vdec_tb;
                 read_expect(ADDR_ID, id_expected, OKAY, "after the AXI reset");
                 read_expect(ADDR_STATUS, STATUS_ACTIVE, OKAY, "after the AXI reset");
 
-                // Second reset: a write has its address taken and its data held back
+                // Second reset: write data held back
                 start_traffic(1'b0);
                 while (beats_sent < total_beats - 100)
                     @(posedge clk);
