@@ -1110,7 +1110,6 @@ module vdec_tb;
 
     bit score_random = 1'b0;
     int beats_sent = 0;
-    int frames_sent = 0;
 
     task automatic send_beat(input logic [63:0] data, input logic last);
         int gap;
@@ -1142,8 +1141,6 @@ module vdec_tb;
     task automatic send_beats(input int frame, input int first_beat, input int beat_count);
         for (int b = first_beat; b < first_beat + beat_count; b++)
             send_beat(score_list[frame * 128 + b], b == 127);
-        if (first_beat + beat_count == 128)
-            frames_sent++;
     endtask
 
     task automatic send_frames(input int first_frame, input int count);
@@ -1168,7 +1165,6 @@ module vdec_tb;
     int          lat_ready_left = 0;
     bit          record_cut = 1'b0;
     int          lat_index = 0;
-    int          lat_errors = 0;
     int          lat_received = 0;
     longint      entry_cycle [MAX_ENTRIES];
 
@@ -1232,7 +1228,6 @@ module vdec_tb;
             else begin
                 entry_cycle[lat_index] = cycle;
                 if ({lat_last, lat_data} !== lat_list[lat_index][32:0]) begin
-                    lat_errors++;
                     fail($sformatf("lattice entry %0d (record %0d): got 0x%08h last %0b, expected 0x%08h last %0b (%s)",
                                    lat_index, lat_index / 2, lat_data, lat_last, lat_list[lat_index][31:0],
                                    lat_list[lat_index][32], entry_text(lat_list[lat_index][32:0], lat_index)));
