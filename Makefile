@@ -194,11 +194,14 @@ slew-check-fault: $(BUILD)/3_global_place.def
 # ------------------------------------------------------------------------------
 
 # The whole chain from synthesis, the project's own checks on the routed
-# design, then the sign-off command
+# design, then the sign-off command. Every step runs, and any failure fails
+# the target at the end.
 signoff: place-check final
-	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl
-	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl
-	signoff run signoff/vdec.toml
+	@status=0; \
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	signoff run signoff/vdec.toml || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
