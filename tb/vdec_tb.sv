@@ -1836,6 +1836,9 @@ module vdec_tb;
                     axi_write(ADDR_BEAM, loaded_beam, 4'hF, response, answered);
                 join_none
                 repeat (10) @(posedge axi_aclk);
+                if (u_monitor.address_writes != u_monitor.write_responses + 1
+                        || u_monitor.data_writes != u_monitor.write_responses)
+                    fail("reset_axi: the write address was not taken ahead of its data before the second reset");
                 note($sformatf("reset_axi: AXI reset with a write address taken and its data held, %0d beats sent",
                                beats_sent));
                 axi_reset_assert();
