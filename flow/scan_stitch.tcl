@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster $scan_enable_buffer]
+set gate_master   [$db findMaster sg13g2_and2_2]
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -166,8 +167,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         puts $chain_report "$chain [$inst getName]"
     }
 
-    # Scan output port, which the RTL ties low. Its tie driver goes, and a
-    # buffer by the port takes the last flop.
+    # Scan output port, which the RTL ties low. Its tie driver goes, and an
+    # AND gate by the port passes the last flop while scan_en is high, so
+    # that the port stays at 0 in functional use, as the interface states.
+    # The gate's enable joins scan_en after the enable tree is built, so that
+    # it hangs on the port and not on a leaf of the tree.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$scan_out getNet]
     foreach iterm [$port_net getITerms] {
@@ -183,9 +187,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         error "scan_out\[$chain\] shares its net"
     }
     lassign [location $scan_out] x y
-    set buffer_net [add_buffer scan_out_buffer_$chain $net $x [expr {$y + 5.0}]]
-    foreach iterm [$buffer_net getITerms] { $iterm disconnect; $iterm connect $port_net }
-    odb::dbNet_destroy $buffer_net
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm X] connect $port_net
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y + 5.0) * $dbu)}]
+    $gate setPlacementStatus PLACED
 }
 close $chain_report
 
@@ -220,6 +226,11 @@ while {[llength $loads] > $scan_enable_fanout} {
     puts "Scan: scan enable level $level, [llength $next] buffers"
     set loads $next
     incr level
+}
+
+# Scan output gates on the enable port itself
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    [[$block findInst scan_out_gate_$chain] findITerm B] connect $scan_enable
 }
 
 # ------------------------------------------------------------------------------

@@ -249,7 +249,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found $iterm
-            } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|and2)_} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
             }
