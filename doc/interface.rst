@@ -115,7 +115,12 @@ A frame is complete when 128 beats have been taken and the last of them has
 frame, which is discarded. If beat 127 lacks ``score_last``, the input discards
 beats up to and including the next beat with ``score_last`` set. The block holds
 two complete frames; ``score_ready`` stays low while both are held and not yet
-decoded. The input takes at most one beat every two cycles. Frames are decoded
+decoded. The input takes at most one beat every two cycles. After every
+release of ``rst_n``, power-on included, the input discards beats up to and
+including the next beat with ``score_last`` set, because it cannot know
+whether the engine was in the middle of a frame; the engine therefore sends
+one beat with ``score_last`` set, or a whole frame that is discarded, after a
+core reset. Frames are decoded
 in the order in which they were completed, whether or not an utterance was
 active when they arrived.
 
