@@ -493,3 +493,55 @@ Lanes Synthesized cells Registers   Placed cells
 2     27,076            5,951       35,950
 3     30,843            6,746       not placed
 ===== ================= =========== ===============
+
+9.2 Outline
+-----------
+
+The outline is sized from the scan-inserted netlist at 52% utilization,
+counted as standard-cell and macro area over core area. The table below
+derives it at one lane.
+
+============================== ===================================== ==============
+Quantity                       Derivation                            Value
+============================== ===================================== ==============
+standard-cell area             scan-inserted netlist                 0.486 mm2
+macro area                     8 x 784.48 x 118.78 + 3 x 784.48 x    1.476 mm2
+                               191.34 + 416.64 x 118.78 + 416.64 x
+                               191.34 + 685.49 x 219.77 um2
+core area                      (0.486 + 1.476) / 0.52                3.772 mm2
+core, 2:1                      sqrt(3.772 / 2) by twice that         2,749.0 x
+                                                                     1,372.1 um
+die                            core and a 10 um margin, on the grid  2,769.1 x
+                                                                     1,394.8 um
+============================== ===================================== ==============
+
+9.3 Floorplan
+-------------
+
+The macros are placed by a script that finds them by master and instance
+path (``flow/macros.tcl``), every one R0 (pins south) or MX (pins north)
+facing a channel, as the table below gives from west to east.
+
+============== ========================================================================
+Region         Contents
+============== ========================================================================
+west zone      score memory (MX) under the score channel, where the score pins enter
+               on the west edge; lattice buffer (MX) facing the north channel, which
+               holds the lattice writer, the AXI slave and the loader under the north
+               pins
+spine          lane, crossbar, token feed and frame control, 300 um wide at least
+token block    two columns of four token memories, MX, R0, MX, R0 from the south, with
+               a 40 um gap between the columns; bank controllers 0 and 1 in the south
+               channel, 2 and 3 in the north one, each between its two memories
+model block    lexicon memories (MX) facing the LM arc and back-off memories (R0) under
+               the north edge across the model channel, which holds the LM unit
+============== ========================================================================
+
+The three channels of the token and model blocks share the height left by the
+memories: (1,372.1 - 4 x 118.78 - 2 x 191.34 - 2 x 10) / 3 = 164.8 um each.
+Every memory keeps a 20 um keep-out on its pin edge, and the back-to-back rows
+have a blockage between them, which no cell could be reached in. The 800
+capture flops of the memory outputs are fixed in rows just outside the
+keep-outs, in pin order (``flow/capture.tcl``), because the access time leaves
+under 1 ns of the cycle and an output may load only 64 fF. No pin lies on an
+edge span that a memory touches.
