@@ -197,7 +197,11 @@ slew-check-fault: $(BUILD)/3_global_place.def
 # design, then the sign-off command. Every step runs, and any failure fails
 # the target at the end.
 signoff: place-check final
+	python3 scripts/power_sources.py $(BUILD)/final/vdec.def $(BUILD)/vdec.power.toml
+	cmp $(BUILD)/vdec.power.toml signoff/vdec.power.toml || \
+	    { echo "signoff/vdec.power.toml differs from the layout's straps"; exit 1; }
 	@status=0; \
+	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(BUILD)/final/vdec.v || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec.toml || status=1; \
@@ -236,8 +240,10 @@ equiv: $(BUILD)/5_place.def
 # Chain lengths come from the stitching report, one plusarg a chain
 SCAN_LENGTHS = $(shell awk '{n[$$1]++} END {for (c in n) printf "+chain%s=%d ", c, n[c]}' $(BUILD)/scan_chains.txt)
 
+SCAN_NETLIST ?= $(BUILD)/5_place.v
+
 scan-shift: $(BUILD)/5_place.def
-	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(BUILD)/5_place.v tests/scan/vdec_scan_tb.sv --top vdec_scan_tb $(SCAN_LENGTHS),$(BUILD)/scan_shift.log)
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(SCAN_NETLIST) tests/scan/vdec_scan_tb.sv --top vdec_scan_tb $(SCAN_LENGTHS),$(BUILD)/scan_shift.log)
 	@grep -h "SCAN" $(BUILD)/scan_shift.log
 	@grep -q "^SCAN PASS" $(BUILD)/scan_shift.log
 
@@ -260,7 +266,7 @@ xcheck: $(BUILD)/5_place.def
 	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(RTL_FILES) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_rtl.log)
 	@grep -h "^XCHECK" $(BUILD)/xcheck_rtl.log
 	@grep -q "^XCHECK PASS" $(BUILD)/xcheck_rtl.log
-	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(BUILD)/5_place.v $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_netlist.log)
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(SCAN_NETLIST) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_netlist.log)
 	@grep -h "^XCHECK" $(BUILD)/xcheck_netlist.log
 	@grep -q "^XCHECK PASS" $(BUILD)/xcheck_netlist.log
 

@@ -147,9 +147,10 @@ foreach {below above} $stacked {
     odb::dbBlockage_create $block [$below xMin] [$below yMax] [[$block getCoreArea] xMax] [$above yMin]
 }
 
-# Rows end at the macros, and the row next to each macro goes, so that no
-# rail lies on a macro edge
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 10.0
+# Rows end 4 um short of the macros on every side, so that no rail lies on
+# a macro edge and no cell or fill brings its N-well near a memory's own
+# (rule NW.b1 fired at the memories' corners with 2 um)
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0 -row_min_width 10.0
 
 # Every macro of the netlist has a place
 foreach inst [$block getInsts] {

@@ -42,7 +42,7 @@ set macro_halo       20.0
 set macro_gap        10.0
 set min_channel      120.0
 set min_spine        300.0
-set column_gap       40.0
+set column_gap       100.0
 
 # Extents of the first floorplan on a 2,900 by 1,450 um core, scaled to the
 # real core. The west zone and the spine share the west 1,270 um.
@@ -141,7 +141,7 @@ set hold_area_budget     0.06
 set hold_area_limit      0.10
 
 # Routing capacity held back on the lower layers, which carry the pin access
-set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 set route_time_limit  3600

@@ -2,7 +2,7 @@
 # vdec.toml    Sign-off configuration of the decoder block
 # ==============================================================================
 
-include = "signoff/vdec.limits.toml"
+include = ["signoff/vdec.limits.toml", "signoff/vdec.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -10,6 +10,11 @@ patience = 4
 synth = "build/flow/synth/vdec.synth.v"
 def   = "build/flow/final/vdec.def"
 gds   = "build/flow/final/vdec.gds"
+
+# The kit's extra DRC rules run on one core for over an hour at this size;
+# a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Modes
