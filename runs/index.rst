@@ -59,3 +59,13 @@ standard cells as placed, without the macros.
      - not run
      - not run
      - 30,677
+   * - route-1
+     - 518d91c
+     - routed, partial sign-off
+     - 1
+     - +0.335
+     - 0.00
+     - +0.050 (fast)
+     - 1,700 tracks
+     - 0 (router)
+     - 33,680
