@@ -60,12 +60,12 @@ covers it. Runs are described in the testbench (``tb/vdec_tb.sv``) and in
      - SRAM hold is 1.0 and 0.9 ns at the slow corner; a 0.5 ns clock lead still misses and breaks the skew limit.
      - medium
      - Corrected hold figures; bit masks tied high; SRAM clocks balanced with the register leaves; hold cells budgeted at up to 6% of cell area.
-     - first routed run (hold-buffer area, skew and insertion); open until that run
+     - run route-1 and ``make signoff`` (``scripts/check_clock.tcl``): 1,251 hold buffers, 2.5% of the cell area; clk insertion 2.36 ns and skew 0.27 ns over register and memory clock pins
    * - 8
      - The B-step budget rests on unenforced slews: about 600 long X1 nets pass 1.2 ns and fail 0.8 ns.
      - medium
      - The A-step flow repairs maximum transition to 0.8 ns.
-     - placement run (slew at 0.8 ns); the routed A-step check is open until the first routed run
+     - ``scripts/check_slew.tcl`` in ``make signoff``: worst 0.796 ns on the routed database (run route-1). Nets held constant by tie cells are left out of that check and reach 0.96 ns, which the B-step limit of 0.8 ns may flag
    * - 9
      - Lattice pins over the lattice buffer cannot be reached.
      - medium
