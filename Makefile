@@ -139,7 +139,7 @@ clock-check-fault: $(BUILD)/5_place.def
 # Global route with antenna and timing repair
 # ------------------------------------------------------------------------------
 
-$(BUILD)/global_route.inputs: $(BUILD)/6_cts.def flow/global_route.tcl $(FLOW_ROUTE) FORCE
+$(BUILD)/global_route.inputs: $(BUILD)/6_cts.def flow/global_route.tcl flow/tie_trees.tcl $(FLOW_ROUTE) FORCE
 	$(stamp)
 
 $(BUILD)/7_global_route.def: $(BUILD)/global_route.inputs

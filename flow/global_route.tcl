@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts "Hold buffers added on global routes: $added"
 
+source flow/tie_trees.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -35,6 +35,14 @@ proc check_constrained_ports {} {
         if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
         set port [[ord::get_db_block] findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} continue
+
+        # Outputs that a tie cell holds constant have no path to time
+        if {$port ne "NULL" && [$port getIoType] eq "OUTPUT"} {
+            set drivers [lmap iterm [[$port getNet] getITerms] {
+                expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+            }]
+            if {[llength $drivers] == 1 && [string match sg13g2_tie* [lindex $drivers 0]]} continue
+        }
         lappend faults $line
     }
     if {[llength $faults]} {

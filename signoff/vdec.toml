@@ -6,6 +6,10 @@ include = ["signoff/vdec.limits.toml", "signoff/vdec.power.toml"]
 design  = "design.json"
 patience = 4
 
+# The pad ring divides axi_aclk from clk, so their rising edges keep a fixed
+# phase and paths between them are timed as synchronous
+related_clocks = [["axi_aclk", "clk"]]
+
 [files]
 synth = "build/flow/synth/vdec.synth.v"
 def   = "build/flow/final/vdec.def"
@@ -72,3 +76,17 @@ scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and window word is 32 bits wide and the interface ignores the byte offset"
