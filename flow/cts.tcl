@@ -14,10 +14,12 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
 
 # Port buffers, ahead of the tree so that they are legalized with it. The
 # port buffering leaves out the two reset inputs, which sign-off still wants
-# buffered, so they get one each by hand.
+# buffered, so they get one each by hand, kept from later repairs, which
+# otherwise take hand-made buffers out again.
 buffer_ports
 foreach port {rst_n axi_aresetn} {
-    insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer -net_name ${port}_buffered
+    set_dont_touch [insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer \
+                        -net_name ${port}_buffered]
 }
 detailed_placement
 estimate_parasitics -placement
