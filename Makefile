@@ -196,6 +196,7 @@ slew-check-fault: $(BUILD)/3_global_place.def
 # The whole chain from synthesis, the project's own checks on the routed
 # design, then the sign-off command. Every step runs, and any failure fails
 # the target at the end.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: place-check final
 	python3 scripts/power_sources.py $(BUILD)/final/vdec.def $(BUILD)/vdec.power.toml
 	cmp $(BUILD)/vdec.power.toml signoff/vdec.power.toml || \
@@ -204,7 +205,7 @@ signoff: place-check final
 	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(BUILD)/final/vdec.v || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
-	signoff run signoff/vdec.toml || status=1; \
+	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
