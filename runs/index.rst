@@ -69,3 +69,13 @@ standard cells as placed, without the macros.
      - 1,700 tracks
      - 0 (router)
      - 33,680
+   * - signoff-1
+     - c0a7394
+     - GDS, whole sign-off (FAIL)
+     - 1
+     - +0.570
+     - 0.00
+     - +0.052 (fast)
+     - 25 tracks
+     - 0
+     - 33,938
