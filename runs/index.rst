@@ -76,6 +76,6 @@ standard cells as placed, without the macros.
      - +0.570
      - 0.00
      - +0.052 (fast)
-     - 25 tracks
+     - 3 tracks
      - 0
      - 33,938
