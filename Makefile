@@ -19,7 +19,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc
 
-.PHONY: all ci scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -207,6 +207,23 @@ signoff: place-check final
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+# ------------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+handoff: final
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/vdec.gds $(BUILD)/final/vdec.v $(BUILD)/final/vdec.spef $(HANDOFF)/
+	grep -v "^set_driving_cell" constraints/vdec_func.sdc > $(HANDOFF)/vdec_func.sdc
+	grep -v "^set_driving_cell" constraints/vdec_shift.sdc > $(HANDOFF)/vdec_shift.sdc
+	@for corner in slow typ fast; do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
+	        > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
