@@ -79,3 +79,13 @@ standard cells as placed, without the macros.
      - 3 tracks
      - 0
      - 33,938
+   * - signoff-2
+     - d2a7c74
+     - GDS, whole sign-off (PASS)
+     - 1
+     - +0.692
+     - 0.00
+     - +0.059 (fast)
+     - 28 tracks
+     - 0
+     - 33,408
