@@ -117,7 +117,7 @@ detailed-place: $(BUILD)/5_place.def
 
 FLOW_ROUTE := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_pads.tcl
 
-$(BUILD)/cts.inputs: $(BUILD)/5_place.def flow/cts.tcl $(FLOW_ROUTE) FORCE
+$(BUILD)/cts.inputs: $(BUILD)/5_place.def flow/cts.tcl flow/tie_trees.tcl $(FLOW_ROUTE) FORCE
 	$(stamp)
 
 $(BUILD)/6_cts.def: $(BUILD)/cts.inputs

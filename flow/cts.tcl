@@ -396,6 +396,10 @@ foreach inst [$block getInsts] {
 puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 of cells" \
           $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 
+# Tie trees of this stage's repairs go before the first global route, so that
+# it sees their tie cells
+set tie_prefix tie_tree_cts
+source flow/tie_trees.tcl
 detailed_placement
 check_placement -verbose
 

@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts "Hold buffers added on global routes: $added"
 
+set tie_prefix tie_tree_route
 source flow/tie_trees.tcl
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,7 @@ set db     [ord::get_db]
 set masters [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
 set pins    [dict create 1 L_HI 0 L_LO]
 set tie_fanout 8
+if {![info exists tie_prefix]} { set tie_prefix tie_tree }
 
 proc tree_output {inst} {
     foreach iterm [$inst getITerms] {
@@ -87,8 +88,8 @@ foreach value {0 1} {
     set group [lsort -integer -index 2 [lsort -integer -index 1 $group]]
     for {set first 0} {$first < [llength $group]} {incr first $tie_fanout} {
         set members [lrange $group $first [expr {$first + $tie_fanout - 1}]]
-        set tie [odb::dbInst_create $block [dict get $masters $value] tie_tree_$ties]
-        set tie_net [odb::dbNet_create $block tie_tree_${ties}_out]
+        set tie [odb::dbInst_create $block [dict get $masters $value] ${tie_prefix}_$ties]
+        set tie_net [odb::dbNet_create $block ${tie_prefix}_${ties}_out]
         [$tie findITerm [dict get $pins $value]] connect $tie_net
         set xs {}
         set ys {}
