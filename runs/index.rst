@@ -89,3 +89,13 @@ standard cells as placed, without the macros.
      - 28 tracks
      - 0
      - 33,408
+   * - signoff-3
+     - 3ae57fc
+     - GDS, whole sign-off (PASS)
+     - 1
+     - +0.654
+     - 0.00
+     - +0.058 (fast)
+     - 5 tracks
+     - 0
+     - 33,686
