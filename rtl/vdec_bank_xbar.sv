@@ -1,5 +1,5 @@
 // ============================================================================
-// vdec_bank_xbar.sv Round-robin update crossbar to the hash banks
+// vdec_bank_xbar.sv Round-robin update crossbar to the set controllers
 // ============================================================================
 
 module vdec_bank_xbar #(
@@ -11,47 +11,42 @@ module vdec_bank_xbar #(
     input  logic [LANES+1:0]           upd_valid,
     output logic [LANES+1:0]           upd_ready,
     input  logic [LANES+1:0][63:0]     upd_token,
-    input  logic [LANES+1:0][1:0]      upd_bank,
+    input  logic [LANES+1:0]           upd_pair,
     input  logic [LANES+1:0][7:0]      upd_slot,
 
-    output logic [3:0]                 req_valid,
-    input  logic [3:0]                 req_ready,
-    output logic [3:0][63:0]           req_token,
-    output logic [3:0][7:0]            req_slot,
+    output logic [1:0]                 req_valid,
+    input  logic [1:0]                 req_ready,
+    output logic [1:0][63:0]           req_token,
+    output logic [1:0][7:0]            req_slot,
 
     output logic                       xbar_idle
 );
 
-    localparam int REQUESTERS  = LANES + 2;
-    localparam int INDEX_WIDTH = $clog2(REQUESTERS);
+    localparam int REQUESTERS = LANES + 2;
 
-    logic [3:0][REQUESTERS-1:0]  request;
-    logic [3:0][REQUESTERS-1:0]  above;
-    logic [3:0][REQUESTERS-1:0]  grant;
-    logic [3:0][INDEX_WIDTH-1:0] grant_index;
-    logic [3:0][INDEX_WIDTH-1:0] last_grant;
+    logic [1:0][REQUESTERS-1:0] request;
+    logic [1:0][REQUESTERS-1:0] above;
+    logic [1:0][REQUESTERS-1:0] pick;
+    logic [1:0][REQUESTERS-1:0] grant;
+    logic [1:0][REQUESTERS-1:0] last_grant;
+    logic                       passed;
 
     // ------------------------------------------------------------------------
-    // Arbitration for each bank
+    // Arbitration for each set controller
     // ------------------------------------------------------------------------
 
     // Requesters above the last grant go first, then the lowest from 0
     always_comb begin
-        for (int bank = 0; bank < 4; bank++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+            passed = 1'b0;
             for (int index = 0; index < REQUESTERS; index++) begin
-                request[bank][index] = upd_valid[index] & (upd_bank[index] == 2'(bank));
-                above[bank][index]   = request[bank][index] & (INDEX_WIDTH'(index) > last_grant[bank]);
+                request[pair][index] = upd_valid[index] & (upd_pair[index] == pair[0]);
+                above[pair][index]   = request[pair][index] & passed;
+                passed               = passed | last_grant[pair][index];
             end
 
-            grant[bank]       = '0;
-            grant_index[bank] = '0;
-            for (int index = REQUESTERS - 1; index >= 0; index--) begin
-                if (above[bank][index] || (request[bank][index] && !(|above[bank]))) begin
-                    grant[bank]        = '0;
-                    grant[bank][index] = 1'b1;
-                    grant_index[bank]  = INDEX_WIDTH'(index);
-                end
-            end
+            pick[pair]  = (|above[pair]) ? above[pair] : request[pair];
+            grant[pair] = pick[pair] & (~pick[pair] + REQUESTERS'(1));
         end
     end
 
@@ -59,9 +54,9 @@ module vdec_bank_xbar #(
         if (!rst_n) begin
             last_grant <= '0;
         end else begin
-            for (int bank = 0; bank < 4; bank++) begin
-                if (req_valid[bank] && req_ready[bank]) begin
-                    last_grant[bank] <= grant_index[bank];
+            for (int pair = 0; pair < 2; pair++) begin
+                if (req_valid[pair] && req_ready[pair]) begin
+                    last_grant[pair] <= grant[pair];
                 end
             end
         end
@@ -72,24 +67,22 @@ module vdec_bank_xbar #(
     // ------------------------------------------------------------------------
 
     always_comb begin
-        for (int bank = 0; bank < 4; bank++) begin
-            req_valid[bank] = |request[bank];
-            req_token[bank] = '0;
-            req_slot[bank]  = '0;
+        for (int pair = 0; pair < 2; pair++) begin
+            req_valid[pair] = |request[pair];
+            req_token[pair] = '0;
+            req_slot[pair]  = '0;
             for (int index = 0; index < REQUESTERS; index++) begin
-                req_token[bank] = req_token[bank] | ({64{grant[bank][index]}} & upd_token[index]);
-                req_slot[bank]  = req_slot[bank] | ({8{grant[bank][index]}} & upd_slot[index]);
+                req_token[pair] = req_token[pair] | ({64{grant[pair][index]}} & upd_token[index]);
+                req_slot[pair]  = req_slot[pair] | ({8{grant[pair][index]}} & upd_slot[index]);
             end
         end
     end
 
-    // A requester addresses one bank, so its ready is that bank's acceptance
+    // A requester addresses one set controller, so its ready is that
+    // controller's acceptance
     always_comb begin
         for (int index = 0; index < REQUESTERS; index++) begin
-            upd_ready[index] = 1'b0;
-            for (int bank = 0; bank < 4; bank++) begin
-                upd_ready[index] = upd_ready[index] | (grant[bank][index] & req_ready[bank]);
-            end
+            upd_ready[index] = grant[upd_pair[index]][index] & req_ready[upd_pair[index]];
         end
     end
 
