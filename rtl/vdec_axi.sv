@@ -115,8 +115,8 @@ module vdec_axi #(
     // Core state sampling
     // ------------------------------------------------------------------------
 
-    // Both inputs fall asynchronously with the core reset, so they pass two
-    // flops before use. No reset here, so that an access right after an AXI
+    // Both inputs pass two flops, which set the SLVERR window of a core reset
+    // in AXI cycles. No reset here, so that an access right after an AXI
     // reset sees the true core state.
     logic core_up_meta;
     logic core_up_sync;

@@ -16,12 +16,14 @@ module vdec_loader (
 
     output logic        cmd_start,
     output logic        cmd_end,
+    output logic [15:0] cmd_end_frames,
     input  logic        st_active,
     input  logic        st_end_pending,
     input  logic        st_done,
     input  logic [15:0] st_frames,
+    input  logic [15:0] st_started,
     input  logic [15:0] st_tokens,
-    input  logic [15:0] st_collisions,
+    input  logic [15:0] st_evictions,
     input  logic [15:0] st_lm_misses,
 
     output logic        ld_lex_req,
@@ -43,28 +45,23 @@ module vdec_loader (
     localparam logic [3:0] REG_STATUS     = 4'd2;
     localparam logic [3:0] REG_FRAMES     = 4'd3;
     localparam logic [3:0] REG_LM_MISSES  = 4'd7;
-    localparam logic [3:0] REG_COLLISIONS = 4'd8;
+    localparam logic [3:0] REG_EVICTIONS  = 4'd8;
     localparam logic [3:0] REG_TOKENS     = 4'd9;
 
     // ------------------------------------------------------------------------
-    // Request sampling
+    // Request arming
     // ------------------------------------------------------------------------
 
-    // The request comes from the AXI domain, whose reset drops it at any
-    // time, so it is sampled by one flop before it steers the state. The
-    // sample resets high, so that only a real low sample arms the loader.
-    logic creq_sampled;
+    // A request still pending from before a core reset is answered by the
+    // slave with SLVERR, so only a request that rises after a low sample is
+    // taken
     logic armed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            creq_sampled <= 1'b1;
-            armed        <= 1'b0;
-        end else begin
-            creq_sampled <= creq;
-            if (!creq_sampled) begin
-                armed <= 1'b1;
-            end
+            armed <= 1'b0;
+        end else if (!creq) begin
+            armed <= 1'b1;
         end
     end
 
@@ -88,16 +85,17 @@ module vdec_loader (
         backoff        = ~creq_addr[13] & creq_addr[12];
         low_half_write = creq_write & ~backoff & ~creq_addr[2];
 
+        // END may not ask for fewer frames than were already started
         command       = creq_wdata[1:0];
         command_error = (&command) |
                         (command[0] & st_active) |
-                        (command[1] & (~st_active | st_end_pending));
+                        (command[1] & (~st_active | st_end_pending | (creq_wdata[31:16] < st_started)));
 
         case (creq_addr[5:2])
             REG_STATUS:     register_rdata = {29'd0, st_done, st_end_pending, st_active};
             REG_FRAMES:     register_rdata = {16'd0, st_frames};
             REG_LM_MISSES:  register_rdata = {16'd0, st_lm_misses};
-            REG_COLLISIONS: register_rdata = {16'd0, st_collisions};
+            REG_EVICTIONS:  register_rdata = {16'd0, st_evictions};
             REG_TOKENS:     register_rdata = {16'd0, st_tokens};
             default:        register_rdata = 32'd0;
         endcase
@@ -118,7 +116,9 @@ module vdec_loader (
     logic        read_valid;
 
     assign idle = ~cack & ~committing & ~reading;
-    assign take = idle & armed & creq_sampled;
+    // Every field of the request is taken in the cycle of take, so that an
+    // AXI reset later in the access cannot change the address or data
+    assign take = idle & armed & creq;
 
     always_comb begin
         read_word  = read_lm ? ld_lm_rdata : ld_lex_rdata;
@@ -173,25 +173,30 @@ module vdec_loader (
     // Response and memory request fields
     // ------------------------------------------------------------------------
 
+    logic [9:0]  request_address;
+    logic [31:0] request_data;
+
     always_ff @(posedge clk) begin
         if (take) begin
-            cack_err   <= window ? st_active : (creq_write & command_error);
-            cack_rdata <= register_rdata;
-            ld_lex_we  <= creq_write;
-            ld_lm_sel  <= backoff;
-            read_lm    <= ~lexicon;
-            read_high  <= creq_addr[2] & ~backoff;
+            cack_err        <= window ? st_active : (creq_write & command_error);
+            cack_rdata      <= register_rdata;
+            ld_lex_we       <= creq_write;
+            ld_lm_sel       <= backoff;
+            read_lm         <= ~lexicon;
+            read_high       <= creq_addr[2] & ~backoff;
+            request_address <= lexicon ? creq_addr[12:3] :
+                               backoff ? {2'b00, creq_addr[9:2]} : {1'b0, creq_addr[11:3]};
+            request_data    <= creq_wdata;
         end else if (reading & read_valid) begin
             cack_rdata <= read_high ? read_word[63:32] : read_word[31:0];
         end
     end
 
-    // Address and data come straight from the request, which holds them until
-    // it is answered
-    assign ld_lm_we     = ld_lex_we;
-    assign ld_lex_addr  = creq_addr[12:3];
-    assign ld_lex_wdata = {creq_wdata, staging};
-    assign ld_lm_addr   = backoff ? {1'b0, creq_addr[9:2]} : creq_addr[11:3];
-    assign ld_lm_wdata  = {creq_wdata, ld_lm_sel ? creq_wdata : staging};
+    assign ld_lm_we       = ld_lex_we;
+    assign ld_lex_addr    = request_address;
+    assign ld_lex_wdata   = {request_data, staging};
+    assign ld_lm_addr     = request_address[8:0];
+    assign ld_lm_wdata    = {request_data, ld_lm_sel ? request_data : staging};
+    assign cmd_end_frames = request_data[31:16];
 
 endmodule

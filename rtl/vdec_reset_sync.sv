@@ -12,15 +12,11 @@ module vdec_reset_sync (
     logic stage1;
     logic stage2;
 
-    // assert at once, release two edges later
-    always_ff @(posedge clk or negedge reset_n_async) begin
-        if (!reset_n_async) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // Both edges of the pin pass the two flops, which have no reset of their
+    // own, so that every register behind them is cleared on a clock edge
+    always_ff @(posedge clk) begin
+        stage1 <= reset_n_async;
+        stage2 <= stage1;
     end
 
     // scan controls the reset directly in test mode

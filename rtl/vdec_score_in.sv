@@ -18,8 +18,7 @@ module vdec_score_in #(
 
     output logic                   score_frame_ready,
     output logic                   score_frame_half,
-    input  logic                   score_release,
-    output logic                   score_at_boundary
+    input  logic                   score_release
 );
 
     // ------------------------------------------------------------------------
@@ -49,8 +48,8 @@ module vdec_score_in #(
     // Framing
     // ------------------------------------------------------------------------
 
-    // Discarding starts at reset, so that a frame cut by a core reset is
-    // dropped up to and including its last beat
+    // A frame cut by a core reset leaves a short remainder, which the
+    // beat count drops like any short frame
     logic       discarding;
     logic [6:0] beat_count;
     logic [1:0] frames_held;
@@ -69,7 +68,7 @@ module vdec_score_in #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            discarding  <= 1'b1;
+            discarding  <= 1'b0;
             beat_count  <= 7'd0;
             frames_held <= 2'd0;
             oldest_half <= 1'b0;
@@ -97,7 +96,6 @@ module vdec_score_in #(
 
     assign score_frame_ready = frames_held != 2'd0;
     assign score_frame_half  = oldest_half;
-    assign score_at_boundary = (beat_count == 7'd0) & ~keep;
 
     // ------------------------------------------------------------------------
     // Score memory writes
