@@ -9,13 +9,15 @@ Plan review findings
 1 Result
 ========
 
-The plan was reviewed before design work by reviewers who took no part in it
-and had only the requirements and the plan. They worked concrete cases through
-it and reported eleven faults, each with a failing case. The plan was fixed for
-each of them. The table below gives every finding, its severity, the fix now in
-the specification, and the testbench run (``+test=NAME``) or flow run that
-covers it. Runs are described in the testbench (``tb/vdec_tb.sv``) and in
-``runs/``.
+The plan was reviewed twice by reviewers who took no part in it and had only
+the requirements and the plan. They worked concrete cases through it and
+reported each fault with its failing case. The first review, before design
+work, gave findings 1 to 11. The second, of the design as built, gave findings
+12 to 17, each of which held for the signed-off RTL. The plan was fixed for
+every finding. The table below gives every finding, its severity, the fix now
+in the specification, and the testbench run (``+test=NAME``), model check or
+flow run that covers it. Runs are described in the testbench
+(``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,33 @@ covers it. Runs are described in the testbench (``tb/vdec_tb.sv``) and in
      - medium
      - The throughput goal is per lane (frame cycles times lanes at most 3,000).
      - locked goal lane_cycles; trial synthesis record in ``runs/``
+   * - 12
+     - A noisy frame, in which every arc of every active token adds more than BEAM to a cost normalized to the previous best, fails the beam test everywhere and loses the utterance.
+     - high
+     - Each frame's threshold is the cost of the best ordinary arc of the previous frame's best token plus BEAM, found by a probe through lane 0 before the scan. Both beam tests use it.
+     - bench ``noisy`` (arcs of the noisy frame 1,200 or more above BEAM 1,000), with the traceback compared with the model's exact store
+   * - 13
+     - Resets asserted asynchronously change SRAM address and enable registers (address hold 0.9 ns) and loader command registers between clock edges, which corrupts a macro or a command. Timing analysis checks only the release.
+     - high
+     - Both edges of each reset pass through a two-stage synchronizer in its own domain. Reset must be held four cycles with the clock running, and the SLVERR window is restated.
+     - reset timing bench (``make reset-timing``, seen failing with ``make reset-timing-fault``), and the reset runs of the bench
+   * - 14
+     - 16-bit record numbers reach 0xFFFF (none) after about 546 frames and then wrap, so the host ends the traceback early or follows the wrong record.
+     - high
+     - Records are numbered modulo 65,535, and a token whose backpointer is 32,768 records old writes a continuation record first. The host follows the latest record with the number.
+     - bench ``records`` (over 65,535 records, traceback through a continuation); model check of numbering and continuation ages 32,767 and 32,768
+   * - 15
+     - END does not say which score frames belong to the utterance, so a frame that is complete, partly received or in the engine when END is written is lost or decoded in the wrong utterance.
+     - high
+     - CONTROL [31:16] gives the utterance's frame count. The decoder starts exactly that many frames and holds later ones for the next START. A count below the frames started gets SLVERR.
+     - bench ``utterance`` (END before the frames arrive, and after the next utterance's first frame is complete) and ``axi_errors`` (END count below the frames started)
+   * - 16
+     - A token whose slot holds another key is dropped when it costs more, so about a quarter of the tokens inside the beam are lost at the specified load, and no count shows it.
+     - medium
+     - Two-way sets of sorted tokens with a set hash, two set controllers, and EVICTIONS in place of COLLISIONS. The model checks recognition against an exact store.
+     - bench ``sets`` (EVICTIONS within the model's range, a path that a one-way store loses), and the model's accuracy report
+   * - 17
+     - After every core reset the score input discards up to the next ``score_last``, so a complete frame sent after a reset between frames is lost.
+     - medium
+     - The input counts beats from zero after a release. The cut remainder of a frame is discarded as a short frame.
+     - bench ``reset_core`` (a frame sent right after a reset between frames is decoded)

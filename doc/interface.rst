@@ -71,36 +71,41 @@ scan_out       out   8     both       scan chain outputs, 0 in functional use
 The rising edges of ``axi_aclk`` coincide with every other rising edge of
 ``clk``. Paths between the two domains are synchronous.
 
-Each reset is asserted asynchronously and released synchronously inside the
-block, two cycles of its own clock after the pin rises. A reset must be held
-low for at least four cycles of its own clock. The effect of each reset alone
-is given in the table below.
+Each reset pin is synchronized to its own clock for both edges. The internal
+reset asserts at the second rising edge of the clock after the pin falls and
+releases at the second rising edge after the pin rises. A reset must be held
+low for at least four cycles of its own clock with that clock running, at
+power-on too. With ``test_mode`` at 1 the pin drives the internal reset
+directly. The effect of each reset alone is given in the table below.
 
 ============ ==================================================================
 Reset        Effect
 ============ ==================================================================
 rst_n        The decoder is idle, the lanes and queues are flushed and the
              token store is unusable until the next utterance start.
-             ``score_ready`` and ``lat_valid`` are low while the reset is
-             active. After the release the score input discards beats up to
-             and including the next beat with ``score_last`` set, and the
-             lattice stream starts on a whole record (entries of a record that
-             was cut are not sent). The lexicon and language-model memories
-             keep their contents. Score frames and lattice entries held in the
-             block are lost. AXI accesses to core resources (section 3) get
-             SLVERR and have no effect from the fall of ``rst_n`` until at
-             most four ``axi_aclk`` cycles after its rise. An access that
-             starts in the fifth cycle after the rise or later is served.
+             ``score_ready`` and ``lat_valid`` are low while the internal
+             reset is asserted. After the release the score input counts beats
+             from zero, as at any frame start (section 2.3), and the lattice
+             stream starts on a whole record (entries of a record that was cut
+             are not sent). The lexicon and language-model memories keep their
+             contents. Score frames and lattice entries held in the block are
+             lost. An AXI access to a core resource (section 3) that is
+             answered once ``rst_n`` has been low for four ``axi_aclk`` cycles
+             or more gets SLVERR and has no effect. One answered earlier may
+             be served normally. The window ends at most four ``axi_aclk``
+             cycles after the rise, and an access that starts in the fifth
+             cycle after the rise or later is served.
 axi_aresetn  The AXI slave is idle and ``axi_awready``, ``axi_wready``,
              ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low while
-             the reset is active. BEAM, START_STATE and LM_SEED return to their
+             the internal reset is asserted. BEAM, START_STATE and LM_SEED return to their
              defaults. The core runs on with the configuration that it sampled
              at utterance start. An access that had not been answered when the
              reset fell may or may not have taken effect.
 ============ ==================================================================
 
 The block accepts a transfer on a port only while the logic behind it is out
-of reset. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+of its internal reset. ``scan_en`` and ``test_mode`` must be 0 in functional
+use.
 
 2.3 Score stream
 ----------------
@@ -115,23 +120,33 @@ A frame is complete when 128 beats have been taken and the last of them has
 frame, which is discarded. If beat 127 lacks ``score_last``, the input discards
 beats up to and including the next beat with ``score_last`` set. The block holds
 two complete frames; ``score_ready`` stays low while both are held and not yet
-decoded. The input takes at most one beat every two cycles. After every
-release of ``rst_n``, power-on included, the input discards beats up to and
-including the next beat with ``score_last`` set, because it cannot know
-whether the engine was in the middle of a frame; the engine therefore sends
-one beat with ``score_last`` set, or a whole frame that is discarded, after a
-core reset. Frames are decoded
+decoded. The input takes at most one beat every two cycles. Frames are decoded
 in the order in which they were completed, whether or not an utterance was
 active when they arrived.
+
+After every release of ``rst_n``, power-on included, the input counts beats
+from zero. A complete frame sent after the release is kept, so the engine
+needs no extra beat. The remainder of a frame that the reset cut is shorter
+than 128 beats and is discarded as a short frame, and a run of more than 128
+beats without ``score_last`` is discarded up to its next ``score_last``, as
+above.
 
 2.4 Lattice stream
 ------------------
 
 Every record is two 32-bit entries, sent in order, the second with
 ``lat_last`` set. ``lat_data`` and ``lat_last`` hold while ``lat_valid`` is set
-and ``lat_ready`` is low. Records are numbered from 0 at each utterance start
-in the order in which they are sent; the number wraps at 65,536. The formats
-are given in section 5.
+and ``lat_ready`` is low. The formats are given in section 5.
+
+Records are numbered from 0 at each utterance start in the order in which they
+are sent, frame, continuation and final records included, modulo 65,535. The
+record after number 0xFFFE is number 0, and 0xFFFF never numbers a record.
+A backpointer ``n`` in a record names the latest record numbered ``n`` that
+was sent before it, and 0xFFFF names none. The block keeps every backpointer
+less than 32,768 records plus one frame's records old, using continuation
+records (specification, section 3.6), so this rule is never ambiguous. The
+host finds the words of the best path by following the final record's
+backpointer through word and continuation records until it reaches 0xFFFF.
 
 3 Registers
 ===========
@@ -149,7 +164,8 @@ Address Name         Type  Side  Reset        Fields
 ======= ============ ===== ===== ============ ================================
 0x0000  ID           RO    AXI   0x564401LL   [31:16] 0x5644, [15:8] version 1,
                                               [3:0] LANES (LL in the reset)
-0x0004  CONTROL      WO    core  .            [0] START, [1] END
+0x0004  CONTROL      WO    core  .            [0] START, [1] END,
+                                              [31:16] FRAMES_END
 0x0008  STATUS       RO    core  0x0          [0] ACTIVE, [1] END_PENDING,
                                               [2] DONE
 0x000C  FRAMES       RO    core  0x0          [15:0] frames decoded
@@ -158,7 +174,8 @@ Address Name         Type  Side  Reset        Fields
                                               [23:16] LM state
 0x0018  LM_SEED      RW    AXI   0x0          [8:0] LM hash seed
 0x001C  LM_MISSES    RO    core  0x0          [15:0] word ends dropped
-0x0020  COLLISIONS   RO    core  0x0          [15:0] slot collisions
+0x0020  EVICTIONS    RO    core  0x0          [15:0] tokens evicted from
+                                              sets
 0x0024  TOKENS       RO    core  0x0          [15:0] tokens of the last frame
 ======= ============ ===== ===== ============ ================================
 
@@ -192,24 +209,41 @@ to:
 * an access to a core resource while the core is in reset (section 2.2),
 * an access to a model window while STATUS.ACTIVE is 1,
 * a CONTROL write that sets both bits, START while ACTIVE is 1, or END while
-  ACTIVE is 0 or END_PENDING is 1.
+  ACTIVE is 0 or END_PENDING is 1,
+* END with FRAMES_END lower than the number of frames already started in the
+  utterance, which is FRAMES, plus one while a frame is being decoded.
 
-A CONTROL write of 0 gets OKAY and has no effect. CONTROL reads as 0.
+A CONTROL write of 0 gets OKAY and has no effect, whatever FRAMES_END holds.
+FRAMES_END is ignored with START. CONTROL reads as 0.
 
 3.3 Commands and status
 -----------------------
 
 START clears the token store (256 cycles), clears FRAMES, LM_MISSES,
-COLLISIONS, TOKENS, DONE and the record number, samples BEAM, START_STATE and
-LM_SEED, inserts the start token and sets ACTIVE. END sets END_PENDING. The
-end scan runs once the decoder is between frames, no complete score frame is
-held, and the score input is at a frame boundary (no beat of an unfinished
-frame taken). When the final record has been written to the lattice buffer,
-ACTIVE and END_PENDING fall and DONE is set.
+EVICTIONS, TOKENS, DONE and the record number, samples BEAM, START_STATE and
+LM_SEED, inserts the start token and sets ACTIVE.
 
-The counters LM_MISSES and COLLISIONS saturate at 0xFFFF. FRAMES counts the
-frames decoded since START and wraps at 65,536. TOKENS is the number of valid
-tokens read in the last frame or end scan.
+END gives the number ``N`` of frames in the utterance in FRAMES_END and sets
+END_PENDING. It may be written at any time while ACTIVE is 1, before, during or
+after the arrival of the ``N`` frames. The decoder starts frames of the
+utterance until it has started ``N`` of them, and before END it starts every
+complete frame. Once ``N`` frames have been started and the last of them has
+drained, the end scan runs. With ``N`` = 0 the end scan runs as soon as the
+start token has been inserted. Complete frames beyond the ``N``-th stay in the
+score buffer and are decoded after the next START, in order. When the final
+record has been written to the lattice buffer, ACTIVE and END_PENDING fall and
+DONE is set.
+
+When the frames of the next utterance follow in the score stream, END must be
+accepted before the decoder starts the next frame, or it gets SLVERR because
+that frame has been started in this utterance. A host that receives the
+response to END before the last beat of frame ``N + 1`` is accepted always
+meets this. An utterance has at most 65,535 frames.
+
+The counters LM_MISSES and EVICTIONS saturate at 0xFFFF. FRAMES counts the
+frames decoded since START. TOKENS is the number of valid tokens read in the
+last frame or end scan. EVICTIONS counts every token that leaves a set of the
+token store (specification, section 3.4).
 
 4 Ordering and concurrent requests
 ==================================
@@ -220,22 +254,32 @@ given in the table below.
 =========================== ===================================================
 Case                        Outcome
 =========================== ===================================================
-updates to one token slot   The slot ends the frame holding the lowest of all
-                            updates that reached it in the total order (cost,
-                            lexicon state, LM state, word, backpointer),
-                            whatever their order, lane or delay. The lattice
-                            does not depend on arrival order.
-bank conflicts              Free order. Lanes and the LM unit may wait for a
-                            bank; only the cycle count changes.
+updates to one token set    The set ends the frame holding the two keys whose
+                            lowest updates are lowest in the total order (cost,
+                            lexicon state, LM state, word, backpointer), each
+                            with its lowest update, sorted, whatever their
+                            order, lane or delay. The lattice does not depend
+                            on arrival order.
+set conflicts               Free order. Lanes and the LM unit may wait for a
+                            set controller. Only the cycle count changes.
 LM walks                    Free order. Two walks run interleaved and finish in
                             any order; the tokens that they produce are slot
                             updates like any other.
-COLLISIONS                  Counts each update that found a valid token of
-                            another key in its slot. With several updates of
-                            different keys in one slot the count depends on
-                            their order; it is at least 1 for every slot that
-                            received two keys and at most the number of
-                            updates.
+EVICTIONS                   Counts each token that leaves a set. The count
+                            depends on the order of arrival. For each frame it
+                            is at least the sum of ``keys - 2`` and at most the
+                            sum of ``updates - 2`` over the sets that received
+                            more than two keys. Sets with one or two keys never
+                            count.
+END and score frames        The first ``N`` frames started after START belong
+                            to the utterance, whenever END arrives. A frame
+                            that is complete, partly received or in the
+                            engine when END is written goes to this utterance
+                            if it is among them and to the next one otherwise.
+END during a frame          END with ``N`` equal to the frames started,
+                            counting the frame being decoded, is accepted and
+                            the end scan follows the drain of that frame. END
+                            with a lower ``N`` gets SLVERR and has no effect.
 model write while decoding  SLVERR, no effect (section 3.2).
 write and read pending      The slave serves one access at a time. When a
 together on AXI             write (address and data both received) and a read
@@ -252,24 +296,28 @@ AXI reset during access     The access may or may not take effect.
 ================
 
 Records are written when the token feed reads tokens, in frame order and, in
-each frame, in slot order, followed by the frame record. The end scan writes
-its word records, its frame record and then the final record. The formats are
-listed in the table below. ``frame`` is the frame number (0 for the first frame
+each frame, in scan order, followed by the frame record. A token may write a
+continuation record and then a word record. The end scan writes its
+continuation and word records, its frame record and then the final record.
+The formats are listed in the table below. ``frame`` is the frame number (0 for the first frame
 after START, the number of decoded frames for the end scan). Costs are
 normalized costs (specification, section 3.5).
 
-========== ============================================= =======================================
-Record     First entry                                   Second entry (``lat_last`` = 1)
-========== ============================================= =======================================
-word       [31:30] 0, [29:28] 0, [27:16] word,           [31:16] frame, [15:0] backpointer
-           [15:0] cost                                   that the token carried
-frame      [31:30] 1, [29:16] 0, [15:0] offset           [31:16] frame, [15:0] tokens read
-final      [31:30] 2, [29:24] 0, [23:16] LM state,       [31:16] frame, [15:0] backpointer
-           [15:0] cost                                   of the best token
-========== ============================================= =======================================
+============ ============================================= =======================================
+Record       First entry                                   Second entry (``lat_last`` = 1)
+============ ============================================= =======================================
+word         [31:30] 0, [29:28] 0, [27:16] word,           [31:16] frame, [15:0] backpointer
+             [15:0] cost                                   that the token carried
+frame        [31:30] 1, [29:16] 0, [15:0] offset           [31:16] frame, [15:0] tokens read
+final        [31:30] 2, [29:24] 0, [23:16] LM state,       [31:16] frame, [15:0] backpointer
+             [15:0] cost                                   of the best token
+continuation [31:30] 3, [29:0] 0                           [31:16] frame, [15:0] backpointer
+                                                           that the token carried
+============ ============================================= =======================================
 
-A backpointer of 0xFFFF means none. The best token of the end scan is the first
-token in slot order with the lowest normalized cost, and the final record gives
-its backpointer after the substitution of section 3.5 of the specification.
-With no token in the end scan the final record has LM state 0, cost 0xFFFF and
-backpointer 0xFFFF.
+A backpointer of 0xFFFF means none. A continuation record carries a path
+whose last record has grown old (specification, section 3.6) and holds no
+word. The best token of the end scan is the first token in scan order with the
+lowest normalized cost, and the final record gives its backpointer after the
+substitutions of section 3.6 of the specification. With no token in the end
+scan the final record has LM state 0, cost 0xFFFF and backpointer 0xFFFF.

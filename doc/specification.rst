@@ -102,13 +102,18 @@ in ``model/`` implements them.
 3.1 Hashes
 ----------
 
-A token key selects one of four hash banks and one of 256 slots::
+A token key selects one of 512 two-way sets of the token store. The set hash
+and the banks of the two ways are::
 
-    h    = lex[9:0] ^ {lm[7:0], 2'b00} ^ {9'b0, lex[10]}
-    bank = h[1:0]
-    slot = h[9:2]
+    s     = lex[8:0] ^ {lm[7:0], 1'b0} ^ {7'b0, lex[10:9]}
+    pair  = s[0]
+    slot  = s[8:1]
+    bank  = 2 pair + way
 
-The slot order of a frame is increasing ``h``, that is slot-major and bank-minor.
+Way 0 of a set is bank ``2 pair`` and way 1 is bank ``2 pair + 1``, both at
+``slot``. The scan order of a bank runs through the index ``i`` from 0 to
+1023 with bank ``i[1:0]`` and slot ``i[9:2]``, that is slot-major, then pair,
+then way.
 
 An LM probe of state ``s`` and word ``w`` starts at slot::
 
@@ -123,11 +128,11 @@ and pdf ``p``, with ``score`` the score of pdf ``p`` in frame ``t``::
 
     new = sat(sat(c + wt) + score)
 
-The arc passes the beam test when ``new <= beam``; otherwise it is dropped. An
-ordinary arc that passes makes the update {lex = target[10:0], lm = lm of the
-token, word = 0, cost = new, bp = bp of the token after substitution}. A
-word-end arc that passes starts an LM walk (section 3.3) for word
-``target[11:0]``.
+The arc passes the beam test when ``new <= T``, where ``T`` is the threshold
+of the frame (section 3.5); otherwise it is dropped. An ordinary arc that
+passes makes the update {lex = target[10:0], lm = lm of the token, word = 0,
+cost = new, bp = bp of the token after substitution}. A word-end arc that
+passes starts an LM walk (section 3.3) for word ``target[11:0]``.
 
 3.3 LM walk
 -----------
@@ -144,7 +149,7 @@ is dropped and LM_MISSES counts one; otherwise the cost becomes
 goes on at the next level. A walk therefore makes at most six probes, even when
 the back-off table loops.
 
-A finished walk passes a second beam test, ``cost <= beam``, and makes the
+A finished walk passes a second beam test, ``cost <= T``, and makes the
 update {lex = START_STATE lexicon state, lm = LM state from the walk, word =
 w, cost, bp = bp of the token after substitution}. The second beam test drops
 it otherwise.
@@ -152,38 +157,102 @@ it otherwise.
 3.4 Token store
 ---------------
 
-Every update goes to the slot that its key selects in the next-frame bank. It
-is written when the slot is empty or when the update is lower than the stored
-token in the total order of the 63-bit value {cost, lex, lm, word, bp},
-compared as an unsigned number. An update that is equal or higher writes
-nothing. An update that finds a valid token of another key counts one in
-COLLISIONS, whether it wins or not.
+Tokens are compared in the total order of the 63-bit value {cost, lex, lm,
+word, bp}, taken as an unsigned number. A set holds at most two tokens of
+different keys, sorted: way 0 holds the lower one, and an empty way counts as
+higher than any token, so way 1 is empty whenever way 0 is. Every update goes
+to the set that its key selects in the next-frame bank, and is applied as
+follows:
+
+* If a way holds the key of the update, that way keeps the lower of its token
+  and the update, and the two ways are sorted again.
+* Otherwise the valid tokens among the two ways and the update are sorted and
+  the lowest two are kept, way 0 the lower. A third token, if there is one,
+  leaves the set and EVICTIONS counts one. It is either the update itself or a
+  token that was stored.
+
+Whatever the order of arrival, each set therefore ends the frame holding the
+two keys whose lowest updates are lowest, each with its lowest update, sorted.
+The lattice does not depend on arrival order. EVICTIONS does: for one frame it
+is at least the sum of ``keys - 2`` over the sets that received more than two
+keys, and at most the sum of ``updates - 2`` over the same sets, where keys
+and updates are counted for each set. A merge with a way of the same key never
+counts.
 
 3.5 Frame sequence
 ------------------
 
-START clears all slots and writes the start token {lex and lm from
-START_STATE, word 0, cost 0, bp 0xFFFF} into the next-frame bank. The best cost
-of the next-frame bank, ``best``, is then 0.
+START clears all slots, sets the record number to 0 (section 3.6) and writes
+the start token {lex and lm from START_STATE, word 0, cost 0, bp 0xFFFF} into
+the next-frame bank.
 
-A frame starts when a complete score frame is held and the previous frame has
-drained. The banks swap: the next-frame bank becomes the current bank, the
-offset of the frame is ``best``, and ``best`` becomes 0xFFFF. The token feed
-reads every slot of the current bank in slot order and clears it. For each
-valid token it computes the normalized cost ``c = cost - offset``. If the
-token's word is not 0, it writes a word record {word, c, frame, bp} and the
-token then carries the number of that record as its backpointer (the
-substitution); otherwise the backpointer is unchanged. The token is then
-expanded with the scores of this frame. ``best`` follows the lowest cost of all
-updates made in the frame, which equals the lowest cost left in the next-frame
-bank. When the feed has read every slot it writes the frame record {offset,
-frame, tokens read}. When every update of the frame has been made, the frame
-has drained, its score frame is released and FRAMES counts one.
+The best token ``B`` of a bank is its lowest token in the total order. It is
+the lowest update that the bank accepted during the previous frame, or the
+start token after START, because no later update can displace it. Its
+normalized cost is 0.
+
+A frame starts when a complete score frame is held, the previous frame has
+drained and the utterance has frames left (section 3.7). The banks swap, and
+the next-frame bank becomes the current bank. The offset of the frame is the
+cost of ``B``, or 0xFFFF when the bank is empty. Before the first token is
+expanded, the threshold of the frame is fixed::
+
+    m = lowest sat(wt + score) over the ordinary arcs of B's lexicon state
+    T = sat(m + beam)
+
+Here ``beam`` is BEAM as sampled at START. Word-end arcs of ``B`` are not
+counted, and ``m`` is 0xFFFF when the state has no ordinary arc. ``T`` is
+0xFFFF when the bank is empty. ``T`` does not depend on the order of updates,
+and ``B`` always keeps its lowest ordinary arc, even in a frame whose scores
+are all high.
+
+The token feed then reads every slot of the current bank in scan order and
+clears it. For each valid token it computes the normalized cost ``c = cost -
+offset`` and applies the record rules of section 3.6, which may replace the
+token's backpointer. The token is then expanded with the scores of this frame.
+When the feed has read every slot it writes the frame record {offset, frame,
+tokens read}. When every update of the frame has been made, the frame has
+drained, its score frame is released and FRAMES counts one.
+
+3.6 Record numbers
+------------------
+
+Records are numbered in the order in which they are sent, from 0 at START,
+modulo 65,535: 0xFFFE is followed by 0. The value 0xFFFF numbers no record and
+means none. Let ``R`` be the number that the next record will take.
+
+When the feed reads a valid token whose backpointer ``bp`` is not 0xFFFF, it
+computes its age::
+
+    age = (R - bp) mod 65,535
+
+If ``age >= 32,768``, the feed first writes a continuation record {frame, bp}
+and the token's backpointer becomes the number of that record. Then, if the
+token's word is not 0, the feed writes a word record {word, c, frame, bp} and
+the backpointer becomes the number of that record. The backpointer after these
+substitutions is the one that the token's updates and the final record carry.
+Neither record changes the count of tokens read.
+
+A backpointer in a record is therefore less than 32,768 records plus one
+frame's records old, so the latest record with that number sent before it is
+the record meant. A token that goes without a word for many frames keeps its
+path through continuation records.
+
+3.7 Utterance end
+-----------------
+
+END gives the number ``N`` of frames in the utterance. The decoder starts
+frames until it has started ``N`` of them since START, and before END it
+starts every complete frame. Complete frames beyond the ``N``-th stay held and
+are decoded after the next START, in order. The end scan starts once ``N``
+frames have been started and the last of them has drained. With ``N`` = 0 it
+starts as soon as the start token is in the bank.
 
 The end scan swaps the banks and reads the current bank in the same way, with
-its records and substitution, but does not expand the tokens. It writes its
-frame record and then the final record, which names the first token in slot
-order with the lowest normalized cost.
+the offset from ``B``, continuation and word records and substitution, but
+without a threshold and without expanding the tokens. It writes its frame
+record and then the final record, which names the first token in scan order
+with the lowest normalized cost.
 
 4 Units
 =======
@@ -201,13 +270,15 @@ vdec               1          top level
 vdec_axi           1          AXI4-Lite slave and AXI-side registers
 vdec_loader        1          core-side registers, commands and model access
 vdec_score_in      1          score stream input and score memories
-vdec_frame_ctrl    1          frame sequence, bank swap, offsets, counters
-vdec_token_feed    1          scans the current banks, records, hands tokens
-                              to lanes
-vdec_lane          LANES      arc expansion, beam test, key hash
+vdec_frame_ctrl    1          frame sequence, bank swap, offsets, utterance
+                              end, counters
+vdec_token_feed    1          threshold probe, scans the current banks,
+                              records, hands tokens to lanes
+vdec_lane          LANES      arc expansion, beam test, set hash, probe minimum
 vdec_lex_store     1          two lexicon memories, interleaved by word
-vdec_bank_xbar     1          routes updates to the bank controllers
-vdec_bank_ctrl     4          one hash bank and its two macros
+vdec_bank_xbar     1          routes updates to the set controllers
+vdec_set_ctrl      2          one pair of banks (the two ways of 256 sets)
+                              and their four macros
 vdec_lm_unit       1          word-end queue, two interleaved walks
 vdec_lattice       1          record buffer and lattice stream
 vdec_sram_*        per macro  SRAM wrappers
@@ -230,11 +301,13 @@ Cycle Step
 1     lexicon access, data captured at the macro
 2     arc select, cost plus arc weight, score address to the score memory
 3     score access, data captured at the macro
-4     cost plus score, beam test, key hash to bank and slot, or a word-end
-      arc into the LM queue
-5     request at the bank controller, arbitration, read address to the bank
-6     bank access, data captured at the macro
-7     hit compare, minimum, forwarding, write data and enable to the bank
+4     cost plus score, beam test against the threshold, set hash to pair
+      and slot, or a word-end arc into the LM queue
+5     request at the set controller, arbitration, read address to both
+      ways' next-frame macros
+6     access of both ways, data captured at the macros
+7     key compare with both ways, sorted update, forwarding, write data
+      and enables to the ways that change
 ===== ===================================================================
 
 Every SRAM output is captured in a register at the macro's pins with no logic
@@ -245,6 +318,22 @@ loses arbitration for a memory waits one cycle. The lane reaches one arc a
 cycle when every state starts on an even arc and has an even number of arcs,
 which is how the model compiler lays out the lexicon. A word that holds only
 one arc of a state costs one more cycle, because the read takes two.
+
+A set controller serves one access a cycle, because its macros are
+single-port. An update reads both ways in one access and writes only when the
+set changes, so an update that changes its set holds the controller for two
+cycles. An update that reads a set while an earlier update of the same set is
+between its read and its write takes both ways from that update by forwarding,
+in cycle 7.
+
+In an expanded frame the feed first sends a probe to lane 0, a token with the
+lexicon state of ``B`` and cost 0 that is marked by ``tok_probe``. The lane
+runs its arcs through cycles 0 to 4 as for any token but makes no update and
+no word-end request. After the last arc it pulses ``probe_done`` with
+``probe_min``, the value ``m`` of section 3.5. The feed registers
+``threshold = sat(probe_min + beam)``, which every lane and the LM unit use for
+the frame, and then starts the scan. With an empty bank the probe is skipped
+and the threshold is 0xFFFF. The probe costs about ten cycles a frame.
 
 4.3 Unit interfaces
 -------------------
@@ -268,10 +357,12 @@ axi, frame_ctrl   cfg_beam[15:0],          AXI-side register values, sampled by 
                   cfg_start_lex[10:0],
                   cfg_start_lm[7:0],
                   cfg_seed[8:0]
-loader, frame     cmd_start, cmd_end       one-cycle pulses, legal only as section 3.2 of the
-_ctrl                                      interface allows; status back: st_active, st_end_pending,
-                                           st_done, st_frames[15:0], st_tokens[15:0],
-                                           st_collisions[15:0], st_lm_misses[15:0]
+loader, frame     cmd_start, cmd_end,      one-cycle pulses, legal only as section 3.2 of the
+_ctrl             cmd_end_frames[15:0]     interface allows; cmd_end_frames is N, valid with cmd_end;
+                                           status back: st_active, st_end_pending, st_done,
+                                           st_frames[15:0], st_tokens[15:0], st_evictions[15:0],
+                                           st_lm_misses[15:0], st_started[15:0] (frames started
+                                           since START: FRAMES, plus one while a frame is decoded)
 loader, lex_store ld_lex_req, ld_lex_we,   one access a cycle while not active; read data
                   ld_lex_addr[9:0],        ld_lex_rdata[63:0] valid with ld_lex_rvalid two cycles
                   ld_lex_wdata[63:0]       after the request
@@ -279,44 +370,52 @@ loader, lm_unit   ld_lm_req, ld_lm_we,     the same, for the LM arc table (sel 0
                   ld_lm_sel, ld_lm_addr,   the back-off table (sel 1, addr[7:0], data [31:0])
                   ld_lm_wdata[63:0]
 score_in,         score_frame_ready,       a complete frame is held (oldest first); frame_half is its
-frame_ctrl        score_frame_half,        buffer half; score_release (pulse) frees it;
-                  score_release,           score_at_boundary: no beat of an unfinished frame taken
-                  score_at_boundary
+frame_ctrl        score_frame_half,        buffer half; score_release (pulse) frees it
+                  score_release
 lane, score_in    score_raddr[8:0] per     lane reads its own score memory; address {half, pdf[8:1]}
                   lane, score_rdata[31:0]  at cycle 2, data registered at the macro, used in cycle 4
-frame_ctrl, bank  bank_swap, bank_clear,   swap: pulse at frame start; clear: pulse at START, clears
-_ctrl             bank_clear_done,         both macros (256 cycles); bank_idle: queue and pipeline
-                  bank_idle[4],            empty; bank_best[4]: lowest cost of updates accepted since
-                  bank_best[4][15:0],      the last swap (0xFFFF after swap; 0 after clear, before
-                  bank_collision[4]        the start token); bank_collision: one-cycle pulse a
-                                           collision
-frame_ctrl, feed  feed_start, feed_mode,   start: pulse, mode 0 expand, 1 end scan; offset and
-                  feed_offset[15:0],       frame are stable during the scan; done: pulse when the
-                  feed_frame[15:0],        frame record (or final record) is accepted by the
-                  feed_done, feed_idle,    lattice; idle: no token held; tokens: valid tokens read;
-                  feed_tokens[15:0],       record number reset by feed_reset_records (pulse at START)
+frame_ctrl, set   bank_swap, bank_clear,   swap: pulse at frame start; clear: pulse at START, clears
+_ctrl             set_clear_done[2],       all four macros (256 cycles); idle: queue and pipeline
+                  set_idle[2],             empty; best: {valid, lowest update accepted since the
+                  set_best[2][63:0],       last swap}, valid 0 after a swap and set by the start
+                  set_eviction[2]          token after a clear; eviction: one-cycle pulse for each
+                                           token that leaves the set
+frame_ctrl, feed  feed_start, feed_mode,   start: pulse, mode 0 expand, 1 end scan; offset, frame
+                  feed_offset[15:0],       and best are stable during the scan; best_lex is the
+                  feed_frame[15:0],        lexicon state of B, best_valid 0 for an empty bank;
+                  feed_best_valid,         done: pulse when the frame record (or final record) is
+                  feed_best_lex[10:0],     accepted by the lattice; idle: no token held; tokens:
+                  feed_done, feed_idle,    valid tokens read; record number reset by
+                  feed_tokens[15:0],       feed_reset_records (pulse at START)
                   feed_reset_records
-feed, bank_ctrl   scan_req, scan_slot[7:0] one request at most every other cycle; each bank reads
-                  scan_rdata[4][63:0]      its current macro at the slot, then writes it to 0 the
-                                           next cycle; data valid two cycles after the request
+feed, set_ctrl    scan_req, scan_slot[7:0] one request at most every other cycle; each set
+                  scan_rdata[2][63:0] per  controller reads way 0 and way 1 of its current macros at
+                  set                      the slot, then writes them to 0 the next cycle; data
+                                           valid two cycles after the request; the feed takes the
+                                           four tokens in bank order (2 pair + way)
 feed, lane        tok_valid, tok_ready,    per lane, the feed gives each token to the lowest-numbered
-                  tok_lex[10:0],           ready lane; cost is normalized, bp is after substitution
+                  tok_probe (lane 0),      ready lane; cost is normalized, bp is after substitution;
+                  tok_lex[10:0],           tok_probe marks the probe, which only lane 0 gets
                   tok_lm[7:0],
                   tok_cost[15:0],
                   tok_bp[15:0]
+lane, feed        probe_done,              lane 0; pulse after the last arc of the probe has passed
+                  probe_min[15:0]          cycle 4, with m of section 3.5
+feed, lanes and   threshold[15:0]          sat(probe_min + beam), 0xFFFF without a probe;
+lm_unit                                    registered before the scan, stable during the frame
 lane, lex_store   lex_req, lex_addr[9:0],  per lane; gnt in the request cycle; data two cycles after
                   lex_gnt, lex_rdata[63:0] a grant
 lane, bank_xbar   upd_valid, upd_ready,    per requester: lanes 0 to LANES-1, the LM unit LANES,
-                  upd_token[63:0],         the start-token insert of frame_ctrl LANES+1
-                  upd_bank[1:0],
+                  upd_token[63:0],         the start-token insert of frame_ctrl LANES+1; pair and
+                  upd_pair,                slot from the set hash
                   upd_slot[7:0]
 lane, lm_unit     we_valid, we_ready,      per lane; word-end arc that passed the first beam test
                   we_lm[7:0],
                   we_word[11:0],
                   we_cost[15:0],
                   we_bp[15:0]
-bank_xbar, bank   req_valid, req_ready,    per bank; round robin among the
-_ctrl             req_token[63:0],         requesters
+bank_xbar, set    req_valid, req_ready,    per set controller; round robin among the requesters
+_ctrl             req_token[63:0],
                   req_slot[7:0]
 lm_unit,          lm_idle, lm_miss         idle: queue empty and no walk; miss: one-cycle pulse
 frame_ctrl
@@ -326,8 +425,9 @@ feed, lattice     rec_valid, rec_ready,    one record a transfer; lattice stores
                   rec_entry1[31:0]
 ================= ======================== ==========================================================
 
-frame_ctrl also gives every unit the sampled configuration (``beam``,
-``start_lex``, ``seed``) and ``frame_half`` of the frame being decoded.
+frame_ctrl also gives the units the sampled configuration (``beam`` to the
+feed, ``start_lex`` and ``seed`` to the LM unit) and ``frame_half`` of the
+frame being decoded.
 
 5 Memories
 ==========
@@ -338,7 +438,8 @@ the table below: 14 macros at ``LANES`` = 1 and 15 at the planned 2.
 ============== ================================ ===== ==================================
 Memory         Macro                            Count Use
 ============== ================================ ===== ==================================
-token banks    RM_IHPSG13_1P_256x64_c2_bm_bist  8     four hash banks, current and next
+token banks    RM_IHPSG13_1P_256x64_c2_bm_bist  8     four banks (two ways of two pairs),
+                                                      current and next
 lexicon arcs   RM_IHPSG13_1P_512x64_c2_bm_bist  2     word ``w`` in memory ``w[0]`` at
                                                       address ``w[9:1]``
 LM arcs        RM_IHPSG13_1P_512x64_c2_bm_bist  1     hashed by LM state and word
@@ -351,7 +452,9 @@ lattice buffer RM_IHPSG13_1P_512x32_c2_bm_bist  1     256 records of two entries
 The BIST ports are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and
 the bit masks are tied high, since every memory is written in whole words.
 Score word ``{half, pdf[8:1]}`` holds pdf ``pdf & ~1`` in bits [15:0] and the
-odd pdf in bits [31:16].
+odd pdf in bits [31:16]. Each set controller holds the four token macros of
+its pair, the current and next macro of each way, and swaps them at every
+frame start.
 
 6 Clocks, resets and modes
 ==========================
@@ -373,23 +476,33 @@ while the loader handles START, because the AXI slave serves one access at a
 time and the START write is that access.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``vdec_clock_gate``, test enable on
-``scan_en``) stop each lane, each bank controller, the LM unit and the lattice
+``scan_en``) stop each lane, each set controller, the LM unit and the lattice
 writer when idle. A gate's enable is the unit's incoming activity or its own
 busy state.
 
 6.2 Resets
 ----------
 
-Each domain has its own reset. It is asserted asynchronously and released
-through a two-stage ``vdec_reset_sync`` in its own domain, which ``test_mode``
-bypasses so that scan controls the resets directly. The effect of each reset
-alone is given in section 2.2 of the interface document. The AXI slave learns
-that the core is in reset from the core synchronizer's output, sampled through
-two flops; since a reset is held for at least four core cycles, that output is
-low across at least one edge of ``axi_aclk``. The two flops and the release
-edge of the synchronizer make the AXI side see the core up to four
-``axi_aclk`` cycles after ``rst_n`` rises, which the interface document
-states as the SLVERR window.
+Each domain has its own reset, which passes through a two-stage
+``vdec_reset_sync`` in its own domain for both assertion and release. The
+internal reset asserts at the second rising edge of the clock after the pin
+falls and releases at the second rising edge after the pin rises. The two
+synchronizer flops have no asynchronous reset. Every register that an internal
+reset clears therefore changes only on a clock edge, and its paths into the
+SRAM pins and into the other domain are timed like any other. With an
+asynchronous assertion an SRAM address or enable register (address hold
+0.9 ns) or a loader command register could change at any time relative to the
+clock. ``test_mode`` bypasses the synchronizer, so that scan controls the
+resets directly. The effect of each reset alone is given in section 2.2 of the
+interface document.
+
+The AXI slave learns that the core is in reset from the core synchronizer's
+output, sampled through two flops. A reset is held for at least four cycles of
+its own clock with the clock running, so that output is low across at least
+one edge of ``axi_aclk``. The synchronizer and the two flops make the AXI side
+see a core reset up to four ``axi_aclk`` cycles after ``rst_n`` falls, and see
+the core up to four ``axi_aclk`` cycles after ``rst_n`` rises, which the
+interface document states as the SLVERR window.
 
 6.3 Modes
 ---------
@@ -450,8 +563,8 @@ about 0.4 ns at the fast corner, which the hold repair after the clock tree
 covers with one or two delay cells an input, budgeted at up to 6% of the cell
 area against the limit of 10%.
 
-The bank controller's cycle 7 (63-bit compare, minimum, forwarding, write data
-to the macro) and the LM unit's next-address cycle (compare of the registered
+The set controller's cycle 7 (key compares with both ways, three 63-bit
+compares, the sorted update, forwarding, write data to both macros) and the LM unit's next-address cycle (compare of the registered
 entry, hash of the back-off state, address to both LM macros) are the tightest
 cycles of logic. The lane to bank request crosses up to 1.6 mm and is repeated
 on Metal3 to Metal5.
@@ -465,14 +578,22 @@ drives every case through the ports, compares every lattice entry and status
 register with the model, and checks the port protocols. Its runs are listed in
 the review table (Plan review findings) and in the testbench.
 
+Each case also gives the word sequence of every utterance's best path, as the
+host finds it by following the final record's backpointer with the rule of
+section 2.4 of the interface document. The model finds it by following record
+objects, so it does not depend on the numbering. For the cases that must
+decode exactly, the model also runs an exact store (one entry for each key,
+no sets and no evictions) and requires the same word sequence from it.
+
 The sustained workload has 600 active tokens a frame in steady state, four arcs
 a token, half of the arcs passing the beam, one word-end arc in ten and
 back-off depths of 0, 1 and 2 in equal shares, over eleven steady frames. The
 testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 ``FIGURE lanes``, read from the ID register. Their product is held to at most
 3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
-for bank conflicts, back-off stalls and the frame turn-around. The cycle-level
-model predicts 1,410 cycles a frame at two lanes (``model/cycle_report.txt``).
+for set conflicts, back-off stalls, the probe and the frame turn-around. The
+cycle-level model gives its prediction for one to three lanes in
+``model/cycle_report.txt``.
 
 9 Size and floorplan
 ====================
@@ -531,8 +652,9 @@ west zone      score memory (MX) under the score channel, where the score pins e
                pins
 spine          lane, crossbar, token feed and frame control, 300 um wide at least
 token block    two columns of four token memories, MX, R0, MX, R0 from the south, with
-               a 40 um gap between the columns; bank controllers 0 and 1 in the south
-               channel, 2 and 3 in the north one, each between its two memories
+               a 40 um gap between the columns; set controller 0 (banks 0 and 1)
+               in the south channel and set controller 1 in the north one, each
+               way's current and next memories facing each other across it
 model block    lexicon memories (MX) facing the LM arc and back-off memories (R0) under
                the north edge across the model channel, which holds the LM unit
 ============== ========================================================================
