@@ -10,12 +10,14 @@ module vdec_frame_ctrl #(
 
     input  logic                    cmd_start,
     input  logic                    cmd_end,
+    input  logic [15:0]             cmd_end_frames,
     output logic                    st_active,
     output logic                    st_end_pending,
     output logic                    st_done,
     output logic [15:0]             st_frames,
+    output logic [15:0]             st_started,
     output logic [15:0]             st_tokens,
-    output logic [15:0]             st_collisions,
+    output logic [15:0]             st_evictions,
     output logic [15:0]             st_lm_misses,
 
     input  logic [15:0]             cfg_beam,
@@ -29,20 +31,24 @@ module vdec_frame_ctrl #(
 
     input  logic                    score_frame_ready,
     input  logic                    score_frame_half,
-    input  logic                    score_at_boundary,
     output logic                    score_release,
 
     output logic                    bank_swap,
     output logic                    bank_clear,
-    input  logic [3:0]              bank_clear_done,
-    input  logic [3:0]              bank_idle,
-    input  logic [3:0][15:0]        bank_best,
-    input  logic [3:0]              bank_collision,
+    input  logic [1:0]              set_clear_done,
+    input  logic [1:0]              set_idle,
+    // word and bp never decide between the two sets
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [1:0][63:0]        set_best,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [1:0]              set_eviction,
 
     output logic                    feed_start,
     output logic                    feed_mode,
     output logic [15:0]             feed_offset,
     output logic [15:0]             feed_frame,
+    output logic                    feed_best_valid,
+    output logic [10:0]             feed_best_lex,
     output logic                    feed_reset_records,
     input  logic                    feed_done,
     input  logic                    feed_idle,
@@ -51,7 +57,7 @@ module vdec_frame_ctrl #(
     output logic                    upd_valid,
     input  logic                    upd_ready,
     output logic [63:0]             upd_token,
-    output logic [1:0]              upd_bank,
+    output logic                    upd_pair,
     output logic [7:0]              upd_slot,
 
     input  logic [LANES-1:0]        lane_idle,
@@ -65,6 +71,7 @@ module vdec_frame_ctrl #(
         CLEAR,
         INSERT,
         BETWEEN,
+        CLAIM,
         SWAP,
         SCAN,
         FLUSH
@@ -73,14 +80,22 @@ module vdec_frame_ctrl #(
     state_t      state;
     logic        starting;
     logic        drained;
+    logic [15:0] end_frames;
+    logic        reached;
     logic        frame_go;
     logic        end_go;
-    logic [15:0] best_low;
-    logic [15:0] best_high;
+    logic        cancel;
+    logic        commit;
+    logic        launch;
+    logic [34:0] best_order_0;
+    logic [34:0] best_order_1;
+    logic        best_second;
+    logic        best_valid;
+    logic [15:0] best_cost;
+    logic [10:0] best_lex;
     logic [7:0]  start_lm;
-    logic [9:0]  start_hash;
-    logic [2:0]  collision_count;
-    logic [16:0] collision_sum;
+    logic [8:0]  start_hash;
+    logic [16:0] eviction_sum;
 
     assign starting = (state == IDLE) & cmd_start;
 
@@ -106,13 +121,13 @@ module vdec_frame_ctrl #(
     // Start token
     // ------------------------------------------------------------------------
 
-    assign start_hash = start_lex[9:0] ^ {start_lm, 2'b00} ^ {9'd0, start_lex[10]};
-    assign upd_bank   = start_hash[1:0];
-    assign upd_slot   = start_hash[9:2];
+    assign start_hash = start_lex[8:0] ^ {start_lm, 1'b0} ^ {7'd0, start_lex[10:9]};
+    assign upd_pair   = start_hash[0];
+    assign upd_slot   = start_hash[8:1];
     assign upd_token  = {1'b1, start_lex, start_lm, 12'd0, 16'd0, 16'hFFFF};
 
     // ------------------------------------------------------------------------
-    // Drain and offset
+    // Drain and best token
     // ------------------------------------------------------------------------
 
     // Registered one cycle late, which is safe because no unit starts new
@@ -121,30 +136,66 @@ module vdec_frame_ctrl #(
         if (!rst_n) begin
             drained <= 1'b0;
         end else begin
-            drained <= feed_idle & (&lane_idle) & lm_idle & (&bank_idle) & xbar_idle;
+            drained <= feed_idle & (&lane_idle) & lm_idle & (&set_idle) & xbar_idle;
         end
     end
 
-    always_ff @(posedge clk) begin
-        best_low  <= (bank_best[1] < bank_best[0]) ? bank_best[1] : bank_best[0];
-        best_high <= (bank_best[3] < bank_best[2]) ? bank_best[3] : bank_best[2];
+    // The two sets never hold the same key, so cost, lex and lm decide the
+    // total order between their best tokens
+    always_comb begin
+        best_order_0 = {set_best[0][31:16], set_best[0][62:44]};
+        best_order_1 = {set_best[1][31:16], set_best[1][62:44]};
+        best_second  = set_best[1][63] & (~set_best[0][63] | (best_order_1 < best_order_0));
+        best_valid   = set_best[0][63] | set_best[1][63];
+        best_cost    = best_second ? set_best[1][31:16] : set_best[0][31:16];
+        best_lex     = best_second ? set_best[1][62:52] : set_best[0][62:52];
     end
 
-    // The score input updates its frame flag in the cycle after a release
-    assign frame_go = (state == BETWEEN) & drained & ~score_release & score_frame_ready;
-    assign end_go   = (state == BETWEEN) & drained & ~score_release & ~score_frame_ready
-                    & st_end_pending & score_at_boundary;
+    always_ff @(posedge clk) begin
+        if (launch) begin
+            feed_offset     <= best_valid ? best_cost : 16'hFFFF;
+            feed_best_valid <= best_valid;
+            feed_best_lex   <= best_lex;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame start and end
+    // ------------------------------------------------------------------------
+
+    // A frame is counted in st_started one cycle before it is committed. The
+    // loader checks END against st_started one cycle before cmd_end, so an END
+    // accepted in the cycle of a claim has a count one below and cancels it.
+    assign reached  = (st_started == end_frames);
+    assign frame_go = (state == BETWEEN) & drained & ~score_release & score_frame_ready
+                    & ~cmd_end & ~(st_end_pending & reached);
+    assign end_go   = (state == BETWEEN) & drained & st_end_pending & reached;
+    assign cancel   = (state == CLAIM) & cmd_end & (cmd_end_frames < st_started);
+    assign commit   = (state == CLAIM) & ~cancel;
+    assign launch   = commit | end_go;
 
     always_ff @(posedge clk) begin
-        if (frame_go || end_go) begin
-            feed_offset <= (best_high < best_low) ? best_high : best_low;
+        if (cmd_end) begin
+            end_frames <= cmd_end_frames;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st_started <= 16'd0;
+        end else if (starting) begin
+            st_started <= 16'd0;
+        end else if (cancel) begin
+            st_started <= cmd_end_frames;
+        end else if (frame_go) begin
+            st_started <= st_started + 16'd1;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_half <= 1'b0;
-        end else if (frame_go) begin
+        end else if (commit) begin
             frame_half <= score_frame_half;
         end
     end
@@ -169,7 +220,7 @@ module vdec_frame_ctrl #(
         end else begin
             bank_clear         <= starting;
             feed_reset_records <= starting;
-            bank_swap          <= frame_go | end_go;
+            bank_swap          <= launch;
             feed_start         <= (state == SWAP);
             score_release      <= (state == FLUSH) & drained;
 
@@ -186,7 +237,7 @@ module vdec_frame_ctrl #(
                     end
                 end
                 CLEAR: begin
-                    if (&bank_clear_done) begin
+                    if (&set_clear_done) begin
                         state     <= INSERT;
                         upd_valid <= 1'b1;
                     end
@@ -198,10 +249,16 @@ module vdec_frame_ctrl #(
                     end
                 end
                 BETWEEN: begin
-                    if (frame_go || end_go) begin
+                    if (frame_go) begin
+                        state <= CLAIM;
+                    end else if (end_go) begin
                         state     <= SWAP;
-                        feed_mode <= end_go;
+                        feed_mode <= 1'b1;
                     end
+                end
+                CLAIM: begin
+                    state     <= cancel ? BETWEEN : SWAP;
+                    feed_mode <= 1'b0;
                 end
                 SWAP: begin
                     state <= SCAN;
@@ -229,26 +286,19 @@ module vdec_frame_ctrl #(
     // Status counters
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        collision_count = 3'd0;
-        for (int bank = 0; bank < 4; bank++) begin
-            collision_count = collision_count + 3'(bank_collision[bank]);
-        end
-    end
-
-    assign collision_sum = {1'b0, st_collisions} + 17'(collision_count);
+    assign eviction_sum = {1'b0, st_evictions} + 17'(set_eviction[0]) + 17'(set_eviction[1]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            st_frames     <= 16'd0;
-            st_tokens     <= 16'd0;
-            st_collisions <= 16'd0;
-            st_lm_misses  <= 16'd0;
+            st_frames    <= 16'd0;
+            st_tokens    <= 16'd0;
+            st_evictions <= 16'd0;
+            st_lm_misses <= 16'd0;
         end else if (starting) begin
-            st_frames     <= 16'd0;
-            st_tokens     <= 16'd0;
-            st_collisions <= 16'd0;
-            st_lm_misses  <= 16'd0;
+            st_frames    <= 16'd0;
+            st_tokens    <= 16'd0;
+            st_evictions <= 16'd0;
+            st_lm_misses <= 16'd0;
         end else begin
             if (state == FLUSH && drained) begin
                 st_frames <= st_frames + 16'd1;
@@ -256,7 +306,7 @@ module vdec_frame_ctrl #(
             if (feed_done) begin
                 st_tokens <= feed_tokens;
             end
-            st_collisions <= collision_sum[16] ? 16'hFFFF : collision_sum[15:0];
+            st_evictions <= eviction_sum[16] ? 16'hFFFF : eviction_sum[15:0];
             if (lm_miss && st_lm_misses != 16'hFFFF) begin
                 st_lm_misses <= st_lm_misses + 16'd1;
             end

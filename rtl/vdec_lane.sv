@@ -7,10 +7,11 @@ module vdec_lane (
     input  logic        rst_n,
     input  logic        scan_en,
 
-    input  logic [15:0] beam,
+    input  logic [15:0] threshold,
     input  logic        frame_half,
 
     input  logic        tok_valid,
+    input  logic        tok_probe,
     output logic        tok_ready,
     input  logic [10:0] tok_lex,
     input  logic [7:0]  tok_lm,
@@ -31,7 +32,7 @@ module vdec_lane (
     output logic        upd_valid,
     input  logic        upd_ready,
     output logic [63:0] upd_token,
-    output logic [1:0]  upd_bank,
+    output logic        upd_pair,
     output logic [7:0]  upd_slot,
 
     output logic        we_valid,
@@ -41,6 +42,9 @@ module vdec_lane (
     output logic [15:0] we_cost,
     output logic [15:0] we_bp,
 
+    output logic        probe_done,
+    output logic [15:0] probe_min,
+
     output logic        lane_idle
 );
 
@@ -48,7 +52,7 @@ module vdec_lane (
     // grant on, so the queue holds every arc in flight when the output stalls.
     // Seven entries keep one arc a cycle with two-arc words.
     localparam int DEPTH       = 7;
-    localparam int ENTRY_WIDTH = 63;
+    localparam int ENTRY_WIDTH = 62;
 
     // ------------------------------------------------------------------------
     // Clock gate
@@ -72,6 +76,7 @@ module vdec_lane (
     logic [7:0]  next_lm;
     logic [15:0] next_cost;
     logic [15:0] next_bp;
+    logic        next_probe;
     logic        start_grant;
 
     assign tok_ready = ~next_valid;
@@ -88,10 +93,11 @@ module vdec_lane (
 
     always_ff @(posedge gated_clk) begin
         if (tok_valid & tok_ready) begin
-            next_lex  <= tok_lex;
-            next_lm   <= tok_lm;
-            next_cost <= tok_cost;
-            next_bp   <= tok_bp;
+            next_lex   <= tok_lex;
+            next_lm    <= tok_lm;
+            next_cost  <= tok_cost;
+            next_bp    <= tok_bp;
+            next_probe <= tok_probe;
         end
     end
 
@@ -105,6 +111,7 @@ module vdec_lane (
     logic [7:0]  fetch_lm;
     logic [15:0] fetch_cost;
     logic [15:0] fetch_bp;
+    logic        fetch_probe;
     logic        access_valid;
     logic        access_low;
     logic        data_valid;
@@ -147,12 +154,13 @@ module vdec_lane (
 
     always_ff @(posedge gated_clk) begin
         if (start_grant) begin
-            fetch_word <= next_lex[10:1] + 10'd1;
-            fetch_lm   <= next_lm;
-            fetch_cost <= next_cost;
-            fetch_bp   <= next_bp;
+            fetch_word  <= next_lex[10:1] + 10'd1;
+            fetch_lm    <= next_lm;
+            fetch_cost  <= next_cost;
+            fetch_bp    <= next_bp;
+            fetch_probe <= next_probe;
         end else if (grant) begin
-            fetch_word <= fetch_word + 10'd1;
+            fetch_word  <= fetch_word + 10'd1;
         end
         access_low <= ~start_grant | ~next_lex[0];
         data_low   <= access_low;
@@ -164,29 +172,37 @@ module vdec_lane (
 
     logic        held_valid;
     logic [29:0] held_arc;
+    logic        held_last;
     logic [7:0]  held_lm;
     logic [15:0] held_cost;
     logic [15:0] held_bp;
+    logic        held_probe;
     logic        arc_valid;
     logic [29:0] arc;
+    logic        arc_last;
     logic [7:0]  arc_lm;
     logic [15:0] arc_cost;
     logic [15:0] arc_bp;
+    logic        arc_probe;
     logic [16:0] weighted_sum;
 
     // Arc fields {wordend, pdf, weight, target}, an odd first arc in the high half
     always_comb begin
         arc_valid = held_valid | data_valid;
         if (held_valid) begin
-            arc      = held_arc;
-            arc_lm   = held_lm;
-            arc_cost = held_cost;
-            arc_bp   = held_bp;
+            arc       = held_arc;
+            arc_last  = held_last;
+            arc_lm    = held_lm;
+            arc_cost  = held_cost;
+            arc_bp    = held_bp;
+            arc_probe = held_probe;
         end else begin
-            arc      = data_low ? {lex_rdata[30:13], lex_rdata[11:0]} : {lex_rdata[62:45], lex_rdata[43:32]};
-            arc_lm   = fetch_lm;
-            arc_cost = fetch_cost;
-            arc_bp   = fetch_bp;
+            arc       = data_low ? {lex_rdata[30:13], lex_rdata[11:0]} : {lex_rdata[62:45], lex_rdata[43:32]};
+            arc_last  = data_low ? lex_rdata[31] : lex_rdata[63];
+            arc_lm    = fetch_lm;
+            arc_cost  = fetch_cost;
+            arc_bp    = fetch_bp;
+            arc_probe = fetch_probe;
         end
         weighted_sum = {1'b0, arc_cost} + {9'd0, arc[19:12]};
         score_raddr  = {frame_half, arc[28:21]};
@@ -202,10 +218,12 @@ module vdec_lane (
 
     always_ff @(posedge gated_clk) begin
         if (data_valid) begin
-            held_arc  <= {lex_rdata[62:45], lex_rdata[43:32]};
-            held_lm   <= fetch_lm;
-            held_cost <= fetch_cost;
-            held_bp   <= fetch_bp;
+            held_arc   <= {lex_rdata[62:45], lex_rdata[43:32]};
+            held_last  <= lex_rdata[63];
+            held_lm    <= fetch_lm;
+            held_cost  <= fetch_cost;
+            held_bp    <= fetch_bp;
+            held_probe <= fetch_probe;
         end
     end
 
@@ -220,8 +238,10 @@ module vdec_lane (
     logic        access_odd;
     logic [7:0]  access_lm;
     logic [15:0] access_bp;
+    logic        access_probe;
+    logic        access_last;
     logic [16:0] margin;
-    logic        beam_open;
+    logic        threshold_open;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -238,17 +258,19 @@ module vdec_lane (
         access_odd     <= arc[20];
         access_lm      <= arc_lm;
         access_bp      <= arc_bp;
+        access_probe   <= arc_probe;
+        access_last    <= arc_last;
     end
 
-    // The beam test becomes score <= beam - cost, which runs beside the add
-    // of the next cycle instead of after it
+    // The beam test becomes score <= threshold - cost, which runs beside the
+    // add of the next cycle instead of after it
     always_comb begin
-        margin    = {1'b0, beam} - {1'b0, access_cost};
-        beam_open = &beam;
+        margin         = {1'b0, threshold} - {1'b0, access_cost};
+        threshold_open = &threshold;
     end
 
     // ------------------------------------------------------------------------
-    // Cost plus score, beam test, key hash
+    // Cost plus score, beam test, set hash
     // ------------------------------------------------------------------------
 
     logic        score_arc_valid;
@@ -260,11 +282,13 @@ module vdec_lane (
     logic        score_odd;
     logic [7:0]  score_lm;
     logic [15:0] score_bp;
+    logic        score_probe;
+    logic        score_last;
     logic [15:0] score;
     logic [16:0] total;
     logic [15:0] new_cost;
     logic        pass;
-    logic [9:0]  key_hash;
+    logic [8:0]  set_hash;
     logic        push;
     logic        drop;
     logic [ENTRY_WIDTH-1:0] push_entry;
@@ -279,24 +303,57 @@ module vdec_lane (
 
     always_ff @(posedge gated_clk) begin
         score_cost     <= access_cost;
-        score_limit    <= beam_open ? 16'hFFFF : margin[15:0];
-        score_limit_ok <= beam_open | ~margin[16];
+        score_limit    <= threshold_open ? 16'hFFFF : margin[15:0];
+        score_limit_ok <= threshold_open | ~margin[16];
         score_target   <= access_target;
         score_wordend  <= access_wordend;
         score_odd      <= access_odd;
         score_lm       <= access_lm;
         score_bp       <= access_bp;
+        score_probe    <= access_probe;
+        score_last     <= access_last;
     end
 
+    // A probe arc leaves the pipeline here, counted as a drop
     always_comb begin
         score      = score_odd ? score_rdata[31:16] : score_rdata[15:0];
         total      = {1'b0, score_cost} + {1'b0, score};
         new_cost   = total[16] ? 16'hFFFF : total[15:0];
         pass       = score_limit_ok & (score <= score_limit);
-        key_hash   = score_target[9:0] ^ {score_lm, 2'b00} ^ {9'd0, score_target[10]};
-        push       = score_arc_valid & pass;
-        drop       = score_arc_valid & ~pass;
-        push_entry = {score_wordend, score_target, score_lm, new_cost, score_bp, key_hash};
+        set_hash   = score_target[8:0] ^ {score_lm, 1'b0} ^ {7'd0, score_target[10:9]};
+        push       = score_arc_valid & pass & ~score_probe;
+        drop       = score_arc_valid & ~push;
+        push_entry = {score_wordend, score_target, score_lm, new_cost, score_bp, set_hash};
+    end
+
+    // ------------------------------------------------------------------------
+    // Probe minimum
+    // ------------------------------------------------------------------------
+
+    // The compare takes a cycle of its own behind cycle 4, off the add.
+    // A word-end arc enters as 0xFFFF, which never lowers the minimum.
+    logic        probe_arc_valid;
+    logic        probe_arc_last;
+    logic [15:0] probe_arc_cost;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_arc_valid <= 1'b0;
+            probe_done      <= 1'b0;
+        end else begin
+            probe_arc_valid <= score_arc_valid & score_probe;
+            probe_done      <= probe_arc_valid & probe_arc_last;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        probe_arc_last <= score_last;
+        probe_arc_cost <= score_wordend ? 16'hFFFF : new_cost;
+        if (tok_valid & tok_ready & tok_probe) begin
+            probe_min <= 16'hFFFF;
+        end else if (probe_arc_valid && probe_arc_cost < probe_min) begin
+            probe_min <= probe_arc_cost;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -316,7 +373,7 @@ module vdec_lane (
 
     always_comb begin
         head         = queue_entry[0];
-        head_wordend = head[62];
+        head_wordend = head[61];
         upd_valid    = queue_valid[0] & ~head_wordend;
         we_valid     = queue_valid[0] & head_wordend;
         pop          = (upd_valid & upd_ready) | (we_valid & we_ready);
@@ -346,15 +403,15 @@ module vdec_lane (
         end
     end
 
-    // Field order {wordend, target, lm, cost, bp, hash}
+    // Field order {wordend, target, lm, cost, bp, set hash}
     always_comb begin
-        upd_token = {1'b1, head[60:50], head[49:42], 12'd0, head[41:26], head[25:10]};
-        upd_bank  = head[1:0];
-        upd_slot  = head[9:2];
-        we_lm     = head[49:42];
-        we_word   = head[61:50];
-        we_cost   = head[41:26];
-        we_bp     = head[25:10];
+        upd_token = {1'b1, head[59:49], head[48:41], 12'd0, head[40:25], head[24:9]};
+        upd_pair  = head[0];
+        upd_slot  = head[8:1];
+        we_lm     = head[48:41];
+        we_word   = head[60:49];
+        we_cost   = head[40:25];
+        we_bp     = head[24:9];
     end
 
     // ------------------------------------------------------------------------
@@ -372,6 +429,7 @@ module vdec_lane (
         end
     end
 
-    assign lane_idle = ~next_valid & ~fetch_valid & (credit == 3'd0);
+    // The probe stages keep the clock running until probe_done has fallen
+    assign lane_idle = ~next_valid & ~fetch_valid & (credit == 3'd0) & ~probe_arc_valid & ~probe_done;
 
 endmodule

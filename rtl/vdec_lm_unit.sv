@@ -9,7 +9,7 @@ module vdec_lm_unit #(
     input  logic                   rst_n,
     input  logic                   scan_en,
 
-    input  logic [15:0]            beam,
+    input  logic [15:0]            threshold,
     input  logic [10:0]            start_lex,
     input  logic [8:0]             seed,
 
@@ -23,7 +23,7 @@ module vdec_lm_unit #(
     output logic                   upd_valid,
     input  logic                   upd_ready,
     output logic [63:0]            upd_token,
-    output logic [1:0]             upd_bank,
+    output logic                   upd_pair,
     output logic [7:0]             upd_slot,
 
     input  logic                   ld_lm_req,
@@ -272,19 +272,19 @@ module vdec_lm_unit #(
         end
     end
 
-    // The second beam test becomes weight <= beam - cost. The margin of the
-    // walk that is not evaluated is refreshed, since its cost is stable then.
+    // The second beam test becomes weight <= threshold - cost. The margin of
+    // the walk that is not evaluated is refreshed, since its cost is stable then.
     logic [16:0] margin;
-    logic        beam_open;
+    logic        threshold_open;
 
     always_comb begin
-        margin    = {1'b0, beam} - {1'b0, walk_cost[~turn]};
-        beam_open = &beam;
+        margin         = {1'b0, threshold} - {1'b0, walk_cost[~turn]};
+        threshold_open = &threshold;
     end
 
     always_ff @(posedge gated_clk) begin
-        walk_limit[~turn]    <= beam_open ? 16'hFFFF : margin[15:0];
-        walk_limit_ok[~turn] <= beam_open | ~margin[16];
+        walk_limit[~turn]    <= threshold_open ? 16'hFFFF : margin[15:0];
+        walk_limit_ok[~turn] <= threshold_open | ~margin[16];
     end
 
     // ------------------------------------------------------------------------
@@ -380,15 +380,15 @@ module vdec_lm_unit #(
     logic [11:0] out_word;
     logic [15:0] out_cost;
     logic [15:0] out_bp;
-    logic [9:0]  out_hash;
-    logic [9:0]  source_hash;
+    logic [8:0]  out_hash;
+    logic [8:0]  source_hash;
 
     always_comb begin
         out_free    = ~upd_valid | upd_ready;
         out_source  = (walk_state[0] != WALK_DONE);
         move_out    = '0;
         move_out[out_source] = out_free & (walk_state[out_source] == WALK_DONE);
-        source_hash = start_lex[9:0] ^ {walk_lm[out_source], 2'b00} ^ {9'd0, start_lex[10]};
+        source_hash = start_lex[8:0] ^ {walk_lm[out_source], 1'b0} ^ {7'd0, start_lex[10:9]};
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -411,8 +411,8 @@ module vdec_lm_unit #(
 
     always_comb begin
         upd_token = {1'b1, start_lex, out_lm, out_word, out_cost, out_bp};
-        upd_bank  = out_hash[1:0];
-        upd_slot  = out_hash[9:2];
+        upd_pair  = out_hash[0];
+        upd_slot  = out_hash[8:1];
     end
 
     // A pending miss pulse keeps the unit busy, so that it is counted before idle

@@ -12,16 +12,24 @@ module vdec_token_feed #(
     input  logic                    feed_mode,
     input  logic [15:0]             feed_offset,
     input  logic [15:0]             feed_frame,
+    input  logic                    feed_best_valid,
+    input  logic [10:0]             feed_best_lex,
     input  logic                    feed_reset_records,
     output logic                    feed_done,
     output logic                    feed_idle,
     output logic [15:0]             feed_tokens,
+
+    input  logic [15:0]             beam,
+    output logic [15:0]             threshold,
+    input  logic                    probe_done,
+    input  logic [15:0]             probe_min,
 
     output logic                    scan_req,
     output logic [7:0]              scan_slot,
     input  logic [3:0][63:0]        scan_rdata,
 
     output logic [LANES-1:0]        tok_valid,
+    output logic [LANES-1:0]        tok_probe,
     input  logic [LANES-1:0]        tok_ready,
     output logic [LANES-1:0][10:0]  tok_lex,
     output logic [LANES-1:0][7:0]   tok_lm,
@@ -36,6 +44,7 @@ module vdec_token_feed #(
 
     typedef enum logic [2:0] {
         IDLE,
+        PROBE,
         SCAN,
         FRAME_RECORD,
         FINAL_RECORD,
@@ -65,22 +74,34 @@ module vdec_token_feed #(
     logic [15:0] token_bp;
     logic [10:0] token_lex;
     logic [7:0]  token_lm;
-    logic        is_word;
     logic [15:0] cost;
-    logic [15:0] bp;
+    logic [16:0] age;
     logic        take;
     logic        pop;
+    logic        probe_load;
 
-    logic        out_valid;
-    logic        out_free;
-    logic [10:0] out_lex;
-    logic [7:0]  out_lm;
-    logic [15:0] out_cost;
-    logic [15:0] out_bp;
+    logic        stage_valid;
+    logic        stage_probe;
+    logic        stage_is_word;
+    logic        stage_check;
+    logic [10:0] stage_lex;
+    logic [7:0]  stage_lm;
+    logic [11:0] stage_word;
+    logic [15:0] stage_cost;
+    logic [15:0] stage_bp;
+    logic [16:0] stage_age;
+    logic        stage_old;
+    logic        continuation;
+    logic        ready_to_go;
+    logic        deliver;
+    logic        advance;
+    logic [15:0] bp_out;
 
     logic        record_free;
     logic        record_load;
+    logic        continuation_load;
     logic [15:0] record_number;
+    logic [15:0] record_next;
     logic [15:0] record_low;
 
     logic [10:0] tokens;
@@ -89,7 +110,8 @@ module vdec_token_feed #(
     logic [15:0] best_cost;
     logic [7:0]  best_lm;
     logic [15:0] best_bp;
-    logic [15:0] best_cost_normalized;
+
+    logic [16:0] threshold_sum;
 
     // ------------------------------------------------------------------------
     // Scan requests
@@ -178,18 +200,58 @@ module vdec_token_feed #(
     end
 
     // ------------------------------------------------------------------------
-    // Token processing
+    // Token stage
     // ------------------------------------------------------------------------
 
-    // One token a cycle in slot order, bank 0 first
-    assign is_word     = (token_word != 12'd0);
-    assign record_free = ~rec_valid | rec_ready;
-    assign out_free    = ~out_valid | (|tok_ready);
-    assign take        = (|head_pending) & (~is_word | record_free) & (end_scan | out_free);
-    assign pop         = take & ((head_pending & ~select) == 4'd0);
+    // One token a cycle in slot order, bank 0 first. The backpointer age is
+    // taken against the record number that holds when the token is staged.
+    assign take       = (|head_pending) & (~stage_valid | advance);
+    assign pop        = take & ((head_pending & ~select) == 4'd0);
+    assign probe_load = (state == IDLE) & feed_start & ~feed_mode & feed_best_valid;
+    assign cost       = token_cost - feed_offset;
+    assign age        = {1'b0, record_next} - {1'b0, token_bp};
 
-    assign cost = token_cost - feed_offset;
-    assign bp   = is_word ? record_number : token_bp;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid   <= 1'b0;
+            stage_probe   <= 1'b0;
+            stage_is_word <= 1'b0;
+            stage_check   <= 1'b0;
+        end else if (take | probe_load) begin
+            stage_valid   <= 1'b1;
+            stage_probe   <= probe_load;
+            stage_is_word <= take & (token_word != 12'd0);
+            stage_check   <= take & (token_bp != 16'hFFFF);
+        end else if (advance) begin
+            stage_valid   <= 1'b0;
+        end else if (continuation_load) begin
+            stage_check   <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            stage_lex  <= token_lex;
+            stage_lm   <= token_lm;
+            stage_word <= token_word;
+            stage_cost <= cost;
+            stage_bp   <= token_bp;
+            stage_age  <= age;
+        end else if (probe_load) begin
+            stage_lex  <= feed_best_lex;
+            stage_cost <= 16'd0;
+        end else if (continuation_load) begin
+            stage_bp   <= record_number;
+        end
+    end
+
+    // Age modulo 65,535: a borrow means the numbering wrapped, one less
+    assign stage_old    = stage_age[16] ? (stage_age[15:0] > 16'h8000) : stage_age[15];
+    assign continuation = stage_valid & stage_check & stage_old;
+    assign ready_to_go  = stage_valid & ~continuation & (~stage_is_word | record_free);
+    assign deliver      = ready_to_go & ~end_scan;
+    assign advance      = (ready_to_go & end_scan) | (|tok_valid);
+    assign bp_out       = stage_is_word ? record_number : stage_bp;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,14 +265,13 @@ module vdec_token_feed #(
 
     assign feed_tokens = {5'd0, tokens};
 
-    // Best token of the end scan, compared on stored costs, since every
-    // token has the same offset subtracted
+    // Best token of the end scan
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_found <= 1'b0;
         end else if (feed_start) begin
             best_found <= 1'b0;
-        end else if (take) begin
+        end else if (advance) begin
             best_found <= 1'b1;
         end
     end
@@ -219,71 +280,75 @@ module vdec_token_feed #(
         if (feed_start) begin
             best_lm <= 8'd0;
             best_bp <= 16'hFFFF;
-        end else if (take && (!best_found || token_cost < best_cost)) begin
-            best_cost <= token_cost;
-            best_lm   <= token_lm;
-            best_bp   <= bp;
+        end else if (advance && (!best_found || stage_cost < best_cost)) begin
+            best_cost <= stage_cost;
+            best_lm   <= stage_lm;
+            best_bp   <= bp_out;
         end
     end
-
-    assign best_cost_normalized = best_found ? best_cost - feed_offset : 16'hFFFF;
 
     // ------------------------------------------------------------------------
     // Lane hand-off
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-        end else if (take && !end_scan) begin
-            out_valid <= 1'b1;
-        end else if (|tok_ready) begin
-            out_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (take && !end_scan) begin
-            out_lex  <= token_lex;
-            out_lm   <= token_lm;
-            out_cost <= cost;
-            out_bp   <= bp;
-        end
-    end
-
-    // The lowest-numbered ready lane takes the token
+    // The lowest-numbered ready lane takes a token, lane 0 alone the probe
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            tok_valid[lane] = out_valid & tok_ready[lane];
+            tok_valid[lane] = deliver & tok_ready[lane] & ((lane == 0) | ~stage_probe);
             for (int lower = 0; lower < lane; lower++) begin
                 tok_valid[lane] = tok_valid[lane] & ~tok_ready[lower];
             end
-            tok_lex[lane]  = out_lex;
-            tok_lm[lane]   = out_lm;
-            tok_cost[lane] = out_cost;
-            tok_bp[lane]   = out_bp;
+            tok_probe[lane] = (lane == 0) & stage_probe;
+            tok_lex[lane]   = stage_lex;
+            tok_lm[lane]    = stage_lm;
+            tok_cost[lane]  = stage_cost;
+            tok_bp[lane]    = bp_out;
         end
     end
 
-    assign feed_idle = (state == IDLE) & ~out_valid;
+    assign feed_idle = (state == IDLE) & ~stage_valid;
+
+    // ------------------------------------------------------------------------
+    // Threshold
+    // ------------------------------------------------------------------------
+
+    assign threshold_sum = {1'b0, probe_min} + {1'b0, beam};
+
+    always_ff @(posedge clk) begin
+        if (feed_start) begin
+            threshold <= 16'hFFFF;
+        end else if (probe_done) begin
+            threshold <= threshold_sum[16] ? 16'hFFFF : threshold_sum[15:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Records
     // ------------------------------------------------------------------------
 
-    assign record_load = (take & is_word) | (((state == FRAME_RECORD) | (state == FINAL_RECORD)) & record_free);
+    assign record_free       = ~rec_valid | rec_ready;
+    assign continuation_load = continuation & record_free;
+    assign record_load       = continuation_load | (advance & stage_is_word)
+                             | (((state == FRAME_RECORD) | (state == FINAL_RECORD)) & record_free);
+
+    // Numbers run modulo 65,535, since 0xFFFF means none
+    always_comb begin
+        if (feed_reset_records) begin
+            record_next = 16'd0;
+        end else if (record_load) begin
+            record_next = (record_number == 16'hFFFE) ? 16'd0 : record_number + 16'd1;
+        end else begin
+            record_next = record_number;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid     <= 1'b0;
             record_number <= 16'd0;
         end else begin
-            rec_valid <= record_load | (rec_valid & ~rec_ready);
-            if (feed_reset_records) begin
-                record_number <= 16'd0;
-            end else if (record_load) begin
-                record_number <= record_number + 16'd1;
-            end
+            rec_valid     <= record_load | (rec_valid & ~rec_ready);
+            record_number <= record_next;
         end
     end
 
@@ -295,12 +360,12 @@ module vdec_token_feed #(
                     record_low <= feed_tokens;
                 end
                 FINAL_RECORD: begin
-                    rec_entry0 <= {2'd2, 6'd0, best_lm, best_cost_normalized};
+                    rec_entry0 <= {2'd2, 6'd0, best_lm, best_found ? best_cost : 16'hFFFF};
                     record_low <= best_bp;
                 end
                 default: begin
-                    rec_entry0 <= {4'd0, token_word, cost};
-                    record_low <= token_bp;
+                    rec_entry0 <= continuation ? {2'd3, 30'd0} : {4'd0, stage_word, stage_cost};
+                    record_low <= stage_bp;
                 end
             endcase
         end
@@ -323,12 +388,17 @@ module vdec_token_feed #(
             case (state)
                 IDLE: begin
                     if (feed_start) begin
-                        state    <= SCAN;
+                        state    <= probe_load ? PROBE : SCAN;
                         end_scan <= feed_mode;
                     end
                 end
+                PROBE: begin
+                    if (probe_done) begin
+                        state <= SCAN;
+                    end
+                end
                 SCAN: begin
-                    if (next_slot[8] && !scan_req && !scan_wait && !scan_arrive && occupied == 2'b00) begin
+                    if (next_slot[8] && !scan_req && !scan_wait && !scan_arrive && occupied == 2'b00 && !stage_valid) begin
                         state <= FRAME_RECORD;
                     end
                 end
