@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# ============================================================================
+# async_assert.py    RTL copy whose reset synchronizer asserts at once
+# ============================================================================
+
+import json
+import os
+import re
+import shutil
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: async_assert.py DESIGN_JSON OUT_DIR")
+    design, out_dir = sys.argv[1], sys.argv[2]
+    root = os.path.dirname(os.path.abspath(design))
+    files = json.load(open(design))["files"]
+
+    # Copy the RTL
+    copied = []
+    for name in files:
+        target = os.path.join(out_dir, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(os.path.join(root, name), target)
+        copied.append(target)
+
+    # The pin is ANDed into the synchronizer output, so that the internal
+    # reset falls with the pin and still rises on the second clock edge.
+    sync = [path for path in copied if os.path.basename(path) == "vdec_reset_sync.sv"]
+    if len(sync) != 1:
+        sys.exit("async_assert.py: vdec_reset_sync.sv is not in the file list")
+    text = open(sync[0]).read()
+    pattern = re.compile(r"^(\s*assign\s+reset_n\s*=\s*)(.+?);", re.MULTILINE)
+    if len(pattern.findall(text)) != 1:
+        sys.exit("async_assert.py: no single 'assign reset_n' line in vdec_reset_sync.sv")
+    text = pattern.sub(r"\1(\2) & reset_n_async;", text)
+    open(sync[0], "w").write(text)
+
+    print(" ".join(copied))
+
+
+if __name__ == "__main__":
+    main()
