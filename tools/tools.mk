@@ -16,3 +16,5 @@ SIM        := poppy
 SIM_RUN     = $(SIM) sim -nospecify
 EQUIV      := eqcheck
 EQUIV_RUN   = tools/equiv.sh
+# The ECO netlist against the A-step netlist
+EQUIV_ECO_RUN = tools/equiv_eco.sh
