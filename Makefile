@@ -19,7 +19,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc
 
-.PHONY: all ci handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -206,7 +206,54 @@ signoff: place-check final
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco eco-check eco-equiv || status=1; \
+	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# B-step ECO on the A-step database
+# ------------------------------------------------------------------------------
+
+ECO := build/eco
+ECO_SCRIPTS := eco/b_step.tcl constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
+
+$(ECO)/eco.inputs: $(BUILD)/final/vdec.def $(ECO_SCRIPTS) FORCE
+	$(stamp)
+
+$(ECO)/final/vdec.def: $(ECO)/eco.inputs
+	@mkdir -p $(ECO)/final
+	$(call run_logged,ECO_START=$(BUILD)/9_final.odb ECO_SPEF=$(BUILD)/final/vdec.spef ECO_BUILD=$(ECO) \
+	    $(PNR_RUN) eco/b_step.tcl,$(ECO)/eco.log)
+	@grep -h "^ECO:\|^worst slack" $(ECO)/eco.log
+
+$(ECO)/final/vdec.gds: $(ECO)/final/vdec.def
+	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
+	    -rd def_file=$(ECO)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(ECO)/stream.log)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/vdec.def IMAGE_FILE=$(ECO)/eco.png \
+	    $(OPENROAD) flow/image.tcl,$(ECO)/image.log)
+
+eco: $(ECO)/final/vdec.gds
+
+# Cells added, resized or moved, at most 4% of the A-step's
+eco-check: $(ECO)/final/vdec.def
+	python3 scripts/check_eco.py $(BUILD)/final/vdec.def $(ECO)/final/vdec.def
+
+# The budget check must fail against the detailed placement, which differs
+# from the final layout in most cells
+eco-check-fault: $(ECO)/final/vdec.def
+	! python3 scripts/check_eco.py $(BUILD)/5_place.def $(ECO)/final/vdec.def > $(ECO)/fault_check.log
+	grep "^FAIL eco" $(ECO)/fault_check.log
+
+# The ECO netlist against the A-step netlist, flop by flop
+eco-equiv: $(ECO)/final/vdec.def
+	$(EQUIV_ECO_RUN) $(ECO)/equiv $(BUILD)/final/vdec.v $(ECO)/final/vdec.v
+
+# The same proof must fail once a buffer of the ECO netlist inverts
+eco-equiv-fault: $(ECO)/final/vdec.def
+	python3 tests/eco/invert_buffer.py $(ECO)/final/vdec.v $(ECO)/fault.v
+	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(BUILD)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
+	@tail -n 1 $(ECO)/equiv_fault.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode

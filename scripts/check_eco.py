@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_eco.py    ECO cell budget against the A-step layout
+# ============================================================================
+"""Counts the standard cells that an ECO added, resized, moved or removed,
+from the COMPONENTS of the A-step and ECO DEF files, and fails when the
+first three together pass the budget (4% of the A-step's standard cells).
+Fill cells and memories are left out. Usage: check_eco.py A.def ECO.def.
+"""
+
+import re
+import sys
+
+BUDGET = 0.04
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\w+) ;")
+
+
+def cells(path):
+    text = open(path).read()
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"FAIL eco: no COMPONENTS section in {path}")
+    found = {}
+    for line in text[start:end].splitlines()[2:]:
+        if not line.strip():
+            continue
+        match = COMPONENT.match(line)
+        if match is None:
+            sys.exit(f"FAIL eco: unparsed component line in {path}: {line.strip()}")
+        name, master, _, x, y, orient = match.groups()
+        if master.startswith(("sg13g2_fill_", "sg13g2_decap_", "RM_IHPSG13_")):
+            continue
+        found[name] = (master, int(x), int(y), orient)
+    return found
+
+
+before = cells(sys.argv[1])
+after = cells(sys.argv[2])
+added = [name for name in after if name not in before]
+removed = [name for name in before if name not in after]
+resized = [name for name in after if name in before and after[name][0] != before[name][0]]
+moved = [name for name in after if name in before and after[name][0] == before[name][0]
+         and after[name][1:] != before[name][1:]]
+
+changed = len(added) + len(resized) + len(moved)
+limit = BUDGET * len(before)
+print(f"eco: {len(before)} standard cells in the A-step layout")
+print(f"eco: {len(added)} added, {len(resized)} resized, {len(moved)} moved, {len(removed)} removed")
+print(f"eco: {changed} changed, {100.0 * changed / len(before):.2f}% against a budget of {100 * BUDGET:.0f}%")
+if changed > limit:
+    print(f"FAIL eco: {changed} cells changed, over {limit:.0f}")
+    sys.exit(1)
+print("PASS eco")

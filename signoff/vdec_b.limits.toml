@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------------------
+# vdec_b.limits.toml    B-step limits of the decoder block
+# ------------------------------------------------------------------------------
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Ceiling on synthesized cells: twice the planned 30,000
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Industrial grade: core nets at 0.8 ns
+[timing]
+max_slew_ns = 0.8
+
+# Core clock, functional mode
+[[timing.clock]]
+name      = ["clk"]
+modes     = ["func"]
+period_ns = 8.333
+
+# AXI4-Lite clock, divided from the core clock outside the block
+[[timing.clock]]
+name      = ["axi_aclk"]
+modes     = ["func"]
+period_ns = 16.667
+
+# Scan shift on both clock pins
+[[timing.clock]]
+name      = ["clk", "axi_aclk"]
+modes     = ["shift"]
+period_ns = 50.0
+
+# Uncertainty in every mode: [hold, setup], hold raised for the industrial
+# grade at both corners
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.06, 0.25]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Score stream, west edge, acoustic engine adjacent
+[[timing.port]]
+name      = ["score_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Lattice stream, north edge, host buffer across the die
+[[timing.port]]
+name      = ["lat_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.5]
+
+# AXI4-Lite, north edge
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["func"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+# Test ports in functional mode, held to an adjacent block's budget
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Drivers and loads, functional mode
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# Every port in scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------------------
+
+# Sustained workload: 600 tokens of four arcs a frame. Mean cycles per frame
+# times lanes, from the testbench's FIGURE frame_cycles and FIGURE lanes lines.
+[[goal]]
+figure = "lane_cycles"
+value  = "bench_frame_cycles * bench_lanes"
+max    = 3000

@@ -1,0 +1,101 @@
+# ==============================================================================
+# vdec_b.toml    Sign-off configuration of the B-step ECO
+# ==============================================================================
+
+include = ["signoff/vdec_b.limits.toml", "signoff/vdec.power.toml"]
+name    = "vdec_b"
+design  = "design.json"
+patience = 4
+
+# The pad ring divides axi_aclk from clk, so their rising edges keep a fixed
+# phase and paths between them are timed as synchronous
+related_clocks = [["axi_aclk", "clk"]]
+
+[files]
+synth = "build/flow/synth/vdec.synth.v"
+def   = "build/eco/final/vdec.def"
+gds   = "build/eco/final/vdec.gds"
+
+# The ECO starts from the signed-off A-step layout. Flops, memories, the
+# clock tree, ports and pins stay; data-path cells may be sized and buffers
+# added.
+[frozen]
+start  = "build/flow/final/vdec.def"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the statement of work freezes the RTL, clock tree, memories, flops and pins for the B step"
+
+# The kit's extra DRC rules run on one core for over an hour at this size;
+# a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vdec_func.sdc", "constraints/vdec_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vdec_shift.sdc", "constraints/vdec_b.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so scan controls the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and window word is 32 bits wide and the interface ignores the byte offset"
