@@ -16,7 +16,7 @@
     "rtl/vdec_lane.sv",
     "rtl/vdec_lex_store.sv",
     "rtl/vdec_bank_xbar.sv",
-    "rtl/vdec_bank_ctrl.sv",
+    "rtl/vdec_set_ctrl.sv",
     "rtl/vdec_lm_unit.sv",
     "rtl/vdec_lattice.sv",
     "rtl/vdec.sv"

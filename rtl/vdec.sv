@@ -134,12 +134,14 @@ module vdec #(
 
     logic        cmd_start;
     logic        cmd_end;
+    logic [15:0] cmd_end_frames;
     logic        st_active;
     logic        st_end_pending;
     logic        st_done;
     logic [15:0] st_frames;
+    logic [15:0] st_started;
     logic [15:0] st_tokens;
-    logic [15:0] st_collisions;
+    logic [15:0] st_evictions;
     logic [15:0] st_lm_misses;
     logic        ld_lex_req;
     logic        ld_lex_we;
@@ -167,12 +169,14 @@ module vdec #(
         .cack_rdata     (cack_rdata),
         .cmd_start      (cmd_start),
         .cmd_end        (cmd_end),
+        .cmd_end_frames (cmd_end_frames),
         .st_active      (st_active),
         .st_end_pending (st_end_pending),
         .st_done        (st_done),
         .st_frames      (st_frames),
+        .st_started     (st_started),
         .st_tokens      (st_tokens),
-        .st_collisions  (st_collisions),
+        .st_evictions   (st_evictions),
         .st_lm_misses   (st_lm_misses),
         .ld_lex_req     (ld_lex_req),
         .ld_lex_we      (ld_lex_we),
@@ -198,7 +202,6 @@ module vdec #(
     logic                   score_frame_ready;
     logic                   score_frame_half;
     logic                   score_release;
-    logic                   score_at_boundary;
 
     vdec_score_in #(
         .LANES (LANES)
@@ -213,8 +216,7 @@ module vdec #(
         .score_rdata       (score_rdata),
         .score_frame_ready (score_frame_ready),
         .score_frame_half  (score_frame_half),
-        .score_release     (score_release),
-        .score_at_boundary (score_at_boundary)
+        .score_release     (score_release)
     );
 
     // ------------------------------------------------------------------------
@@ -227,14 +229,16 @@ module vdec #(
     logic                         frame_half;
     logic                         bank_swap;
     logic                         bank_clear;
-    logic [3:0]                   bank_clear_done;
-    logic [3:0]                   bank_idle;
-    logic [3:0][15:0]             bank_best;
-    logic [3:0]                   bank_collision;
+    logic [1:0]                   set_clear_done;
+    logic [1:0]                   set_idle;
+    logic [1:0][63:0]             set_best;
+    logic [1:0]                   set_eviction;
     logic                         feed_start;
     logic                         feed_mode;
     logic [15:0]                  feed_offset;
     logic [15:0]                  feed_frame;
+    logic                         feed_best_valid;
+    logic [10:0]                  feed_best_lex;
     logic                         feed_reset_records;
     logic                         feed_done;
     logic                         feed_idle;
@@ -248,7 +252,7 @@ module vdec #(
     logic [REQUESTERS-1:0]        upd_valid;
     logic [REQUESTERS-1:0]        upd_ready;
     logic [REQUESTERS-1:0][63:0]  upd_token;
-    logic [REQUESTERS-1:0][1:0]   upd_bank;
+    logic [REQUESTERS-1:0]        upd_pair;
     logic [REQUESTERS-1:0][7:0]   upd_slot;
 
     vdec_frame_ctrl #(
@@ -258,12 +262,14 @@ module vdec #(
         .rst_n              (core_rst_n),
         .cmd_start          (cmd_start),
         .cmd_end            (cmd_end),
+        .cmd_end_frames     (cmd_end_frames),
         .st_active          (st_active),
         .st_end_pending     (st_end_pending),
         .st_done            (st_done),
         .st_frames          (st_frames),
+        .st_started         (st_started),
         .st_tokens          (st_tokens),
-        .st_collisions      (st_collisions),
+        .st_evictions       (st_evictions),
         .st_lm_misses       (st_lm_misses),
         .cfg_beam           (cfg_beam),
         .cfg_start_lex      (cfg_start_lex),
@@ -275,18 +281,19 @@ module vdec #(
         .frame_half         (frame_half),
         .score_frame_ready  (score_frame_ready),
         .score_frame_half   (score_frame_half),
-        .score_at_boundary  (score_at_boundary),
         .score_release      (score_release),
         .bank_swap          (bank_swap),
         .bank_clear         (bank_clear),
-        .bank_clear_done    (bank_clear_done),
-        .bank_idle          (bank_idle),
-        .bank_best          (bank_best),
-        .bank_collision     (bank_collision),
+        .set_clear_done     (set_clear_done),
+        .set_idle           (set_idle),
+        .set_best           (set_best),
+        .set_eviction       (set_eviction),
         .feed_start         (feed_start),
         .feed_mode          (feed_mode),
         .feed_offset        (feed_offset),
         .feed_frame         (feed_frame),
+        .feed_best_valid    (feed_best_valid),
+        .feed_best_lex      (feed_best_lex),
         .feed_reset_records (feed_reset_records),
         .feed_done          (feed_done),
         .feed_idle          (feed_idle),
@@ -294,7 +301,7 @@ module vdec #(
         .upd_valid          (upd_valid[LANES+1]),
         .upd_ready          (upd_ready[LANES+1]),
         .upd_token          (upd_token[LANES+1]),
-        .upd_bank           (upd_bank[LANES+1]),
+        .upd_pair           (upd_pair[LANES+1]),
         .upd_slot           (upd_slot[LANES+1]),
         .lane_idle          (lane_idle),
         .lm_idle            (lm_idle),
@@ -302,10 +309,17 @@ module vdec #(
         .xbar_idle          (xbar_idle)
     );
 
+    logic [15:0]                  threshold;
+    // only lane 0 is sent the probe
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LANES-1:0]             probe_done;
+    logic [LANES-1:0][15:0]       probe_min;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                         scan_req;
     logic [7:0]                   scan_slot;
     logic [3:0][63:0]             scan_rdata;
     logic [LANES-1:0]             tok_valid;
+    logic [LANES-1:0]             tok_probe;
     logic [LANES-1:0]             tok_ready;
     logic [LANES-1:0][10:0]       tok_lex;
     logic [LANES-1:0][7:0]        tok_lm;
@@ -325,14 +339,21 @@ module vdec #(
         .feed_mode          (feed_mode),
         .feed_offset        (feed_offset),
         .feed_frame         (feed_frame),
+        .feed_best_valid    (feed_best_valid),
+        .feed_best_lex      (feed_best_lex),
         .feed_reset_records (feed_reset_records),
         .feed_done          (feed_done),
         .feed_idle          (feed_idle),
         .feed_tokens        (feed_tokens),
+        .beam               (beam),
+        .threshold          (threshold),
+        .probe_done         (probe_done[0]),
+        .probe_min          (probe_min[0]),
         .scan_req           (scan_req),
         .scan_slot          (scan_slot),
         .scan_rdata         (scan_rdata),
         .tok_valid          (tok_valid),
+        .tok_probe          (tok_probe),
         .tok_ready          (tok_ready),
         .tok_lex            (tok_lex),
         .tok_lm             (tok_lm),
@@ -364,9 +385,10 @@ module vdec #(
             .clk         (clk),
             .rst_n       (core_rst_n),
             .scan_en     (scan_en),
-            .beam        (beam),
+            .threshold   (threshold),
             .frame_half  (frame_half),
             .tok_valid   (tok_valid[lane]),
+            .tok_probe   (tok_probe[lane]),
             .tok_ready   (tok_ready[lane]),
             .tok_lex     (tok_lex[lane]),
             .tok_lm      (tok_lm[lane]),
@@ -381,7 +403,7 @@ module vdec #(
             .upd_valid   (upd_valid[lane]),
             .upd_ready   (upd_ready[lane]),
             .upd_token   (upd_token[lane]),
-            .upd_bank    (upd_bank[lane]),
+            .upd_pair    (upd_pair[lane]),
             .upd_slot    (upd_slot[lane]),
             .we_valid    (we_valid[lane]),
             .we_ready    (we_ready[lane]),
@@ -389,6 +411,8 @@ module vdec #(
             .we_word     (we_word[lane]),
             .we_cost     (we_cost[lane]),
             .we_bp       (we_bp[lane]),
+            .probe_done  (probe_done[lane]),
+            .probe_min   (probe_min[lane]),
             .lane_idle   (lane_idle[lane])
         );
     end
@@ -420,7 +444,7 @@ module vdec #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .beam         (beam),
+        .threshold    (threshold),
         .start_lex    (start_lex),
         .seed         (seed),
         .we_valid     (we_valid),
@@ -432,7 +456,7 @@ module vdec #(
         .upd_valid    (upd_valid[LANES]),
         .upd_ready    (upd_ready[LANES]),
         .upd_token    (upd_token[LANES]),
-        .upd_bank     (upd_bank[LANES]),
+        .upd_pair     (upd_pair[LANES]),
         .upd_slot     (upd_slot[LANES]),
         .ld_lm_req    (ld_lm_req),
         .ld_lm_we     (ld_lm_we),
@@ -449,10 +473,10 @@ module vdec #(
     // Token store
     // ------------------------------------------------------------------------
 
-    logic [3:0]                   req_valid;
-    logic [3:0]                   req_ready;
-    logic [3:0][63:0]             req_token;
-    logic [3:0][7:0]              req_slot;
+    logic [1:0]                   req_valid;
+    logic [1:0]                   req_ready;
+    logic [1:0][63:0]             req_token;
+    logic [1:0][7:0]              req_slot;
 
     vdec_bank_xbar #(
         .LANES (LANES)
@@ -462,7 +486,7 @@ module vdec #(
         .upd_valid (upd_valid),
         .upd_ready (upd_ready),
         .upd_token (upd_token),
-        .upd_bank  (upd_bank),
+        .upd_pair  (upd_pair),
         .upd_slot  (upd_slot),
         .req_valid (req_valid),
         .req_ready (req_ready),
@@ -471,24 +495,25 @@ module vdec #(
         .xbar_idle (xbar_idle)
     );
 
-    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        vdec_bank_ctrl u_bank_ctrl (
-            .clk             (clk),
-            .rst_n           (core_rst_n),
-            .scan_en         (scan_en),
-            .bank_swap       (bank_swap),
-            .bank_clear      (bank_clear),
-            .bank_clear_done (bank_clear_done[bank]),
-            .bank_idle       (bank_idle[bank]),
-            .bank_best       (bank_best[bank]),
-            .bank_collision  (bank_collision[bank]),
-            .req_valid       (req_valid[bank]),
-            .req_ready       (req_ready[bank]),
-            .req_token       (req_token[bank]),
-            .req_slot        (req_slot[bank]),
-            .scan_req        (scan_req),
-            .scan_slot       (scan_slot),
-            .scan_rdata      (scan_rdata[bank])
+    // a scan reads set 0 way 0, set 0 way 1, set 1 way 0, set 1 way 1
+    for (genvar set = 0; set < 2; set++) begin : g_set
+        vdec_set_ctrl u_set_ctrl (
+            .clk            (clk),
+            .rst_n          (core_rst_n),
+            .scan_en        (scan_en),
+            .bank_swap      (bank_swap),
+            .bank_clear     (bank_clear),
+            .set_clear_done (set_clear_done[set]),
+            .set_idle       (set_idle[set]),
+            .set_best       (set_best[set]),
+            .set_eviction   (set_eviction[set]),
+            .req_valid      (req_valid[set]),
+            .req_ready      (req_ready[set]),
+            .req_token      (req_token[set]),
+            .req_slot       (req_slot[set]),
+            .scan_req       (scan_req),
+            .scan_slot      (scan_slot),
+            .scan_rdata     (scan_rdata[2*set+:2])
         );
     end
 
