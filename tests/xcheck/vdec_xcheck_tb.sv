@@ -7,7 +7,7 @@
 module vdec_xcheck_tb;
 
     localparam real CORE_PERIOD = 8.333;
-    localparam int  WATCH       = 200;
+    localparam int  WATCH       = 240;
 
     logic        clk = 1'b0;
     logic        axi_aclk = 1'b0;
@@ -71,15 +71,19 @@ module vdec_xcheck_tb;
     wire [12:0] control = {score_ready, lat_valid, lat_last, axi_awready, axi_wready, axi_bvalid,
                            axi_bresp, axi_arready, axi_rvalid, axi_rresp, scan_out[0]};
 
+    // The synchronizers start unknown and assert the internal resets at their
+    // second clock edge, so the outputs must be known from the third AXI
+    // cycle of reset on, through the release and after it
     initial begin
         // both resets from power-up, released apart
         repeat (8) @(posedge axi_aclk);
         #1 rst_n = 1'b1;
         repeat (3) @(posedge axi_aclk);
         #1 axi_aresetn = 1'b1;
+    end
 
-        // a few cycles for the synchronizers, then every cycle must be known
-        repeat (8) @(posedge axi_aclk);
+    initial begin
+        repeat (3) @(posedge axi_aclk);
         for (int cycle = 0; cycle < WATCH; cycle++) begin
             @(negedge clk);
             if ($isunknown(control)) begin
