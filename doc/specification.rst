@@ -592,8 +592,14 @@ testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 ``FIGURE lanes``, read from the ID register. Their product is held to at most
 3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
 for set conflicts, back-off stalls, the probe and the frame turn-around. The
-cycle-level model gives its prediction for one to three lanes in
-``model/cycle_report.txt``.
+cycle-level model, with the probe and the two set controllers, predicts 2,446
+cycles a frame at one lane and 1,398 at two (``model/cycle_report.txt``).
+
+The two-way sets lose tokens only where a set receives more than two keys.
+The workload places its keys so that none does. With the same workload's
+states placed at random, the sets keep 90 to 95% of the keys reached in a
+frame and the best path equals the exact store's in every case run
+(``model/accuracy_report.txt``).
 
 9 Size and floorplan
 ====================
@@ -605,7 +611,7 @@ The lane count was set by trial synthesis and placement, as the table below
 gives (make trial-lanes; runs/ keeps the record). One lane comes nearest the
 planned 30,000 placed cells. Its throughput figure is held to the same goal
 as any lane count, frame cycles times lanes at most 3,000, and the cycle model
-predicts 2,492 cycles a frame at one lane.
+predicts 2,446 cycles a frame at one lane.
 
 ===== ================= =========== ===============
 Lanes Synthesized cells Registers   Placed cells

@@ -18,12 +18,15 @@ SCAN_INTERVAL = 2
 SCAN_LATENCY = 2
 FEED_DEPTH = 8
 ARC_TO_REQUEST = 4
-BANK_READ_TO_WRITE = 2
+SET_READ_TO_WRITE = 2
+SET_CONTROLLERS = 2
+PROBE_TO_SCAN = 3
 LM_QUEUE_DEPTH = 4
 LM_WALKS = 2
 CYCLES_PER_PROBE = 2
 TURNAROUND = 4
-PLANNED_LANES = 2
+BUILT_LANES = 1
+SET_QUEUE = 2
 CYCLE_LIMIT = 200000
 
 
@@ -42,7 +45,10 @@ class Lane:
         return not self.events and not self.in_flight
 
 
-class Bank:
+class SetController:
+    """One pair of banks. An update reads both ways in one access and writes
+    both two cycles later when the set changes; the macros are single-port,
+    so a write cycle takes the port from the next read."""
 
     def __init__(self, depth):
         self.depth = depth
@@ -55,10 +61,10 @@ class Bank:
     def idle(self, cycle):
         return not self.queue and not any(write >= cycle for write in self.writes)
 
-    def offer(self, update_hash, update):
+    def offer(self, set_index, update):
         if self.accepted or len(self.queue) >= self.depth:
             return False
-        self.queue.append((update_hash, update))
+        self.queue.append((set_index, update))
         self.accepted = True
         return True
 
@@ -69,14 +75,15 @@ class Bank:
             return
         if not self.queue:
             return
-        update_hash, update = self.queue.popleft()
+        set_index, update = self.queue.popleft()
         self.reads += 1
 
-        # Same-slot forwarding makes the compare see every earlier update.
-        stored = self.stored.get(update_hash)
-        if stored is None or update < stored:
-            self.stored[update_hash] = update
-            self.writes.add(cycle + BANK_READ_TO_WRITE)
+        # Forwarding makes the update see every earlier update of its set.
+        ways = self.stored.get(set_index, [])
+        changed, evicted = vm.set_update(ways, update)
+        if changed != ways:
+            self.stored[set_index] = changed
+            self.writes.add(cycle + SET_READ_TO_WRITE)
 
 
 class LmUnit:
@@ -105,20 +112,24 @@ class LmUnit:
 # Frame
 # ----------------------------------------------------------------------------
 
-def simulate_frame(trace, lanes, bank_depth):
+def simulate_frame(trace, lanes, bank_depth, probe_arcs):
     by_address = {}
-    for h, lex, events in trace:
-        by_address.setdefault(h >> 2, []).append((lex, events))
+    for position, lex, events in trace:
+        by_address.setdefault(position >> 2, []).append((lex, events))
 
     lane_units = [Lane() for _ in range(lanes)]
-    banks = [Bank(bank_depth) for _ in range(vm.BANKS)]
+    banks = [SetController(bank_depth) for _ in range(SET_CONTROLLERS)]
     lm_unit = LmUnit()
     feed = deque()
     reads = deque()
     next_address = 0
     priority = 0
     stats = {"lane_stalls": 0, "lex_waits": 0, "bank_full": 0, "lm_full": 0}
-    cycle = 0
+
+    # Probe: lane 0 runs the best token's arcs, then the threshold is
+    # registered and the scan starts.
+    cycle = (probe_arcs + ARC_TO_REQUEST + PROBE_TO_SCAN) if probe_arcs else 0
+    scan_start = cycle
 
     while True:
         for bank in banks:
@@ -128,7 +139,7 @@ def simulate_frame(trace, lanes, bank_depth):
         # LM results to the banks
         while lm_unit.output:
             update_hash, update = lm_unit.output[0]
-            if not banks[vm.bank_of(update_hash)].offer(update_hash, update):
+            if not banks[vm.pair_of(update_hash)].offer(update_hash, update):
                 break
             lm_unit.output.popleft()
 
@@ -143,7 +154,7 @@ def simulate_frame(trace, lanes, bank_depth):
                 continue
             due, kind, update_hash, probes, update = lane.in_flight[0]
             if kind == "update":
-                delivered = banks[vm.bank_of(update_hash)].offer(update_hash, update)
+                delivered = banks[vm.pair_of(update_hash)].offer(update_hash, update)
                 if not delivered:
                     stats["bank_full"] += 1
             elif kind in ("walk_update", "walk_drop"):
@@ -190,7 +201,7 @@ def simulate_frame(trace, lanes, bank_depth):
         # Scan of the current banks
         while reads and reads[0][0] <= cycle:
             feed.extend(reads.popleft()[1])
-        if (next_address < SLOT_ADDRESSES and cycle % SCAN_INTERVAL == 0
+        if (next_address < SLOT_ADDRESSES and (cycle - scan_start) % SCAN_INTERVAL == 0
                 and len(feed) + 4 * (len(reads) + 1) <= FEED_DEPTH):
             reads.append((cycle + SCAN_LATENCY, by_address.get(next_address, [])))
             next_address += 1
@@ -206,23 +217,34 @@ def simulate_frame(trace, lanes, bank_depth):
 
 
 def check_banks(trace, banks):
-    """The banks must end the frame as the reference model's next bank."""
-    expected = {}
-    for h, lex, events in trace:
-        for kind, index, update_hash, probes, update in events:
+    """The sets must end the frame as the reference model's next bank."""
+    updates = {}
+    for position, lex, events in trace:
+        for kind, index, set_index, probes, update in events:
             if update is not None:
-                stored = expected.get(update_hash)
-                expected[update_hash] = update if stored is None else min(stored, update)
+                updates.setdefault(set_index, []).append(update)
+    expected = {set_index: vm.set_result(found) for set_index, found in updates.items()}
     found = {}
     for bank in banks:
         found.update(bank.stored)
     if found != expected:
-        raise RuntimeError("cycle model banks differ from the reference model")
+        raise RuntimeError("cycle model sets differ from the reference model")
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+
+def simulate_case(frames, lanes, depth):
+    cycles = []
+    totals = {"lane_stalls": 0, "lex_waits": 0, "bank_full": 0, "lm_full": 0}
+    for frame in frames:
+        count, stats = simulate_frame(frame["trace"], lanes, depth, frame["stats"]["probe_arcs"])
+        cycles.append(count)
+        for key in totals:
+            totals[key] += stats[key]
+    return cycles, totals
+
 
 def main():
     parser = argparse.ArgumentParser(description="predict cycles per frame of the workload")
@@ -236,42 +258,55 @@ def main():
     steady = frames[first:last + 1]
     arcs = sum(frame["stats"]["arcs"] for frame in steady) / len(steady)
     tokens = sum(frame["stats"]["tokens"] for frame in steady) / len(steady)
+    probe = sum(frame["stats"]["probe_arcs"] for frame in steady) / len(steady)
 
     lines = [
-        "Generated by model/cycle_model.py from the workload case, do not edit.",
+        "Generated by model/cycle_model.py from the workload and records cases, do not edit.",
         "",
         "Workload steady frames %d to %d: %.1f tokens and %.1f arcs a frame." % (first, last, tokens, arcs),
-        "Scan %d slot addresses at one every %d cycles, feed depth %d, LM queue %d, "
-        "%d walks at %d cycles a probe, turn-around %d cycles."
-        % (SLOT_ADDRESSES, SCAN_INTERVAL, FEED_DEPTH, LM_QUEUE_DEPTH, LM_WALKS,
-           CYCLES_PER_PROBE, TURNAROUND),
+        "Probe of %.1f arcs before each scan, then %d slot addresses at one every %d cycles,"
+        % (probe, SLOT_ADDRESSES, SCAN_INTERVAL),
+        "feed depth %d, %d set controllers (one access a cycle, write %d cycles after the read"
+        % (FEED_DEPTH, SET_CONTROLLERS, SET_READ_TO_WRITE),
+        "when the set changes), LM queue %d, %d walks at %d cycles a probe, turn-around %d cycles."
+        % (LM_QUEUE_DEPTH, LM_WALKS, CYCLES_PER_PROBE, TURNAROUND),
         "",
         "%-6s %-11s %-13s %-12s %-7s %-12s %-13s %-10s %-8s" % (
-            "LANES", "bank queue", "frame cycles", "lane cycles", "goal", "lane stalls",
-            "lexicon wait", "bank busy", "LM full"),
+            "LANES", "set queue", "frame cycles", "lane cycles", "goal", "lane stalls",
+            "lexicon wait", "set busy", "LM full"),
     ]
     failed = False
     for lanes in (1, 2, 3):
         for depth in (2, 4):
-            cycles = []
-            totals = {"lane_stalls": 0, "lex_waits": 0, "bank_full": 0, "lm_full": 0}
-            for frame in steady:
-                count, stats = simulate_frame(frame["trace"], lanes, depth)
-                cycles.append(count)
-                for key in totals:
-                    totals[key] += stats[key]
+            cycles, totals = simulate_case(steady, lanes, depth)
             mean = sum(cycles) / len(cycles)
             verdict = "met" if mean * lanes <= 3000 else "missed"
-            failed |= verdict == "missed" and lanes == PLANNED_LANES
+            failed |= verdict == "missed" and lanes == BUILT_LANES and depth == SET_QUEUE
             lines.append("%-6d %-11d %-13.1f %-12.1f %-7s %-12.1f %-13.1f %-10.1f %-8.1f" % (
                 lanes, depth, mean, mean * lanes, verdict, totals["lane_stalls"] / len(steady),
                 totals["lex_waits"] / len(steady), totals["bank_full"] / len(steady),
                 totals["lm_full"] / len(steady)))
     lines.append("")
-    lines.append("Frame cycles are the mean over the steady frames, from the start of the")
-    lines.append("scan to the last bank write, plus the turn-around. The goal is frame")
-    lines.append("cycles times LANES at most 3,000. Stalls and waits are cycles a frame.")
-    lines.append("The run fails when the planned LANES = %d misses the goal." % PLANNED_LANES)
+    lines.append("Frame cycles are the mean over the steady frames, from the probe to the")
+    lines.append("last set write, plus the turn-around. The goal is frame cycles times")
+    lines.append("LANES at most 3,000. Stalls and waits are cycles a frame. The run fails")
+    lines.append("when the built LANES = %d with a set queue of %d misses the goal."
+                 % (BUILT_LANES, SET_QUEUE))
+
+    # Records case at the built lane count
+    records_case = gen_cases.case_records()
+    record_frames = records_case.decoder().run(records_case.utterances)[1][0]["frames"]
+    cycles, totals = simulate_case(record_frames, BUILT_LANES, SET_QUEUE)
+    entries = [2 * frame["stats"]["records"] for frame in record_frames]
+    bounded = [max(count, entry) for count, entry in zip(cycles, entries)]
+    lines.append("")
+    lines.append("Records case at LANES = %d: %d frames with %d records, %d cycles in the"
+                 % (BUILT_LANES, len(record_frames), sum(frame["stats"]["records"] for frame in record_frames),
+                    sum(cycles)))
+    lines.append("frames (%.0f a frame in steady state), or %d cycles when no frame is"
+                 % (sum(cycles[-10:]) / 10, sum(bounded)))
+    lines.append("shorter than its lattice entries at one a cycle. The end scan and the")
+    lines.append("lattice buffer are not modelled.")
 
     text = "\n".join(lines) + "\n"
     with open(arguments.report, "w") as handle:

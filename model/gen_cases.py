@@ -41,6 +41,8 @@ class Case:
         self.seed = 0
         self.utterances = []
         self.window = None
+        self.exact = False
+        self.extra_check = None
 
     def add_state(self, lex, arcs):
         """Place a lexicon state, arcs given as (wordend, pdf, weight, target)."""
@@ -76,7 +78,7 @@ class Case:
                 states.add(vm.decode_backoff(entry)["state"])
         return states
 
-    def decoder(self):
+    def decoder(self, ways=vm.WAYS):
         backoff = [self.backoff.get(state, 0) for state in range(vm.LM_STATES)]
         lexicon = list(self.lexicon)
         for word in self.lex_words:
@@ -84,7 +86,7 @@ class Case:
                 if index < vm.LEX_ARCS and lexicon[index] is None:
                     lexicon[index] = 0
         return vm.Decoder(lexicon, self.lm_arcs, backoff, self.beam,
-                          self.start_lex, self.start_lm, self.seed)
+                          self.start_lex, self.start_lm, self.seed, ways)
 
     def load_writes(self):
         writes = []
@@ -131,9 +133,31 @@ def score_beats(frame):
         yield value
 
 
+def check_case(case, results):
+    """Numbering, host traceback and, where the case needs it, the exact store."""
+    for number, result in enumerate(results):
+        words, resolved = vm.host_traceback(result["entries"])
+        if words != result["words"]:
+            raise RuntimeError("%s utterance %d: host traceback %s, record objects %s"
+                               % (case.name, number, words, result["words"]))
+        for index, record in enumerate(result["records"]):
+            if resolved[index] is not None and resolved[index] != record["previous"]:
+                raise RuntimeError("%s utterance %d: record %d names record %d by number, %d by object"
+                                   % (case.name, number, index, resolved[index], record["previous"]))
+    if case.exact:
+        exact_entries, exact_results = case.decoder(ways=None).run(case.utterances)
+        for number, (result, exact) in enumerate(zip(results, exact_results)):
+            if result["words"] != exact["words"]:
+                raise RuntimeError("%s utterance %d: best path %s, exact store %s"
+                                   % (case.name, number, result["words"], exact["words"]))
+
+
 def emit_case(case, out_dir):
     decoder = case.decoder()
     entries, results = decoder.run(case.utterances)
+    check_case(case, results)
+    if case.extra_check:
+        case.extra_check(case, results)
     writes = case.load_writes()
     frames = [frame for utterance in case.utterances for frame in utterance]
     status = results[-1]["status"]
@@ -146,8 +170,8 @@ def emit_case(case, out_dir):
         len(entries),
         len(case.utterances),
         status["lm_misses"],
-        status["collisions_min"],
-        status["collisions_max"],
+        status["evictions_min"],
+        status["evictions_max"],
         status["frames"],
         status["tokens"],
         window[0],
@@ -157,6 +181,11 @@ def emit_case(case, out_dir):
         meta.append(len(case.utterances[index]) if index < len(case.utterances) else 0)
     meta.append(case.beam)
 
+    trace = []
+    for result in results:
+        trace.append(len(result["words"]))
+        trace.extend(result["words"])
+
     base = os.path.join(out_dir, case.name)
     write_hex(base + ".load.hex", 48, [(addr << 32) | data for addr, data in writes],
               "%s: {addr[15:0], data[31:0]}, %d AXI writes" % (case.name, len(writes)))
@@ -165,8 +194,11 @@ def emit_case(case, out_dir):
     write_hex(base + ".lat.hex", 36, [(last << 32) | data for last, data in entries],
               "%s: {3'b0, last, data[31:0]}, %d entries" % (case.name, len(entries)))
     write_hex(base + ".meta.hex", 32, meta,
-              "%s: writes, frames, entries, utterances, LM_MISSES, COLLISIONS min and max, "
+              "%s: writes, frames, entries, utterances, LM_MISSES, EVICTIONS min and max, "
               "FRAMES, TOKENS, window, frames per utterance, BEAM" % case.name)
+    write_hex(base + ".trace.hex", 16, trace,
+              "%s: for each utterance the word count, then the words of the best path "
+              "from first to last" % case.name)
     return results, meta
 
 
@@ -176,7 +208,7 @@ def emit_case(case, out_dir):
 
 def summarize(case, results, meta):
     lines = ["%s: %d writes, %d frames, %d lattice entries, %d utterances, "
-             "LM_MISSES %d, COLLISIONS %d..%d, FRAMES %d, TOKENS %d, window %d..%d"
+             "LM_MISSES %d, EVICTIONS %d..%d, FRAMES %d, TOKENS %d, window %d..%d"
              % (case.name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[5], meta[6],
                 meta[7], meta[8], meta[9], meta[10])]
     for number, result in enumerate(results):
@@ -185,7 +217,11 @@ def summarize(case, results, meta):
             total.update(frame["stats"])
         tokens = [frame["stats"]["tokens"] for frame in result["frames"]]
         walks = total["depth0"] + total["depth1"] + total["depth2"]
-        lines.append("  utterance %d: tokens a frame %s" % (number, tokens))
+        if len(tokens) > 12:
+            shown = "%s ... %s (mean %.1f)" % (tokens[:4], tokens[-4:], sum(tokens) / len(tokens))
+        else:
+            shown = str(tokens)
+        lines.append("  utterance %d: tokens a frame %s" % (number, shown))
         lines.append("    arcs %d, passed %d (%.1f%%), word-end arcs %d (%.1f%% of arcs), "
                      "walks %d, misses %d (%s), second-slot hits %d"
                      % (total["arcs"], total["passed"], percent(total["passed"], total["arcs"]),
@@ -199,6 +235,11 @@ def summarize(case, results, meta):
         lines.append("    depth shares 0/1/2: %s, word records %d + %d at end, final %s"
                      % ("/".join("%.0f%%" % percent(total["depth%d" % d], walks) for d in range(3)),
                         total["word_records"], result["end_word_records"], result["final"]))
+        lines.append("    records %d, continuations %d + %d at end, evictions %d..%d, "
+                     "keys reached %d, kept %d, best path %s"
+                     % (len(result["records"]), total["continuations"], result["end_continuations"],
+                        total["evictions_min"], total["evictions_max"], total["keys"],
+                        total["kept"], [hex(word) for word in result["words"]]))
         if case.window and number == 0:
             steady = result["frames"][case.window[0]:case.window[1] + 1]
             window_total = Counter()
@@ -326,19 +367,19 @@ def node_lex(node):
     Node i of group b = i mod 4 starts at arc 1024 (b mod 2) + 514 (b div 2)
     + 4 (i div 4). Every state starts on an even arc, so its four arcs fill
     two lexicon words, as the model compiler lays them out for full rate.
-    The hash then has bank b and distinct slots for every node, and the LM
-    states 0x20 j flip only slot bits 7 to 5, so the 600 keys of the steady
-    frames never share a slot.
+    The set hash puts groups 0 and 1 in pair 0 and groups 2 and 3 in pair 1,
+    and the LM states 0x20 j flip only set bits 8 to 6, so no set receives
+    more than two of the 600 keys of the steady frames and none evicts.
     """
     group = node % 4
     return 1024 * (group % 2) + 514 * (group // 2) + 4 * (node // 4)
 
 
-def build_workload(seed):
-    case = Case("workload")
+def build_workload(seed, lex_of=node_lex, name="workload"):
+    case = Case(name)
     rng = random.Random(seed)
     case.beam = 0x0400
-    case.start_lex = node_lex(0)
+    case.start_lex = lex_of(0)
     case.start_lm = WORKLOAD_CONTEXTS[0]
     case.seed = rng.randrange(512)
     nodes = WORKLOAD_NODES
@@ -350,21 +391,21 @@ def build_workload(seed):
     words = sorted(passing_words.values())
 
     for node in range(nodes):
-        arcs = [(0, rng.choice(PASS_PDFS), rng.randint(0, 40), node_lex((2 * node) % nodes))]
+        arcs = [(0, rng.choice(PASS_PDFS), rng.randint(0, 40), lex_of((2 * node) % nodes))]
         if node in passing_words:
             arcs.append((1, rng.choice(PASS_PDFS), rng.randint(0, 40), passing_words[node]))
         else:
             arcs.append((0, rng.choice(PASS_PDFS), rng.randint(0, 40),
-                         node_lex((2 * node + 1) % nodes)))
+                         lex_of((2 * node + 1) % nodes)))
         arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
-                     node_lex(rng.randrange(nodes))))
+                     lex_of(rng.randrange(nodes))))
         if node in failing_words:
             arcs.append((1, rng.choice(FAIL_PDFS), rng.randint(0, 255), failing_words[node]))
         else:
             arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
-                         node_lex(rng.randrange(nodes))))
+                         lex_of(rng.randrange(nodes))))
         rng.shuffle(arcs)
-        case.add_state(node_lex(node), arcs)
+        case.add_state(lex_of(node), arcs)
 
     # LM: depth (j + i) mod 3 for context j and word i
     for j, context in enumerate(WORKLOAD_CONTEXTS):
@@ -497,7 +538,7 @@ def case_reset_core():
     def check(case, results):
         total = totals(results[0])
         return (100 <= total["tokens"] <= 500 and record_count(results[0]) >= 4
-                and total["passed"] < total["arcs"])
+                and total["passed"] < total["arcs"] and results[0]["words"])
     return fitting_random(check, "reset_core", 64, (8, 12), 0.12, [0x00, 0x31, 0x52, 0x64],
                           12, 4, 0x0300, 0.8, (0, 60), (0x400, 0x800))
 
@@ -505,7 +546,8 @@ def case_reset_core():
 def case_reset_axi():
     def check(case, results):
         total = totals(results[0])
-        return 80 <= total["tokens"] <= 400 and record_count(results[0]) >= 3
+        return (80 <= total["tokens"] <= 400 and record_count(results[0]) >= 3
+                and results[0]["words"])
     return fitting_random(check, "reset_axi", 40, (5, 8), 0.15, [0x05, 0x23, 0x47],
                           10, 5, 0x0300, 0.7, (0, 60), (0x400, 0x800))
 
@@ -513,51 +555,306 @@ def case_reset_axi():
 def case_backpressure():
     def check(case, results):
         total = totals(results[0])
-        return 100 <= total["tokens"] <= 500 and record_count(results[0]) >= 5
+        return (100 <= total["tokens"] <= 500 and record_count(results[0]) >= 5
+                and results[0]["words"])
     return fitting_random(check, "backpressure", 48, (5, 8), 0.15, [0x0A, 0x1B, 0x2C, 0x3D],
                           10, 5, 0x0300, 0.7, (0, 60), (0x400, 0x800))
 
 
 # ----------------------------------------------------------------------------
-# collisions
+# sets
 # ----------------------------------------------------------------------------
 
-def case_collisions():
-    # The LM states differ in hash bits 2 to 4 only, so every key of one
-    # lexicon state meets keys of the states 4 to 28 arcs away.
+SETS_HUB = 0x1E0
+SETS_MEMBERS = {"X": 0x1F0, "Y": 0x3F1, "Z1": 0x5F2, "Z2": 0x7F3}
+SETS_AFTER = {"X": 0x1F8, "Y": 0x1FA}
+SETS_WORDS = {"X": 0x0A5, "Y": 0x0B6}
+SETS_PDFS = {"hub": 500, "X": 501, "Y": 502, "Z1": 503, "Z2": 504,
+             "after X": 505, "after Y": 506, "word X": 507, "word Y": 508}
+
+
+def case_sets():
+    """Directed two-way set content, then the random load of many keys a set.
+
+    Utterance 0: the start state reaches the hub, whose four arcs lead to X,
+    Y, Z1 and Z2. Their lexicon states differ only where the set hash folds
+    lex[10:9] into lex[1:0], so the four keys share one set. Y costs 10 more
+    than X, Z1 and Z2 more still, so the set keeps X and Y and evicts Z1 and
+    Z2. In the next frame X's only arc costs 60 and Y's 0, so Y's word wins
+    the end scan. A one-way store keeps only X and ends with X's word.
+
+    Utterance 1 is the random model of the case with beam 0xFFFF, where the
+    LM states differ in hash bits 1 to 3 only, many sets receive three keys
+    or more and many updates saturate.
+    """
     def check(case, results):
-        total = totals(results[0])
-        return (results[0]["status"]["collisions_min"] > 20 and total["tokens"] <= 2500
+        total = totals(results[1])
+        return (results[1]["status"]["evictions_min"] > 20 and total["tokens"] <= 2500
                 and total["saturated_updates"] > 50)
-    case = fitting_random(check, "collisions", 40, (2, 4), 0.1,
-                          [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07],
-                          8, 10, 0xFFFF, 0.5, (0, 0x2000), (0x6000, 0xFFFF),
-                          weight_range=(0, 255), lm_weights=(0, 0x4000))
+
+    def build(seed):
+        case = build_random("sets", seed, 40, (2, 4), 0.1,
+                            [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07],
+                            8, 10, 0xFFFF, 0.5, (0, 0x2000), (0x6000, 0xFFFF),
+                            weight_range=(0, 255), lm_weights=(0, 0x4000))
+        if case is None:
+            return None
+        lm = case.start_lm
+        keys = {vm.set_hash(lex, lm) for lex in SETS_MEMBERS.values()}
+        assert len(keys) == 1
+
+        # First arc of the start state leads to the hub
+        first = vm.decode_arc(case.lexicon[case.start_lex])
+        if first["wordend"]:
+            return None
+        case.lexicon[case.start_lex] = vm.lex_arc(first["last"], 0, SETS_PDFS["hub"],
+                                                  first["weight"], SETS_HUB)
+        case.add_state(SETS_HUB, [(0, SETS_PDFS[name], weight, SETS_MEMBERS[name])
+                                  for name, weight in (("X", 0), ("Y", 10), ("Z1", 20), ("Z2", 30))])
+        for name in ("X", "Y"):
+            case.add_state(SETS_MEMBERS[name], [(0, SETS_PDFS["after " + name], 0, SETS_AFTER[name])])
+            case.add_state(SETS_AFTER[name], [(1, SETS_PDFS["word " + name], 0, SETS_WORDS[name])])
+            if case.place_lm(lm, SETS_WORDS[name], lm, 5) is None:
+                return None
+        for name in ("Z1", "Z2"):
+            case.add_state(SETS_MEMBERS[name], [(0, SETS_PDFS["after X"], 0, SETS_AFTER["X"])])
+
+        # Directed frames: the listed pdfs are low, every other score 0xF000
+        lows = [{"hub": 0}, {"X": 0, "Y": 0, "Z1": 0, "Z2": 0},
+                {"after X": 60, "after Y": 0}, {"word X": 0, "word Y": 0}]
+        directed = []
+        for low in lows:
+            frame = [0xF000] * vm.PDFS
+            for name, score in low.items():
+                frame[SETS_PDFS[name]] = score
+            directed.append(frame)
+        case.utterances = [directed, case.utterances[0]]
+        case.exact = True
+        return case
+
+    for seed in range(1, 300):
+        case = build(seed)
+        if case is None:
+            continue
+        entries, results = case.decoder().run(case.utterances)
+        if not check(case, results):
+            continue
+        one_way = case.decoder(ways=1).run(case.utterances[:1])[1][0]
+        if (results[0]["words"] and results[0]["words"][-1] == SETS_WORDS["Y"]
+                and one_way["words"] and one_way["words"][-1] == SETS_WORDS["X"]):
+            return case
+    raise RuntimeError("no seed gives a fitting sets case")
+
+
+# ----------------------------------------------------------------------------
+# noisy
+# ----------------------------------------------------------------------------
+
+NOISY_FRAME = 3
+
+
+def case_noisy():
+    """A frame in which every arc adds more than BEAM + 200 to every token.
+
+    Frames 0 to 2 and 4 to 6 are ordinary. In frame 3 every score lies
+    between 1,201 and 1,500 with BEAM 1,000, so under a beam test against
+    BEAM every token of the frame would be pruned. The threshold from the
+    best token keeps its best arcs, and the best path must equal the exact
+    store's.
+    """
+    def build(seed):
+        case = build_random("noisy", seed, 24, (2, 4), 0.2, [0x00, 0x31, 0x52],
+                            10, 7, 1000, 0.5, (0, 80), (300, 900))
+        if case is None:
+            return None
+        rng = random.Random(seed + 1000)
+        case.utterances[0][NOISY_FRAME] = [rng.randint(1201, 1500) for _ in range(vm.PDFS)]
+        case.exact = True
+        return case
+
+    for seed in range(1, 300):
+        case = build(seed)
+        if case is None:
+            continue
+        decoder = case.decoder()
+        entries, results = decoder.run(case.utterances)
+        result = results[0]
+        noisy = result["frames"][NOISY_FRAME]
+        scores = case.utterances[0][NOISY_FRAME]
+        lowest = min(arc["weight"] + scores[arc["pdf"]]
+                     for position, lex, events in noisy["trace"]
+                     for index, arc in decoder.arcs_of(lex))
+        if lowest <= case.beam + 200:
+            raise RuntimeError("noisy frame has an arc that adds only %d" % lowest)
+        if (noisy["stats"]["tokens"] >= 4 and noisy["stats"]["passed"] >= 2
+                and result["final"] is not None and len(result["words"]) >= 2):
+            return case
+    raise RuntimeError("no seed gives a fitting noisy case")
+
+
+# ----------------------------------------------------------------------------
+# records
+# ----------------------------------------------------------------------------
+
+RECORDS_LINE = 0x010
+RECORDS_BRANCH = 0x220
+RECORDS_START = 0x040
+RECORDS_WORD_A = 0x200
+RECORDS_WORD_B = 0x201
+RECORDS_PDFS = {"word A": 1, "branch": 2, "word B": 3, "line": 4, "stay": 5, "exit": 6}
+RECORDS_TOTAL = 63700
+
+
+def case_records():
+    """One utterance of more than 65,535 records with a path through continuations.
+
+    Every word token sits at the start state, whose two arcs are the word-end
+    arc of word A and an ordinary arc into the branch state. Words A and B
+    map the LM states by two permutations, so that from frame 3 on the
+    branch doubles the word tokens until all 256 LM states hold one. Then
+    the branch arc is closed and each frame reads 256 word tokens and writes
+    257 records. In frame 2 the branch token that carries the first word
+    record enters the line state, which loops on itself without a word and
+    without cost, so its backpointer grows old and gets a continuation
+    record about every 128 frames. The line token is the best token of
+    every later frame, because its state is lowest, and its own loop sets
+    the threshold. In the last frame it leaves through its exit word, the
+    only token of the end scan at cost 0.
+
+    The branch state lies in the other pair of sets (lex[9] set), so no set
+    ever receives more than two keys and the exact store agrees.
+    """
+    case = Case("records")
+    rng = random.Random(3)
+    case.beam = 0x0100
+    case.start_lex = RECORDS_START
+    case.start_lm = 0x00
+    case.seed = 0x000
+    pdf = RECORDS_PDFS
+
+    case.add_state(RECORDS_START, [(1, pdf["word A"], 0, RECORDS_WORD_A),
+                                   (0, pdf["branch"], 0, RECORDS_BRANCH)])
+    case.add_state(RECORDS_BRANCH, [(1, pdf["word B"], 0, RECORDS_WORD_B),
+                                    (0, pdf["line"], 0, RECORDS_LINE)])
+
+    forward = list(range(vm.LM_STATES))
+    branch = list(range(vm.LM_STATES))
+    rng.shuffle(forward)
+    rng.shuffle(branch)
+    line_lm = forward[case.start_lm]
+    for state in range(vm.LM_STATES):
+        case.backoff[state] = 0
+        assert case.place_lm(state, RECORDS_WORD_A, forward[state], 0) is not None
+
+    # Word B leaves out one state, which frees the LM slot of the exit word
+    skipped = next(state for state in range(1, vm.LM_STATES)
+                   if state not in (line_lm, case.start_lm))
+    for state in range(vm.LM_STATES):
+        if state != skipped:
+            assert case.place_lm(state, RECORDS_WORD_B, branch[state], 0) is not None
+    exit_word = next(word for word in range(0x300, 0x1000)
+                     if case.place_lm(line_lm, word, forward[line_lm], 0) is not None)
+    case.add_state(RECORDS_LINE, [(0, pdf["stay"], 0, RECORDS_LINE),
+                                  (1, pdf["exit"], 0, exit_word)])
+
+    def frame(open_pdfs, ones=()):
+        scores = [0xFFFF] * vm.PDFS
+        for name in open_pdfs:
+            scores[pdf[name]] = 0
+        for name in ones:
+            scores[pdf[name]] = 1
+        return scores
+
+    frames = [frame(["word A", "branch", "stay"]),
+              frame(["word A", "branch", "word B", "stay"]),
+              frame(["word A", "branch", "word B", "line", "stay"])]
+    closing = frame(["word A", "word B", "stay"])
+    steady = frame(["word A", "stay"])
+    while True:
+        trial = case.decoder().run_utterance(frames + [closing, steady, steady])
+        if trial["frames"][-1]["stats"]["tokens"] == vm.LM_STATES + 1:
+            break
+        frames.append(frame(["word A", "branch", "word B", "stay"]))
+        if len(frames) > 40:
+            raise RuntimeError("records: the branch does not reach every LM state")
+    frames.append(closing)
+    records = 0
+    while records < RECORDS_TOTAL:
+        frames.append(steady)
+        records += 257
+    frames.append(frame(["exit"], ones=["word A", "stay"]))
+    case.utterances = [frames]
+    case.exact = True
+    case.exit_word = exit_word
+    case.extra_check = lambda case, results: check_records_case(case, results[0])
     return case
+
+
+def check_records_case(case, result):
+    records = result["records"]
+    final = records[-1]
+    path = []
+    index = final["previous"]
+    while index != -1:
+        path.append(records[index]["kind"])
+        index = records[index]["previous"]
+    if len(records) <= vm.RECORD_MODULUS or "continuation" not in path:
+        raise RuntimeError("records: %d records, path %s" % (len(records), path))
+    if result["words"][-1] != case.exit_word:
+        raise RuntimeError("records: best path %s does not end on the exit word" % result["words"])
+    return path
 
 
 # ----------------------------------------------------------------------------
 # utterance
 # ----------------------------------------------------------------------------
 
+UTTERANCE_DEAD_END = 0x700
+UTTERANCE_ABSENT_WORDS = (0xFFE, 0xFFF)
+
+
 def case_utterance():
+    """Four utterances back to back in the score stream.
+
+    Utterance 0 ends on a frame that favours the word-end arcs. In utterance
+    1 frame 0 opens only the start state's arc into a dead-end state, whose
+    two word-end arcs name words that the LM does not hold, so frame 1 drops
+    its only token and the end scan finds none. Utterance 2 has one frame,
+    and utterance 3 none, so its END count is 0 and the end scan reads the
+    start token.
+    """
     def build(seed):
         case = build_random("utterance", seed, 30, (3, 5), 0.2, [0x00, 0x44, 0x18],
                             10, 4, 0x0300, 0.7, (0, 60), (0x400, 0x800))
         if case is None:
             return None
         rng = random.Random(seed)
+        arcs = [vm.decode_arc(arc) for arc in case.lexicon if arc is not None]
+        used_pdfs = {arc["pdf"] for arc in arcs}
+        used_words = {vm.decode_lm_entry(entry)["word"] for entry in case.lm_arcs if entry}
+        if used_words & set(UTTERANCE_ABSENT_WORDS) or any(case.lexicon[UTTERANCE_DEAD_END:]):
+            return None
+        dead_pdf = next(pdf for pdf in range(vm.PDFS) if pdf not in used_pdfs)
 
-        # Last frame of utterance 0 lets only word-end arcs pass
-        wordend_pdfs = {vm.decode_arc(arc)["pdf"] for arc in case.lexicon
-                        if arc is not None and vm.decode_arc(arc)["wordend"]}
+        # Start state's first ordinary arc into the dead end
+        index = case.start_lex
+        while vm.decode_arc(case.lexicon[index])["wordend"]:
+            if vm.decode_arc(case.lexicon[index])["last"]:
+                return None
+            index += 1
+        arc = vm.decode_arc(case.lexicon[index])
+        case.lexicon[index] = vm.lex_arc(arc["last"], 0, dead_pdf, arc["weight"], UTTERANCE_DEAD_END)
+        case.add_state(UTTERANCE_DEAD_END, [(1, rng.randrange(vm.PDFS), 0, word)
+                                            for word in UTTERANCE_ABSENT_WORDS])
+
+        wordend_pdfs = {arc["pdf"] for arc in arcs if arc["wordend"]}
         first = case.utterances[0]
         first[-1] = [rng.randint(0, 40) if pdf in wordend_pdfs else 0x800 for pdf in range(vm.PDFS)]
-
-        # Utterance 1 prunes everything in its first frame
-        pruned = [[0x800] * vm.PDFS, [rng.randint(0, 40) for _ in range(vm.PDFS)]]
+        opening = [0x800] * vm.PDFS
+        opening[dead_pdf] = 0
+        dropped = [opening, [rng.randint(0, 40) for _ in range(vm.PDFS)]]
         single = [[rng.randint(0, 200) for _ in range(vm.PDFS)]]
-        case.utterances = [first, pruned, single]
+        case.utterances = [first, dropped, single, []]
         return case
 
     for seed in range(1, 300):
@@ -568,7 +865,9 @@ def case_utterance():
         final = results[0]["final"]
         if (final is not None and results[0]["end_word_records"] >= 2
                 and final[2] != vm.NONE and results[1]["final"] is None
-                and peak_tokens(results[0]) >= 10 and results[2]["end_tokens"] >= 2):
+                and results[1]["status"]["lm_misses"] == 2
+                and peak_tokens(results[0]) >= 10 and results[2]["end_tokens"] >= 2
+                and len(results[0]["words"]) >= 2):
             return case
     raise RuntimeError("no seed gives a fitting utterance case")
 
@@ -579,7 +878,13 @@ def case_utterance():
 
 def case_lattice_full():
     """Frame 1 sends 16 tokens through 16 word-end arcs each into all 256 LM
-    states, so frame 2 reads 256 word tokens and writes 257 records."""
+    states, so frame 2 reads 256 word tokens and writes 257 records.
+
+    Every arc of the start state scores 0x400 in frame 2, so the threshold
+    from the best token passes all 4,096 of them. They reach 16 lexicon
+    states in every LM state, four keys a set, and the end scan reads 1,024
+    tokens from full sets after 3,072 evictions.
+    """
     case = Case("lattice_full")
     rng = random.Random(7)
     case.beam = 0x0200
@@ -699,8 +1004,9 @@ def case_tie():
     next) at cost 0 with different words. Frame 2 has tokens A and B, with
     backpointers from a word record and none, whose arcs reach (X, 0x30) at
     cost 0. In utterance 1 the first-scanned token presents its tie arc
-    first and the other token last, after three arcs into the same bank; in
-    utterance 2 it is the other way round.
+    first and the other token last, after three arcs into the same set
+    controller; in utterance 2 it is the other way round. Every state of
+    the layout is even and below 0x200, so all keys fall in pair 0.
     """
     case = Case("tie")
     case.beam = 0x0100
@@ -713,7 +1019,7 @@ def case_tie():
     for group in (1, 2):
         for name in ("A", "B", "C", "D", "E", "X", "Z1", "Z2", "Z3"):
             layout[(name, group)] = lex
-            lex += 8 + 5 * group
+            lex += 8 + 6 * group
 
     start_arcs = []
     for group in (1, 2):
@@ -732,7 +1038,7 @@ def case_tie():
         case.add_state(place("C"), [(0, pdf1, 0, place("B"))])
 
         # Word pair: D and E in scan order
-        order = sorted(("D", "E"), key=lambda name: vm.token_hash(place(name), TIE_LM))
+        order = sorted(("D", "E"), key=lambda name: vm.scan_index(vm.set_hash(place(name), TIE_LM), 0))
         conflicts = [(0, pdf1, 5, place(name)) for name in ("Z1", "Z2", "Z3")]
         first_arcs = [(1, pdf1, 0, word_low)] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
         last_arcs = conflicts + [(1, pdf1, 0, word_high)]
@@ -743,7 +1049,7 @@ def case_tie():
         case.add_state(place(order[1]), last_arcs)
 
         # Backpointer pair: A and B in scan order
-        order = sorted(("A", "B"), key=lambda name: vm.token_hash(place(name), TIE_LM))
+        order = sorted(("A", "B"), key=lambda name: vm.scan_index(vm.set_hash(place(name), TIE_LM), 0))
         conflicts = [(0, pdf2, 5, place(name)) for name in ("Z1", "Z2", "Z3")]
         first_arcs = [(0, pdf2, 0, place("X"))] + [(0, TIE_FAIL_PDF, 0, place("Z1"))] * 3
         last_arcs = conflicts + [(0, pdf2, 0, place("X"))]
@@ -778,7 +1084,8 @@ def case_tie():
 # ----------------------------------------------------------------------------
 
 CASES = [case_smoke, case_workload, case_reset_core, case_reset_axi, case_backpressure,
-         case_tie, case_backoff, case_lattice_full, case_collisions, case_utterance]
+         case_tie, case_backoff, case_lattice_full, case_sets, case_utterance, case_noisy,
+         case_records]
 
 
 def main():

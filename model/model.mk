@@ -6,7 +6,7 @@ PYTHON      ?= python3
 MODEL_DIR   := model
 CASES_DIR   := tests/cases
 
-.PHONY: cases cycle-model model-test
+.PHONY: cases cycle-model accuracy model-test
 
 # Test cases
 # The regenerated files must equal the committed ones, so any change of the
@@ -23,6 +23,10 @@ cases:
 # Cycle model
 cycle-model:
 	$(PYTHON) $(MODEL_DIR)/cycle_model.py --report $(MODEL_DIR)/cycle_report.txt
+
+# Token sets against the exact store
+accuracy:
+	$(PYTHON) $(MODEL_DIR)/accuracy.py --report $(MODEL_DIR)/accuracy_report.txt
 
 # Model self-test
 model-test:

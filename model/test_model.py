@@ -8,6 +8,7 @@ import os
 import random
 import sys
 import unittest
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -28,12 +29,18 @@ def put_lm(lm_arcs, seed, state, word, next_state, weight, second=False):
 
 class Hashes(unittest.TestCase):
 
-    def test_token_hash(self):
-        # lex 0x5A5: low bits 0x1A5, bit 10 set; lm 0x3C shifted is 0xF0
-        h = vm.token_hash(0x5A5, 0x3C)
-        self.assertEqual(h, 0x154)
-        self.assertEqual(vm.bank_of(h), 0)
-        self.assertEqual(vm.slot_of(h), 0x55)
+    def test_set_hash(self):
+        # lex 0x5A5: low bits 0x1A5, bits 10:9 are 2; lm 0x3C shifted is 0x078
+        s = vm.set_hash(0x5A5, 0x3C)
+        self.assertEqual(s, 0x1DF)
+        self.assertEqual(vm.pair_of(s), 1)
+        self.assertEqual(vm.slot_of(s), 0xEF)
+        self.assertEqual(vm.scan_index(s, 1), 0x3BF)
+
+    def test_scan_order(self):
+        # slot-major, then pair, then way
+        self.assertLess(vm.scan_index(0x001, 1), vm.scan_index(0x002, 0))
+        self.assertLess(vm.scan_index(0x000, 1), vm.scan_index(0x001, 0))
 
     def test_probe_start(self):
         # 0x24 ^ 0x037 ^ 0x140 ^ 0x0F0
@@ -83,20 +90,23 @@ class LmWalk(unittest.TestCase):
 class TwoFrames(unittest.TestCase):
     """Start (4, 2) with beam 8 through two frames and the end scan.
 
-    Frame 0: arc 4 gives (8, 2) at 0 + 3 + 5 = 8, equal to the beam, arc 5
-    gives 11 and fails, arc 6 walks word 0x21 at 2 into LM state 3 at 6.
-    Frame 1 (offset 6): (8, 2) at h 0 goes first with c 2 and gives (4, 2)
-    at 5; (4, 3) at h 8 writes word record 1 and gives (8, 3) at 5 with
-    bp 1. The end scan (offset 5) reads (8, 3) at h 4 before (4, 2) at h 12,
+    Frame 0: B is the start token; its ordinary arcs cost 3 + 5 and 13 + 1,
+    so m is 8 and T is 16 (the word-end arc at 2 is not counted). Arcs 4
+    and 5 give (8, 2) at 8 and 14, arc 6 walks word 0x21 at 2 into LM
+    state 3 at 6. Frame 1: B is (4, 3) at 6, the offset; its arcs cost 3 + 2
+    and 13 + 0, so T is 13. Scan index 4 of (4, 3) comes before 24 of
+    (8, 2): word record 1, then (8, 3) at 5 and 13 (equal to T, so it
+    passes) with bp 1; arc 6 at 30 fails. (8, 2) at c 2 gives (4, 2) at 6.
+    The end scan has offset 5 and reads (4, 2) at c 1 before (8, 3) at c 0,
     so the final record names bp 1.
     """
 
-    def decode(self, beam=8):
+    def decode(self, beam=8, weight=13):
         lexicon, lm_arcs, backoff = empty_tables()
         lexicon[4] = vm.lex_arc(0, 0, 1, 3, 8)
-        lexicon[5] = vm.lex_arc(0, 0, 2, 10, 8)
+        lexicon[5] = vm.lex_arc(0, 0, 2, weight, 8)
         lexicon[6] = vm.lex_arc(1, 1, 3, 0, 0x21)
-        lexicon[8] = vm.lex_arc(1, 0, 1, 1, 4)
+        lexicon[8] = vm.lex_arc(1, 0, 1, 2, 4)
         put_lm(lm_arcs, 0, 2, 0x21, 3, 4)
         backoff[2] = 0
         scores0 = [0x100] * vm.PDFS
@@ -116,12 +126,205 @@ class TwoFrames(unittest.TestCase):
             (0, 0x80030000), (1, 0x00020001),
         ]
         self.assertEqual(result["entries"], expected)
-        self.assertEqual(result["status"], {"lm_misses": 0, "collisions_min": 0,
-                                            "collisions_max": 0, "frames": 2, "tokens": 2})
+        self.assertEqual(result["status"], {"lm_misses": 0, "evictions_min": 0,
+                                            "evictions_max": 0, "frames": 2, "tokens": 2})
+        self.assertEqual(result["words"], [0x21])
 
-    def test_beam_is_inclusive(self):
-        passed = [frame["stats"]["passed"] for frame in self.decode()["frames"]]
-        self.assertEqual(passed, [2, 2])
+    def test_threshold(self):
+        frames = self.decode()["frames"]
+        self.assertEqual([frame["stats"]["threshold"] for frame in frames], [16, 13])
+        self.assertEqual([frame["stats"]["passed"] for frame in frames], [3, 3])
+
+    def test_threshold_is_inclusive(self):
+        frames = self.decode(weight=14)["frames"]
+        self.assertEqual([frame["stats"]["passed"] for frame in frames], [3, 2])
+
+
+class Threshold(unittest.TestCase):
+
+    def setUp(self):
+        self.lexicon, lm_arcs, backoff = empty_tables()
+        self.lexicon[10] = vm.lex_arc(0, 1, 1, 0, 0x30)
+        self.lexicon[11] = vm.lex_arc(0, 0, 2, 10, 20)
+        self.lexicon[12] = vm.lex_arc(1, 0, 3, 20, 20)
+        self.lexicon[20] = vm.lex_arc(0, 1, 1, 0, 0x30)
+        self.lexicon[21] = vm.lex_arc(1, 1, 2, 0, 0x31)
+        self.scores = [0] * vm.PDFS
+        self.scores[2] = 50
+        self.scores[3] = 0xFFF8
+        self.tables = (lm_arcs, backoff)
+
+    def threshold(self, lex, beam):
+        decoder = vm.Decoder(self.lexicon, *self.tables, beam, lex, 0, 0)
+        return decoder.threshold((0, lex, 0, 0, vm.NONE, -1), self.scores)
+
+    def test_ordinary_arcs(self):
+        # word-end arc at 0 not counted; 10 + 50 = 60; 20 + 0xFFF8 saturates
+        self.assertEqual(self.threshold(10, 1000), (1060, 60, 3))
+
+    def test_no_ordinary_arc(self):
+        self.assertEqual(self.threshold(20, 1000), (0xFFFF, 0xFFFF, 2))
+
+    def test_saturation(self):
+        self.assertEqual(self.threshold(10, 0xFFC3)[0], 0xFFFF)
+        self.assertEqual(self.threshold(10, 0xFFC2)[0], 0xFFFE)
+
+    def test_empty_bank(self):
+        decoder = vm.Decoder(self.lexicon, *self.tables, 1000, 10, 0, 0)
+        self.assertEqual(decoder.threshold(None, self.scores)[0], 0xFFFF)
+
+    def test_noisy_frame_keeps_best_arc(self):
+        # Every arc adds more than beam + 200, yet the best arc passes.
+        lexicon, lm_arcs, backoff = empty_tables()
+        lexicon[4] = vm.lex_arc(0, 0, 1, 0, 8)
+        lexicon[5] = vm.lex_arc(1, 0, 2, 0, 4)
+        lexicon[8] = vm.lex_arc(1, 0, 1, 0, 8)
+        quiet = [0] * vm.PDFS
+        noisy = [1300] * vm.PDFS
+        noisy[2] = 1250
+        decoder = vm.Decoder(lexicon, lm_arcs, backoff, 1000, 4, 0, 0)
+        result = decoder.run_utterance([quiet, noisy, quiet])
+        self.assertEqual(result["frames"][1]["stats"]["threshold"], 2250)
+        self.assertEqual(result["frames"][1]["stats"]["passed"], 3)
+        self.assertEqual(result["end_tokens"], 2)
+
+
+def token(cost, lex, lm=0, word=0, bp=vm.NONE):
+    return (cost, lex, lm, word, bp, -1)
+
+
+class SetUpdate(unittest.TestCase):
+
+    def test_into_empty_and_sorted(self):
+        ways, evicted = vm.set_update([], token(9, 1))
+        self.assertEqual((ways, evicted), ([token(9, 1)], 0))
+        ways, evicted = vm.set_update(ways, token(5, 2))
+        self.assertEqual((ways, evicted), ([token(5, 2), token(9, 1)], 0))
+
+    def test_merge_resorts(self):
+        # key 1 drops from 9 to 3 and moves to way 0
+        ways, evicted = vm.set_update([token(5, 2), token(9, 1)], token(3, 1))
+        self.assertEqual((ways, evicted), ([token(3, 1), token(5, 2)], 0))
+
+    def test_merge_higher_keeps(self):
+        ways, evicted = vm.set_update([token(5, 2), token(9, 1)], token(11, 1))
+        self.assertEqual((ways, evicted), ([token(5, 2), token(9, 1)], 0))
+
+    def test_third_key_displaces(self):
+        ways, evicted = vm.set_update([token(5, 2), token(9, 1)], token(7, 3))
+        self.assertEqual((ways, evicted), ([token(5, 2), token(7, 3)], 1))
+
+    def test_third_key_rejected(self):
+        ways, evicted = vm.set_update([token(5, 2), token(9, 1)], token(12, 3))
+        self.assertEqual((ways, evicted), ([token(5, 2), token(9, 1)], 1))
+
+    def test_total_order_breaks_cost_ties(self):
+        # equal cost: lex, then lm, word and bp decide
+        ways, evicted = vm.set_update([token(5, 2), token(5, 4)], token(5, 3))
+        self.assertEqual((ways, evicted), ([token(5, 2), token(5, 3)], 1))
+        ways, evicted = vm.set_update([token(5, 2, bp=7)], token(5, 2, bp=6))
+        self.assertEqual(ways, [token(5, 2, bp=6)])
+
+    @staticmethod
+    def apply(order):
+        ways = []
+        evictions = 0
+        for update in order:
+            ways, evicted = vm.set_update(ways, update)
+            evictions += evicted
+        return ways, evictions
+
+    def test_every_order(self):
+        rng = random.Random(5)
+        for _ in range(300):
+            updates = [token(rng.randint(0, 3), rng.choice((1, 2, 3, 4)), bp=rng.randint(0, 2))
+                       for _ in range(rng.randint(1, 6))]
+            outcomes = [self.apply(order) for order in itertools.permutations(updates)]
+            counts = [count for ways, count in outcomes]
+            least, most = vm.eviction_bounds(updates)
+            for ways, count in outcomes:
+                self.assertEqual(ways, vm.set_result(updates))
+            self.assertEqual(least, min(counts))
+            self.assertGreaterEqual(most, max(counts))
+            self.assertLessEqual(most, len(updates))
+
+
+class RecordNumbers(unittest.TestCase):
+
+    def test_modulo_step(self):
+        writer = vm.RecordWriter()
+        writer.next_number = 0xFFFE
+        self.assertEqual(writer.emit("frame", vm.frame_record(0, 0, 0))[0], 0xFFFE)
+        self.assertEqual(writer.emit("frame", vm.frame_record(0, 0, 0))[0], 0)
+        self.assertEqual(writer.next_number, 1)
+
+    def test_age(self):
+        # after 0xFFFE, 0, 1, 2, 3 and 4 the next record is 5
+        self.assertEqual(vm.record_age(5, 0xFFFE), 6)
+        self.assertEqual(vm.record_age(32867, 100), 32767)
+
+    def read(self, bp, word=0):
+        writer = vm.RecordWriter()
+        writer.next_number = 32867
+        stats = Counter()
+        result = writer.read_token((0, 1, 0, word, bp, 7), 3, 9, stats)
+        return result, writer, stats
+
+    def test_age_32767_keeps(self):
+        result, writer, stats = self.read(100)
+        self.assertEqual(result, (100, 7))
+        self.assertEqual(writer.entries, [])
+
+    def test_age_32768_continues(self):
+        result, writer, stats = self.read(99)
+        self.assertEqual(result, (32867, 0))
+        self.assertEqual(writer.entries, [(0, 0xC0000000), (1, 0x00090063)])
+        self.assertEqual(writer.records[0]["previous"], 7)
+
+    def test_continuation_then_word(self):
+        result, writer, stats = self.read(99, word=0x123)
+        self.assertEqual(result, (32868, 1))
+        self.assertEqual(writer.entries[2:], [(0, 0x01230003), (1, 0x00098063)])
+
+    def test_none_never_continues(self):
+        result, writer, stats = self.read(vm.NONE)
+        self.assertEqual(writer.entries, [])
+
+    def test_host_rule_across_wrap(self):
+        # Word record 0 at number 0; 65,535 frame records later the number 0
+        # names the newest record, and the word behind it is still found.
+        writer = vm.RecordWriter()
+        writer.emit("word", vm.word_record(0x55, 0, 0, vm.NONE), -1, 0x55)
+        for _ in range(vm.RECORD_MODULUS - 1):
+            writer.emit("frame", vm.frame_record(0, 0, 0))
+        number, index = writer.emit("word", vm.word_record(0x66, 0, 0, 0), 0, 0x66)
+        self.assertEqual(number, 0)
+        writer.emit("final", vm.final_record(0, 0, 0, number), index)
+        words, resolved = vm.host_traceback(writer.entries)
+        self.assertEqual(words, [0x55, 0x66])
+        self.assertEqual(vm.traceback(writer.records), [0x55, 0x66])
+
+
+class EndCount(unittest.TestCase):
+    """END with N frames: frames beyond N belong to the next utterance."""
+
+    def setUp(self):
+        lexicon, lm_arcs, backoff = empty_tables()
+        lexicon[4] = vm.lex_arc(1, 0, 1, 2, 4)
+        self.decoder = vm.Decoder(lexicon, lm_arcs, backoff, 8, 4, 2, 0)
+        self.frames = [[3] * vm.PDFS for _ in range(3)]
+
+    def test_zero_frames(self):
+        result = self.decoder.run_utterance([])
+        self.assertEqual(result["entries"], [(0, 0x40000000), (1, 0x00000001),
+                                             (0, 0x80020000), (1, 0x0000FFFF)])
+
+    def test_split(self):
+        entries, results = self.decoder.run([self.frames[:2], self.frames[2:]])
+        self.assertEqual([result["status"]["frames"] for result in results], [2, 1])
+        # the third frame is frame 0 of the next utterance, from the start token
+        self.assertEqual(results[1]["entries"][:2], [(0, 0x40000000), (1, 0x00000001)])
+        self.assertEqual(results[0]["entries"][-2:], [(0, 0x80020000), (1, 0x0002FFFF)])
 
 
 class TieCase(unittest.TestCase):
@@ -137,31 +340,6 @@ class TieCase(unittest.TestCase):
                      if data >> 30 == 0]
             self.assertIn(0x100 * group + 0x11, words)
             self.assertNotIn(0x100 * group + 0x12, words)
-
-
-class CollisionBounds(unittest.TestCase):
-
-    @staticmethod
-    def count(order):
-        stored = None
-        collisions = 0
-        for update in order:
-            if stored is not None and (stored[1], stored[2]) != (update[1], update[2]):
-                collisions += 1
-            if stored is None or update < stored:
-                stored = update
-        return collisions
-
-    def test_against_every_order(self):
-        rng = random.Random(5)
-        for _ in range(300):
-            updates = [(rng.randint(0, 3), rng.choice((1, 2, 3)), 0, 0, rng.randint(0, 2))
-                       for _ in range(rng.randint(1, 6))]
-            counts = [self.count(order) for order in itertools.permutations(updates)]
-            least, most = vm.collision_bounds(updates)
-            self.assertEqual(least, min(counts))
-            self.assertGreaterEqual(most, max(counts))
-            self.assertLessEqual(most, len(updates))
 
 
 if __name__ == "__main__":

@@ -12,8 +12,12 @@ LEX_ARCS = 2048
 LM_ENTRIES = 512
 LM_STATES = 256
 PDFS = 512
-BANKS = 4
+SETS = 512
+WAYS = 2
 LEVELS = 3
+
+RECORD_MODULUS = 65535
+CONTINUATION_AGE = 32768
 
 
 def sat(value):
@@ -24,16 +28,21 @@ def sat(value):
 # Hashes
 # ----------------------------------------------------------------------------
 
-def token_hash(lex, lm):
-    return ((lex & 0x3FF) ^ ((lm & 0xFF) << 2) ^ ((lex >> 10) & 1)) & 0x3FF
+def set_hash(lex, lm):
+    return ((lex & 0x1FF) ^ ((lm & 0xFF) << 1) ^ ((lex >> 9) & 3)) & 0x1FF
 
 
-def bank_of(hash_value):
-    return hash_value & 3
+def pair_of(set_index):
+    return set_index & 1
 
 
-def slot_of(hash_value):
-    return hash_value >> 2
+def slot_of(set_index):
+    return set_index >> 1
+
+
+def scan_index(set_index, way):
+    """Position in the scan of a bank: slot-major, then pair, then way."""
+    return 4 * slot_of(set_index) + 2 * pair_of(set_index) + way
 
 
 def probe_start(state, word, seed):
@@ -101,27 +110,68 @@ def final_record(lm, cost, frame, bp):
     return [(0, (2 << 30) | (lm << 16) | cost), (1, (frame << 16) | bp)]
 
 
+def continuation_record(frame, bp):
+    return [(0, 3 << 30), (1, (frame << 16) | bp)]
+
+
+def record_age(next_number, bp):
+    return (next_number - bp) % RECORD_MODULUS
+
+
 # ----------------------------------------------------------------------------
-# Collision bounds
+# Token sets
 # ----------------------------------------------------------------------------
 
-def collision_bounds(updates):
-    """Least and greatest COLLISIONS count of one slot over arrival orders.
+# A token is (cost, lex, lm, word, bp, record). The first five fields are the
+# order of the hardware; record is the index of the record that bp names in
+# the utterance's list of records, -1 for none, and only follows bp.
 
-    updates holds order tuples (cost, lex, lm, word, bp). The least count is
-    exact: every key but the first to arrive finds another key once, and
-    arriving by falling key minimum reaches that. The greatest is a bound:
-    the first arrival never counts, and of the updates of the winning key
-    that lie below every update of another key only one can count.
+def key_of(token):
+    return token[1], token[2]
+
+
+def set_update(ways, update, capacity=WAYS):
+    """One update to a sorted set, as the set controller makes it.
+
+    Returns the new ways and the number of tokens that left the set.
     """
-    keys = {(update[1], update[2]) for update in updates}
-    if len(keys) < 2:
+    for position, stored in enumerate(ways):
+        if key_of(stored) == key_of(update):
+            merged = list(ways)
+            merged[position] = min(stored, update)
+            return sorted(merged), 0
+    tokens = sorted(list(ways) + [update])
+    if capacity is not None and len(tokens) > capacity:
+        return tokens[:capacity], len(tokens) - capacity
+    return tokens, 0
+
+
+def set_result(updates, capacity=WAYS):
+    """Content of a set after all its updates, in any order of arrival."""
+    best = {}
+    for update in updates:
+        key = key_of(update)
+        if key not in best or update < best[key]:
+            best[key] = update
+    tokens = sorted(best.values())
+    return tokens if capacity is None else tokens[:capacity]
+
+
+def eviction_bounds(updates, capacity=WAYS):
+    """Least and greatest EVICTIONS count of one set over arrival orders.
+
+    The least is exact: with the keys sent from the highest best update to
+    the lowest, each key's updates together and its best first, every key
+    beyond the capacity leaves once. The greatest is a bound: only an update
+    that meets a full set of other keys can evict, and the first two
+    arrivals never do.
+    """
+    if capacity is None:
         return 0, 0
-    winner = min(updates)
-    winner_key = (winner[1], winner[2])
-    other_min = min(u for u in updates if (u[1], u[2]) != winner_key)
-    below = sum(1 for u in updates if (u[1], u[2]) == winner_key and u < other_min)
-    return len(keys) - 1, len(updates) - below
+    keys = len({key_of(update) for update in updates})
+    if keys <= capacity:
+        return 0, 0
+    return keys - capacity, len(updates) - capacity
 
 
 # ----------------------------------------------------------------------------
@@ -129,8 +179,14 @@ def collision_bounds(updates):
 # ----------------------------------------------------------------------------
 
 class Decoder:
+    """The decoder with a token store of the given ways a set.
 
-    def __init__(self, lexicon, lm_arcs, backoff, beam, start_lex, start_lm, seed):
+    ways = 2 is the block. ways = None keeps every key (the exact store,
+    which never evicts), and ways = 1 is a one-way store for comparison.
+    """
+
+    def __init__(self, lexicon, lm_arcs, backoff, beam, start_lex, start_lm, seed, ways=WAYS):
+        self.ways = ways
         self.lexicon = lexicon
         self.lm_arcs = lm_arcs
         self.backoff = backoff
@@ -181,41 +237,57 @@ class Decoder:
             results.append(result)
         return entries, results
 
-    def run_utterance(self, frames):
-        entries = []
-        frame_stats = []
-        status = {"lm_misses": 0, "collisions_min": 0, "collisions_max": 0,
-                  "frames": 0, "tokens": 0}
-        record_count = 0
+    # Current bank in scan order, with each token's scan index
+    def current_bank(self, next_sets):
+        tokens = []
+        for set_index, updates in next_sets.items():
+            for way, token in enumerate(set_result(updates, self.ways)):
+                tokens.append((scan_index(set_index, min(way, 1)), way, token))
+        tokens.sort(key=lambda item: item[:2])
+        return [(position, token) for position, way, token in tokens]
 
-        def emit(record):
-            nonlocal record_count
-            entries.extend(record)
-            number = record_count
-            record_count = (record_count + 1) & 0xFFFF
-            return number
+    def threshold(self, best, scores):
+        if best is None:
+            return SATURATED, SATURATED, 0
+        lowest = SATURATED
+        arcs = 0
+        for index, arc in self.arcs_of(best[1]):
+            arcs += 1
+            if not arc["wordend"]:
+                lowest = min(lowest, sat(arc["weight"] + scores[arc["pdf"]]))
+        return sat(lowest + self.beam), lowest, arcs
+
+    def run_utterance(self, frames):
+        writer = RecordWriter()
+        emit = writer.emit
+        read_token = writer.read_token
+        frame_stats = []
+        status = {"lm_misses": 0, "evictions_min": 0, "evictions_max": 0,
+                  "frames": 0, "tokens": 0}
 
         # Start token
-        start = (0, self.start_lex, self.start_lm, 0, NONE)
-        next_slots = {token_hash(self.start_lex, self.start_lm): [start]}
-        best = 0
+        start = (0, self.start_lex, self.start_lm, 0, NONE, -1)
+        next_sets = {set_hash(self.start_lex, self.start_lm): [start]}
 
         for frame_number, scores in enumerate(frames):
             assert len(scores) == PDFS
-            current = {h: min(updates) for h, updates in next_slots.items()}
-            offset = best
-            next_slots = {}
+            bank = self.current_bank(next_sets)
+            best = min(token for position, token in bank) if bank else None
+            offset = best[0] if best else SATURATED
+            threshold, probe_min, probe_arcs = self.threshold(best, scores)
+            next_sets = {}
             stats = Counter()
+            stats["threshold"] = threshold
+            stats["probe_min"] = probe_min
+            stats["probe_arcs"] = probe_arcs
             trace = []
 
-            for h in sorted(current):
-                cost, lex, lm, word, bp = current[h]
+            for position, token in bank:
+                cost, lex, lm, word, bp, record = token
                 normalized = cost - offset
                 assert normalized >= 0
                 stats["tokens"] += 1
-                if word:
-                    bp = emit(word_record(word, normalized, frame_number, bp))
-                    stats["word_records"] += 1
+                bp, record = read_token(token, normalized, frame_number, stats)
                 events = []
 
                 for index, arc in self.arcs_of(lex):
@@ -223,16 +295,16 @@ class Decoder:
                     new = sat(sat(normalized + arc["weight"]) + scores[arc["pdf"]])
                     if arc["wordend"]:
                         stats["wordend_arcs"] += 1
-                    if new > self.beam:
+                    if new > threshold:
                         events.append(("drop", index, None, 0, None))
                         continue
                     stats["passed"] += 1
 
                     if not arc["wordend"]:
-                        update = (new, arc["target"] & 0x7FF, lm, 0, bp)
-                        key_hash = token_hash(update[1], update[2])
-                        next_slots.setdefault(key_hash, []).append(update)
-                        events.append(("update", index, key_hash, 0, update))
+                        update = (new, arc["target"] & 0x7FF, lm, 0, bp, record)
+                        set_index = set_hash(update[1], update[2])
+                        next_sets.setdefault(set_index, []).append(update)
+                        events.append(("update", index, set_index, 0, update))
                         continue
 
                     stats["wordend_passed"] += 1
@@ -247,66 +319,157 @@ class Decoder:
                     stats["depth%d" % level] += 1
                     if second:
                         stats["second_slot_hits"] += 1
-                    if walk_cost > self.beam:
+                    if walk_cost > threshold:
                         stats["walk_beam_drops"] += 1
                         events.append(("walk_drop", index, None, probes, None))
                         continue
-                    update = (walk_cost, self.start_lex, walk_lm, word_out, bp)
-                    key_hash = token_hash(update[1], update[2])
-                    next_slots.setdefault(key_hash, []).append(update)
-                    events.append(("walk_update", index, key_hash, probes, update))
+                    update = (walk_cost, self.start_lex, walk_lm, word_out, bp, record)
+                    set_index = set_hash(update[1], update[2])
+                    next_sets.setdefault(set_index, []).append(update)
+                    events.append(("walk_update", index, set_index, probes, update))
 
-                trace.append((h, lex, events))
+                trace.append((position, lex, events))
 
-            emit(frame_record(offset, frame_number, stats["tokens"]))
-            stats["records"] = stats["word_records"] + 1
+            emit("frame", frame_record(offset, frame_number, stats["tokens"]))
+            stats["records"] = stats["word_records"] + stats["continuations"] + 1
 
-            # Slot results and collisions
-            all_updates = [u for updates in next_slots.values() for u in updates]
-            best = min(u[0] for u in all_updates) if all_updates else SATURATED
-            for updates in next_slots.values():
-                least, most = collision_bounds(updates)
-                stats["collisions_min"] += least
-                stats["collisions_max"] += most
+            # Set results and evictions
+            all_updates = [u for updates in next_sets.values() for u in updates]
+            for updates in next_sets.values():
+                least, most = eviction_bounds(updates, self.ways)
+                stats["evictions_min"] += least
+                stats["evictions_max"] += most
+                stats["keys"] += len({key_of(update) for update in updates})
+                stats["kept"] += len(set_result(updates, self.ways))
             stats["updates"] = len(all_updates)
             stats["saturated_updates"] = sum(1 for u in all_updates if u[0] == SATURATED)
-            stats["next_tokens"] = len(next_slots)
 
             status["lm_misses"] = min(SATURATED, status["lm_misses"] + stats["lm_misses"])
-            status["collisions_min"] = min(SATURATED, status["collisions_min"] + stats["collisions_min"])
-            status["collisions_max"] = min(SATURATED, status["collisions_max"] + stats["collisions_max"])
+            status["evictions_min"] = min(SATURATED, status["evictions_min"] + stats["evictions_min"])
+            status["evictions_max"] = min(SATURATED, status["evictions_max"] + stats["evictions_max"])
             status["frames"] = (status["frames"] + 1) & 0xFFFF
             status["tokens"] = stats["tokens"]
             stats["offset"] = offset
             frame_stats.append({"stats": stats, "trace": trace})
 
         # End scan
-        current = {h: min(updates) for h, updates in next_slots.items()}
-        offset = best
+        bank = self.current_bank(next_sets)
+        offset = min(token for position, token in bank)[0] if bank else SATURATED
         frame_number = status["frames"]
         best_token = None
-        word_records = 0
-        for h in sorted(current):
-            cost, lex, lm, word, bp = current[h]
-            normalized = cost - offset
+        end_stats = Counter()
+        for position, token in bank:
+            normalized = token[0] - offset
             assert normalized >= 0
-            if word:
-                bp = emit(word_record(word, normalized, frame_number, bp))
-                word_records += 1
+            bp, record = read_token(token, normalized, frame_number, end_stats)
             if best_token is None or normalized < best_token[0]:
-                best_token = (normalized, lm, bp)
-        emit(frame_record(offset, frame_number, len(current)))
+                best_token = (normalized, token[2], bp, record)
+        emit("frame", frame_record(offset, frame_number, len(bank)))
         if best_token is None:
-            emit(final_record(0, SATURATED, frame_number, NONE))
+            emit("final", final_record(0, SATURATED, frame_number, NONE))
         else:
-            emit(final_record(best_token[1], best_token[0], frame_number, best_token[2]))
-        status["tokens"] = len(current)
+            emit("final", final_record(best_token[1], best_token[0], frame_number, best_token[2]),
+                 best_token[3])
+        status["tokens"] = len(bank)
 
         return {
-            "entries": entries,
+            "entries": writer.entries,
+            "records": writer.records,
             "status": status,
             "frames": frame_stats,
-            "end_tokens": len(current),
-            "end_word_records": word_records,
-            "final": best_token,
+            "end_tokens": len(bank),
+            "end_word_records": end_stats["word_records"],
+            "end_continuations": end_stats["continuations"],
+            "final": best_token[:3] if best_token else None,
+            "words": traceback(writer.records),
         }
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+class RecordWriter:
+    """Lattice entries and record objects of one utterance, as the feed writes them."""
+
+    def __init__(self):
+        self.entries = []
+        self.records = []
+        self.next_number = 0
+
+    def emit(self, kind, record, previous=-1, word=0):
+        self.entries.extend(record)
+        number = self.next_number
+        self.records.append({"kind": kind, "number": number, "previous": previous, "word": word})
+        self.next_number = (self.next_number + 1) % RECORD_MODULUS
+        return number, len(self.records) - 1
+
+    def read_token(self, token, normalized, frame_number, stats):
+        """Continuation and word records of a token read by the feed.
+
+        Returns the backpointer and record object after substitution.
+        """
+        cost, lex, lm, word, bp, record = token
+        if bp != NONE:
+            age = record_age(self.next_number, bp)
+            if age >= CONTINUATION_AGE:
+                stats["continuations"] += 1
+                stats["continuation_age_max"] = max(stats["continuation_age_max"], age)
+                bp, record = self.emit("continuation", continuation_record(frame_number, bp), record)
+        if word:
+            stats["word_records"] += 1
+            bp, record = self.emit("word", word_record(word, normalized, frame_number, bp),
+                                   record, word)
+        return bp, record
+
+
+# ----------------------------------------------------------------------------
+# Traceback
+# ----------------------------------------------------------------------------
+
+def traceback(records):
+    """Words of the best path, by following record objects from the final."""
+    words = []
+    index = records[-1]["previous"]
+    while index != -1:
+        record = records[index]
+        if record["kind"] == "word":
+            words.append(record["word"])
+        else:
+            assert record["kind"] == "continuation", "path through a %s record" % record["kind"]
+        index = record["previous"]
+    return words[::-1]
+
+
+def host_traceback(entries):
+    """Words of the best path of one utterance, as the host finds them.
+
+    A backpointer n names the latest record numbered n sent before it.
+    Returns the words and, for every record, the index that its backpointer
+    resolved to (-1 for none, None for a record without a backpointer).
+    """
+    assert len(entries) % 2 == 0
+    latest = {}
+    parsed = []
+    for index in range(len(entries) // 2):
+        (last0, first), (last1, second) = entries[2 * index], entries[2 * index + 1]
+        assert (last0, last1) == (0, 1)
+        kind = ("word", "frame", "final", "continuation")[first >> 30]
+        bp = second & 0xFFFF
+        if kind == "frame":
+            resolved = None
+        elif bp == NONE:
+            resolved = -1
+        else:
+            resolved = latest[bp]
+        parsed.append((kind, (first >> 16) & 0xFFF, resolved))
+        latest[index % RECORD_MODULUS] = index
+    assert parsed[-1][0] == "final"
+    words = []
+    position = parsed[-1][2]
+    while position != -1:
+        kind, word, resolved = parsed[position]
+        if kind == "word":
+            words.append(word)
+        position = resolved
+    return words[::-1], [entry[2] for entry in parsed]
