@@ -481,7 +481,7 @@ module vdec_reset_tb;
             fail("the macro count differs from 8 token banks, 3 512x64, 1 256x32 and 1 512x32");
         if (total_silent > 0)
             fail($sformatf("%0d watched groups saw no change", total_silent));
-        if (core_resets < 24 || axi_resets < 12)
+        if (core_resets < 40 || axi_resets < 12)
             fail($sformatf("only %0d core and %0d AXI resets were applied", core_resets, axi_resets));
         $display("%0d core resets, %0d AXI resets, %0d pin changes between clock edges", core_resets, axi_resets,
                  violations);
@@ -507,7 +507,7 @@ module vdec_reset_tb;
         load_model();
 
         // Core reset during lexicon writes and reads
-        for (int delay = 0; delay < 4; delay++)
+        for (int delay = 0; delay < 8; delay++)
             foreach (offsets[k]) begin
                 core_reset_in_model_access(1'b1, delay, offsets[k]);
                 core_reset_in_model_access(1'b0, delay, offsets[k]);
