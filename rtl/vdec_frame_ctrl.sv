@@ -37,7 +37,7 @@ module vdec_frame_ctrl #(
     output logic                    bank_clear,
     input  logic [1:0]              set_clear_done,
     input  logic [1:0]              set_idle,
-    // word and bp never decide between the two sets
+    // lm, word and bp never change which cost and lex are passed on
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0][63:0]        set_best,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -87,8 +87,8 @@ module vdec_frame_ctrl #(
     logic        cancel;
     logic        commit;
     logic        launch;
-    logic [34:0] best_order_0;
-    logic [34:0] best_order_1;
+    logic [26:0] best_order_0;
+    logic [26:0] best_order_1;
     logic        best_second;
     logic        best_valid;
     logic [15:0] best_cost;
@@ -140,11 +140,11 @@ module vdec_frame_ctrl #(
         end
     end
 
-    // The two sets never hold the same key, so cost, lex and lm decide the
-    // total order between their best tokens
+    // Only cost and lex of the best token are passed on, and with equal cost
+    // and lex either set gives the same result, so lm is not compared
     always_comb begin
-        best_order_0 = {set_best[0][31:16], set_best[0][62:44]};
-        best_order_1 = {set_best[1][31:16], set_best[1][62:44]};
+        best_order_0 = {set_best[0][31:16], set_best[0][62:52]};
+        best_order_1 = {set_best[1][31:16], set_best[1][62:52]};
         best_second  = set_best[1][63] & (~set_best[0][63] | (best_order_1 < best_order_0));
         best_valid   = set_best[0][63] | set_best[1][63];
         best_cost    = best_second ? set_best[1][31:16] : set_best[0][31:16];

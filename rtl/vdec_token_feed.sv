@@ -90,6 +90,9 @@ module vdec_token_feed #(
     logic [15:0] stage_cost;
     logic [15:0] stage_bp;
     logic [16:0] stage_age;
+    logic        stage_late;
+    logic        age_any;
+    logic        age_all;
     logic        stage_old;
     logic        continuation;
     logic        ready_to_go;
@@ -101,7 +104,6 @@ module vdec_token_feed #(
     logic        record_load;
     logic        continuation_load;
     logic [15:0] record_number;
-    logic [15:0] record_next;
     logic [15:0] record_low;
 
     logic [10:0] tokens;
@@ -203,13 +205,12 @@ module vdec_token_feed #(
     // Token stage
     // ------------------------------------------------------------------------
 
-    // One token a cycle in slot order, bank 0 first. The backpointer age is
-    // taken against the record number that holds when the token is staged.
+    // One token a cycle in slot order, bank 0 first
     assign take       = (|head_pending) & (~stage_valid | advance);
     assign pop        = take & ((head_pending & ~select) == 4'd0);
     assign probe_load = (state == IDLE) & feed_start & ~feed_mode & feed_best_valid;
     assign cost       = token_cost - feed_offset;
-    assign age        = {1'b0, record_next} - {1'b0, token_bp};
+    assign age        = {1'b0, record_number} - {1'b0, token_bp};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,6 +238,7 @@ module vdec_token_feed #(
             stage_cost <= cost;
             stage_bp   <= token_bp;
             stage_age  <= age;
+            stage_late <= record_load;
         end else if (probe_load) begin
             stage_lex  <= feed_best_lex;
             stage_cost <= 16'd0;
@@ -245,8 +247,21 @@ module vdec_token_feed #(
         end
     end
 
-    // Age modulo 65,535: a borrow means the numbering wrapped, one less
-    assign stage_old    = stage_age[16] ? (stage_age[15:0] > 16'h8000) : stage_age[15];
+    // The age is taken before the record number moves on in the cycle of the
+    // take (stage_late), so that the subtract starts from registers. A borrow
+    // means that the numbering wrapped, which makes the age one less.
+    // The compares with constants are spelled out as reductions of the low
+    // fifteen bits, because they sit ahead of the take.
+    always_comb begin
+        age_any  = |stage_age[14:0];
+        age_all  = &stage_age[14:1];
+        case ({stage_late, stage_age[16]})
+            2'b00:   stage_old = stage_age[15];
+            2'b01:   stage_old = stage_age[15] & age_any;
+            2'b10:   stage_old = stage_age[15] ? ~(age_all & ~stage_age[0]) : (age_all & stage_age[0]);
+            default: stage_old = stage_age[15] & ~(age_all & stage_age[0]);
+        endcase
+    end
     assign continuation = stage_valid & stage_check & stage_old;
     assign ready_to_go  = stage_valid & ~continuation & (~stage_is_word | record_free);
     assign deliver      = ready_to_go & ~end_scan;
@@ -332,23 +347,17 @@ module vdec_token_feed #(
                              | (((state == FRAME_RECORD) | (state == FINAL_RECORD)) & record_free);
 
     // Numbers run modulo 65,535, since 0xFFFF means none
-    always_comb begin
-        if (feed_reset_records) begin
-            record_next = 16'd0;
-        end else if (record_load) begin
-            record_next = (record_number == 16'hFFFE) ? 16'd0 : record_number + 16'd1;
-        end else begin
-            record_next = record_number;
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid     <= 1'b0;
             record_number <= 16'd0;
         end else begin
-            rec_valid     <= record_load | (rec_valid & ~rec_ready);
-            record_number <= record_next;
+            rec_valid <= record_load | (rec_valid & ~rec_ready);
+            if (feed_reset_records) begin
+                record_number <= 16'd0;
+            end else if (record_load) begin
+                record_number <= (record_number == 16'hFFFE) ? 16'd0 : record_number + 16'd1;
+            end
         end
     end
 
