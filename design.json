@@ -62,14 +62,14 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=tie",
-      "+test=backoff",
+      "+test=tie +then=backoff",
       "+test=lattice_full",
       "+test=axi_errors",
-      "+test=collisions",
+      "+test=sets",
       "+test=utterance",
-      "+test=framing",
-      "+test=smoke"
+      "+test=framing +then=smoke",
+      "+test=noisy",
+      "+test=records"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,16 +5,20 @@
 BENCH_DIR       ?= build/tb
 BENCH_JOBS      ?= 4
 BENCH_PERIOD_NS ?= 8.333
+BENCH_DESIGN    ?= design.json
 BENCH_TOP       := vdec_tb
 BENCH_FILES     := tb/vdec_tb_monitor.sv tb/vdec_tb.sv
-BENCH_RUNS      := workload reset_core reset_axi backpressure tie backoff lattice_full axi_errors \
-                   collisions utterance framing smoke
 BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RTL        = $(shell python3 -c 'import json, os; d = "$(BENCH_DESIGN)"; \
+                       print(" ".join(os.path.join(os.path.dirname(d), f) for f in json.load(open(d))["files"]))')
+
+# The runs are the plusargs entries of design.json, one line a run. A run is
+# named by its plusargs without the plus signs, joined by commas.
+BENCH_RUN_LIST   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 .PHONY: bench bench-one
 
-$(BENCH_BIN): design.json tb/kit_models.f $(BENCH_FILES) $(BENCH_RTL)
+$(BENCH_BIN): $(BENCH_DESIGN) tb/kit_models.f $(BENCH_FILES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
@@ -25,31 +29,35 @@ $(BENCH_BIN): design.json tb/kit_models.f $(BENCH_FILES) $(BENCH_RTL)
 # failure. The simulator's closing statistics start with "- ". A failing run
 # listed in tb/pending is reported but does not fail the target.
 define bench_run
-	run=$(1); log=$(BENCH_DIR)/$$run.log; \
-	$(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	args="$(1)"; run=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+	log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+	start=$$(date +%s%N); \
+	$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; \
+	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
-	listed=$$(grep -s "^vdec:bench:test=$$run[[:space:]]" tb/pending); \
+	listed=$$(grep -sF "vdec:bench:$$run	" tb/pending); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 	    && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-	    if [ -n "$$listed" ]; then echo "PASS $$run (listed in tb/pending, remove the row)"; \
-	    else echo "PASS $$run"; fi; \
+	    if [ -n "$$listed" ]; then printf "PASS %-28s %6d ms (listed in tb/pending, remove the row)\n" $$run $$ms; \
+	    else printf "PASS %-28s %6d ms\n" $$run $$ms; fi; \
 	elif [ -n "$$listed" ]; then \
-	    echo "FAIL $$run (known, listed in tb/pending)"; \
+	    printf "FAIL %-28s %6d ms (known, listed in tb/pending)\n" $$run $$ms; \
 	else \
-	    echo "FAIL $$run (see $$log)"; \
+	    printf "FAIL %-28s %6d ms (see %s)\n" $$run $$ms $$log; \
 	    false; \
 	fi
 endef
 
 bench: $(BENCH_BIN)
-	@failed=0; \
-	for name in $(BENCH_RUNS); do \
-	    ( $(call bench_run,$$name) ) || failed=$$((failed + 1)); \
-	done; \
-	echo "$$failed of $(words $(BENCH_RUNS)) runs failed outside tb/pending"; \
+	@failed=0; total=0; \
+	while read -r args; do \
+	    total=$$((total + 1)); \
+	    ( $(call bench_run,$$args) ) || failed=$$((failed + 1)); \
+	done < <($(BENCH_RUN_LIST)); \
+	echo "$$failed of $$total runs failed outside tb/pending"; \
 	test $$failed -eq 0
 
 bench-one: $(BENCH_BIN)
-	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
+	@test -n "$(TEST)" || { echo "usage: make bench-one TEST='+test=name ...'"; exit 1; }
 	@$(call bench_run,$(TEST))

@@ -18,7 +18,7 @@ module vdec_tb;
     localparam logic [15:0] ADDR_START_STATE = 16'h0014;
     localparam logic [15:0] ADDR_LM_SEED     = 16'h0018;
     localparam logic [15:0] ADDR_LM_MISSES   = 16'h001C;
-    localparam logic [15:0] ADDR_COLLISIONS  = 16'h0020;
+    localparam logic [15:0] ADDR_EVICTIONS   = 16'h0020;
     localparam logic [15:0] ADDR_TOKENS      = 16'h0024;
     localparam logic [15:0] LEXICON_BASE     = 16'h2000;
     localparam logic [15:0] LM_ARCS_BASE     = 16'h4000;
@@ -41,13 +41,15 @@ module vdec_tb;
     // ------------------------------------------------------------------------
 
     localparam int MAX_WRITES  = 8192;
-    localparam int MAX_FRAMES  = 512;
+    localparam int MAX_FRAMES  = 1024;
     localparam int MAX_BEATS   = MAX_FRAMES * 128;
-    localparam int MAX_ENTRIES = 65536;
+    localparam int MAX_ENTRIES = 262144;
+    localparam int MAX_TRACE   = 16384;
 
     logic [47:0] load_list  [MAX_WRITES];
     logic [63:0] score_list [MAX_BEATS];
     logic [35:0] lat_list   [MAX_ENTRIES];
+    logic [16:0] trace_list [MAX_TRACE];
     logic [31:0] meta       [16];
 
     // ------------------------------------------------------------------------
@@ -129,6 +131,8 @@ module vdec_tb;
     );
 
     logic monitor_armed = 1'b0;
+    logic core_live;
+    logic axi_live;
     int   monitor_errors;
     int   monitor_write_responses;
     int   monitor_read_responses;
@@ -161,6 +165,8 @@ module vdec_tb;
         .axi_rdata       (axi_rdata),
         .axi_rresp       (axi_rresp),
         .scan_out        (scan_out),
+        .core_live       (core_live),
+        .axi_live        (axi_live),
         .errors          (monitor_errors),
         .write_responses (monitor_write_responses),
         .read_responses  (monitor_read_responses),
@@ -243,8 +249,11 @@ module vdec_tb;
     int     utterance_count = 0;
     int     utterance_frames [4];
     int     utterance_first_frame [4];
+    int     utterance_first_entry [4];
     int     utterance_end_entry [4];
     int     utterance_scan_tokens [4];
+    int     utterance_trace_first [4];
+    int     utterance_trace_words [4];
 
     // Shadow of the model memories and configuration from the load list
     logic [63:0] lexicon_shadow [1024];
@@ -353,12 +362,13 @@ module vdec_tb;
 
     task automatic read_case();
         string       prefix;
-        string       kinds [4] = '{"load", "score", "lat", "meta"};
+        string       kinds [5] = '{"load", "score", "lat", "meta", "trace"};
         logic [63:0] staged;
         logic [15:0] address;
         logic [31:0] data;
         int          utterance;
         int          frames_seen;
+        int          position;
 
         prefix = {"tests/cases/", case_name};
         foreach (kinds[k]) begin
@@ -398,6 +408,11 @@ module vdec_tb;
         $readmemh({prefix, ".load.hex"}, load_list);
         $readmemh({prefix, ".score.hex"}, score_list);
         $readmemh({prefix, ".lat.hex"}, lat_list);
+        // Bit 16 marks a line that the file did not fill, since a two-state
+        // simulator reads X as 0
+        foreach (trace_list[i])
+            trace_list[i] = 17'h1_0000;
+        $readmemh({prefix, ".trace.hex"}, trace_list);
         if ($isunknown(load_list[load_count - 1]) || $isunknown(score_list[frame_count * 128 - 1])
                 || $isunknown(lat_list[entry_count - 1])) begin
             fail({"case ", case_name, " has fewer lines than its meta file gives"});
@@ -476,8 +491,28 @@ module vdec_tb;
             fail($sformatf("%s.lat.hex holds %0d final records for %0d utterances", prefix, utterance, utterance_count));
             finish_run();
         end
+        for (int u = 0; u < utterance_count; u++)
+            utterance_first_entry[u] = u == 0 ? 0 : utterance_end_entry[u - 1];
 
-        watchdog_cycles = 200000 + longint'(load_count) * 40 + longint'(frame_count) * 12000
+        // Best path of each utterance: a word count, then the words
+        position = 0;
+        for (int u = 0; u < utterance_count; u++) begin
+            if (position >= MAX_TRACE || trace_list[position][16]
+                    || position + int'(trace_list[position]) >= MAX_TRACE
+                    || trace_list[position + int'(trace_list[position])][16]) begin
+                fail($sformatf("%s.trace.hex ends before the path of utterance %0d", prefix, u));
+                finish_run();
+            end
+            utterance_trace_words[u] = int'(trace_list[position]);
+            utterance_trace_first[u] = position + 1;
+            position += 1 + utterance_trace_words[u];
+        end
+        if (position < MAX_TRACE && !trace_list[position][16]) begin
+            fail($sformatf("%s.trace.hex has more lines than the paths of %0d utterances", prefix, utterance_count));
+            finish_run();
+        end
+
+        watchdog_cycles = cycle + 200000 + longint'(load_count) * 40 + longint'(frame_count) * 12000
                         + longint'(entry_count) * 40;
         note($sformatf("case %s: %0d writes, %0d frames, %0d entries, %0d utterances", case_name, load_count,
                        frame_count, entry_count, utterance_count));
@@ -494,13 +529,18 @@ module vdec_tb;
     longint core_fall_cycle = 0;
     longint core_release_cycle = 0;
 
-    // Core resources answer SLVERR from the fall of rst_n. An access that
-    // starts in the fifth axi_aclk cycle after the rise or later is served.
-    localparam int CORE_UP_CYCLES = 5;
+    // Core resources answer SLVERR once rst_n has been low for four axi_aclk
+    // cycles, so an access that starts in the fifth cycle after the fall or
+    // later gets SLVERR. One that starts in the fifth cycle after the rise or
+    // later is served.
+    localparam int CORE_DOWN_CYCLES = 5;
+    localparam int CORE_UP_CYCLES   = 5;
 
     // Resets fall between clock edges, as an asynchronous reset may. They rise
     // a quarter period after an axi_aclk edge, so that the next edge is the
-    // first of both domains with the reset released.
+    // first of both domains with the reset released. Lattice entries taken at
+    // the two edges before the internal reset asserts still belong to the
+    // cut utterance.
     task automatic core_reset_assert();
         @(posedge clk);
         settle();
@@ -508,6 +548,8 @@ module vdec_tb;
         core_in_reset = 1'b1;
         core_reset_count++;
         core_fall_cycle = axi_cycle;
+        repeat (2) @(posedge clk);
+        settle();
         lattice_restart();
     endtask
 
@@ -543,11 +585,17 @@ module vdec_tb;
         axi_up = 1'b1;
     endtask
 
+    // A second case in the same run starts from both resets as well
     task automatic power_on_reset();
-        rst_n = 1'b0;
-        axi_aresetn = 1'b0;
-        repeat (4) @(posedge clk);
-        monitor_armed = 1'b1;
+        if (monitor_armed) begin
+            core_reset_assert();
+            axi_reset_assert();
+        end else begin
+            rst_n = 1'b0;
+            axi_aresetn = 1'b0;
+            repeat (4) @(posedge clk);
+            monitor_armed = 1'b1;
+        end
         repeat (8) @(posedge clk);
         core_reset_release();
         repeat (3) @(posedge axi_aclk);
@@ -556,10 +604,9 @@ module vdec_tb;
         align_scores();
     endtask
 
-    // The score input discards beats up to and including the next score_last
-    // after a core reset. The documents do not exempt the power-on reset, so
-    // a one-beat frame with score_last is sent first. It is discarded as the
-    // end of the cut frame or as a short frame, whichever rule applies.
+    // A one-beat frame with score_last comes first after power-on. It must be
+    // discarded as a short frame, and the first frame of the case after it
+    // must be kept.
     task automatic align_scores();
         @(posedge clk);
         send_beat({random32(), random32()}, 1'b1);
@@ -852,7 +899,7 @@ module vdec_tb;
             ADDR_START_STATE: return "START_STATE";
             ADDR_LM_SEED:     return "LM_SEED";
             ADDR_LM_MISSES:   return "LM_MISSES";
-            ADDR_COLLISIONS:  return "COLLISIONS";
+            ADDR_EVICTIONS:   return "EVICTIONS";
             ADDR_TOKENS:      return "TOKENS";
             default: begin
                 if (address >= LEXICON_BASE && address < LM_ARCS_BASE)
@@ -996,7 +1043,7 @@ module vdec_tb;
         read_expect(ADDR_STATUS, 32'h0, OKAY, what);
         read_expect(ADDR_FRAMES, 32'h0, OKAY, what);
         read_expect(ADDR_LM_MISSES, 32'h0, OKAY, what);
-        read_expect(ADDR_COLLISIONS, 32'h0, OKAY, what);
+        read_expect(ADDR_EVICTIONS, 32'h0, OKAY, what);
         read_expect(ADDR_TOKENS, 32'h0, OKAY, what);
     endtask
 
@@ -1167,6 +1214,8 @@ module vdec_tb;
     int          lat_index = 0;
     int          lat_received = 0;
     longint      entry_cycle [MAX_ENTRIES];
+    logic [32:0] received [MAX_ENTRIES];
+    bit          require_final_token = 1'b0;
 
     initial begin : lat_ready_driver
         logic next;
@@ -1220,13 +1269,14 @@ module vdec_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (monitor_armed && rst_n && lat_valid && lat_ready) begin
+        if (monitor_armed && core_live && lat_valid && lat_ready) begin
             lat_received++;
             if (lat_index >= entry_count)
                 fail($sformatf("lattice entry %0d (0x%08h, last %0b) is beyond the %0d entries of the case",
                                lat_index, lat_data, lat_last, entry_count));
             else begin
                 entry_cycle[lat_index] = cycle;
+                received[lat_index] = {lat_last, lat_data};
                 if ({lat_last, lat_data} !== lat_list[lat_index][32:0]) begin
                     fail($sformatf("lattice entry %0d (record %0d): got 0x%08h last %0b, expected 0x%08h last %0b (%s)",
                                    lat_index, lat_index / 2, lat_data, lat_last, lat_list[lat_index][31:0],
@@ -1242,6 +1292,71 @@ module vdec_tb;
     task automatic lattice_restart();
         note($sformatf("lattice: %0d entries matched the case before the restart", lat_index));
         lat_index = 0;
+    endtask
+
+    // The host rule: a backpointer n names the latest record numbered n
+    // (modulo 65,535) sent before the record that holds it. The path is
+    // followed through the entries received, not through the case.
+    task automatic check_traceback(input int utterance, input string what);
+        int          first;
+        int          position;
+        int          target;
+        int          distance;
+        logic [15:0] backpointer;
+        logic [31:0] head;
+        int          words [$];
+        int          expected;
+
+        if (lat_index < utterance_end_entry[utterance]) begin
+            fail($sformatf("%s: traceback not checked, the utterance's entries were not all received", what));
+            return;
+        end
+        first = utterance_first_entry[utterance];
+        position = (utterance_end_entry[utterance] - first) / 2 - 1;
+        head = received[first + 2 * position][31:0];
+        if (head[31:30] != 2'd2) begin
+            fail($sformatf("%s: traceback: the last record is 0x%08h, not a final record", what, head));
+            return;
+        end
+        if (require_final_token && head[15:0] == 16'hFFFF)
+            fail($sformatf("%s: the final record names no token (cost 0xFFFF)", what));
+        backpointer = received[first + 2 * position + 1][15:0];
+        while (backpointer != 16'hFFFF) begin
+            distance = (position - int'(backpointer)) % 65535;
+            if (distance <= 0)
+                distance += 65535;
+            target = position - distance;
+            if (target < 0) begin
+                fail($sformatf("%s: traceback: record %0d has backpointer 0x%04h, which names no earlier record",
+                               what, position, backpointer));
+                return;
+            end
+            head = received[first + 2 * target][31:0];
+            if (head[31:30] == 2'd0)
+                words.push_front(int'(head[27:16]));
+            else if (head[31:30] != 2'd3) begin
+                fail($sformatf("%s: traceback: record %0d names record %0d (0x%08h), not a word or continuation record",
+                               what, position, target, head));
+                return;
+            end
+            backpointer = received[first + 2 * target + 1][15:0];
+            position = target;
+        end
+
+        if (words.size() != utterance_trace_words[utterance])
+            fail($sformatf("%s: traceback gives %0d words, the case %0d", what, words.size(),
+                           utterance_trace_words[utterance]));
+        else begin
+            foreach (words[i]) begin
+                expected = int'(trace_list[utterance_trace_first[utterance] + i][15:0]);
+                if (words[i] != expected) begin
+                    fail($sformatf("%s: traceback word %0d is 0x%03h, the case gives 0x%03h", what, i, words[i],
+                                   expected));
+                    break;
+                end
+            end
+        end
+        note($sformatf("%s: traceback of %0d words checked", what, words.size()));
     endtask
 
     task automatic wait_entries(input int target, input string what);
@@ -1265,7 +1380,7 @@ module vdec_tb;
 
     function automatic bit is_core_register(input logic [15:0] address);
         return address[15:2] inside {ADDR_CONTROL[15:2], ADDR_STATUS[15:2], ADDR_FRAMES[15:2], ADDR_LM_MISSES[15:2],
-                                     ADDR_COLLISIONS[15:2], ADDR_TOKENS[15:2]};
+                                     ADDR_EVICTIONS[15:2], ADDR_TOKENS[15:2]};
     endfunction
 
     // Core state seen by an access from its start (in axi_aclk cycles) to its
@@ -1273,7 +1388,7 @@ module vdec_tb;
     function automatic int core_state_over(input int generation, input longint start_cycle);
         if (generation != core_reset_count)
             return 0;
-        if (core_in_reset && start_cycle > core_fall_cycle)
+        if (core_in_reset && start_cycle >= core_fall_cycle + CORE_DOWN_CYCLES)
             return 2;
         if (!core_in_reset && start_cycle >= core_release_cycle + CORE_UP_CYCLES)
             return 1;
@@ -1318,7 +1433,7 @@ module vdec_tb;
 
     task automatic background_traffic();
         logic [15:0] registers [11] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_FRAMES, ADDR_BEAM, ADDR_START_STATE,
-                                        ADDR_LM_SEED, ADDR_LM_MISSES, ADDR_COLLISIONS, ADDR_TOKENS, 16'h0040};
+                                        ADDR_LM_SEED, ADDR_LM_MISSES, ADDR_EVICTIONS, ADDR_TOKENS, 16'h0040};
         logic [15:0] address;
         logic [31:0] data;
         logic [1:0]  response;
@@ -1404,7 +1519,7 @@ module vdec_tb;
             fail($sformatf("%s: STATUS reads 0x%08h after START, expected ACTIVE", what, status));
         read_expect(ADDR_FRAMES, 32'h0, OKAY, what);
         read_expect(ADDR_LM_MISSES, 32'h0, OKAY, what);
-        read_expect(ADDR_COLLISIONS, 32'h0, OKAY, what);
+        read_expect(ADDR_EVICTIONS, 32'h0, OKAY, what);
         read_expect(ADDR_TOKENS, 32'h0, OKAY, what);
     endtask
 
@@ -1429,13 +1544,19 @@ module vdec_tb;
         end
 
         wait_entries(utterance_end_entry[utterance], what);
+        check_traceback(utterance, what);
         read_expect(ADDR_STATUS, STATUS_DONE, OKAY, what);
         read_expect(ADDR_FRAMES, 32'(utterance_frames[utterance]), OKAY, what);
         read_expect(ADDR_TOKENS, 32'(utterance_scan_tokens[utterance]), OKAY, what);
     endtask
 
+    function automatic logic [31:0] end_command(input int frames);
+        return {16'(frames), 16'h0002};
+    endfunction
+
     task automatic end_utterance(input int utterance);
-        write_expect(ADDR_CONTROL, 32'h2, OKAY, $sformatf("utterance %0d end", utterance));
+        write_expect(ADDR_CONTROL, end_command(utterance_frames[utterance]), OKAY,
+                     $sformatf("utterance %0d end", utterance));
         wait_done(utterance);
     endtask
 
@@ -1448,12 +1569,12 @@ module vdec_tb;
     endtask
 
     task automatic final_checks();
-        logic [31:0] collisions;
+        logic [31:0] evictions;
 
         read_expect(ADDR_LM_MISSES, meta[4], OKAY, "final status");
-        read_register(ADDR_COLLISIONS, collisions);
-        if (collisions[31:16] != 0 || collisions < meta[5] || collisions > meta[6])
-            fail($sformatf("final status: COLLISIONS reads %0d, expected %0d to %0d", collisions, meta[5], meta[6]));
+        read_register(ADDR_EVICTIONS, evictions);
+        if (evictions[31:16] != 0 || evictions < meta[5] || evictions > meta[6])
+            fail($sformatf("final status: EVICTIONS reads %0d, expected %0d to %0d", evictions, meta[5], meta[6]));
         read_expect(ADDR_FRAMES, meta[7], OKAY, "final status");
         read_expect(ADDR_TOKENS, meta[8], OKAY, "final status");
         read_expect(ADDR_STATUS, STATUS_DONE, OKAY, "final status");
@@ -1495,6 +1616,51 @@ module vdec_tb;
         check_model(1'b0, "read-back");
         for (int u = 0; u < utterance_count; u++)
             run_utterance(u);
+        final_checks();
+    endtask
+
+    task automatic run_noisy();
+        require_final_token = 1'b1;
+        run_plain();
+    endtask
+
+    // END at three points of the score stream: (a) before the frames of the
+    // utterance have arrived, (b) with the first frame of the next utterance
+    // already complete in the block, and (c) with a count of 0.
+    task automatic run_end_count();
+        int first_part;
+
+        if (utterance_count < 4 || utterance_frames[0] < 2 || utterance_frames[2] < 1 || utterance_frames[3] != 0) begin
+            fail("utterance: the case needs four utterances, of at least 2, any, at least 1 and 0 frames");
+            finish_run();
+        end
+        prepare();
+        check_model(1'b0, "read-back");
+
+        start_utterance(0);
+        first_part = utterance_frames[0] / 2;
+        send_frames(utterance_first_frame[0], first_part);
+        write_expect(ADDR_CONTROL, end_command(utterance_frames[0]), OKAY, "END before the frames arrived");
+        read_expect(ADDR_STATUS, STATUS_PENDING, OKAY, "END before the frames arrived");
+        repeat (3000) @(posedge clk);
+        read_expect(ADDR_STATUS, STATUS_PENDING, OKAY, "end scan waits for the frames of the count");
+        send_frames(utterance_first_frame[0] + first_part, utterance_frames[0] - first_part);
+        wait_done(0);
+
+        // The scan of a frame takes at least 512 cycles and the next frame
+        // arrives in 256, so END is taken before that frame can start.
+        start_utterance(1);
+        send_frames(utterance_first_frame[1], utterance_frames[1]);
+        send_frames(utterance_first_frame[2], 1);
+        write_expect(ADDR_CONTROL, end_command(utterance_frames[1]), OKAY, "END with the next frame held");
+        wait_done(1);
+
+        start_utterance(2);
+        send_frames(utterance_first_frame[2] + 1, utterance_frames[2] - 1);
+        end_utterance(2);
+
+        start_utterance(3);
+        end_utterance(3);
         final_checks();
     endtask
 
@@ -1742,8 +1908,8 @@ module vdec_tb;
             end
         join_none
 
-        // Accesses while the core is in reset
-        repeat (2) @(posedge axi_aclk);
+        // Accesses while the core is in reset, from the fifth cycle after the fall
+        repeat (CORE_DOWN_CYCLES) @(posedge axi_aclk);
         read_expect(ADDR_STATUS, 32'h0, SLVERR, "core reset");
         read_expect(ADDR_FRAMES, 32'h0, SLVERR, "core reset");
         read_expect(ADDR_CONTROL, 32'h0, SLVERR, "core reset");
@@ -1781,6 +1947,26 @@ module vdec_tb;
             run_utterance(u);
         stop_traffic();
         final_checks();
+
+        // Core reset between frames: the first frame after the release is
+        // sent with no beat before it and must be decoded
+        note("reset_core: core reset between frames");
+        core_reset_assert();
+        repeat (6) @(posedge axi_aclk);
+        core_reset_release();
+        access_after_core_reset(word);
+        run_utterance(0);
+        wait_entries(utterance_end_entry[0], "after the reset between frames");
+        repeat (300) @(posedge clk);
+        if (lat_index != utterance_end_entry[0])
+            fail($sformatf("after the reset between frames: %0d lattice entries received, the utterance has %0d",
+                           lat_index, utterance_end_entry[0]));
+        if (monitor_lattice_entries != lat_received)
+            fail($sformatf("end of run: %0d lattice transfers on the port, %0d taken by the scoreboard",
+                           monitor_lattice_entries, lat_received));
+        if (monitor_score_beats != beats_sent)
+            fail($sformatf("end of run: %0d score transfers on the port, %0d beats sent", monitor_score_beats,
+                           beats_sent));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1901,7 +2087,7 @@ module vdec_tb;
     task automatic run_axi_errors();
         logic [15:0] unmapped [10] = '{16'h0028, 16'h003C, 16'h0100, 16'h1000, 16'h1FFC, 16'h5400, 16'h5FFC,
                                        16'h6000, 16'h8000, 16'hFFFC};
-        logic [15:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES, ADDR_LM_MISSES, ADDR_COLLISIONS,
+        logic [15:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES, ADDR_LM_MISSES, ADDR_EVICTIONS,
                                        ADDR_TOKENS};
         logic [3:0]  strobes [5] = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8};
         int          spare [3];
@@ -1910,6 +2096,8 @@ module vdec_tb;
         int          state;
         int          last_frame;
         logic [31:0] status;
+        logic [31:0] frames;
+        longint      limit;
 
         power_on_reset();
         check_identity();
@@ -2002,7 +2190,24 @@ module vdec_tb;
             send_beats(f, 0, 128);
         send_beats(last_frame, 0, 88);
         stop_scores();
-        write_expect(ADDR_CONTROL, 32'h2, OKAY, "END with the last frame incomplete");
+
+        // END with fewer frames than already started
+        if (utterance_frames[0] < 2)
+            fail("axi_errors: the first utterance needs at least two frames");
+        else begin
+            limit = cycle + 20000;
+            do
+                read_register(ADDR_FRAMES, frames);
+            while (frames == 0 && cycle < limit);
+            if (frames == 0)
+                fail("axi_errors: no frame was decoded before END");
+            else begin
+                write_expect(ADDR_CONTROL, end_command(int'(frames) - 1), SLVERR, "END below the frames started");
+                write_expect(ADDR_CONTROL, end_command(0), SLVERR, "END of 0 frames after a frame started");
+                read_expect(ADDR_STATUS, STATUS_ACTIVE, OKAY, "refused END has no effect");
+            end
+        end
+        write_expect(ADDR_CONTROL, end_command(utterance_frames[0]), OKAY, "END with the last frame incomplete");
         poll_status(STATUS_PENDING, 2000, status);
         if (status !== STATUS_PENDING)
             fail($sformatf("STATUS reads 0x%08h after END, expected ACTIVE and END_PENDING", status));
@@ -2053,8 +2258,12 @@ module vdec_tb;
         read_case();
 
         case (test_name)
-            "smoke", "tie", "backoff", "collisions", "utterance":
+            "smoke", "tie", "backoff", "sets", "records":
                 run_plain();
+            "noisy":
+                run_noisy();
+            "utterance":
+                run_end_count();
             "workload":
                 run_workload();
             "backpressure":
@@ -2072,6 +2281,16 @@ module vdec_tb;
             default:
                 fail({"unknown test ", test_name});
         endcase
+
+        // A second case in the same run, decoded plainly
+        if ($value$plusargs("then=%s", case_name)) begin
+            stop_traffic();
+            lat_ready_mode = READY_HIGH;
+            require_final_token = case_name == "noisy";
+            $display("Run %s continues on case %s", test_name, case_name);
+            read_case();
+            run_plain();
+        end
         finish_run();
     end
 

@@ -33,6 +33,8 @@ module vdec_tb_monitor (
     input  logic [1:0]  axi_rresp,
     input  logic [7:0]  scan_out,
 
+    output logic        core_live,
+    output logic        axi_live,
     output int          errors,
     output int          write_responses,
     output int          read_responses,
@@ -60,9 +62,12 @@ module vdec_tb_monitor (
     // Core clock side
     // ------------------------------------------------------------------------
 
-    // The block keeps its reset for two cycles after the pin rises, so the
-    // outputs are also checked at the first two edges with rst_n high.
-    int          core_edges_since_release = 0;
+    // The internal reset follows the pin by two rising edges both ways. An
+    // edge is live when the values sampled there come from logic out of
+    // reset: with the pin high from the third edge after the rise, with the
+    // pin low only at the first two edges after the fall.
+    int          core_edges_high = 0;
+    int          core_edges_low = 0;
     logic        lat_was_stalled = 1'b0;
     logic [32:0] lat_held_entry = '0;
     logic        lat_expect_first = 1'b1;
@@ -73,16 +78,18 @@ module vdec_tb_monitor (
         score_beats = 0;
     end
 
+    assign core_live = rst_n ? core_edges_high >= 2 : core_edges_low < 2;
+
     always @(posedge clk) begin
         if (armed) begin
-            if (!rst_n || core_edges_since_release < 2) begin
+            if (!core_live) begin
                 if (score_ready)
                     report("score_ready is high during the core reset");
                 if (lat_valid)
                     report("lat_valid is high during the core reset");
             end
 
-            if (lat_was_stalled && rst_n) begin
+            if (lat_was_stalled && core_live) begin
                 if (!lat_valid)
                     report($sformatf("lat_valid fell before entry 0x%08h was accepted", lat_held_entry[31:0]));
                 else if ({lat_last, lat_data} != lat_held_entry)
@@ -90,14 +97,14 @@ module vdec_tb_monitor (
                                      lat_held_entry[31:0], lat_held_entry[32], lat_data, lat_last));
             end
 
-            if (lat_valid && lat_ready && rst_n) begin
+            if (lat_valid && lat_ready && core_live) begin
                 if (lat_last == lat_expect_first)
                     report($sformatf("lattice entry 0x%08h has lat_last %0b, records are two entries with the second one marked",
                                      lat_data, lat_last));
                 lattice_entries++;
             end
 
-            if (score_valid && score_ready && rst_n) begin
+            if (score_valid && score_ready && core_live) begin
                 if (score_taken_before)
                     report("score input took beats in two consecutive cycles");
                 score_beats++;
@@ -107,14 +114,21 @@ module vdec_tb_monitor (
                 report($sformatf("scan_out is 0x%02h in functional use", scan_out));
         end
 
-        if (!rst_n) begin
-            core_edges_since_release <= 0;
+        if (rst_n) begin
+            core_edges_low <= 0;
+            if (core_edges_high < 2)
+                core_edges_high <= core_edges_high + 1;
+        end else begin
+            core_edges_high <= 0;
+            if (core_edges_low < 2)
+                core_edges_low <= core_edges_low + 1;
+        end
+
+        if (!core_live) begin
             lat_was_stalled <= 1'b0;
             lat_expect_first <= 1'b1;
             score_taken_before <= 1'b0;
         end else begin
-            if (core_edges_since_release < 2)
-                core_edges_since_release <= core_edges_since_release + 1;
             lat_was_stalled <= lat_valid && !lat_ready;
             lat_held_entry <= {lat_last, lat_data};
             if (lat_valid && lat_ready)
@@ -127,7 +141,8 @@ module vdec_tb_monitor (
     // AXI clock side
     // ------------------------------------------------------------------------
 
-    int          axi_edges_since_release = 0;
+    int          axi_edges_high = 0;
+    int          axi_edges_low = 0;
     int          address_writes = 0;
     int          data_writes = 0;
     int          address_reads = 0;
@@ -141,9 +156,13 @@ module vdec_tb_monitor (
         read_responses = 0;
     end
 
+    assign axi_live = axi_aresetn ? axi_edges_high >= 2 : axi_edges_low < 2;
+
+    // Transfers are counted only with the pin high. The bench drops its
+    // valids with the pin and the counters restart with the reset.
     always @(posedge axi_aclk) begin
         if (armed) begin
-            if (!axi_aresetn || axi_edges_since_release < 2) begin
+            if (!axi_live) begin
                 if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
                     report($sformatf("AXI outputs active during the AXI reset (awready %0b wready %0b arready %0b bvalid %0b rvalid %0b)",
                                      axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
@@ -194,8 +213,17 @@ module vdec_tb_monitor (
             end
         end
 
+        if (axi_aresetn) begin
+            axi_edges_low <= 0;
+            if (axi_edges_high < 2)
+                axi_edges_high <= axi_edges_high + 1;
+        end else begin
+            axi_edges_high <= 0;
+            if (axi_edges_low < 2)
+                axi_edges_low <= axi_edges_low + 1;
+        end
+
         if (!axi_aresetn) begin
-            axi_edges_since_release <= 0;
             b_was_stalled <= 1'b0;
             r_was_stalled <= 1'b0;
             address_writes = 0;
@@ -204,8 +232,6 @@ module vdec_tb_monitor (
             write_responses = 0;
             read_responses = 0;
         end else begin
-            if (axi_edges_since_release < 2)
-                axi_edges_since_release <= axi_edges_since_release + 1;
             b_was_stalled <= axi_bvalid && !axi_bready;
             b_held <= axi_bresp;
             r_was_stalled <= axi_rvalid && !axi_rready;
