@@ -175,12 +175,13 @@ module vdec_set_ctrl (
         end
     end
 
-    // Way 0 takes the update when it is below way 0, unless way 1 holds the
-    // key at a lower order. Way 1 then takes the old way 0 unless way 0 held
-    // the key. Otherwise way 1 takes the update when it is below way 1 and
-    // way 0 does not hold the key.
-    assign enter_low   = below[0] & (~hit[1] | below[1]);
-    assign change_high = ~hit[0] & (enter_low ? stored[0][63] : below[1]);
+    // An update below way 0 is below way 1 too, because the ways are sorted.
+    // Way 0 takes it, and way 1 takes the old way 0 unless way 0 held the
+    // key. Otherwise way 1 takes it when it is below way 1 and way 0 does not
+    // hold the key. An empty way 1 is rewritten as empty when a set takes its
+    // first key, which costs no cycle because way 0 is written then too.
+    assign enter_low   = below[0];
+    assign change_high = ~hit[0] & below[1];
 
     assign write_way[0]  = compare_valid & enter_low;
     assign write_way[1]  = compare_valid & change_high;
