@@ -163,8 +163,8 @@ module vdec_set_ctrl (
         end
     end
 
-    // Key and order compares of both ways in parallel; an empty way counts
-    // as higher than any update
+    // Key and order compares of both ways, in parallel. An empty way counts
+    // as higher than any update.
     assign update_order = {compare_token[31:16], compare_token[62:32], compare_token[15:0]};
 
     always_comb begin
@@ -202,8 +202,8 @@ module vdec_set_ctrl (
     // Best update since the swap
     // ------------------------------------------------------------------------
 
-    // The lowest update always enters its set and is never displaced, so
-    // it is compared here whether it was written or not
+    // Every update of cycle 7 is compared, written or not, because the
+    // lowest one always enters its set and stays there
     assign best_order = {set_best[31:16], set_best[62:32], set_best[15:0]};
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
