@@ -95,9 +95,9 @@ put_macro $lattice $lattice_x [expr {$core_y0 + $draft_lattice_y * $scale_y}] MX
 
 set token_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set model_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set token_height [macro_height [find_macro $token_master g_bank\[0\]/u_bank_ctrl/u_sram_0/u_macro]]
+set token_height [macro_height [find_macro $token_master g_set\[0\]/u_set_ctrl/u_sram_0_0/u_macro]]
 set model_height [macro_height [find_macro $model_master u_lex_store/u_sram_0/u_macro]]
-set token_width  [macro_width [find_macro $token_master g_bank\[0\]/u_bank_ctrl/u_sram_0/u_macro]]
+set token_width  [macro_width [find_macro $token_master g_set\[0\]/u_set_ctrl/u_sram_0_0/u_macro]]
 
 # Two columns, the east one flush with the core edge. The west column keeps
 # the plan's spine where the core is wide enough and else moves east, as far
@@ -116,17 +116,18 @@ if {$channel < $min_channel} {
     error [format "macro channels of %.1f um are below %.1f um: core too low" $channel $min_channel]
 }
 
-# Token rows from the south: MX, R0, MX, R0. Hash banks 0 and 1 share the
-# south channel, 2 and 3 the north one, each bank between its two macros.
+# Token rows from the south: MX, R0, MX, R0. Set 0 (banks 0 and 1, its two
+# ways) owns the south channel and set 1 the north one, each way's current
+# and next macros facing each other across it.
 set row_y [list $core_y0]
 lappend row_y [expr {[lindex $row_y 0] + $token_height + $channel}]
 lappend row_y [expr {[lindex $row_y 1] + $token_height + $macro_gap}]
 lappend row_y [expr {[lindex $row_y 2] + $token_height + $channel}]
-foreach bank {0 1 2 3} column_x [list $west_x $east_x $west_x $east_x] pair {0 0 1 1} {
-    set lower [find_macro $token_master g_bank\[$bank\]/u_bank_ctrl/u_sram_0/u_macro]
-    set upper [find_macro $token_master g_bank\[$bank\]/u_bank_ctrl/u_sram_1/u_macro]
-    put_macro $lower $column_x [lindex $row_y [expr {2 * $pair}]] MX
-    put_macro $upper $column_x [lindex $row_y [expr {2 * $pair + 1}]] R0
+foreach token_set {0 0 1 1} way {0 1 0 1} column_x [list $west_x $east_x $west_x $east_x] {
+    set lower [find_macro $token_master g_set\[$token_set\]/u_set_ctrl/u_sram_${way}_0/u_macro]
+    set upper [find_macro $token_master g_set\[$token_set\]/u_set_ctrl/u_sram_${way}_1/u_macro]
+    put_macro $lower $column_x [lindex $row_y [expr {2 * $token_set}]] MX
+    put_macro $upper $column_x [lindex $row_y [expr {2 * $token_set + 1}]] R0
 }
 
 # Model block: LM memories under the north edge facing south, lexicon
@@ -139,8 +140,8 @@ put_macro [find_macro $model_master u_lm_unit/u_sram_arc/u_macro] $west_x $lm_y 
 put_macro [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist u_lm_unit/u_sram_backoff/u_macro] $east_x $lm_y R0
 
 # Cells stranded between back-to-back macro rows could not be reached
-set stacked [list g_bank\[0\]/u_bank_ctrl/u_sram_1/u_macro g_bank\[2\]/u_bank_ctrl/u_sram_0/u_macro \
-                  g_bank\[2\]/u_bank_ctrl/u_sram_1/u_macro u_lex_store/u_sram_0/u_macro]
+set stacked [list g_set\[0\]/u_set_ctrl/u_sram_0_1/u_macro g_set\[1\]/u_set_ctrl/u_sram_0_0/u_macro \
+                  g_set\[1\]/u_set_ctrl/u_sram_0_1/u_macro u_lex_store/u_sram_0/u_macro]
 foreach {below above} $stacked {
     set below [[find_macro [expr {[string match u_lex* $below] ? $model_master : $token_master}] $below] getBBox]
     set above [[find_macro [expr {[string match u_lex* $above] ? $model_master : $token_master}] $above] getBBox]
