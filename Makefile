@@ -17,7 +17,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
-               constraints/vdec_flow.sdc constraints/vdec_func.sdc
+               constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc
 
 .PHONY: all ci eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
@@ -41,7 +41,7 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_flow.sdc constraints/vdec_func.sdc FORCE
+$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc FORCE
 	$(stamp)
 
 $(BUILD)/synth/vdec.synth.v: $(BUILD)/synth.inputs

@@ -26,10 +26,14 @@ proc release_queries {} {
     }
 }
 
-# Every timing endpoint has a constraint
+# Every timing endpoint has a constraint. The reset pins reach only the
+# first stage of their synchronizers, which the ports' maximum delay
+# bounds; no clock launches them, so the timer lists those D pins.
 proc check_constrained {} {
     set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}]
     set lines [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+    set lines [lsearch -all -inline -not -regexp $lines {_reset_sync[./]stage1\S*/D\s*$}]
+    set lines [lsearch -all -inline -not -glob $lines "Warning: There are * unconstrained endpoints."]
     if {[llength $lines]} {
         puts $text
         error "check_setup found [llength $lines] lines of faults"

@@ -27,3 +27,7 @@ release_queries
 
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Resets assert on a clock edge, so the clear arcs of the flops are timed
+# and repaired like data launches
+set sta_preset_clear_arcs_enabled 1

@@ -24,6 +24,10 @@ release_queries
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Resets assert on a clock edge, so the clear arcs of the flops are timed
+# and repaired like data launches
+set sta_preset_clear_arcs_enabled 1
+
 # Every timing endpoint has a constraint. Once port delays name a reference
 # pin, the timer also lists input ports that drive nothing, which are left
 # out here.
@@ -33,6 +37,7 @@ proc check_constrained_ports {} {
     foreach line [split $text "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
+        if {[regexp {_reset_sync[./]stage1\S*/D$} $name]} continue
         set port [[ord::get_db_block] findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} continue
 

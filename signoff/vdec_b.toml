@@ -84,7 +84,7 @@ reason = "test_mode bypasses both reset synchronizers, so scan controls the rese
 scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+reason = "asynchronous reset pins, each asserted and released through its own two-stage synchronizer"
 
 # ------------------------------------------------------------------------------
 # Structure
