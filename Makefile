@@ -5,6 +5,7 @@
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tests/reset/reset.mk
 
 SHELL      := /bin/bash
 BUILD      := build/flow

@@ -37,6 +37,8 @@ signoff_step() {
 
 step model      make model-test cases
 step function   signoff_step --only lock,design,bench,mutants,coverage --out build/signoff/ci
+step reset       make reset-timing
+step reset-fault make reset-timing-fault
 
 # ------------------------------------------------------------------------------
 # Flow through placement
