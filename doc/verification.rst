@@ -26,38 +26,40 @@ and compares the words found with the best path of the case
 
 Each run has a watchdog and ends in BENCH PASS. A run given ``+then=CASE``
 applies both resets after its own case and then decodes the second case
-plainly. The runs are listed in the table below, with their wall time on the
-RTL of this step. Together they take about 6 s.
+plainly. The runs are listed in the table below, with their wall time in
+``make bench`` on the RTL of commit 3274251. Together they take about 6 s.
 
 ========================= ===================== ============================================= =======
 Run                       Cases                 Purpose                                       Time
 ========================= ===================== ============================================= =======
-workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.59 s
+workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.69 s
                                                 and ``FIGURE lanes``
-reset_core                reset_core            core reset in mid-frame and mid-record,       0.30 s
+reset_core                reset_core            core reset in mid-frame and mid-record,       0.28 s
                                                 SLVERR window, access in the first served
                                                 cycle, restart, then a core reset between
                                                 frames followed at once by a complete frame
-reset_axi                 reset_axi             AXI reset in mid-traffic, defaults, first     0.27 s
+reset_axi                 reset_axi             AXI reset in mid-traffic, defaults, first     0.21 s
                                                 access
-backpressure              backpressure          random ready and valid on both streams and    0.59 s
+backpressure              backpressure          random ready and valid on both streams and    0.51 s
                                                 every AXI channel
 tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.35 s
-                                                orders; walks of depth 0 to 2, second-slot
-                                                hits, root misses, looping back-off table
-lattice_full              lattice_full          full record buffer holds the decoder, then    0.28 s
+                                                orders, then walks of depth 0 to 2,
+                                                second-slot hits, root misses and a looping
+                                                back-off table
+lattice_full              lattice_full          full record buffer holds the decoder, then    0.41 s
                                                 drains
-axi_errors                smoke                 every SLVERR case, END below the frames       0.35 s
+axi_errors                smoke                 every SLVERR case, END below the frames       0.29 s
                                                 started, write before read, staging register
 sets                      sets                  four keys in one set, then many sets with     0.29 s
                                                 three keys or more, EVICTIONS range
-utterance                 utterance             END before the frames arrive, END with the    0.27 s
+utterance                 utterance             END before the frames arrive, END with the    0.20 s
                                                 next utterance's first frame held, END of 0
-framing, then smoke       reset_core, smoke     a short frame and a frame without             0.46 s
-                                                ``score_last``; small decode of three frames
-noisy                     noisy                 a frame whose arcs all add more than BEAM,    0.22 s
+framing, then smoke       reset_core, smoke     a short frame and a frame without             0.39 s
+                                                ``score_last``, then a small decode of three
+                                                frames
+noisy                     noisy                 a frame whose arcs all add more than BEAM,    0.18 s
                                                 final record naming a token
-records                   records               266 frames and 65,585 records, a path         2.23 s
+records                   records               266 frames and 65,585 records, a path         2.19 s
                                                 through a continuation record
 ========================= ===================== ============================================= =======
 
@@ -203,3 +205,14 @@ step                            resets
 The fault target builds a copy of the RTL in which the pin is ANDed into the
 output of each reset synchronizer, so that the internal reset falls with the
 pin, as in the A step.
+
+5 Open points
+=============
+
+No run fails on the RTL of commit 3274251, so ``tb/pending`` lists none. The
+following was not run for the second review: coverage and mutants, the
+bench on the synthesized and final netlists, and the bench through the
+sign-off command. Verilator now builds the bench in about five minutes on
+this machine, against about two minutes for the A-step bench. The generated
+C++ grew from 5.9 MB to 8.2 MB, because Verilator expands every task call in
+place and the new runs add many calls.
