@@ -121,7 +121,9 @@ module vdec_frame_ctrl #(
     // Start token
     // ------------------------------------------------------------------------
 
-    assign start_hash = start_lex[8:0] ^ {start_lm, 1'b0} ^ {7'd0, start_lex[10:9]};
+    // LM bits enter reversed, so that small lexicons and LMs fill every set
+    assign start_hash = start_lex[9:1] ^ {start_lm[0], start_lm[1], start_lm[2], start_lm[3], start_lm[4], start_lm[5], start_lm[6], start_lm[7], start_lm[0]}
+                      ^ {start_lex[0], 7'd0, start_lex[10]};
     assign upd_pair   = start_hash[0];
     assign upd_slot   = start_hash[8:1];
     assign upd_token  = {1'b1, start_lex, start_lm, 12'd0, 16'd0, 16'hFFFF};

@@ -320,7 +320,8 @@ module vdec_lane (
         total      = {1'b0, score_cost} + {1'b0, score};
         new_cost   = total[16] ? 16'hFFFF : total[15:0];
         pass       = score_limit_ok & (score <= score_limit);
-        set_hash   = score_target[8:0] ^ {score_lm, 1'b0} ^ {7'd0, score_target[10:9]};
+        set_hash   = score_target[9:1] ^ {score_lm[0], score_lm[1], score_lm[2], score_lm[3], score_lm[4], score_lm[5], score_lm[6], score_lm[7], score_lm[0]}
+                   ^ {score_target[0], 7'd0, score_target[10]};
         push       = score_arc_valid & pass & ~score_probe;
         drop       = score_arc_valid & ~push;
         push_entry = {score_wordend, score_target, score_lm, new_cost, score_bp, set_hash};

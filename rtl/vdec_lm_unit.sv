@@ -381,6 +381,7 @@ module vdec_lm_unit #(
     logic [15:0] out_cost;
     logic [15:0] out_bp;
     logic [8:0]  out_hash;
+    logic [7:0]  source_lm;
     logic [8:0]  source_hash;
 
     always_comb begin
@@ -388,7 +389,9 @@ module vdec_lm_unit #(
         out_source  = (walk_state[0] != WALK_DONE);
         move_out    = '0;
         move_out[out_source] = out_free & (walk_state[out_source] == WALK_DONE);
-        source_hash = start_lex[8:0] ^ {walk_lm[out_source], 1'b0} ^ {7'd0, start_lex[10:9]};
+        source_lm   = walk_lm[out_source];
+        source_hash = start_lex[9:1] ^ {source_lm[0], source_lm[1], source_lm[2], source_lm[3], source_lm[4], source_lm[5], source_lm[6], source_lm[7], source_lm[0]}
+                    ^ {start_lex[0], 7'd0, start_lex[10]};
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
