@@ -20,7 +20,7 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci reset-check reset-check-fault eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -190,6 +190,15 @@ slew-check-fault: $(BUILD)/3_global_place.def
 	! CHECK_DEF=$(BUILD)/3_global_place.def $(OPENROAD) scripts/check_slew.tcl > $(BUILD)/fault_slew.log 2>&1
 	grep "^FAIL slew" $(BUILD)/fault_slew.log
 
+# Reset assertion through the clear arcs, both corners, on the routed design
+reset-check: $(BUILD)/final/vdec.def
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl
+
+# The check must fail on the detailed placement, which has no clock tree yet
+reset-check-fault: $(BUILD)/5_place.def
+	! CHECK_DEF=$(BUILD)/5_place.def $(OPENROAD) scripts/check_reset_timing.tcl > $(BUILD)/fault_reset.log 2>&1
+	grep "^FAIL reset timing" $(BUILD)/fault_reset.log
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -206,6 +215,7 @@ signoff: place-check final
 	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(BUILD)/final/vdec.v || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco eco-check eco-equiv || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \

@@ -46,6 +46,7 @@ step reset-fault make reset-timing-fault
 
 step place       make place-check
 step place-fault make place-check-fault
+step reset-arcs-fault make reset-check-fault
 step equiv       make equiv
 step scan        make scan-shift
 step scan-fault  make scan-shift-fault
