@@ -230,6 +230,10 @@ def summarize(case, results, meta):
                         ", ".join("%d after %d probes" % (total[key], int(key[11:]))
                                   for key in sorted(total) if key.startswith("miss_probes")),
                         total["second_slot_hits"]))
+        used = max((frame["stats"]["sets_used"] for frame in result["frames"]), default=0)
+        lines.append("    sets used %d of %d at most in a frame, set controller 1 takes %.1f%% of %d updates"
+                     % (used, vm.SETS, percent(total["pair1_updates"], total["updates"]),
+                        total["updates"]))
         if total["saturated_updates"]:
             lines.append("    updates saturated at 0xFFFF: %d" % total["saturated_updates"])
         lines.append("    depth shares 0/1/2: %s, word records %d + %d at end, final %s"
@@ -364,23 +368,29 @@ FAIL_PDFS = range(256, 512)
 def node_lex(node):
     """Lexicon state of a workload node.
 
-    Node i of group b = i mod 4 starts at arc 1024 (b mod 2) + 514 (b div 2)
-    + 4 (i div 4). Every state starts on an even arc, so its four arcs fill
-    two lexicon words, as the model compiler lays them out for full rate.
-    The set hash puts groups 0 and 1 in pair 0 and groups 2 and 3 in pair 1,
-    and the LM states 0x20 j flip only set bits 8 to 6, so no set receives
-    more than two of the 600 keys of the steady frames and none evicts.
+    Node i starts at arc 1024 (i mod 2) + 32 (q mod 32) + 16 (q div 32) with
+    q = i div 2, so every state starts on an even arc and its four arcs fill
+    two lexicon words. The LM states 0x20 j enter the set hash in bits 3 to
+    1 only. Nodes 0 to 63 leave those bits at 0 and fill the other six set
+    bits once each, and nodes 64 to 74 differ from nodes 0 to 10 only in
+    lex[4], which flips set bit 3, so no set receives more than two of the
+    600 keys of the steady frames and none evicts. Odd nodes go to set controller 1 and even nodes to set
+    controller 0, so the two passing arcs of a node, to nodes 2i and 2i + 1,
+    go to different set controllers.
     """
-    group = node % 4
-    return 1024 * (group % 2) + 514 * (group // 2) + 4 * (node // 4)
+    half = node // 2
+    return 1024 * (node % 2) + 32 * (half % 32) + 16 * (half // 32)
 
 
-def build_workload(seed, lex_of=node_lex, name="workload"):
+def build_workload(seed, lex_of=node_lex, name="workload", lm_states=None, short_nodes=()):
+    """The workload model. lm_states = (contexts, bigrams, root) renumbers the
+    LM, and the nodes in short_nodes keep only their two passing arcs."""
+    contexts, bigrams, root = lm_states or (WORKLOAD_CONTEXTS, WORKLOAD_BIGRAMS, WORKLOAD_ROOT)
     case = Case(name)
     rng = random.Random(seed)
     case.beam = 0x0400
     case.start_lex = lex_of(0)
-    case.start_lm = WORKLOAD_CONTEXTS[0]
+    case.start_lm = contexts[0]
     case.seed = rng.randrange(512)
     nodes = WORKLOAD_NODES
 
@@ -391,38 +401,40 @@ def build_workload(seed, lex_of=node_lex, name="workload"):
     words = sorted(passing_words.values())
 
     for node in range(nodes):
-        arcs = [(0, rng.choice(PASS_PDFS), rng.randint(0, 40), lex_of((2 * node) % nodes))]
+        passing = [(0, rng.choice(PASS_PDFS), rng.randint(0, 40), lex_of((2 * node) % nodes))]
         if node in passing_words:
-            arcs.append((1, rng.choice(PASS_PDFS), rng.randint(0, 40), passing_words[node]))
+            passing.append((1, rng.choice(PASS_PDFS), rng.randint(0, 40), passing_words[node]))
         else:
-            arcs.append((0, rng.choice(PASS_PDFS), rng.randint(0, 40),
-                         lex_of((2 * node + 1) % nodes)))
-        arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
-                     lex_of(rng.randrange(nodes))))
+            passing.append((0, rng.choice(PASS_PDFS), rng.randint(0, 40),
+                            lex_of((2 * node + 1) % nodes)))
+        failing = [(0, rng.choice(FAIL_PDFS), rng.randint(0, 255), lex_of(rng.randrange(nodes)))]
         if node in failing_words:
-            arcs.append((1, rng.choice(FAIL_PDFS), rng.randint(0, 255), failing_words[node]))
+            failing.append((1, rng.choice(FAIL_PDFS), rng.randint(0, 255), failing_words[node]))
         else:
-            arcs.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
-                         lex_of(rng.randrange(nodes))))
+            failing.append((0, rng.choice(FAIL_PDFS), rng.randint(0, 255),
+                            lex_of(rng.randrange(nodes))))
+        arcs = passing + failing
         rng.shuffle(arcs)
+        if node in short_nodes:
+            arcs = [arc for arc in arcs if arc in passing]
         case.add_state(lex_of(node), arcs)
 
     # LM: depth (j + i) mod 3 for context j and word i
-    for j, context in enumerate(WORKLOAD_CONTEXTS):
-        case.backoff[context] = vm.backoff_entry(WORKLOAD_BIGRAMS[j], rng.randint(2, 10))
-        case.backoff[WORKLOAD_BIGRAMS[j]] = vm.backoff_entry(WORKLOAD_ROOT, rng.randint(2, 10))
-    case.backoff[WORKLOAD_ROOT] = 0
+    for j, context in enumerate(contexts):
+        case.backoff[context] = vm.backoff_entry(bigrams[j], rng.randint(2, 10))
+        case.backoff[bigrams[j]] = vm.backoff_entry(root, rng.randint(2, 10))
+    case.backoff[root] = 0
     for i, word in enumerate(words):
-        target = WORKLOAD_CONTEXTS[(3 * i + 1) % 8]
-        if case.place_lm(WORKLOAD_ROOT, word, target, rng.randint(0, 12)) is None:
+        target = contexts[(3 * i + 1) % 8]
+        if case.place_lm(root, word, target, rng.randint(0, 12)) is None:
             return None
-        for j, context in enumerate(WORKLOAD_CONTEXTS):
+        for j, context in enumerate(contexts):
             depth = (j + i) % 3
-            target = WORKLOAD_CONTEXTS[(j + i + 1) % 8]
+            target = contexts[(j + i + 1) % 8]
             if depth == 0:
                 slot = case.place_lm(context, word, target, rng.randint(0, 12))
             elif depth == 1:
-                slot = case.place_lm(WORKLOAD_BIGRAMS[j], word, target, rng.randint(0, 12))
+                slot = case.place_lm(bigrams[j], word, target, rng.randint(0, 12))
             else:
                 continue
             if slot is None:
@@ -444,6 +456,8 @@ def case_workload():
         steady = max(tokens)
         first = next(index for index, count in enumerate(tokens) if count >= 0.99 * steady)
         case.window = (first, len(tokens) - 1)
+        if results[0]["status"]["evictions_max"]:
+            raise RuntimeError("workload: a set receives more than two keys")
         if len(tokens) - first >= 10:
             return case
     raise RuntimeError("no seed gives a fitting workload")
@@ -577,15 +591,16 @@ def case_sets():
     """Directed two-way set content, then the random load of many keys a set.
 
     Utterance 0: the start state reaches the hub, whose four arcs lead to X,
-    Y, Z1 and Z2. Their lexicon states differ only where the set hash folds
-    lex[10:9] into lex[1:0], so the four keys share one set. Y costs 10 more
+    Y, Z1 and Z2. Their lexicon states differ only in lex[10] and lex[1],
+    which the set hash folds into one bit, and in lex[9] and lex[0], which it
+    folds into another, so the four keys share one set. Y costs 10 more
     than X, Z1 and Z2 more still, so the set keeps X and Y and evicts Z1 and
     Z2. In the next frame X's only arc costs 60 and Y's 0, so Y's word wins
     the end scan. A one-way store keeps only X and ends with X's word.
 
     Utterance 1 is the random model of the case with beam 0xFFFF, where the
-    LM states differ in hash bits 1 to 3 only, many sets receive three keys
-    or more and many updates saturate.
+    LM states 0 to 7 differ in set bits 0, 6, 7 and 8 only, many sets receive
+    three keys or more and many updates saturate.
     """
     def check(case, results):
         total = totals(results[1])
@@ -721,8 +736,11 @@ def case_records():
     the threshold. In the last frame it leaves through its exit word, the
     only token of the end scan at cost 0.
 
-    The branch state lies in the other pair of sets (lex[9] set), so no set
-    ever receives more than two keys and the exact store agrees.
+    For a fixed lexicon state the LM states fill 256 sets, those with set
+    bit 0 equal to bit 8 or those with the two bits different. The start
+    and line states take one half and the branch state (lex[9] set) the
+    other, so no set ever receives more than two keys and the exact store
+    agrees.
     """
     case = Case("records")
     rng = random.Random(3)
@@ -882,8 +900,10 @@ def case_lattice_full():
 
     Every arc of the start state scores 0x400 in frame 2, so the threshold
     from the best token passes all 4,096 of them. They reach 16 lexicon
-    states in every LM state, four keys a set, and the end scan reads 1,024
-    tokens from full sets after 3,072 evictions.
+    states in every LM state. For a fixed lexicon state the LM states fill
+    one half of the sets, and the 13 states below arc 512 take one half and
+    the three above it the other, so every set receives three keys or more
+    and the end scan reads 1,024 tokens from full sets after 3,072 evictions.
     """
     case = Case("lattice_full")
     rng = random.Random(7)
@@ -915,7 +935,15 @@ def case_lattice_full():
                 frame[pdf] = rng.randint(0, 100)
         frames.append(frame)
     case.utterances = [frames]
+    case.extra_check = check_lattice_full
     return case
+
+
+def check_lattice_full(case, results):
+    last = results[0]["frames"][-1]["stats"]
+    if last["sets_used"] != vm.SETS or results[0]["end_tokens"] != vm.SETS * vm.WAYS:
+        raise RuntimeError("lattice_full: %d sets used, %d tokens at the end scan"
+                           % (last["sets_used"], results[0]["end_tokens"]))
 
 
 # ----------------------------------------------------------------------------
@@ -992,7 +1020,7 @@ def case_backoff():
 # ----------------------------------------------------------------------------
 
 TIE_LM = 0x30
-TIE_NEXT = {1: 0x41, 2: 0x42}
+TIE_NEXT = {1: 0x44, 2: 0x42}
 TIE_FAIL_PDF = 0x1FF
 
 
@@ -1006,7 +1034,9 @@ def case_tie():
     cost 0. In utterance 1 the first-scanned token presents its tie arc
     first and the other token last, after three arcs into the same set
     controller; in utterance 2 it is the other way round. Every state of
-    the layout is even and below 0x200, so all keys fall in pair 0.
+    the layout starts on a multiple of four arcs below 0x200 and every LM
+    state is even, so lex[1], lex[10] and lm[0] are 0 and all keys fall in
+    pair 0.
     """
     case = Case("tie")
     case.beam = 0x0100
@@ -1019,7 +1049,7 @@ def case_tie():
     for group in (1, 2):
         for name in ("A", "B", "C", "D", "E", "X", "Z1", "Z2", "Z3"):
             layout[(name, group)] = lex
-            lex += 8 + 6 * group
+            lex += 8 + 8 * group
 
     start_arcs = []
     for group in (1, 2):
@@ -1076,7 +1106,14 @@ def case_tie():
         utterances.append(frames)
     case.utterances = utterances
     case.layout = layout
+    case.extra_check = check_tie
     return case
+
+
+def check_tie(case, results):
+    for result in results:
+        if any(frame["stats"]["pair1_updates"] for frame in result["frames"]):
+            raise RuntimeError("tie: an update goes to set controller 1")
 
 
 # ----------------------------------------------------------------------------

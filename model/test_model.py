@@ -30,12 +30,34 @@ def put_lm(lm_arcs, seed, state, word, next_state, weight, second=False):
 class Hashes(unittest.TestCase):
 
     def test_set_hash(self):
-        # lex 0x5A5: low bits 0x1A5, bits 10:9 are 2; lm 0x3C shifted is 0x078
-        s = vm.set_hash(0x5A5, 0x3C)
-        self.assertEqual(s, 0x1DF)
-        self.assertEqual(vm.pair_of(s), 1)
-        self.assertEqual(vm.slot_of(s), 0xEF)
-        self.assertEqual(vm.scan_index(s, 1), 0x3BF)
+        # lex 0x5A5: lex[9:1] 0x0D2, {lex[0], 7'b0, lex[10]} 0x101;
+        # lm 0x0B reversed 0xD0, so {lm reversed, lm[0]} 0x1A1
+        s = vm.set_hash(0x5A5, 0x0B)
+        self.assertEqual(s, 0x072)
+        self.assertEqual(vm.pair_of(s), 0)
+        self.assertEqual(vm.slot_of(s), 0x39)
+        self.assertEqual(vm.scan_index(s, 1), 0x0E5)
+
+    def test_set_hash_bits(self):
+        def bit(value, index):
+            return (value >> index) & 1
+        rng = random.Random(9)
+        for _ in range(2000):
+            lex, lm = rng.randrange(vm.LEX_ARCS), rng.randrange(vm.LM_STATES)
+            s = vm.set_hash(lex, lm)
+            self.assertEqual(bit(s, 0), bit(lex, 1) ^ bit(lm, 0) ^ bit(lex, 10))
+            for k in range(1, 8):
+                self.assertEqual(bit(s, k), bit(lex, k + 1) ^ bit(lm, 8 - k))
+            self.assertEqual(bit(s, 8), bit(lex, 9) ^ bit(lm, 0) ^ bit(lex, 0))
+
+    def test_small_lexicon_fills_every_set(self):
+        # one to one on lex below 512 for each LM state, and every set
+        # reached from even states with 16 LM states
+        for lm in (0x00, 0x01, 0x5A):
+            self.assertEqual(len({vm.set_hash(lex, lm) for lex in range(512)}), vm.SETS)
+        used = {vm.set_hash(lex, lm) for lex in range(0, 512, 2) for lm in range(16)}
+        self.assertEqual(len(used), vm.SETS)
+        self.assertEqual({vm.pair_of(s) for s in used}, {0, 1})
 
     def test_scan_order(self):
         # slot-major, then pair, then way

@@ -28,8 +28,16 @@ def sat(value):
 # Hashes
 # ----------------------------------------------------------------------------
 
+def reversed_lm(lm):
+    return int("{:08b}".format(lm & 0xFF)[::-1], 2)
+
+
 def set_hash(lex, lm):
-    return ((lex & 0x1FF) ^ ((lm & 0xFF) << 1) ^ ((lex >> 9) & 3)) & 0x1FF
+    """lex[9:1] ^ {lm[0], lm[1], ..., lm[7], lm[0]} ^ {lex[0], 7'b0, lex[10]}"""
+    value = (lex >> 1) & 0x1FF
+    value ^= (reversed_lm(lm) << 1) | (lm & 1)
+    value ^= ((lex & 1) << 8) | ((lex >> 10) & 1)
+    return value
 
 
 def pair_of(set_index):
@@ -194,6 +202,7 @@ class Decoder:
         self.start_lex = start_lex
         self.start_lm = start_lm
         self.seed = seed
+        self.set_hash = set_hash
 
     # LM walk
     def walk(self, state, word, cost):
@@ -267,7 +276,7 @@ class Decoder:
 
         # Start token
         start = (0, self.start_lex, self.start_lm, 0, NONE, -1)
-        next_sets = {set_hash(self.start_lex, self.start_lm): [start]}
+        next_sets = {self.set_hash(self.start_lex, self.start_lm): [start]}
 
         for frame_number, scores in enumerate(frames):
             assert len(scores) == PDFS
@@ -302,7 +311,7 @@ class Decoder:
 
                     if not arc["wordend"]:
                         update = (new, arc["target"] & 0x7FF, lm, 0, bp, record)
-                        set_index = set_hash(update[1], update[2])
+                        set_index = self.set_hash(update[1], update[2])
                         next_sets.setdefault(set_index, []).append(update)
                         events.append(("update", index, set_index, 0, update))
                         continue
@@ -324,7 +333,7 @@ class Decoder:
                         events.append(("walk_drop", index, None, probes, None))
                         continue
                     update = (walk_cost, self.start_lex, walk_lm, word_out, bp, record)
-                    set_index = set_hash(update[1], update[2])
+                    set_index = self.set_hash(update[1], update[2])
                     next_sets.setdefault(set_index, []).append(update)
                     events.append(("walk_update", index, set_index, probes, update))
 
@@ -342,6 +351,9 @@ class Decoder:
                 stats["keys"] += len({key_of(update) for update in updates})
                 stats["kept"] += len(set_result(updates, self.ways))
             stats["updates"] = len(all_updates)
+            stats["sets_used"] = len(next_sets)
+            stats["pair1_updates"] = sum(len(updates) for set_index, updates in next_sets.items()
+                                         if pair_of(set_index))
             stats["saturated_updates"] = sum(1 for u in all_updates if u[0] == SATURATED)
 
             status["lm_misses"] = min(SATURATED, status["lm_misses"] + stats["lm_misses"])
