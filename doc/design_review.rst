@@ -13,8 +13,12 @@ The plan was reviewed twice by reviewers who took no part in it and had only
 the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. The first review, before design
 work, gave findings 1 to 11. The second, of the design as built, gave findings
-12 to 17, each of which held for the signed-off RTL. The plan was fixed for
-every finding. The table below gives every finding, its severity, the fix now
+12 to 17, each of which held for the signed-off RTL. The plan changed by those
+fixes was reviewed again in the same way and gave findings 18 to 22: a set
+hash that sent every key of a small model to one set controller, an END
+written in the cycle of a frame start, an access cut by a core reset, AXI
+handshake outputs that were not low during the reset pin, and a wrong bound on
+backpointer age. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -113,3 +117,28 @@ flow run that covers it. Runs are described in the testbench
      - medium
      - The input counts beats from zero after a release. The cut remainder of a frame is discarded as a short frame.
      - bench ``reset_core`` (a frame sent right after a reset between frames is decoded)
+   * - 18
+     - A lexicon under 512 arcs with every state on an even arc gives pair bit ``lex[0] ^ lex[9]`` = 0 for every key, so every token goes to set controller 0, half of the token macros stay unused and a frame of 600 tokens evicts at least 88.
+     - high
+     - The set hash takes ``lex[9:1]`` with the LM bits reversed, so that ``lex[1]`` and ``lm[0]`` set the pair bit. For each LM state it is one to one on the lexicon states below 512.
+     - model checks of the hash bit by bit and of every set reached by a small lexicon; regenerated cases ``workload`` (512 sets, no eviction), ``sets`` and ``lattice_full``; accuracy report, compiler layout under 512 arcs (previous hash 238 of 600 tokens on one set controller, current hash 600 on both)
+   * - 19
+     - END written in the cycle in which a frame starts has no stated outcome: the plan does not say whether that frame belongs to the ending utterance or whether END is accepted.
+     - high
+     - A start is decided one cycle before it is made. END is judged against the frames started before it, and one whose count equals them cancels the start, which stays held for the next utterance.
+     - bench ``utterance`` and ``axi_errors``
+   * - 20
+     - A model write in flight when the core reset asserts can commit in the loader while the AXI side already samples the reset, so its response does not say whether it took effect.
+     - medium
+     - The interface states that such an access may or may not take effect, whatever its response. Accesses answered once the reset pin has been low four AXI cycles get SLVERR and have no effect.
+     - interface, section 2.2 and section 4
+   * - 21
+     - AXI4 requires BVALID and RVALID low while ARESETn is low, but the handshake outputs fell only with the synchronized reset, two edges after the pin.
+     - medium
+     - The five handshake flops are cleared asynchronously from the pin and released through the synchronizer. Every other AXI register keeps the synchronized reset.
+     - bench ``reset_axi``
+   * - 22
+     - The stated bound on backpointer age, 32,768 records plus one frame's records, is exceeded when a path is read at the start of one frame and at the end of the next.
+     - low
+     - The bound is 32,767 records plus the records of two frames, about 4,100, still far below 65,535.
+     - specification, section 3.6

@@ -73,7 +73,8 @@ The rising edges of ``axi_aclk`` coincide with every other rising edge of
 
 Each reset pin is synchronized to its own clock for both edges. The internal
 reset asserts at the second rising edge of the clock after the pin falls and
-releases at the second rising edge after the pin rises. A reset must be held
+releases at the second rising edge after the pin rises. The second edge is
+nominal, and metastability of the first synchronizer stage may add one edge. A reset must be held
 low for at least four cycles of its own clock with that clock running, at
 power-on too. With ``test_mode`` at 1 the pin drives the internal reset
 directly. The effect of each reset alone is given in the table below.
@@ -92,12 +93,17 @@ rst_n        The decoder is idle, the lanes and queues are flushed and the
              lost. An AXI access to a core resource (section 3) that is
              answered once ``rst_n`` has been low for four ``axi_aclk`` cycles
              or more gets SLVERR and has no effect. One answered earlier may
-             be served normally. The window ends at most four ``axi_aclk``
-             cycles after the rise, and an access that starts in the fifth
-             cycle after the rise or later is served.
-axi_aresetn  The AXI slave is idle and ``axi_awready``, ``axi_wready``,
+             be served normally. An access in flight when the core reset
+             asserts (a model write, for example) may or may not take effect,
+             whatever its response, because the commit in the core and the
+             AXI side's sampling of the answer are not tied together. The
+             window ends at most four ``axi_aclk`` cycles after the rise, and
+             an access that starts in the fifth cycle after the rise or later
+             is served.
+axi_aresetn  The AXI slave is idle. ``axi_awready``, ``axi_wready``,
              ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low while
-             the internal reset is asserted. BEAM, START_STATE and LM_SEED return to their
+             ``axi_aresetn`` is low at the pin and stay low until the internal
+             reset releases. BEAM, START_STATE and LM_SEED return to their
              defaults. The core runs on with the configuration that it sampled
              at utterance start. An access that had not been answered when the
              reset fell may or may not have taken effect.
@@ -143,8 +149,9 @@ are sent, frame, continuation and final records included, modulo 65,535. The
 record after number 0xFFFE is number 0, and 0xFFFF never numbers a record.
 A backpointer ``n`` in a record names the latest record numbered ``n`` that
 was sent before it, and 0xFFFF names none. The block keeps every backpointer
-less than 32,768 records plus one frame's records old, using continuation
-records (specification, section 3.6), so this rule is never ambiguous. The
+at most 32,767 records plus the records of two frames (about 4,100) old,
+using continuation records (specification, section 3.6). That is far below
+65,535, so this rule is never ambiguous. The
 host finds the words of the best path by following the final record's
 backpointer through word and continuation records until it reaches 0xFFFF.
 
@@ -207,6 +214,7 @@ to:
 * a write with ``axi_wstrb`` other than ``4'hF``,
 * a write to a read-only register,
 * an access to a core resource while the core is in reset (section 2.2),
+  except that one in flight when the reset asserts may still take effect,
 * an access to a model window while STATUS.ACTIVE is 1,
 * a CONTROL write that sets both bits, START while ACTIVE is 1, or END while
   ACTIVE is 0 or END_PENDING is 1,
@@ -243,7 +251,8 @@ meets this. An utterance has at most 65,535 frames.
 The counters LM_MISSES and EVICTIONS saturate at 0xFFFF. FRAMES counts the
 frames decoded since START. TOKENS is the number of valid tokens read in the
 last frame or end scan. EVICTIONS counts every token that leaves a set of the
-token store (specification, section 3.4).
+token store during updates (specification, section 3.4). The clears of the
+scan and of START do not count.
 
 4 Ordering and concurrent requests
 ==================================
@@ -280,6 +289,11 @@ END during a frame          END with ``N`` equal to the frames started,
                             counting the frame being decoded, is accepted and
                             the end scan follows the drain of that frame. END
                             with a lower ``N`` gets SLVERR and has no effect.
+END in the cycle of a       END is judged against the frames started before
+frame start                 it. If ``N`` equals them, the frame that was about
+                            to start does not start and stays held for the
+                            next utterance. END never gets OKAY with ``N``
+                            below the frames actually started.
 model write while decoding  SLVERR, no effect (section 3.2).
 write and read pending      The slave serves one access at a time. When a
 together on AXI             write (address and data both received) and a read
@@ -288,7 +302,11 @@ together on AXI             write (address and data both received) and a read
 AW before W, or W before AW Either order; the write starts when both are held.
 utterance start while       START gets SLVERR. Frames held in the score buffer
 ACTIVE, frames buffered     are not discarded by START.
-core reset during access    SLVERR, no effect (section 3.2).
+core reset during access    An access answered once ``rst_n`` has been low for
+                            four ``axi_aclk`` cycles or more gets SLVERR and
+                            has no effect. An access in flight when the reset
+                            asserts may or may not take effect, whatever its
+                            response (section 2.2).
 AXI reset during access     The access may or may not take effect.
 =========================== ===================================================
 

@@ -105,10 +105,26 @@ in ``model/`` implements them.
 A token key selects one of 512 two-way sets of the token store. The set hash
 and the banks of the two ways are::
 
-    s     = lex[8:0] ^ {lm[7:0], 1'b0} ^ {7'b0, lex[10:9]}
+    s     = lex[9:1] ^ {lm[0], lm[1], lm[2], lm[3], lm[4], lm[5], lm[6], lm[7], lm[0]}
+                     ^ {lex[0], 7'b0, lex[10]}
     pair  = s[0]
     slot  = s[8:1]
     bank  = 2 pair + way
+
+Bit by bit, ``s[0] = lex[1] ^ lm[0] ^ lex[10]``, ``s[k] = lex[k+1] ^
+lm[8-k]`` for ``k`` from 1 to 7, and ``s[8] = lex[9] ^ lm[0] ^ lex[0]``. For
+a fixed LM state the hash is one to one on the lexicon states below 512. The
+LM bits enter reversed, so that the low bits of both halves of the key, which
+vary most in a packed model, reach the pair bit and the slot. A model that is
+packed from arc 0 with states of two and four arcs on even arcs, and whose LM
+states are numbered from 0, reaches nearly every set and loads both set
+controllers evenly.
+Note that ``lex[4:2]`` and ``lm[7:5]`` meet in ``s[3:1]`` and that ``s[0]``
+and ``s[8]`` both take ``lm[0]``. A model whose states all start on multiples
+of four arcs below arc 512 therefore uses half of the sets, and one whose LM
+states share their low bits (0x20 j, for example) crowds ``s[3:1]``. The model
+compiler should number the LM states from 0. Section 8 gives the measured
+effect.
 
 Way 0 of a set is bank ``2 pair`` and way 1 is bank ``2 pair + 1``, both at
 ``slot``. The scan order of a bank runs through the index ``i`` from 0 to
@@ -177,7 +193,7 @@ The lattice does not depend on arrival order. EVICTIONS does: for one frame it
 is at least the sum of ``keys - 2`` over the sets that received more than two
 keys, and at most the sum of ``updates - 2`` over the same sets, where keys
 and updates are counted for each set. A merge with a way of the same key never
-counts.
+counts, and neither do the clears of the scan and of START.
 
 3.5 Frame sequence
 ------------------
@@ -233,9 +249,11 @@ the backpointer becomes the number of that record. The backpointer after these
 substitutions is the one that the token's updates and the final record carry.
 Neither record changes the count of tokens read.
 
-A backpointer in a record is therefore less than 32,768 records plus one
-frame's records old, so the latest record with that number sent before it is
-the record meant. A token that goes without a word for many frames keeps its
+The feed reads every path once a frame, and between two reads of one path
+at most the records of two frames are sent, about 4,100. A backpointer in a
+record is therefore at most 32,767 records plus those records old, far below
+65,535, so the latest record with that number sent before it is the record
+meant. A token that goes without a word for many frames keeps its
 path through continuation records.
 
 3.7 Utterance end
@@ -247,6 +265,13 @@ starts every complete frame. Complete frames beyond the ``N``-th stay held and
 are decoded after the next START, in order. The end scan starts once ``N``
 frames have been started and the last of them has drained. With ``N`` = 0 it
 starts as soon as the start token is in the bank.
+
+A frame start is decided one cycle before it is made. END is judged against
+the frames started before the cycle in which it is accepted. When END is
+accepted in the cycle in which a start is decided and ``N`` equals the frames
+started before it, the start is cancelled, and that frame stays held for the
+next utterance. No frame starts in the cycle of END, and END never gets OKAY
+with ``N`` below the frames that were actually started.
 
 The end scan swaps the banks and reads the current bank in the same way, with
 the offset from ``B``, continuation and word records and substitution, but
@@ -350,7 +375,8 @@ axi, loader       creq, creq_write,        4-phase: axi raises creq with the fie
                   creq_addr[15:2],         answers cack with cack_err and cack_rdata stable; axi
                   creq_wdata[31:0];        drops creq; loader drops cack. After its reset the loader
                   cack, cack_err,          acts only on a creq that it has first seen low. axi
-                  cack_rdata[31:0]         answers SLVERR itself while core_up is 0.
+                  cack_rdata[31:0]         answers a pending core access with SLVERR itself and
+                                           drops creq while core_up is 0.
 reset sync, axi   core_up                  1 while the core is out of reset (core reset synchronizer
                                            output), sampled by axi through two flops
 axi, frame_ctrl   cfg_beam[15:0],          AXI-side register values, sampled by frame_ctrl at START
@@ -362,7 +388,9 @@ _ctrl             cmd_end_frames[15:0]     interface allows; cmd_end_frames is N
                                            status back: st_active, st_end_pending, st_done,
                                            st_frames[15:0], st_tokens[15:0], st_evictions[15:0],
                                            st_lm_misses[15:0], st_started[15:0] (frames started
-                                           since START: FRAMES, plus one while a frame is decoded)
+                                           since START: FRAMES, plus one while a frame is decoded;
+                                           a frame counts from the cycle in which its start is
+                                           decided, and the count does not dip at the drain)
 loader, lex_store ld_lex_req, ld_lex_we,   one access a cycle while not active; read data
                   ld_lex_addr[9:0],        ld_lex_rdata[63:0] valid with ld_lex_rvalid two cycles
                   ld_lex_wdata[63:0]       after the request
@@ -486,15 +514,26 @@ busy state.
 Each domain has its own reset, which passes through a two-stage
 ``vdec_reset_sync`` in its own domain for both assertion and release. The
 internal reset asserts at the second rising edge of the clock after the pin
-falls and releases at the second rising edge after the pin rises. The two
-synchronizer flops have no asynchronous reset. Every register that an internal
-reset clears therefore changes only on a clock edge, and its paths into the
-SRAM pins and into the other domain are timed like any other. With an
+falls and releases at the second rising edge after the pin rises. The second
+edge is the nominal case, and metastability of the first stage may add one
+edge. The two synchronizer flops have no asynchronous reset. The units keep an
+asynchronous clear on their registers, driven by the synchronized reset
+rather than by the pin. Every register that an internal reset clears therefore
+changes only on a clock edge, and the layout flow times the clear arcs from the
+synchronizers like data paths, into the SRAM pins, the clock-gate enables, the
+ports and the other domain. With an
 asynchronous assertion an SRAM address or enable register (address hold
 0.9 ns) or a loader command register could change at any time relative to the
 clock. ``test_mode`` bypasses the synchronizer, so that scan controls the
 resets directly. The effect of each reset alone is given in section 2.2 of the
 interface document.
+
+The five handshake outputs of the AXI slave (``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``) are the one exception.
+Their flops are cleared asynchronously from the ``axi_aresetn`` pin and
+released through the synchronizer, because AXI4 requires BVALID and RVALID low
+while ARESETn is low. Every other AXI-domain register keeps the synchronized
+reset.
 
 The AXI slave learns that the core is in reset from the core synchronizer's
 output, sampled through two flops. A reset is held for at least four cycles of
@@ -592,14 +631,25 @@ testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 ``FIGURE lanes``, read from the ID register. Their product is held to at most
 3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
 for set conflicts, back-off stalls, the probe and the frame turn-around. The
-cycle-level model, with the probe and the two set controllers, predicts 2,446
-cycles a frame at one lane and 1,398 at two (``model/cycle_report.txt``).
+cycle-level model (``model/cycle_model.py``, with the probe and the two set
+controllers) predicts 2,457 cycles a frame at one lane and 1,321 at two
+(``model/cycle_report.txt``). Three lanes take 1,183 cycles a frame and miss
+the goal, because the two set controllers then hold the lanes for about 900
+cycles a frame.
 
 The two-way sets lose tokens only where a set receives more than two keys.
-The workload places its keys so that none does. With the same workload's
-states placed at random, the sets keep 90 to 95% of the keys reached in a
-frame and the best path equals the exact store's in every case run
-(``model/accuracy_report.txt``).
+The workload places its keys so that none does, and its odd and even states
+go to different set controllers. The figures below come from
+``model/accuracy.py`` (report ``model/accuracy_report.txt``). With the
+workload's states placed at random, the sets keep 89 to 91% of the keys
+reached in a frame and the best path equals the exact store's in every case
+run. Packed as a model compiler lays it out (states of two and four arcs on
+even arcs below arc 512, LM states numbered from 0), the workload reaches 504
+sets a frame, each set controller takes half of the updates and no token is
+evicted. The previous hash, ``lex[8:0] ^ {lm, 0} ^ lex[10:9]``, sent every
+update of that layout to set controller 0 and kept 238 of the 600 tokens. The
+same report shows the limits of the current hash: with four arcs in every
+state it keeps 501 of 600 tokens, and with LM states 0x20 j only 228.
 
 9 Size and floorplan
 ====================
@@ -611,7 +661,7 @@ The lane count was set by trial synthesis and placement, as the table below
 gives (make trial-lanes; runs/ keeps the record). One lane comes nearest the
 planned 30,000 placed cells. Its throughput figure is held to the same goal
 as any lane count, frame cycles times lanes at most 3,000, and the cycle model
-predicts 2,446 cycles a frame at one lane.
+predicts 2,457 cycles a frame at one lane (section 8).
 
 ===== ================= =========== ===============
 Lanes Synthesized cells Registers   Placed cells
@@ -647,7 +697,9 @@ die                            core and a 10 um margin, on the grid  2,769.1 x
 
 The macros are placed by a script that finds them by master and instance
 path (``flow/macros.tcl``), every one R0 (pins south) or MX (pins north)
-facing a channel, as the table below gives from west to east.
+facing a channel. The table below gives the regions from west to east. East
+of the spine, two columns of memories hold the token block in the south and
+the model block north of it.
 
 ============== ========================================================================
 Region         Contents
@@ -657,12 +709,16 @@ west zone      score memory (MX) under the score channel, where the score pins e
                holds the lattice writer, the AXI slave and the loader under the north
                pins
 spine          lane, crossbar, token feed and frame control, 300 um wide at least
-token block    two columns of four token memories, MX, R0, MX, R0 from the south, with
-               a 40 um gap between the columns; set controller 0 (banks 0 and 1)
-               in the south channel and set controller 1 in the north one, each
-               way's current and next memories facing each other across it
-model block    lexicon memories (MX) facing the LM arc and back-off memories (R0) under
-               the north edge across the model channel, which holds the LM unit
+token block    south part of the columns, four token memories in each, MX, R0, MX, R0
+               from the south, the east column flush with the core edge and a 100 um
+               gap between the columns; way 0 in the west column and way 1 in the
+               east one; set controller 0 (banks 0 and 1) in the south channel and
+               set controller 1 in the north one, each way's current and next
+               memories facing each other across it
+model block    north part of the same columns, back to back with the token block;
+               lexicon memories (MX) facing the LM arc and back-off memories (R0)
+               under the north edge across the model channel, which holds the LM
+               unit
 ============== ========================================================================
 
 The three channels of the token and model blocks share the height left by the
