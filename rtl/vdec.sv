@@ -100,6 +100,7 @@ module vdec #(
         .LANES (LANES)
     ) u_axi (
         .axi_aclk      (axi_aclk),
+        .axi_aresetn   (axi_aresetn),
         .axi_rst_n     (axi_rst_n),
         .axi_awvalid   (axi_awvalid),
         .axi_awready   (axi_awready),

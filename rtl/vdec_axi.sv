@@ -6,6 +6,7 @@ module vdec_axi #(
     parameter int LANES = 2
 ) (
     input  logic        axi_aclk,
+    input  logic        axi_aresetn,
     input  logic        axi_rst_n,
 
     input  logic        axi_awvalid,
@@ -61,11 +62,14 @@ module vdec_axi #(
     // ------------------------------------------------------------------------
 
     logic        aw_held;
+    logic        aw_ready;
     logic [15:2] aw_addr;
     logic        w_held;
+    logic        w_ready;
     logic [31:0] w_data;
     logic        w_full_strobe;
     logic        ar_held;
+    logic        ar_ready;
     logic [15:2] ar_addr;
 
     logic        aw_held_next;
@@ -73,40 +77,42 @@ module vdec_axi #(
     logic        ar_held_next;
     logic        write_done;
     logic        read_done;
+    logic        b_valid;
+    logic        r_valid;
 
     always_comb begin
-        aw_held_next = (aw_held & ~write_done) | (axi_awready & axi_awvalid);
-        w_held_next  = (w_held & ~write_done) | (axi_wready & axi_wvalid);
-        ar_held_next = (ar_held & ~read_done) | (axi_arready & axi_arvalid);
+        aw_held_next = (aw_held & ~write_done) | (aw_ready & axi_awvalid);
+        w_held_next  = (w_held & ~write_done) | (w_ready & axi_wvalid);
+        ar_held_next = (ar_held & ~read_done) | (ar_ready & axi_arvalid);
     end
 
     always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            aw_held     <= 1'b0;
-            w_held      <= 1'b0;
-            ar_held     <= 1'b0;
-            axi_awready <= 1'b0;
-            axi_wready  <= 1'b0;
-            axi_arready <= 1'b0;
+            aw_held  <= 1'b0;
+            w_held   <= 1'b0;
+            ar_held  <= 1'b0;
+            aw_ready <= 1'b0;
+            w_ready  <= 1'b0;
+            ar_ready <= 1'b0;
         end else begin
-            aw_held     <= aw_held_next;
-            w_held      <= w_held_next;
-            ar_held     <= ar_held_next;
-            axi_awready <= ~aw_held_next;
-            axi_wready  <= ~w_held_next;
-            axi_arready <= ~ar_held_next;
+            aw_held  <= aw_held_next;
+            w_held   <= w_held_next;
+            ar_held  <= ar_held_next;
+            aw_ready <= ~aw_held_next;
+            w_ready  <= ~w_held_next;
+            ar_ready <= ~ar_held_next;
         end
     end
 
     always_ff @(posedge axi_aclk) begin
-        if (axi_awready) begin
+        if (aw_ready) begin
             aw_addr <= axi_awaddr[15:2];
         end
-        if (axi_wready) begin
+        if (w_ready) begin
             w_data        <= axi_wdata;
             w_full_strobe <= &axi_wstrb;
         end
-        if (axi_arready) begin
+        if (ar_ready) begin
             ar_addr <= axi_araddr[15:2];
         end
     end
@@ -147,7 +153,7 @@ module vdec_axi #(
 
     always_comb begin
         write_pending = aw_held & w_held;
-        start         = ~creq & ~cack_sync & ~axi_bvalid & ~axi_rvalid & (write_pending | ar_held);
+        start         = ~creq & ~cack_sync & ~b_valid & ~r_valid & (write_pending | ar_held);
 
         // a write with address and data held goes ahead of a read
         addr  = write_pending ? aw_addr : ar_addr;
@@ -283,30 +289,57 @@ module vdec_axi #(
 
     always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            axi_bvalid <= 1'b0;
-            b_error    <= 1'b0;
-            axi_rvalid <= 1'b0;
-            r_error    <= 1'b0;
-            axi_rdata  <= 32'd0;
+            b_valid   <= 1'b0;
+            b_error   <= 1'b0;
+            r_valid   <= 1'b0;
+            r_error   <= 1'b0;
+            axi_rdata <= 32'd0;
         end else begin
             if (write_done) begin
-                axi_bvalid <= 1'b1;
-                b_error    <= answer_error;
+                b_valid <= 1'b1;
+                b_error <= answer_error;
             end else if (axi_bready) begin
-                axi_bvalid <= 1'b0;
+                b_valid <= 1'b0;
             end
 
             if (read_done) begin
-                axi_rvalid <= 1'b1;
-                r_error    <= answer_error;
-                axi_rdata  <= answer_data;
+                r_valid   <= 1'b1;
+                r_error   <= answer_error;
+                axi_rdata <= answer_data;
             end else if (axi_rready) begin
-                axi_rvalid <= 1'b0;
+                r_valid <= 1'b0;
             end
         end
     end
 
     assign axi_bresp = {b_error, 1'b0};
     assign axi_rresp = {r_error, 1'b0};
+
+    // ------------------------------------------------------------------------
+    // Handshake outputs
+    // ------------------------------------------------------------------------
+
+    // AXI4 requires the valid outputs low while ARESETn is low, so these five
+    // clear with the pin and release with the synchronized reset. The logic
+    // reads its own copies above, to keep the pin off every other flop's input.
+    logic handshake_rst_n;
+
+    assign handshake_rst_n = axi_aresetn & axi_rst_n;
+
+    always_ff @(posedge axi_aclk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            axi_awready <= 1'b0;
+            axi_wready  <= 1'b0;
+            axi_arready <= 1'b0;
+            axi_bvalid  <= 1'b0;
+            axi_rvalid  <= 1'b0;
+        end else begin
+            axi_awready <= ~aw_held_next;
+            axi_wready  <= ~w_held_next;
+            axi_arready <= ~ar_held_next;
+            axi_bvalid  <= write_done | (b_valid & ~axi_bready);
+            axi_rvalid  <= read_done | (r_valid & ~axi_rready);
+        end
+    end
 
 endmodule
