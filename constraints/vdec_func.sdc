@@ -98,9 +98,10 @@ set_input_delay  {*}$axi_edge  -min 0.0 [get_ports scan_en] -add_delay
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset pin feeds only the first stage of its own two-stage
-# synchronizer, which asserts and releases the internal reset on a clock
-# edge. The ports get a bound on wire delay and no hold check.
+# Each reset pin feeds the first stage of its own two-stage synchronizer,
+# which asserts and releases the internal reset on a clock edge. The AXI
+# pin also clears the five handshake output flops at once. The ports get a
+# bound on wire delay and no hold check.
 set reset_inputs [get_ports {rst_n axi_aresetn}]
 set_max_delay -ignore_clock_latency 8.0 -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -16,3 +16,9 @@ set_false_path -from $core_reset_launch -through $clear_pins \
     -to [all_registers -clock clk -edge_triggered -data_pins]
 set_false_path -from $axi_reset_launch -through $clear_pins \
     -to [all_registers -clock axi_aclk -edge_triggered -data_pins]
+
+# AXI4 wants the valid and ready outputs low while ARESETn is low, so their
+# flops also clear straight from the pin. That path is asynchronous to both
+# clocks, and the master reads none of these outputs during reset.
+set_false_path -from [get_ports axi_aresetn] \
+    -to [get_ports {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}]

@@ -72,6 +72,13 @@ modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so scan controls the resets directly"
 
 [[crossing]]
+scheme = "other"
+from   = ["axi_aresetn"]
+to     = ["u_axi.axi_awready*", "u_axi.axi_wready*", "u_axi.axi_arready*", "u_axi.axi_bvalid*", "u_axi.axi_rvalid*"]
+modes  = ["func"]
+reason = "AXI4 wants valid and ready low while ARESETn is low: the pin clears these output flops at once and the synchronizer releases them; they drive only ports"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
