@@ -27,45 +27,49 @@ and compares the words found with the best path of the case
 Each run has a watchdog and ends in BENCH PASS. A run given ``+then=CASE``
 applies both resets after its own case and then decodes the second case
 plainly. The runs are listed in the table below, with their wall time in
-``make bench`` on the RTL of commit 3274251. Together they take about 6 s.
+``make bench`` on the RTL of commit 58c4ebd. Together they take about 7 s.
 
 ========================= ===================== ============================================= =======
 Run                       Cases                 Purpose                                       Time
 ========================= ===================== ============================================= =======
-workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.69 s
+workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.56 s
                                                 and ``FIGURE lanes``
-reset_core                reset_core            core reset in mid-frame and mid-record,       0.28 s
+reset_core                reset_core            core reset in mid-frame and mid-record,       0.35 s
                                                 SLVERR window, access in the first served
                                                 cycle, restart, then a core reset between
-                                                frames followed at once by a complete frame
-reset_axi                 reset_axi             AXI reset in mid-traffic, defaults, first     0.21 s
+                                                frames followed at once by a complete frame,
+                                                then END of 2048 with no frame, then
+                                                lexicon reads cut by a core reset at
+                                                twelve successive cycles
+reset_axi                 reset_axi             AXI reset in mid-traffic, defaults, first     0.20 s
                                                 access
-backpressure              backpressure          random ready and valid on both streams and    0.51 s
+backpressure              backpressure          random ready and valid on both streams and    0.52 s
                                                 every AXI channel
-tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.35 s
+tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.31 s
                                                 orders, then walks of depth 0 to 2,
                                                 second-slot hits, root misses and a looping
                                                 back-off table
-lattice_full              lattice_full          full record buffer holds the decoder, then    0.41 s
+lattice_full              lattice_full          full record buffer holds the decoder, then    0.31 s
                                                 drains
-axi_errors                smoke                 every SLVERR case, END below the frames       0.29 s
+axi_errors                smoke                 every SLVERR case, END below the frames       0.34 s
                                                 started, write before read, staging register
-sets                      sets                  four keys in one set, then many sets with     0.29 s
+sets                      sets                  four keys in one set, then many sets with     0.30 s
                                                 three keys or more, EVICTIONS range
-utterance                 utterance             END before the frames arrive, END with the    0.20 s
+utterance                 utterance             END before the frames arrive, END with the    0.28 s
                                                 next utterance's first frame held, END of 0
-framing, then smoke       reset_core, smoke     a short frame and a frame without             0.39 s
+                                                during the store clear with a frame held
+framing, then smoke       reset_core, smoke     a short frame and a frame without             0.45 s
                                                 ``score_last``, then a small decode of three
                                                 frames
-noisy                     noisy                 a frame whose arcs all add more than BEAM,    0.18 s
+noisy                     noisy                 a frame whose arcs all add more than BEAM,    0.23 s
                                                 final record naming a token
-records                   records               266 frames and 65,585 records, a path         2.19 s
+records                   records               266 frames and 65,585 records, a path         2.85 s
                                                 through a continuation record
 ========================= ===================== ============================================= =======
 
-The workload run measured 2,440 cycles a frame at one lane on the RTL of this
+The workload run measured 2,433 cycles a frame at one lane on the RTL of this
 step, against the goal of 3,000 lane cycles. The records run simulates
-290,848 cycles.
+290,922 cycles.
 
 1.2 Checks of the review cases
 ------------------------------
@@ -120,42 +124,75 @@ specification allows, so the run would then fail without a fault.
 2 Coverage and mutants
 ======================
 
-The figures below come from ``signoff run --only mutants,coverage`` on commit
-01f7ba6, the A-step RTL, which CI repeats on every landing. They have not been
-repeated on the RTL of the second review.
+The figures below come from the last ``signoff run --only mutants,coverage``
+of CI, on commit d936831. One mutant in each draw was proved to change no
+output and was replaced.
 
 ======================== ============ ==============
 Figure                   Result       Bar
 ======================== ============ ==============
 lines                    98.6%        90%
-branches                 96.9%        90%
-mutants, all modules     27 of 30     85%
+branches                 97.0%        90%
+mutants, all modules     26 of 30     85%
 mutants, control logic   20 of 20     70%
 ======================== ============ ==============
 
-The three surviving mutants were read one by one. Two of them change nothing
-that the ports show at one lane; the first is not settled.
+The four survivors were each answered with a check or a reason, as listed
+in the table below. Each mutant was applied by hand to a copy of the RTL,
+selected at run time, and the bench was run against it.
 
-* ``vdec_bank_xbar.sv`` line 49, the round-robin condition stuck at 1 in the
-  logic of ``grant_index``. It changes which requester the crossbar records
-  as last served. The order of updates is free by the specification, so the
-  lattice cannot show it; it could show as a requester that waits too long.
-  No run was found that fails on it, and it stays listed as a weakness: a run
-  with the LM unit and the lane contending for one bank over many cycles,
-  with a bound on the wait, is the test to add.
-* ``vdec_lex_store.sv`` line 40, the memory select of a lane's request stuck
-  at 1: with one lane the lane then reads both lexicon memories, and the
-  result multiplexer still takes the addressed one. The extra read shows only
-  in power; with two lanes it would cost the other lane its grant.
-* ``vdec_loader.sv`` line 145, ``st_active`` stuck at 1 in the commit term:
-  a model-window read then raises the acknowledge one cycle before its data
-  is registered, but the AXI side samples the acknowledge through two flops
-  of the slower clock and reads the data later still, so the response is the
-  same.
+========================================= ============= ====================================================
+Survivor                                  Answer        Result on the mutant
+========================================= ============= ====================================================
+``vdec_frame_ctrl.sv``, bit 11 of         reset_core    FAIL, STATUS reads 0x4 after END of 2048 with no
+``end_frames`` inverted in its hold path                frame sent, expected 0x3, and three lattice
+                                                        entries beyond the case
+``vdec_loader.sv`` line 145,              reset_core    FAIL, lexicon word 0 reads 0x00000000 with OKAY
+``st_active`` stuck at 1 in the commit                  when the reset falls 1 or 2 cycles after AR,
+term                                                    loaded 0x2bc180a8
+``vdec_clock_gate.sv``, SCE of the LM     reason        12 of 12 runs pass
+unit's clock gate stuck at 1
+``vdec_lex_store.sv`` line 40, the        reason        12 of 12 runs pass
+memory 0 select of a lane stuck at 1
+========================================= ============= ====================================================
+
+The other ten runs pass on the first two mutants. Without a mutant, every
+run passes on the same copy.
+
+With bit 11 of the END count inverted in every cycle that holds it, the
+count compare sees ``N`` and ``N`` with bit 11 flipped in turn. Below 2048 a
+false cycle could let a held frame start in the old utterance, but no port
+timing reaches one. After a drain the release of the score buffer blocks a
+start for one cycle, and after the start token is inserted the fixed clear
+time puts the compare in its true phase. The utterance run's END of 0 with a
+frame held fails on a copy that toggles in the opposite phase, but not on
+the mutant. With ``N`` of 2048 or more the mutant ends the utterance after
+``N - 2048`` frames. The reset_core run therefore starts an utterance with
+END of 2048 and sends no frame. After 2,000 cycles it requires STATUS to
+read ACTIVE and END_PENDING and FRAMES to read 0, and the core reset of the
+next check ends the utterance.
+
+A model read with ``st_active`` stuck at 1 in the commit term raises the
+acknowledge two cycles before the read data is registered. Without a reset
+the slave samples the acknowledge late enough that the response is the
+same, one ``axi_aclk`` cycle earlier. A core reset in those two cycles
+clears the read but not the early acknowledge, so the read gets OKAY with
+the data of a status register. The reset_core run ends with twelve
+lexicon reads, each cut by a core reset one ``clk`` cycle later than the
+previous one. It requires SLVERR with data 0 or OKAY with the loaded word,
+and both responses over the sweep.
+
+The clock gate of the LM unit held open clocks its registers in idle cycles
+too. Apart from power, this changes only the walk that takes the next word
+end, and the interface leaves the order of LM walks free. The extra read of
+lexicon memory 0 on an odd word is never used, because the lane's result
+multiplexer selects memory 1 through the correct select. The loader cannot
+read the lexicon while a lane does, because model accesses during decoding
+get SLVERR before they reach the memories.
 
 The uncovered lines and branches are listed in the sign-off report. Four of
 them are code that only two or more lanes reach (``vdec_lex_store.sv`` lines
-53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and 96); the others are the
+53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and 96). The others are the
 saturation of cost plus arc weight in the lane, the saturation of the
 collision sum, the unmapped default of the AXI decode, two waits of frame
 control, the ``core_up`` branch of the AXI slave while no access is pending,
@@ -209,7 +246,7 @@ pin, as in the A step.
 5 Open points
 =============
 
-No run fails on the RTL of commit 3274251, so ``tb/pending`` lists none. The
+No run fails on the RTL of commit 58c4ebd, so ``tb/pending`` lists none. The
 following was not run for the second review: coverage and mutants, the
 bench on the synthesized and final netlists, and the bench through the
 sign-off command. Verilator now builds the bench in about five minutes on

@@ -1659,8 +1659,13 @@ module vdec_tb;
         send_frames(utterance_first_frame[2] + 1, utterance_frames[2] - 1);
         end_utterance(2);
 
-        start_utterance(3);
-        end_utterance(3);
+        // END of 0 during the store clear, with a complete frame held. The
+        // frame could start in the first cycle after the start token is
+        // inserted, and must stay held for the next utterance.
+        send_frames(utterance_first_frame[0], 1);
+        write_expect(ADDR_CONTROL, 32'h1, OKAY, "utterance 3 start with a frame held");
+        write_expect(ADDR_CONTROL, end_command(0), OKAY, "END of 0 during the store clear");
+        wait_done(3);
         final_checks();
     endtask
 
@@ -1857,6 +1862,70 @@ module vdec_tb;
                            slverr_count));
     endtask
 
+    // END of 2048 before any frame. The decoder must wait for the frames,
+    // and the core reset of the next check ends the utterance.
+    task automatic end_count_waits();
+        write_expect(ADDR_CONTROL, 32'h1, OKAY, "START before END of 2048");
+        write_expect(ADDR_CONTROL, end_command(2048), OKAY, "END of 2048");
+        repeat (2000) @(posedge clk);
+        read_expect(ADDR_STATUS, STATUS_PENDING, OKAY, "END of 2048 with no frame sent");
+        read_expect(ADDR_FRAMES, 32'h0, OKAY, "END of 2048 with no frame sent");
+    endtask
+
+    // A model read answered OKAY must carry the memory word, even when the
+    // core reset cuts it, so the reset falls at every cycle of the access
+    task automatic read_cut_by_core_reset();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          answered;
+        int          word;
+        int          okay_count;
+        int          slverr_count;
+
+        word = -1;
+        foreach (lexicon_loaded[w])
+            if (word < 0 && lexicon_loaded[w] && lexicon_shadow[w][31:0] != 0)
+                word = w;
+        if (word < 0) begin
+            fail("reset_core: the case has no lexicon word with a nonzero low half");
+            return;
+        end
+
+        okay_count = 0;
+        slverr_count = 0;
+        for (int delay = 0; delay < 12; delay++) begin
+            fork
+                axi_read(LEXICON_BASE + 16'(word * 8), data, response, answered);
+                begin
+                    @(posedge axi_aclk iff (axi_arvalid && axi_arready));
+                    repeat (delay) @(posedge clk);
+                    core_reset_assert();
+                end
+            join
+
+            if (!answered)
+                fail($sformatf("lexicon read cut by a core reset %0d cycles after AR got no response", delay));
+            else if (response == SLVERR) begin
+                if (data != 0)
+                    fail($sformatf("SLVERR lexicon read cut by a core reset returned 0x%08h", data));
+                slverr_count++;
+            end else if (response == OKAY) begin
+                if (data !== lexicon_shadow[word][31:0])
+                    fail($sformatf("lexicon word %0d reads 0x%08h with OKAY, cut by a core reset %0d cycles after AR, loaded 0x%08h",
+                                   word, data, delay, lexicon_shadow[word][31:0]));
+                okay_count++;
+            end else
+                fail($sformatf("lexicon read cut by a core reset got %s", response_name(response)));
+
+            repeat (4) @(posedge axi_aclk);
+            core_reset_release();
+            access_after_core_reset(word);
+        end
+        note($sformatf("reset_core: %0d cut lexicon reads answered OKAY, %0d SLVERR", okay_count, slverr_count));
+        if (okay_count == 0 || slverr_count == 0)
+            fail("reset_core: the resets did not span the lexicon read, both responses expected");
+    endtask
+
     task automatic run_reset_core();
         int          spare;
         int          word;
@@ -1967,6 +2036,9 @@ module vdec_tb;
         if (monitor_score_beats != beats_sent)
             fail($sformatf("end of run: %0d score transfers on the port, %0d beats sent", monitor_score_beats,
                            beats_sent));
+
+        end_count_waits();
+        read_cut_by_core_reset();
     endtask
 
     // ------------------------------------------------------------------------
