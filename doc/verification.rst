@@ -249,7 +249,9 @@ pin, as in the A step.
 No run fails on the RTL of commit 58c4ebd, so ``tb/pending`` lists none. The
 following was not run for the second review: coverage and mutants, the
 bench on the synthesized and final netlists, and the bench through the
-sign-off command. Verilator now builds the bench in about five minutes on
+sign-off command. The mutant run of the sign-off command has not been
+repeated with the checks of section 2, whose results come from the copies
+with the mutants applied by hand. Verilator now builds the bench in about five minutes on
 this machine, against about two minutes for the A-step bench. The generated
 C++ grew from 5.9 MB to 8.2 MB, because Verilator expands every task call in
 place and the new runs add many calls.
