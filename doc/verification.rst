@@ -41,8 +41,9 @@ reset_core                reset_core            core reset in mid-frame and mid-
                                                 then END of 2048 with no frame, then
                                                 lexicon reads cut by a core reset at
                                                 twelve successive cycles
-reset_axi                 reset_axi             AXI reset in mid-traffic, defaults, first     0.20 s
-                                                access
+reset_axi                 reset_axi             AXI reset in mid-traffic, handshake outputs   0.20 s
+                                                low from 0.1 ns after the pin falls,
+                                                defaults, first access
 backpressure              backpressure          random ready and valid on both streams and    0.52 s
                                                 every AXI channel
 tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.31 s

@@ -158,6 +158,19 @@ module vdec_tb_monitor (
 
     assign axi_live = axi_aresetn ? axi_edges_high >= 2 : axi_edges_low < 2;
 
+    // AXI4 wants valid and ready low for the whole time the pin is low,
+    // from just after its fall and not only from the internal reset on
+    always @(negedge axi_aresetn) begin
+        #0.1;
+        if (armed && !axi_aresetn && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+            report("AXI outputs still active 0.1 ns after axi_aresetn fell");
+    end
+
+    always @(posedge axi_aclk or negedge axi_aclk) begin
+        if (armed && !axi_aresetn && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+            report("AXI outputs active while axi_aresetn is low");
+    end
+
     // Transfers are counted only with the pin high. The bench drops its
     // valids with the pin and the counters restart with the reset.
     always @(posedge axi_aclk) begin
