@@ -95,8 +95,8 @@ flow run that covers it. Runs are described in the testbench
    * - 13
      - Resets asserted asynchronously change SRAM address and enable registers (address hold 0.9 ns) and loader command registers between clock edges, which corrupts a macro or a command. Timing analysis checks only the release.
      - high
-     - Both edges of each reset pass through a two-stage synchronizer in its own domain. Reset must be held four cycles with the clock running, and the SLVERR window is restated.
-     - reset timing bench (``make reset-timing``, seen failing with ``make reset-timing-fault``), and the reset runs of the bench
+     - Both edges of each reset pass through a two-stage synchronizer in its own domain. Reset must be held four cycles with the clock running, and the SLVERR window is restated. The layout flow times the flops' clear arcs from the synchronizers into memories, clock-gate enables, ports and the other domain, and the loader takes a whole command in one cycle.
+     - reset timing bench (``make reset-timing``, seen failing with ``make reset-timing-fault``), the reset runs of the bench, and the clear-arc timing check on the routed design (``make reset-check``, seen failing with ``make reset-check-fault``)
    * - 14
      - 16-bit record numbers reach 0xFFFF (none) after about 546 frames and then wrap, so the host ends the traceback early or follows the wrong record.
      - high
