@@ -608,6 +608,23 @@ entry, hash of the back-off state, address to both LM macros) are the tightest
 cycles of logic. The lane to bank request crosses up to 1.6 mm and is repeated
 on Metal3 to Metal5.
 
+7.3 Reset assertion
+-------------------
+
+The layout flow turns on the clear arcs of the flops and times every path from
+the last stage of each synchronizer, through a clear, to the SRAM pins, the
+clock-gate enables, the ports and the registers of the other domain. Paths from
+a clear to a register of the same domain are false paths in the flow
+(``constraints/vdec_reset_assert.sdc``). Such a register either has a reset,
+whose own clear overrides its D input until the timed release, or has none,
+and then no output depends on its start value. The four-state reset check
+starts those registers unknown and finds every control output known after
+reset. The path from the ``axi_aresetn`` pin through the five handshake flops
+to their ports is also false, because it is asynchronous and the master reads
+none of these outputs during reset. Sign-off times no clear arc, so
+``scripts/check_reset_timing.tcl`` checks these paths on the routed design at
+both corners (``make reset-check``).
+
 8 Verification
 ==============
 
