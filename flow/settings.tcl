@@ -42,7 +42,11 @@ set macro_halo       20.0
 set macro_gap        10.0
 set min_channel      120.0
 set min_spine        300.0
-set column_gap       100.0
+
+# Each set controller reads both of its ways at once, so the east way's read
+# data crosses the gap between the macro columns to reach its channel. A gap
+# of 100 um left 154 tracks over capacity there at global route, 130 um 3.
+set column_gap       130.0
 
 # Extents of the first floorplan on a 2,900 by 1,450 um core, scaled to the
 # real core. The west zone and the spine share the west 1,270 um.
