@@ -9,8 +9,10 @@ vdec integration notes
 1 Block
 =======
 
-``vdec`` is a hard block of one flat level. Its die is 2,769.1 um by
-1,394.8 um, long side east-west, with 14 SRAM macros at one lane. The ports,
+``vdec`` is a hard block of one flat level. Its die is 2,744.6 um by
+1,383.5 um, long side east-west, with 14 SRAM macros at one lane (run
+signoff-4). Two layouts are delivered: the A step and the B step, which is a
+timing ECO of the A-step layout for the industrial grade (run eco-1). The ports,
 registers and record formats are given in the interface document (Bonny-VDEC
 block interface). This note gives what the chip level must provide.
 
@@ -43,8 +45,13 @@ two core periods (16.666 ns). A chip that cannot keep that phase must not use
 this block unchanged: the command channel is a handshake, but the
 configuration registers are read by the core without a synchronizer.
 
-Each reset must be held low for at least four cycles of its own clock. Both
-are asserted asynchronously and released inside the block.
+Each reset must be held low for at least four cycles of its own clock, with
+that clock running, at power-on too. Both are synchronized inside the block for
+assertion and release, so the internal reset asserts two edges after the pin
+falls. The AXI handshake outputs are the exception: they go low as soon as
+``axi_aresetn`` falls, as AXI4 requires. The score input keeps a complete
+frame sent right after a core reset, so the acoustic engine needs no extra beat
+after a reset.
 
 4 Timing budgets at the ports
 =============================

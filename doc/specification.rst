@@ -19,7 +19,7 @@ record formats are given in the interface document (Bonny-VDEC block
 interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
-The block is one flat level, ``vdec``, with 14 SRAM macros and about 31,000
+The block is one flat level, ``vdec``, with 14 SRAM macros and about 32,500
 standard cells as placed. The core clock ``clk`` runs at 120 MHz (8.333 ns)
 and the AXI clock ``axi_aclk`` at 60 MHz, divided from the core clock outside
 the block. The sizing parameter ``LANES`` (1 to 3, planned 2) sets the number
@@ -698,15 +698,15 @@ derives it at one lane.
 ============================== ===================================== ==============
 Quantity                       Derivation                            Value
 ============================== ===================================== ==============
-standard-cell area             scan-inserted netlist                 0.486 mm2
+standard-cell area             scan-inserted netlist                 0.452 mm2
 macro area                     8 x 784.48 x 118.78 + 3 x 784.48 x    1.476 mm2
                                191.34 + 416.64 x 118.78 + 416.64 x
                                191.34 + 685.49 x 219.77 um2
-core area                      (0.486 + 1.476) / 0.52                3.772 mm2
-core, 2:1                      sqrt(3.772 / 2) by twice that         2,749.0 x
-                                                                     1,372.1 um
-die                            core and a 10 um margin, on the grid  2,769.1 x
-                                                                     1,394.8 um
+core area                      (0.452 + 1.476) / 0.52                3.707 mm2
+core, 2:1                      sqrt(3.707 / 2) by twice that, on     2,724.5 x
+                               the rows and tracks                   1,360.8 um
+die                            core and a 10 um margin, on the grid  2,744.6 x
+                                                                     1,383.5 um
 ============================== ===================================== ==============
 
 9.3 Floorplan
@@ -727,8 +727,8 @@ west zone      score memory (MX) under the score channel, where the score pins e
                pins
 spine          lane, crossbar, token feed and frame control, 300 um wide at least
 token block    south part of the columns, four token memories in each, MX, R0, MX, R0
-               from the south, the east column flush with the core edge and a 100 um
-               gap between the columns; way 0 in the west column and way 1 in the
+               from the south, the east column flush with the core edge and a 130 um
+               gap between the columns, which the east way's read data crosses; way 0 in the west column and way 1 in the
                east one; set controller 0 (banks 0 and 1) in the south channel and
                set controller 1 in the north one, each way's current and next
                memories facing each other across it
@@ -739,7 +739,8 @@ model block    north part of the same columns, back to back with the token block
 ============== ========================================================================
 
 The three channels of the token and model blocks share the height left by the
-memories: (1,372.1 - 4 x 118.78 - 2 x 191.34 - 2 x 10) / 3 = 164.8 um each.
+memories: (1,360.8 - 4 x 118.78 - 2 x 191.34 - 2 x 10) / 3 = 161.0 um each
+(run signoff-4).
 Every memory keeps a 20 um keep-out on its pin edge, and the back-to-back rows
 have a blockage between them, which no cell could be reached in. The 800
 capture flops of the memory outputs are fixed in rows just outside the
