@@ -126,7 +126,7 @@ flow run that covers it. Runs are described in the testbench
      - END written in the cycle in which a frame starts has no stated outcome: the plan does not say whether that frame belongs to the ending utterance or whether END is accepted.
      - high
      - A start is decided one cycle before it is made. END is judged against the frames started before it, and one whose count equals them cancels the start, which stays held for the next utterance.
-     - bench ``utterance`` and ``axi_errors``
+     - frame control's own unit bench during design (300 utterances with END aimed at the cycle of a frame start; not committed). The top-level bench does not reach the cancelled start: coverage lists that branch as missed (``doc/verification.rst``), and ``utterance`` and ``axi_errors`` cover END before, during and after the frames
    * - 20
      - A model write in flight when the core reset asserts can commit in the loader while the AXI side already samples the reset, so its response does not say whether it took effect.
      - medium

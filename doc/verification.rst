@@ -191,13 +191,15 @@ multiplexer selects memory 1 through the correct select. The loader cannot
 read the lexicon while a lane does, because model accesses during decoding
 get SLVERR before they reach the memories.
 
-The uncovered lines and branches are listed in the sign-off report. Four of
-them are code that only two or more lanes reach (``vdec_lex_store.sv`` lines
-53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and 96). The others are the
-saturation of cost plus arc weight in the lane, the saturation of the
-collision sum, the unmapped default of the AXI decode, two waits of frame
-control, the ``core_up`` branch of the AXI slave while no access is pending,
-and the test-mode arm of the reset bypass, which scan simulation covers.
+The sign-off run signoff-4 reached 98.8% of the RTL's lines and 97.2% of its
+branches, against 90% each. Its report lists what the runs do not reach. Five
+of those points are code that only two or more lanes reach
+(``vdec_lex_store.sv`` lines 53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and
+96). The others are the unmapped default of the AXI decode, the cancelled frame
+start of frame control (an END accepted in the one cycle of a start), the wait
+for the start-token insert, the saturation of EVICTIONS, a drop by the LM
+unit's second beam test, the test-mode arm of the reset bypass, which scan
+simulation covers, and one arm of the feed's backpointer age test.
 
 3 Netlist checks
 ================
