@@ -99,3 +99,33 @@ standard cells as placed, without the macros.
      - 5 tracks
      - 0
      - 33,686
+   * - signoff-4
+     - 61d240e
+     - GDS, whole sign-off (PASS)
+     - 1
+     - +0.498
+     - 0.00
+     - +0.022 (fast)
+     - 154 tracks
+     - 0
+     - 32,473
+   * - signoff-5
+     - 62d6212
+     - GDS, whole sign-off (PASS)
+     - 1
+     - +0.273
+     - 0.00
+     - +0.037 (fast)
+     - 3 tracks
+     - 0
+     - 32,981
+   * - eco-1
+     - 62d6212
+     - B-step ECO, whole sign-off (PASS)
+     - 1
+     - +0.285
+     - 0.00
+     - +0.065 (fast, 0.06 ns)
+     - not read
+     - 0
+     - 33,050
