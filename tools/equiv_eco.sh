@@ -9,15 +9,7 @@ work=$1
 golden=$2
 candidate=$3
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-platform=$FLOW_HOME/platforms/ihp-sg13g2
-corner=slow_1p08V_125C
-libs=("$platform/lib/sg13g2_stdcell_${corner}.lib")
-for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
-             RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
-             RM_IHPSG13_2P_512x32_c2_bm_bist; do
-    libs+=("$kit/sg13g2_sram/lib/${macro}_${corner}.lib")
-done
+source "$(dirname "$0")/liberty.sh"
 
 # eqcheck refuses paths through links and inputs in its own folder
 rm -rf "$work"
