@@ -551,7 +551,7 @@ The two sign-off modes are given in the table below.
 ====== ========================================= =================================
 Mode   Clocks                                    Case analysis
 ====== ========================================= =================================
-func   ``clk`` 8.333 ns, ``axi_aclk`` 16.667 ns  ``scan_en`` 0, ``test_mode`` 0
+func   ``clk`` 8.333 ns, ``axi_aclk`` 16.666 ns  ``scan_en`` 0, ``test_mode`` 0
 shift  ``clk`` and ``axi_aclk`` 50 ns each       ``test_mode`` 1; ``scan_en`` is
                                                  timed as an input
 ====== ========================================= =================================
@@ -587,7 +587,7 @@ score input to its register       8.333 - 3.3 - 0.25                   4.78 ns
 register to ``score_ready``       8.333 - 3.3 - 0.25                   4.78 ns
 ``lat_ready`` to output register  8.333 - 4.2 - 0.25                   3.88 ns
 register to ``lat_*`` output      8.333 - 4.5 - 0.25                   3.58 ns
-AXI input or output               16.667 - 7.5 - 0.25                  8.92 ns
+AXI input or output               16.666 - 7.5 - 0.25                  8.92 ns
 two-port score read to capture    8.333 - 0.25 - 6.9 x 1.05            0.84 ns
 lexicon read to capture           8.333 - 0.25 - 6.7 x 1.05            1.05 ns
 bank read to capture              8.333 - 0.25 - 5.5 x 1.05            2.31 ns

@@ -29,11 +29,12 @@ name      = ["clk"]
 modes     = ["func"]
 period_ns = 8.333
 
-# AXI4-Lite clock, divided from the core clock outside the block
+# AXI4-Lite clock, divided by two from the core clock outside the block, so
+# exactly two core periods
 [[timing.clock]]
 name      = ["axi_aclk"]
 modes     = ["func"]
-period_ns = 16.667
+period_ns = 16.666
 
 # Scan shift on both clock pins
 [[timing.clock]]
