@@ -3,6 +3,7 @@
   "files": [
     "rtl/vdec_clock_gate.sv",
     "rtl/vdec_reset_sync.sv",
+    "rtl/vdec_reset_copy.sv",
     "rtl/vdec_sram_1p_256x64.sv",
     "rtl/vdec_sram_1p_512x64.sv",
     "rtl/vdec_sram_1p_256x32.sv",
@@ -30,8 +31,8 @@
     },
     {
       "port": "axi_aclk",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 16.666,
+      "target_ns": 16.666
     }
   ],
   "reset": {
@@ -68,7 +69,7 @@
       "+test=sets",
       "+test=utterance",
       "+test=framing +then=smoke",
-      "+test=noisy",
+      "+test=lanes +then=noisy",
       "+test=records"
     ]
   },

@@ -71,13 +71,15 @@ scan_out       out   8     both       scan chain outputs, 0 in functional use
 The rising edges of ``axi_aclk`` coincide with every other rising edge of
 ``clk``. Paths between the two domains are synchronous.
 
-Each reset pin is synchronized to its own clock for both edges. The internal
-reset asserts at the second rising edge of the clock after the pin falls and
-releases at the second rising edge after the pin rises. The second edge is
-nominal, and metastability of the first synchronizer stage may add one edge. A reset must be held
-low for at least four cycles of its own clock with that clock running, at
-power-on too. With ``test_mode`` at 1 the pin drives the internal reset
-directly. The effect of each reset alone is given in the table below.
+Each reset pin is synchronized to its own clock for both edges and registered
+once more for each region of the block. The internal reset asserts at the
+third rising edge of the clock after the pin falls and releases at the third
+rising edge after the pin rises, in all regions of the domain at once. The
+third edge is nominal, and metastability of the first synchronizer stage may
+add one edge. A reset must be held low for at least four cycles of its own
+clock with that clock running, at power-on too. With ``test_mode`` at 1 the
+pin drives the internal reset directly. The effect of each reset alone is
+given in the table below.
 
 ============ ==================================================================
 Reset        Effect
@@ -90,24 +92,48 @@ rst_n        The decoder is idle, the lanes and queues are flushed and the
              stream starts on a whole record (entries of a record that was cut
              are not sent). The lexicon and language-model memories keep their
              contents. Score frames and lattice entries held in the block are
-             lost. An AXI access to a core resource (section 3) that is
-             answered once ``rst_n`` has been low for four ``axi_aclk`` cycles
-             or more gets SLVERR and has no effect. One answered earlier may
-             be served normally. An access in flight when the core reset
-             asserts (a model write, for example) may or may not take effect,
-             whatever its response, because the commit in the core and the
-             AXI side's sampling of the answer are not tied together. The
-             window ends at most four ``axi_aclk`` cycles after the rise, and
-             an access that starts in the fifth cycle after the rise or later
-             is served.
+             lost. An AXI access to a core resource (section 3) whose
+             response appears once ``rst_n`` has been low for four
+             ``axi_aclk`` cycles or more gets SLVERR and has no effect. One
+             answered earlier may be served normally. An access in flight
+             when the core reset asserts (a model write, for example) may or
+             may not take effect, whatever its response, because the commit
+             in the core and the AXI side's sampling of the answer are not
+             tied together. The window ends at most four ``axi_aclk`` cycles
+             after the rise, and an access accepted at the fourth rising edge
+             of ``axi_aclk`` after the rise or later is served.
 axi_aresetn  The AXI slave is idle. ``axi_awready``, ``axi_wready``,
              ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low while
              ``axi_aresetn`` is low at the pin and stay low until the internal
-             reset releases. BEAM, START_STATE and LM_SEED return to their
+             reset releases. The ready outputs first rise at the next edge of
+             ``axi_aclk``. BEAM, START_STATE and LM_SEED return to their
              defaults. The core runs on with the configuration that it sampled
              at utterance start. An access that had not been answered when the
              reset fell may or may not have taken effect.
 ============ ==================================================================
+
+The table below gives the rising edge of the port's clock, counted from the
+pin change, at which the ports see each reset. An access is accepted at the
+edge at which the slave takes its read address, or the later of its write
+address and write data. Where the edge depends on the phase, the first value
+holds for a pin change in the first ``clk`` cycle of an ``axi_aclk`` cycle and
+the second for one in the second ``clk`` cycle.
+
+=================================================== ============ ========== ==============
+Event at the ports                                  Clock        Nominal    With
+                                                                            metastability
+=================================================== ============ ========== ==============
+last score or lattice transfer after ``rst_n``      ``clk``      3rd        4th
+falls
+first score or lattice transfer after ``rst_n``     ``clk``      5th        6th
+rises
+first edge from which every response to a core      ``axi_aclk`` 4th or 5th 5th
+resource is SLVERR, after ``rst_n`` falls
+first edge from which every access to a core        ``axi_aclk`` 3rd or 4th 4th
+resource accepted there is served, after ``rst_n``
+rises
+first AXI handshake after ``axi_aresetn`` rises     ``axi_aclk`` 5th        6th
+=================================================== ============ ========== ==============
 
 The block accepts a transfer on a port only while the logic behind it is out
 of its internal reset. ``scan_en`` and ``test_mode`` must be 0 in functional
@@ -269,11 +295,42 @@ updates to one token set    The set ends the frame holding the two keys whose
                             with its lowest update, sorted, whatever their
                             order, lane or delay. The lattice does not depend
                             on arrival order.
-set conflicts               Free order. Lanes and the LM unit may wait for a
-                            set controller. Only the cycle count changes.
-LM walks                    Free order. Two walks run interleaved and finish in
-                            any order; the tokens that they produce are slot
-                            updates like any other.
+updates of two lanes to     A set controller serves one update a cycle, and
+one set controller in one   which lane goes first is free. The sets end as in
+cycle                       the row above, so the lattice, FRAMES, TOKENS and
+                            LM_MISSES do not depend on it, and EVICTIONS stays
+                            within the range of its row. Only the cycle count
+                            changes. The same holds for the LM unit and the
+                            start token.
+the same key from two       Both updates are made, one after the other in
+lanes in one cycle          either order. The key keeps the lower of the two
+                            in the total order. Both carry word 0, so at equal
+                            cost the lower backpointer stays. The update that
+                            meets its own key in the set is merged and not
+                            counted. One that meets two other keys counts once
+                            in EVICTIONS, so the count for the pair is 0, 1 or
+                            2, as the order and the other keys of the set give.
+the same key from a lane    Either is made first, and EVICTIONS counts as for
+and the LM unit in one      two lanes. The LM unit's update carries the word of
+cycle                       its walk and the lane's update word 0. At equal
+                            cost the lane's update stays, so the token carries
+                            no word and no word record is written for it. A
+                            walk of lower cost keeps its word.
+both lanes on one lexicon   One lane reads the memory and the other reads it
+memory in one cycle         in a later cycle, in either order. Only the cycle
+                            count changes. A model access cannot meet a lane,
+                            because it gets SLVERR while ACTIVE is 1.
+one lane stalled while the  A lane that waits for a set controller, the LM
+other runs                  queue or a lexicon memory keeps its own arcs in
+                            order and holds no other lane, whose updates go
+                            ahead. The updates of different lanes therefore
+                            reach the token store in any order, with the
+                            outcome of the rows above.
+LM walks                    Free order. Word ends of both lanes enter the LM
+                            queue one at a time in either order. Two walks run
+                            interleaved and finish in any order, and the
+                            tokens that they produce are slot updates like any
+                            other.
 EVICTIONS                   Counts each token that leaves a set. The count
                             depends on the order of arrival. For each frame it
                             is at least the sum of ``keys - 2`` and at most the

@@ -19,13 +19,13 @@ record formats are given in the interface document (Bonny-VDEC block
 interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
-The block is one flat level, ``vdec``, with 14 SRAM macros and about 32,500
-standard cells as placed. The core clock ``clk`` runs at 120 MHz (8.333 ns)
-and the AXI clock ``axi_aclk`` at 60 MHz, divided from the core clock outside
-the block. The sizing parameter ``LANES`` (1 to 3, planned 2) sets the number
-of expansion lanes and score memories. The trial synthesis set it to 1, the
-count that comes nearest 30,000 placed cells (section 9); the throughput goal
-is stated per lane, so one lane is held to the same arc rate as two.
+The block is one flat level, ``vdec``, with two expansion lanes, 15 SRAM
+macros and about 37,400 standard cells as placed (section 9). The core clock
+``clk`` runs at 120 MHz (8.333 ns) and the AXI clock ``axi_aclk`` at 60 MHz,
+divided from the core clock outside the block. The sizing parameter ``LANES``
+sets the number of expansion lanes and score memories. It is 2, as the plan
+and its 15 macros require, and the RTL also builds at 1 and 3 for trial
+synthesis.
 
 2 Data formats
 ==============
@@ -309,6 +309,7 @@ vdec_lattice       1          record buffer and lattice stream
 vdec_sram_*        per macro  SRAM wrappers
 vdec_clock_gate    per gate   clock gate wrapper (sg13g2_slgcp_1)
 vdec_reset_sync    2          reset synchronizers
+vdec_reset_copy    LANES + 6  registered reset of one region (section 6.2)
 ================== ========== =================================================
 
 4.2 Arc pipeline
@@ -377,8 +378,8 @@ axi, loader       creq, creq_write,        4-phase: axi raises creq with the fie
                   cack, cack_err,          acts only on a creq that it has first seen low. axi
                   cack_rdata[31:0]         answers a pending core access with SLVERR itself and
                                            drops creq while core_up is 0.
-reset sync, axi   core_up                  1 while the core is out of reset (core reset synchronizer
-                                           output), sampled by axi through two flops
+reset copy, axi   core_up                  1 while the core is out of reset (the spine's core reset
+                                           copy), sampled by axi through two flops
 axi, frame_ctrl   cfg_beam[15:0],          AXI-side register values, sampled by frame_ctrl at START
                   cfg_start_lex[10:0],
                   cfg_start_lm[7:0],
@@ -460,8 +461,8 @@ frame being decoded.
 5 Memories
 ==========
 
-The block contains 13 macros and one score memory for each lane, as listed in
-the table below: 14 macros at ``LANES`` = 1 and 15 at the planned 2.
+The block contains 13 macros and one score memory for each lane, 15 at
+``LANES`` = 2, as listed in the table below.
 
 ============== ================================ ===== ==================================
 Memory         Macro                            Count Use
@@ -513,35 +514,114 @@ busy state.
 
 Each domain has its own reset, which passes through a two-stage
 ``vdec_reset_sync`` in its own domain for both assertion and release. The
-internal reset asserts at the second rising edge of the clock after the pin
-falls and releases at the second rising edge after the pin rises. The second
-edge is the nominal case, and metastability of the first stage may add one
-edge. The two synchronizer flops have no asynchronous reset. The units keep an
-asynchronous clear on their registers, driven by the synchronized reset
-rather than by the pin. Every register that an internal reset clears therefore
-changes only on a clock edge, and the layout flow times the clear arcs from the
-synchronizers like data paths, into the SRAM pins, the clock-gate enables, the
-ports and the other domain. With an
+synchronizer output feeds one registered copy (``vdec_reset_copy``) for each
+region of the block, and each copy drives the asynchronous clears of its own
+region alone. A copy is placed with the registers that it clears. The regions
+are listed in the table below, seven in the core domain and one in the AXI
+domain at two lanes.
+
+================== ======================= ====================================
+Region             Copy                    Units cleared
+================== ======================= ====================================
+spine              ``g_core_reset[0]``     loader, score input, frame control,
+                                           token feed, lexicon store, crossbar
+set controller 0   ``g_core_reset[1]``     set controller 0 (banks 0 and 1)
+set controller 1   ``g_core_reset[2]``     set controller 1 (banks 2 and 3)
+LM unit            ``g_core_reset[3]``     LM unit
+lattice writer     ``g_core_reset[4]``     lattice writer
+lane ``n``         ``g_core_reset[5 + n]`` lane ``n``
+AXI                ``u_axi_reset_copy``    AXI slave
+================== ======================= ====================================
+
+The copies replace one reset net from each synchronizer. Timing repair had
+built the core net as a chain of about thirty buffers across the die, and the
+recovery check of a set controller flop against it was the worst path of the
+block, 6.1 ns from the synchronizer's clock pin to a clear pin in the south
+token channel (run signoff-5). The alternative, a placed buffer tree from a
+root in the spine, would still put the whole insertion delay of a tree over all
+core flops, from the spine to the far channels, into the one-cycle recovery and
+clear paths. With a copy in each region the long wire from the synchronizer
+becomes a flop-to-flop path with one load a region, which is timed and repaired
+like any data path, and the recovery and clear paths start at a flop next to
+their endpoints and stay within one region. The copies of a domain take the
+same synchronizer output at the same edge, so all regions of a domain assert
+and release together. The cost is one more cycle of latency at both edges and
+one flop a region.
+
+The table below gives the rising edge of its own clock, counted from the pin
+change, at which each stage changes. Assertion and release take the same
+edges. Metastability of the first stage may delay it, and the stages after
+it, by one edge.
+
+=========================== ============== ===================
+Stage                       Nominal edge   With metastability
+=========================== ============== ===================
+first synchronizer stage    1st            2nd
+synchronizer output         2nd            3rd
+region copy                 3rd            4th
+=========================== ============== ===================
+
+The internal reset of a region is its copy's output. It asserts at the third
+rising edge of the clock after the pin falls and releases at the third rising
+edge after the pin rises, and a register that it clears takes its first new
+value at the next edge. The synchronizer and copy flops have no asynchronous
+reset. The units keep an asynchronous clear on their registers, driven by
+their region's copy rather than by the pin. Every register that an internal
+reset clears therefore changes only on a clock edge, and the layout flow times
+the clear arcs from the copies like data paths, into the SRAM pins, the
+clock-gate enables, the ports and the other domain (section 7.3). With an
 asynchronous assertion an SRAM address or enable register (address hold
 0.9 ns) or a loader command register could change at any time relative to the
-clock. ``test_mode`` bypasses the synchronizer, so that scan controls the
-resets directly. The effect of each reset alone is given in section 2.2 of the
-interface document.
+clock. ``test_mode`` bypasses the synchronizers and every copy, so that scan
+controls the resets directly. The effect of each reset alone is given in
+section 2.2 of the interface document.
 
 The five handshake outputs of the AXI slave (``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``) are the one exception.
 Their flops are cleared asynchronously from the ``axi_aresetn`` pin and
-released through the synchronizer, because AXI4 requires BVALID and RVALID low
-while ARESETn is low. Every other AXI-domain register keeps the synchronized
-reset.
+released with the AXI copy, because AXI4 requires BVALID and RVALID low while
+ARESETn is low. Every other AXI-domain register takes its reset from the AXI
+copy alone.
 
-The AXI slave learns that the core is in reset from the core synchronizer's
-output, sampled through two flops. A reset is held for at least four cycles of
-its own clock with the clock running, so that output is low across at least
-one edge of ``axi_aclk``. The synchronizer and the two flops make the AXI side
-see a core reset up to four ``axi_aclk`` cycles after ``rst_n`` falls, and see
-the core up to four ``axi_aclk`` cycles after ``rst_n`` rises, which the
-interface document states as the SLVERR window.
+The AXI slave learns that the core is in reset from the spine's copy
+(``core_up``), which it samples through two flops on ``axi_aclk``. The loader
+is in the spine, so its answer to the slave clears at the same edge as
+``core_up``. A reset is held for at least four cycles of its own clock with
+the clock running, so the copy's output is low for at least three ``clk``
+cycles and across at least one edge of ``axi_aclk``.
+
+The table below works through a fall of ``rst_n`` edge by edge. ``c1`` is the
+first rising edge of ``clk`` after the fall and ``a1`` the first of
+``axi_aclk``. A fall in the first ``clk`` cycle of an ``axi_aclk`` cycle has
+``c2`` = ``a1``, and a fall in the second has ``c1`` = ``a1``. A rise takes
+the same edges. The first AXI flop takes a change of the copy at the next
+``axi_aclk`` edge after it, because an edge that both clocks share still
+samples the old value of a synchronous path.
+
+====================== ================ ================ ==================
+Flop                   Fall in first    Fall in second   Either, with
+                       ``clk`` cycle    ``clk`` cycle    metastability
+====================== ================ ================ ==================
+first synchronizer     c1               c1 = a1          c2
+stage
+synchronizer output    c2 = a1          c2               c3
+spine copy             c3               c3 = a2          c4
+(``core_up``)
+first AXI flop         a2               a3               a3
+second AXI flop        a3               a4               a4
+====================== ================ ================ ==================
+
+The slave decides an access in the cycle after an ``axi_aclk`` edge from the
+second flop, and the response appears at the next edge. It therefore treats
+the core as in reset from the third or fourth ``axi_aclk`` edge after
+``rst_n`` falls, never later than the fourth, and every response to a core
+resource that appears from the fifth edge on is SLVERR. After ``rst_n`` rises
+it serves the core again from the fourth edge at the latest. The AXI side
+thus sees a core reset up to four ``axi_aclk`` cycles after ``rst_n`` falls,
+and sees the core up to four ``axi_aclk`` cycles after ``rst_n`` rises, which
+the interface document states as the SLVERR window. The copy adds a ``clk``
+cycle but no ``axi_aclk`` cycle to the worst case, because the first AXI flop
+waits for an ``axi_aclk`` edge in any case.
 
 6.3 Modes
 ---------
@@ -612,18 +692,21 @@ on Metal3 to Metal5.
 -------------------
 
 The layout flow turns on the clear arcs of the flops and times every path from
-the last stage of each synchronizer, through a clear, to the SRAM pins, the
-clock-gate enables, the ports and the registers of the other domain. Paths from
-a clear to a register of the same domain are false paths in the flow
+each region's copy, through a clear, to the SRAM pins, the clock-gate enables,
+the ports and the registers of the other domain. Paths from a clear to a
+register of the same domain are false paths in the flow
 (``constraints/vdec_reset_assert.sdc``). Such a register either has a reset,
-whose own clear overrides its D input until the timed release, or has none,
-and then no output depends on its start value. The four-state reset check
-starts those registers unknown and finds every control output known after
-reset. The path from the ``axi_aresetn`` pin through the five handshake flops
-to their ports is also false, because it is asynchronous and the master reads
-none of these outputs during reset. Sign-off times no clear arc, so
-``scripts/check_reset_timing.tcl`` checks these paths on the routed design at
-both corners (``make reset-check``).
+whose own clear overrides its D input until the timed release, or has none, and
+then no output depends on its start value. The four-state reset check starts
+those registers unknown and finds every control output known after reset. The
+path from the ``axi_aresetn`` pin through the five handshake flops to their
+ports is also false, because it is asynchronous and the master reads none of
+these outputs during reset. The path from a synchronizer to its copies, one
+load a region, is an ordinary data path, and each release is a recovery and
+removal check of the cleared flop against its region's copy. Sign-off times
+both. It times no clear arc, so ``scripts/check_reset_timing.tcl`` checks the
+clear paths from all eight copies on the routed design at both corners
+(``make reset-check``).
 
 8 Verification
 ==============
@@ -647,12 +730,12 @@ back-off depths of 0, 1 and 2 in equal shares, over eleven steady frames. The
 testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 ``FIGURE lanes``, read from the ID register. Their product is held to at most
 3,000: the 2,400 arcs of a frame at one arc a lane and cycle, with a quarter more
-for set conflicts, back-off stalls, the probe and the frame turn-around. The
-cycle-level model (``model/cycle_model.py``, with the probe and the two set
-controllers) predicts 2,457 cycles a frame at one lane and 1,321 at two
-(``model/cycle_report.txt``). Three lanes take 1,183 cycles a frame and miss
-the goal, because the two set controllers then hold the lanes for about 900
-cycles a frame.
+for set conflicts, back-off stalls, the probe and the frame turn-around. At two
+lanes that is at most 1,500 cycles a frame. The cycle-level model
+(``model/cycle_model.py``, with the probe and the two set controllers)
+predicts 1,321 cycles a frame at two lanes (``model/cycle_report.txt``).
+Three lanes take 1,183 cycles a frame and miss the goal, because the two set
+controllers then hold the lanes for about 900 cycles a frame.
 
 The two-way sets lose tokens only where a set receives more than two keys.
 The workload places its keys so that none does, and its odd and even states
@@ -674,39 +757,54 @@ state it keeps 501 of 600 tokens, and with LM states 0x20 j only 228.
 9.1 Lane count
 --------------
 
-The lane count was set by trial synthesis and placement, as the table below
-gives (make trial-lanes; runs/ keeps the record). One lane comes nearest the
-planned 30,000 placed cells. Its throughput figure is held to the same goal
-as any lane count, frame cycles times lanes at most 3,000, and the cycle model
-predicts 2,457 cycles a frame at one lane (section 8).
+``LANES`` is 2. The scope of work fixes 15 SRAM macros as placed and plans two
+lanes, and its function section expects two lanes to finish a frame of 600
+tokens at four arcs each in about 1,200 cycles. An earlier rule set the lane
+count by the cell count alone, chose one lane as nearest to 30,000 placed
+cells, and so dropped a lane and its score memory. The cell count of the
+scope is an estimate, while the macro count is the block's structure, so the
+block is built with two lanes and its planned size is corrected to the
+measured two-lane counts below. Nothing is added or removed to approach
+30,000 cells.
 
-===== ================= =========== ===============
-Lanes Synthesized cells Registers   Placed cells
-===== ================= =========== ===============
-1     23,351            5,157       31,425
-2     27,076            5,951       35,950
-3     30,843            6,746       not placed
-===== ================= =========== ===============
+The table below gives the trial synthesis at each accepted lane count (make
+trial-lanes, synthesis at the slow corner) and the placed counts at two
+lanes (run signoff-6). Placed cells are standard cells without fill; they
+include the tie cells, repair buffers, clock trees and hold buffers that the
+layout flow adds.
+
+===== ================= =========== ====== ==================== ===============
+Lanes Synthesized cells Registers   Macros Detailed placement   Routed
+===== ================= =========== ====== ==================== ===============
+1     22,037            4,742       14     not placed           not placed
+2     25,686            5,543       15     34,450               37,414
+3     29,305            6,341       16     not placed           not placed
+===== ================= =========== ====== ==================== ===============
+
+The throughput goal is frame cycles times lanes at most 3,000, which at two
+lanes is at most 1,500 cycles a frame (section 8).
 
 9.2 Outline
 -----------
 
 The outline is sized from the scan-inserted netlist at 52% utilization,
-counted as standard-cell and macro area over core area. The table below
-derives it at one lane.
+counted as standard-cell and macro area over core area, with the long side
+east-west at 2:1 (``flow/floorplan.tcl``). The table below derives it at two
+lanes.
 
 ============================== ===================================== ==============
 Quantity                       Derivation                            Value
 ============================== ===================================== ==============
-standard-cell area             scan-inserted netlist                 0.452 mm2
-macro area                     8 x 784.48 x 118.78 + 3 x 784.48 x    1.476 mm2
+standard-cell area             scan-inserted netlist                 0.529 mm2
+macro area                     8 x 784.48 x 118.78 + 3 x 784.48 x    1.626 mm2
                                191.34 + 416.64 x 118.78 + 416.64 x
-                               191.34 + 685.49 x 219.77 um2
-core area                      (0.452 + 1.476) / 0.52                3.707 mm2
-core, 2:1                      sqrt(3.707 / 2) by twice that, on     2,724.5 x
-                               the rows and tracks                   1,360.8 um
-die                            core and a 10 um margin, on the grid  2,744.6 x
-                                                                     1,383.5 um
+                               191.34 + 2 x 685.49 x 219.77 um2
+core area                      (0.529 + 1.626) / 0.52                4.145 mm2
+core, 2:1                      sqrt(4.145 / 2) by twice that, on     2,878.1 x
+                               the rows and tracks                   1,440.2 um
+die                            core and a 10 um margin, on the site  2,898.24 x
+                               and row grid                          1,462.86 um
+                                                                     (4.240 mm2)
 ============================== ===================================== ==============
 
 9.3 Floorplan
@@ -721,14 +819,16 @@ the model block north of it.
 ============== ========================================================================
 Region         Contents
 ============== ========================================================================
-west zone      score memory (MX) under the score channel, where the score pins enter
-               on the west edge; lattice buffer (MX) facing the north channel, which
-               holds the lattice writer, the AXI slave and the loader under the north
-               pins
-spine          lane, crossbar, token feed and frame control, 300 um wide at least
+west zone      both score memories facing the score channel, where the score pins
+               enter on the west edge, the first from the south (MX) and the second
+               from the north (R0); lattice buffer (MX) facing the north channel,
+               which holds the lattice writer, the AXI slave and the loader under the
+               north pins
+spine          both lanes, crossbar, token feed and frame control, 300 um wide at
+               least
 token block    south part of the columns, four token memories in each, MX, R0, MX, R0
                from the south, the east column flush with the core edge and a 130 um
-               gap between the columns, which the east way's read data crosses; way 0 in the west column and way 1 in the
+               gap between the columns; way 0 in the west column and way 1 in the
                east one; set controller 0 (banks 0 and 1) in the south channel and
                set controller 1 in the north one, each way's current and next
                memories facing each other across it
@@ -738,12 +838,42 @@ model block    north part of the same columns, back to back with the token block
                unit
 ============== ========================================================================
 
-The three channels of the token and model blocks share the height left by the
-memories: (1,360.8 - 4 x 118.78 - 2 x 191.34 - 2 x 10) / 3 = 161.0 um each
-(run signoff-4).
+Both lanes reach both set controllers through the crossbar, and the token
+feed reads all four ways, so the channels and the gap carry the traffic
+between the spine and the set controllers. The memories block Metal1 to
+Metal4, so a net that joins two channels runs north-south through the gap
+or along the spine, and a net from the spine enters a channel at its west
+end. The table below gives the signal nets that end in each channel, counted
+by ``scripts/channel_wires.py`` on the placement of run signoff-6, whose
+three channels were of equal height (187.5 um).
+
+======================== ======= ======= =======
+Nets                     South   North   Model
+======================== ======= ======= =======
+from the spine           70      311     403
+from the south channel   .       247     2
+from the north channel   247     .       306
+total                    319     864     711
+======================== ======= ======= =======
+
+The channels share the height that the memories leave,
+1,440.2 - 4 x 118.78 - 2 x 191.34 - 2 x 10 = 562.5 um, in proportion to these
+totals, with none below 120 um. The south channel takes the minimum, and the
+north and model channels share the remaining 442.5 um as 242.7 and 199.7 um.
+With equal channels the north channel was the busiest, and global routing
+left 3 tracks over capacity at the west ends of the channels (run signoff-6).
+
+The gap between the columns is sized by the north-south nets, at most 306
+between two channels. Metal2 and Metal4 run north-south on a 0.48 um pitch,
+of which the router keeps 60% and 85% for routing, so a 130 um gap gives
+130 / 0.48 x 1.45 = 393 tracks, 78% used. A 100 um gap gives 302 tracks,
+fewer than the nets, and left 154 tracks over capacity (run signoff-4).
+
 Every memory keeps a 20 um keep-out on its pin edge, and the back-to-back rows
-have a blockage between them, which no cell could be reached in. The 800
-capture flops of the memory outputs are fixed in rows just outside the
-keep-outs, in pin order (``flow/capture.tcl``), because the access time leaves
-under 1 ns of the cycle and an output may load only 64 fF. No pin lies on an
-edge span that a memory touches.
+have a blockage between them, which no cell could be reached in. The capture
+flops of the memory outputs are fixed in rows just outside the keep-outs, in
+pin order (``flow/capture.tcl``), because the access time leaves under 1 ns of
+the cycle and an output may load only 64 fF. No pin lies on an edge span that
+a memory touches. Cells fill a quarter of the area that the memories leave,
+and placement targets a density of 50% so that the clusters at the channels'
+west ends, where the wires from the spine turn in, stay open.

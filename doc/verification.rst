@@ -26,51 +26,64 @@ and compares the words found with the best path of the case
 
 Each run has a watchdog and ends in BENCH PASS. A run given ``+then=CASE``
 applies both resets after its own case and then decodes the second case
-plainly. The runs are listed in the table below, with their wall time in
-``make bench`` on the RTL of commit 58c4ebd. Together they take about 7 s.
+plainly. ``make bench`` builds the bench inside ``tb/vdec_tb_cover.sv``,
+which counts the cover points of section 1.3 from signals inside the design.
+The sign-off command builds ``tb/vdec_tb.sv`` alone, because it runs the same
+bench on the netlists and holds it to the ports. The runs are listed in the
+table below, with their wall time in ``make bench`` on the RTL of this step at
+``LANES`` = 2. Together they take about 6.6 s.
 
 ========================= ===================== ============================================= =======
 Run                       Cases                 Purpose                                       Time
 ========================= ===================== ============================================= =======
-workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.56 s
+workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.36 s
                                                 and ``FIGURE lanes``
-reset_core                reset_core            core reset in mid-frame and mid-record,       0.35 s
+reset_core                reset_core            core reset in mid-frame and mid-record,       0.33 s
                                                 SLVERR window, access in the first served
                                                 cycle, restart, then a core reset between
                                                 frames followed at once by a complete frame,
                                                 then END of 2048 with no frame, then
                                                 lexicon reads cut by a core reset at
                                                 twelve successive cycles
-reset_axi                 reset_axi             AXI reset in mid-traffic, handshake outputs   0.20 s
+reset_axi                 reset_axi             AXI reset in mid-traffic, handshake outputs   0.21 s
                                                 low from 0.1 ns after the pin falls,
                                                 defaults, first access
 backpressure              backpressure          random ready and valid on both streams and    0.52 s
                                                 every AXI channel
-tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.31 s
+tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.39 s
                                                 orders, then walks of depth 0 to 2,
                                                 second-slot hits, root misses and a looping
                                                 back-off table
-lattice_full              lattice_full          full record buffer holds the decoder, then    0.31 s
+lattice_full              lattice_full          full record buffer holds the decoder, then    0.32 s
                                                 drains
-axi_errors                smoke                 every SLVERR case, END below the frames       0.34 s
+axi_errors                smoke                 every SLVERR case, END below the frames       0.35 s
                                                 started, write before read, staging register
-sets                      sets                  four keys in one set, then many sets with     0.30 s
+sets                      sets                  four keys in one set, then many sets with     0.28 s
                                                 three keys or more, EVICTIONS range
-utterance                 utterance             END before the frames arrive, END with the    0.28 s
+utterance                 utterance             END before the frames arrive, END with the    0.31 s
                                                 next utterance's first frame held, END of 0
                                                 during the store clear with a frame held
-framing, then smoke       reset_core, smoke     a short frame and a frame without             0.45 s
+framing, then smoke       reset_core, smoke     a short frame and a frame without             0.42 s
                                                 ``score_last``, then a small decode of three
                                                 frames
-noisy                     noisy                 a frame whose arcs all add more than BEAM,    0.23 s
-                                                final record naming a token
-records                   records               266 frames and 65,585 records, a path         2.85 s
+lanes, then noisy         lanes, noisy          both lanes and the LM unit on one set         0.40 s
+                                                controller, key and lexicon memory in one
+                                                cycle, one lane stalled while the other runs,
+                                                cover points of these cases (section 1.3),
+                                                then a frame whose arcs all add more than
+                                                BEAM, final record naming a token
+records                   records               266 frames and 65,585 records, a path         2.73 s
                                                 through a continuation record
 ========================= ===================== ============================================= =======
 
-The workload run measured 2,433 cycles a frame at one lane on the RTL of this
-step, against the goal of 3,000 lane cycles. The records run simulates
-290,922 cycles.
+At ``LANES`` = 2 the workload run prints ``FIGURE frame_cycles 1281`` and
+``FIGURE lanes 2``. Frames 17 to 27 took 14,091 cycles, so a frame takes 1,281
+cycles and the lane cycles are 2,562, against the goal of 3,000 (1,500 cycles
+a frame at two lanes). The bench reads the lane count from the ID register,
+and in ``make bench`` it also requires that count to equal the lanes that the
+design instantiates. The cycle model predicts 1,320.7 cycles a frame at two
+lanes with a set queue of two (``make cycle-model``, ``model/cycle_report.txt``),
+3% above the measurement. The records run simulates 291,042 cycles.
 
 1.2 Checks of the review cases
 ------------------------------
@@ -122,25 +135,116 @@ least 512 cycles while the next frame arrives in 256. A decoder that scans
 faster could start that frame first and answer SLVERR, which the
 specification allows, so the run would then fail without a fault.
 
+1.3 Concurrent requests at two lanes
+------------------------------------
+
+With two lanes, requests meet on resources that one lane never shared. The
+interface gives the outcome of each case (Bonny-VDEC block interface, section
+4). The run ``lanes`` decodes the case of the same name and compares every
+lattice entry and status register with the reference model. Every token of
+the case holds one LM state, whose LM arcs lead back to it. The hub
+(START_STATE) feeds 24 spokes, and each frame the spokes send their updates to
+three keys, two of them on set controller 0, while their word-end walks reach
+the hub's key as well. Arc weights and scores lie between 0 and 3, so many
+updates of one key tie in cost. The generator keeps the case only if the
+lattice changes when a set keeps the highest update of a key, or when an LM
+update wins a tie with a lane update, so the run fails under either rule.
+
+The cover points are listed in the table below, with their counts in ``make
+bench``. Each is counted at every rising edge of ``clk`` from the requests at
+the crossbar, the lexicon memories and the LM queue. The run prints every
+count and fails when a point that applies at the built lane count stays at 0.
+
+================== ================================================== =====
+Cover point        Case                                               Count
+================== ================================================== =====
+set_both_lanes     updates of both lanes to one set controller in one 412
+                   cycle
+key_both_lanes     the same key from both lanes in one cycle          80
+key_lane_lm        the same key from a lane and the LM unit in one    160
+                   cycle
+lexicon_both_lanes both lanes on one lexicon memory in one cycle      24
+lane0_stalled      lane 0 waits for a set controller or the LM queue  106
+                   while lane 1 moves on to another of them
+lane1_stalled      the same with the lanes exchanged                  10
+lane2_stalled      the same for lane 2, which exists at ``LANES`` = 3 n/a
+================== ================================================== =====
+
+``make bench-lanes-fault`` runs the lanes test on the sets case, which
+decodes correctly but never has an LM update in the cycle of a lane update of
+the same key. The run fails as required with ``lanes: cover point key_lane_lm
+was not reached`` and BENCH FAIL, while the other points count 985, 32, 78,
+149 and 138. On the smoke case every point stays at 0.
+
+The model tests (``make model-test``) decode the lanes, tie and sets cases
+with each frame's updates applied one by one, in orders that two or three
+lanes and the LM unit could give: tokens handed to the lanes in turn from the
+first lane or from the last, or at random, and the requests of one cycle
+served lowest requester first, highest first, LM unit first or at random.
+Every order gives the reference lattice, LM_MISSES and TOKENS, and an
+EVICTIONS count within the model's range. The sets case evicts, so its counts
+differ between orders. Two further tests work the same key from two lanes and
+from a lane and the LM unit by hand, and one runs the cycle model on the lanes
+case at one, two and three lanes, where it checks its sets against the
+reference model. The group was run once with the model's set update replaced
+by one in which a later update of a key replaces the stored one, and 52 of
+its subtests failed.
+
+1.4 Resets in the top-level bench
+---------------------------------
+
+Each synchronized reset now passes one more register, a copy for each region,
+so the internal resets assert and release one edge later, at the third rising
+edge of their own clock after the pin changes (Bonny-VDEC block interface,
+section 2.2). The bench follows this. The monitor takes the values sampled at
+the first three edges after a fall as those of live logic, requires the ports
+to be idle from the fourth, and goes on requiring it up to the third edge
+after the rise. A core reset counts the lattice entries of its first three
+edges to the cut utterance. The bench of commit af5d797 fails two runs on this
+RTL, each at the third edge after a core reset falls, as the table below
+gives. Every run passes with the change.
+
+==================== ========================================================
+Run                  First failing lines with the bench of af5d797
+==================== ========================================================
+reset_core           ``port rule: score_ready is high during the core
+                     reset``, ``port rule: lat_valid is high during the core
+                     reset``, and ``896 score transfers on the port, 897
+                     beats sent``
+framing, then smoke  ``port rule: score_ready is high during the core reset``
+                     at the reset between the two cases
+==================== ========================================================
+
+Both reset runs still apply each reset alone in mid-traffic and access the
+block in the first cycle after each release. After each of the 14 core
+resets of reset_core, a lexicon read starts in the first ``axi_aclk`` cycle
+after ``rst_n`` rises and gets SLVERR, and the next read, started three cycles
+after the rise, gets OKAY. reset_axi presents its first read from the first
+edge after ``axi_aresetn`` rises, the earliest that AXI4 allows, and the slave
+takes it at the fifth edge, the first with ARREADY high.
+
 2 Coverage and mutants
 ======================
 
-The figures below come from the last ``signoff run --only mutants,coverage``
-of CI, on commit d936831. One mutant in each draw was proved to change no
-output and was replaced.
+The figures below come from ``signoff run signoff/vdec.toml --only
+design,bench,coverage,mutants -j 4 --out build/h1/signoff`` on the RTL of this
+step at ``LANES`` = 2, with the twelve runs of ``design.json``. All twelve
+passed in its bench check, in 6.0 s of simulation. Two mutants of each draw
+were proved to change no output and were replaced.
 
-======================== ============ ==============
-Figure                   Result       Bar
-======================== ============ ==============
-lines                    98.6%        90%
-branches                 97.0%        90%
-mutants, all modules     26 of 30     85%
-mutants, control logic   20 of 20     70%
-======================== ============ ==============
+======================== ======================= ==============
+Figure                   Result                  Bar
+======================== ======================= ==============
+lines                    99.7% (1,121 of 1,124)  90%
+branches                 98.1% (460 of 469)      90%
+mutants, all modules     30 of 30                85%
+mutants, control logic   20 of 20                70%
+======================== ======================= ==============
 
-The four survivors were each answered with a check or a reason, as listed
-in the table below. Each mutant was applied by hand to a copy of the RTL,
-selected at run time, and the bench was run against it.
+No mutant of the draw at two lanes survives. The draw at one lane (CI, commit
+d936831) left four survivors, which were each answered with a check or a
+reason, as listed in the table below. Each mutant was applied by hand to a
+copy of the RTL, selected at run time, and the bench was run against it.
 
 ========================================= ============= ====================================================
 Survivor                                  Answer        Result on the mutant
@@ -153,8 +257,9 @@ Survivor                                  Answer        Result on the mutant
 term                                                    loaded 0x2bc180a8
 ``vdec_clock_gate.sv``, SCE of the LM     reason        12 of 12 runs pass
 unit's clock gate stuck at 1
-``vdec_lex_store.sv`` line 40, the        reason        12 of 12 runs pass
-memory 0 select of a lane stuck at 1
+``vdec_lex_store.sv`` line 40, the        reason at one 12 of 12 runs pass at one lane. At two lanes, with
+memory 0 select of a lane stuck at 1      lane          lane 0's select stuck, 5 of 12 runs fail, lanes then
+                                                        noisy among them, first on a lattice entry
 ========================================= ============= ====================================================
 
 The other ten runs pass on the first two mutants. Without a mutant, every
@@ -189,17 +294,28 @@ end, and the interface leaves the order of LM walks free. The extra read of
 lexicon memory 0 on an odd word is never used, because the lane's result
 multiplexer selects memory 1 through the correct select. The loader cannot
 read the lexicon while a lane does, because model accesses during decoding
-get SLVERR before they reach the memories.
+get SLVERR before they reach the memories. That reason holds at one lane
+only. At two lanes, lane 0 with the stuck select also wins memory 0 when
+lane 1 wins memory 1 in the same cycle, and then takes memory 0's word as its
+own. A copy of the RTL with lane 0's select stuck fails the workload,
+reset_axi, lattice_full, sets and lanes runs, for example with ``lattice
+entry 27 (record 13): got 0x00080017 last 1, expected 0x00080019`` in the
+lanes run. The clock-gate mutant was not applied at two lanes. Its reason
+does not depend on the lane count, because the interface leaves the order of
+word ends and walks free at any count.
 
-The sign-off run signoff-4 reached 98.8% of the RTL's lines and 97.2% of its
-branches, against 90% each. Its report lists what the runs do not reach. Five
-of those points are code that only two or more lanes reach
-(``vdec_lex_store.sv`` lines 53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and
-96). The others are the unmapped default of the AXI decode, the cancelled frame
-start of frame control (an END accepted in the one cycle of a start), the wait
-for the start-token insert, the saturation of EVICTIONS, a drop by the LM
-unit's second beam test, the test-mode arm of the reset bypass, which scan
-simulation covers, and one arm of the feed's backpointer age test.
+At one lane, five points of the coverage report were code that only two or
+more lanes reach (``vdec_lex_store.sv`` lines 53, 63 and 76,
+``vdec_lm_unit.sv`` lines 79 and 96). At two lanes the runs reach them. The
+report of the run above lists what the runs still do not reach: the unmapped
+default of the AXI decode (``vdec_axi.sv`` line 275), the cancelled frame
+start of frame control, an END accepted in the one cycle of a start
+(``vdec_frame_ctrl.sv`` lines 190 and 262), the wait for the start-token
+insert (line 248), the saturation of EVICTIONS (line 311), a drop by the LM
+unit's second beam test (``vdec_lm_unit.sv`` line 239), the test-mode arms of
+the reset synchronizer and of the reset copy, which scan simulation covers,
+and one arm of the feed's backpointer age test (``vdec_token_feed.sv`` line
+261).
 
 3 Netlist checks
 ================
@@ -249,12 +365,11 @@ pin, as in the A step.
 5 Open points
 =============
 
-No run fails on the RTL of commit 58c4ebd, so ``tb/pending`` lists none. The
-following was not run for the second review: coverage and mutants, the
-bench on the synthesized and final netlists, and the bench through the
-sign-off command. The mutant run of the sign-off command has not been
-repeated with the checks of section 2, whose results come from the copies
-with the mutants applied by hand. Verilator now builds the bench in about five minutes on
-this machine, against about two minutes for the A-step bench. The generated
-C++ grew from 5.9 MB to 8.2 MB, because Verilator expands every task call in
-place and the new runs add many calls.
+No run fails on the RTL of this step, so ``tb/pending`` lists none. The cover
+points of section 1.3 are counted only by ``make bench``, which CI does not
+run. In the sign-off command, and so in CI, the lanes run checks the outcome
+alone and prints ``COVER not counted``. The bench was not run at two lanes on
+the synthesized and final netlists, and the sign-off run of section 2 left out
+every check but design, bench, coverage and mutants. Verilator builds the bench
+in about seven minutes on this machine with four jobs, because it expands
+every task call in place.

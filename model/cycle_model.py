@@ -25,7 +25,7 @@ LM_QUEUE_DEPTH = 4
 LM_WALKS = 2
 CYCLES_PER_PROBE = 2
 TURNAROUND = 4
-BUILT_LANES = 1
+BUILT_LANES = 2
 SET_QUEUE = 2
 CYCLE_LIMIT = 200000
 
@@ -249,7 +249,10 @@ def simulate_case(frames, lanes, depth):
 def main():
     parser = argparse.ArgumentParser(description="predict cycles per frame of the workload")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lanes", type=int, default=BUILT_LANES, choices=(1, 2, 3),
+                        help="lane count of the build, which must meet the goal")
     arguments = parser.parse_args()
+    built = arguments.lanes
 
     case = gen_cases.case_workload()
     entries, results = case.decoder().run(case.utterances)
@@ -281,7 +284,7 @@ def main():
             cycles, totals = simulate_case(steady, lanes, depth)
             mean = sum(cycles) / len(cycles)
             verdict = "met" if mean * lanes <= 3000 else "missed"
-            failed |= verdict == "missed" and lanes == BUILT_LANES and depth == SET_QUEUE
+            failed |= verdict == "missed" and lanes == built and depth == SET_QUEUE
             lines.append("%-6d %-11d %-13.1f %-12.1f %-7s %-12.1f %-13.1f %-10.1f %-8.1f" % (
                 lanes, depth, mean, mean * lanes, verdict, totals["lane_stalls"] / len(steady),
                 totals["lex_waits"] / len(steady), totals["bank_full"] / len(steady),
@@ -291,17 +294,17 @@ def main():
     lines.append("last set write, plus the turn-around. The goal is frame cycles times")
     lines.append("LANES at most 3,000. Stalls and waits are cycles a frame. The run fails")
     lines.append("when the built LANES = %d with a set queue of %d misses the goal."
-                 % (BUILT_LANES, SET_QUEUE))
+                 % (built, SET_QUEUE))
 
     # Records case at the built lane count
     records_case = gen_cases.case_records()
     record_frames = records_case.decoder().run(records_case.utterances)[1][0]["frames"]
-    cycles, totals = simulate_case(record_frames, BUILT_LANES, SET_QUEUE)
+    cycles, totals = simulate_case(record_frames, built, SET_QUEUE)
     entries = [2 * frame["stats"]["records"] for frame in record_frames]
     bounded = [max(count, entry) for count, entry in zip(cycles, entries)]
     lines.append("")
     lines.append("Records case at LANES = %d: %d frames with %d records, %d cycles in the"
-                 % (BUILT_LANES, len(record_frames), sum(frame["stats"]["records"] for frame in record_frames),
+                 % (built, len(record_frames), sum(frame["stats"]["records"] for frame in record_frames),
                     sum(cycles)))
     lines.append("frames (%.0f a frame in steady state), or %d cycles when no frame is"
                  % (sum(cycles[-10:]) / 10, sum(bounded)))

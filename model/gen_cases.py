@@ -1117,12 +1117,154 @@ def check_tie(case, results):
 
 
 # ----------------------------------------------------------------------------
+# lanes
+# ----------------------------------------------------------------------------
+
+LANES_LM = 0x10
+LANES_HUB = 0x000
+LANES_SPOKES = [0x040 + 4 * index for index in range(24)]
+LANES_HOT = (0x100, 0x102)
+LANES_FRAMES = 10
+
+
+def case_lanes():
+    """Requests of two lanes and the LM unit that meet in one cycle.
+
+    Every token holds LM state 0x10, whose LM arcs lead back to it. The hub
+    (START_STATE) fans out to 24 spokes, and each spoke has one arc to each
+    of the hot states H0 and H1, one back to the hub and one word-end arc
+    into the LM unit, in a random order. H0 loops on itself and returns to
+    the hub, and H1 loops on itself and has a word-end arc. From frame 1 on,
+    every frame reads the hub, the 24 spokes and both hot states, so both
+    lanes send a stream of updates to three keys: (H0, 0x10) and (hub,
+    0x10) on set controller 0 and (H1, 0x10) on set controller 1. The LM
+    walks of the spokes produce the hub key as well. Set controller 0 takes
+    nearly every update, so a lane waits for it while the other reaches set
+    controller 1 or the LM queue.
+
+    Arc weights and scores lie between 0 and 3, so many updates of one key
+    tie in cost and are ordered by word and backpointer. The hub key keeps a
+    lane update (word 0) against an LM update of equal cost. The case is
+    kept only when keeping the highest update of a key, or preferring the
+    LM update at equal cost, changes the lattice.
+    """
+    def build(seed):
+        case = Case("lanes")
+        rng = random.Random(seed)
+        case.beam = 0x0040
+        case.start_lex = LANES_HUB
+        case.start_lm = LANES_LM
+        case.seed = rng.randrange(512)
+
+        words = rng.sample(range(1, 0x1000), 14)
+        held, absent = words[:12], words[12:]
+        for word in held:
+            if case.place_lm(LANES_LM, word, LANES_LM, rng.randint(0, 4)) is None:
+                return None
+        case.backoff[LANES_LM] = 0
+
+        pdfs = rng.sample(range(vm.PDFS), 40)
+        hot0, hot1 = LANES_HOT
+        case.add_state(LANES_HUB, [(0, rng.choice(pdfs), rng.randint(0, 3), spoke)
+                                   for spoke in LANES_SPOKES]
+                       + [(1, rng.choice(pdfs), rng.randint(0, 3), rng.choice(held))])
+        for number, spoke in enumerate(LANES_SPOKES):
+            word = absent[number % 2] if number % 11 == 5 else rng.choice(held)
+            arcs = [(0, rng.choice(pdfs), rng.randint(0, 3), hot0),
+                    (0, rng.choice(pdfs), rng.randint(0, 3), hot1),
+                    (0, rng.choice(pdfs), rng.randint(0, 3), LANES_HUB),
+                    (1, rng.choice(pdfs), rng.randint(0, 3), word)]
+            rng.shuffle(arcs)
+            case.add_state(spoke, arcs)
+        case.add_state(hot0, [(0, rng.choice(pdfs), rng.randint(0, 3), hot0),
+                              (0, rng.choice(pdfs), rng.randint(0, 3), LANES_HUB)])
+        case.add_state(hot1, [(0, rng.choice(pdfs), rng.randint(0, 3), hot1),
+                              (1, rng.choice(pdfs), rng.randint(0, 3), rng.choice(held))])
+
+        # A few pdfs score high, so that some arcs fail the beam test
+        frames = []
+        for _ in range(LANES_FRAMES):
+            frame = [0x800] * vm.PDFS
+            for pdf in pdfs:
+                frame[pdf] = rng.randint(0, 3)
+            for pdf in rng.sample(pdfs, 3):
+                frame[pdf] = 0x100
+            frames.append(frame)
+        case.utterances = [frames]
+        case.extra_check = check_lanes
+        return case
+
+    for seed in range(1, 300):
+        case = build(seed)
+        if case is None:
+            continue
+        entries, results = case.decoder().run(case.utterances)
+        try:
+            check_lanes(case, results)
+        except RuntimeError:
+            continue
+        return case
+    raise RuntimeError("no seed gives a fitting lanes case")
+
+
+class ResolvedDecoder(vm.Decoder):
+    """A decoder whose sets resolve one key by another rule, for the lanes
+    case's check that the rule shows in the lattice."""
+
+    def __init__(self, rule, *arguments):
+        super().__init__(*arguments)
+        self.rule = rule
+
+    def set_content(self, updates):
+        best = {}
+        for update in updates:
+            key = vm.key_of(update)
+            if key not in best or self.rule(update) < self.rule(best[key]):
+                best[key] = update
+        return vm.set_result(list(best.values()), self.ways)
+
+
+def check_lanes(case, results):
+    result = results[0]
+    steady = result["frames"][1:]
+    if (min(frame["stats"]["tokens"] for frame in steady) < 20
+            or result["status"]["evictions_max"] or not result["status"]["lm_misses"]
+            or totals(result)["word_records"] < LANES_FRAMES // 2):
+        raise RuntimeError("lanes: the steady frames do not hold the hub, spokes and hot states")
+
+    # The hub key must see an LM update tie with a lane update and lose
+    ties = 0
+    for frame in result["frames"]:
+        found = {}
+        for position, lex, events in frame["trace"]:
+            for kind, index, set_index, probes, update in events:
+                if update is not None and vm.key_of(update) == (LANES_HUB, LANES_LM):
+                    found.setdefault(kind, set()).add(update[0])
+        lowest = min(min(costs) for costs in found.values()) if found else None
+        if lowest in found.get("update", ()) and lowest in found.get("walk_update", ()):
+            ties += 1
+    if not ties:
+        raise RuntimeError("lanes: no frame ties a lane and an LM update of the hub key at its lowest cost")
+
+    rules = {
+        "highest update of a key": lambda update: tuple(-field for field in update[:5]),
+        "LM update first at equal cost": lambda update: (update[0], -update[3], update[4]),
+    }
+    decoder = case.decoder()
+    for name, rule in rules.items():
+        other = ResolvedDecoder(rule, decoder.lexicon, decoder.lm_arcs, decoder.backoff, decoder.beam,
+                                decoder.start_lex, decoder.start_lm, decoder.seed)
+        if other.run(case.utterances)[0] == result["entries"]:
+            raise RuntimeError("lanes: the lattice does not show the rule '%s'" % name)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 CASES = [case_smoke, case_workload, case_reset_core, case_reset_axi, case_backpressure,
          case_tie, case_backoff, case_lattice_full, case_sets, case_utterance, case_noisy,
-         case_records]
+         case_records, case_lanes]
 
 
 def main():

@@ -13,6 +13,7 @@ from collections import Counter
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import vdec_model as vm
+import cycle_model
 import gen_cases
 
 
@@ -362,6 +363,150 @@ class TieCase(unittest.TestCase):
                      if data >> 30 == 0]
             self.assertIn(0x100 * group + 0x11, words)
             self.assertNotIn(0x100 * group + 0x12, words)
+
+
+class ArrivalDecoder(vm.Decoder):
+    """The decoder with each frame's updates applied one by one, in an order
+    of arrival that two or three lanes and the LM unit could give.
+
+    Tokens go to lanes in scan order by the assignment, and each lane sends
+    one arc a cycle in arc order. An LM walk result arrives some cycles
+    after its word-end arc. Requests of one cycle meet in the order given by
+    the conflict rule. Evictions are counted as the set controllers would.
+    """
+
+    def __init__(self, case, lanes, assign, conflict, seed):
+        super().__init__(*case_tables(case))
+        self.lanes = lanes
+        self.assign = assign
+        self.conflict = conflict
+        self.rng = random.Random(seed)
+        self.evictions = 0
+
+    def set_content(self, updates):
+        ways = []
+        for update in updates:
+            ways, evicted = vm.set_update(ways, update, self.ways)
+            self.evictions += evicted
+        return ways
+
+    def arrange(self, frame_number, trace, next_sets):
+        streams = [[] for _ in range(self.lanes)]
+        for number, (position, lex, events) in enumerate(trace):
+            if self.assign == "first":
+                lane = number % self.lanes
+            elif self.assign == "last":
+                lane = (self.lanes - 1 - number) % self.lanes
+            else:
+                lane = self.rng.randrange(self.lanes)
+            streams[lane].extend(events)
+
+        # (cycle, requester, update): lanes 0 to lanes - 1, the LM unit lanes
+        requests = []
+        for lane, events in enumerate(streams):
+            for cycle, (kind, index, set_index, probes, update) in enumerate(events):
+                if kind == "update":
+                    requests.append((cycle, lane, set_index, update))
+                elif kind == "walk_update":
+                    delay = 4 + 2 * probes + self.rng.randrange(6)
+                    requests.append((cycle + delay, self.lanes, set_index, update))
+
+        def rank(request):
+            cycle, requester, set_index, update = request
+            if self.conflict == "low":
+                return cycle, requester
+            if self.conflict == "high":
+                return cycle, -requester
+            if self.conflict == "lm":
+                return cycle, requester != self.lanes, requester
+            return cycle, self.rng.random()
+
+        arranged = {}
+        for cycle, requester, set_index, update in sorted(requests, key=rank):
+            arranged.setdefault(set_index, []).append(update)
+        assert sorted(map(sorted, arranged.values())) == sorted(map(sorted, next_sets.values()))
+        return arranged
+
+
+def case_tables(case):
+    decoder = case.decoder()
+    return (decoder.lexicon, decoder.lm_arcs, decoder.backoff, decoder.beam, decoder.start_lex,
+            decoder.start_lm, decoder.seed)
+
+
+class Concurrent(unittest.TestCase):
+    """Requests that meet on one set controller, key or lexicon memory.
+
+    The interface gives the outcome of these as the order-free set rule, so
+    the lattice and every status register but EVICTIONS must not depend on
+    the lane that a token goes to or on the order in which requests of one
+    cycle are served. EVICTIONS must stay within the model's range.
+    """
+
+    orders = [(lanes, assign, conflict) for lanes in (2, 3)
+              for assign in ("first", "last", "random")
+              for conflict in ("low", "high", "lm", "random")]
+
+    def check_case(self, case, orders):
+        entries, results = case.decoder().run(case.utterances)
+        for number, (lanes, assign, conflict) in enumerate(orders):
+            decoder = ArrivalDecoder(case, lanes, assign, conflict, number)
+            found, found_results = decoder.run(case.utterances)
+            with self.subTest(case=case.name, lanes=lanes, assign=assign, conflict=conflict):
+                self.assertEqual(found, entries)
+                for result, reference in zip(found_results, results):
+                    self.assertEqual(result["status"]["lm_misses"], reference["status"]["lm_misses"])
+                    self.assertEqual(result["status"]["tokens"], reference["status"]["tokens"])
+                least = sum(result["status"]["evictions_min"] for result in results)
+                most = sum(result["status"]["evictions_max"] for result in results)
+                self.assertGreaterEqual(decoder.evictions, least)
+                self.assertLessEqual(decoder.evictions, most)
+
+    def test_lanes_case(self):
+        self.check_case(gen_cases.case_lanes(), self.orders)
+
+    def test_tie_case(self):
+        self.check_case(gen_cases.case_tie(), self.orders)
+
+    def test_sets_case_with_evictions(self):
+        # The sets case evicts, so its counts differ between orders
+        case = gen_cases.case_sets()
+        self.assertGreater(case.decoder().run(case.utterances)[1][1]["status"]["evictions_min"], 0)
+        self.check_case(case, [(2, "first", "low"), (2, "last", "high"), (3, "random", "random")])
+
+    def test_same_key_from_two_lanes(self):
+        # Equal cost, backpointers 5 and 9: the lower backpointer stays,
+        # whichever lane is served first
+        lane0 = token(4, 0x100, 0x10, bp=9)
+        lane1 = token(4, 0x100, 0x10, bp=5)
+        for ways in ([], [token(2, 0x102, 0x10)], [token(2, 0x102), token(3, 0x104)]):
+            outcomes = [SetUpdate.apply(ways + order) for order in ([lane0, lane1], [lane1, lane0])]
+            self.assertEqual(outcomes[0], outcomes[1])
+            self.assertEqual(outcomes[0][0], vm.set_result(ways + [lane0, lane1]))
+            self.assertNotIn(lane0, outcomes[0][0])
+        self.assertEqual(SetUpdate.apply([lane0, lane1]), ([lane1], 0))
+        # a full set of two lower keys rejects both, and each counts
+        self.assertEqual(SetUpdate.apply([token(2, 0x102), token(3, 0x104), lane0, lane1])[1], 2)
+
+    def test_same_key_from_a_lane_and_the_lm_unit(self):
+        # Equal cost, the same key: the lane's update (word 0) stays and the
+        # word is lost. A lower LM cost wins.
+        lane = token(7, 0x000, 0x10, word=0, bp=3)
+        walk = token(7, 0x000, 0x10, word=0x31C, bp=1)
+        for order in ([lane, walk], [walk, lane]):
+            self.assertEqual(SetUpdate.apply(order), ([lane], 0))
+        cheaper = token(6, 0x000, 0x10, word=0x31C, bp=1)
+        for order in ([lane, cheaper], [cheaper, lane]):
+            self.assertEqual(SetUpdate.apply(order), ([cheaper], 0))
+
+    def test_cycle_model_sets_at_each_lane_count(self):
+        # The cycle model serves both set controllers one access a cycle with
+        # its own queues and stalls, and checks its sets against the model
+        case = gen_cases.case_lanes()
+        frames = case.decoder().run(case.utterances)[1][0]["frames"]
+        for lanes in (1, 2, 3):
+            cycles, totals = cycle_model.simulate_case(frames, lanes, cycle_model.SET_QUEUE)
+            self.assertEqual(len(cycles), len(frames))
 
 
 if __name__ == "__main__":

@@ -246,11 +246,20 @@ class Decoder:
             results.append(result)
         return entries, results
 
+    # Content of one set after its updates, which arrive in list order. The
+    # rules of the token store make the order irrelevant.
+    def set_content(self, updates):
+        return set_result(updates, self.ways)
+
+    # Updates of the next bank by set, in order of arrival
+    def arrange(self, frame_number, trace, next_sets):
+        return next_sets
+
     # Current bank in scan order, with each token's scan index
     def current_bank(self, next_sets):
         tokens = []
         for set_index, updates in next_sets.items():
-            for way, token in enumerate(set_result(updates, self.ways)):
+            for way, token in enumerate(self.set_content(updates)):
                 tokens.append((scan_index(set_index, min(way, 1)), way, token))
         tokens.sort(key=lambda item: item[:2])
         return [(position, token) for position, way, token in tokens]
@@ -339,6 +348,7 @@ class Decoder:
 
                 trace.append((position, lex, events))
 
+            next_sets = self.arrange(frame_number, trace, next_sets)
             emit("frame", frame_record(offset, frame_number, stats["tokens"]))
             stats["records"] = stats["word_records"] + stats["continuations"] + 1
 

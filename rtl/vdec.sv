@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vdec #(
-    parameter int LANES = 1
+    parameter int LANES = 2
 ) (
     input  logic        clk,
     input  logic        axi_aclk,
@@ -60,9 +60,24 @@ module vdec #(
     // Resets
     // ------------------------------------------------------------------------
 
-    // the AXI slave also samples the core reset as data, to answer for the core
+    // Each synchronizer feeds one registered copy a region, placed with the
+    // region's registers (specification, section 6.2). Core regions: spine
+    // (loader, score input, frame control, token feed, lexicon store and
+    // crossbar), each lane, each set controller, the LM unit and the lattice
+    // writer. The AXI slave has one copy of its own domain's reset.
+    localparam int CORE_REGIONS = LANES + 5;
+    localparam int REGION_SPINE   = 0;
+    localparam int REGION_SET     = 1;          // and 2
+    localparam int REGION_LM      = 3;
+    localparam int REGION_LATTICE = 4;
+    localparam int REGION_LANE    = 5;          // to 5 + LANES - 1
+
+    logic core_sync_n;
+    logic axi_sync_n;
+    // the AXI slave also samples the spine's core reset as data, to answer
+    // for the core
     /* verilator lint_off SYNCASYNCNET */
-    logic core_rst_n;
+    logic [CORE_REGIONS-1:0] core_rst_n;
     /* verilator lint_on SYNCASYNCNET */
     logic axi_rst_n;
 
@@ -70,11 +85,29 @@ module vdec #(
         .clk           (clk),
         .reset_n_async (rst_n),
         .test_mode     (test_mode),
-        .reset_n       (core_rst_n)
+        .reset_n       (core_sync_n)
     );
 
     vdec_reset_sync u_axi_reset_sync (
         .clk           (axi_aclk),
+        .reset_n_async (axi_aresetn),
+        .test_mode     (test_mode),
+        .reset_n       (axi_sync_n)
+    );
+
+    for (genvar region = 0; region < CORE_REGIONS; region++) begin : g_core_reset
+        vdec_reset_copy u_copy (
+            .clk           (clk),
+            .reset_n_sync  (core_sync_n),
+            .reset_n_async (rst_n),
+            .test_mode     (test_mode),
+            .reset_n       (core_rst_n[region])
+        );
+    end
+
+    vdec_reset_copy u_axi_reset_copy (
+        .clk           (axi_aclk),
+        .reset_n_sync  (axi_sync_n),
         .reset_n_async (axi_aresetn),
         .test_mode     (test_mode),
         .reset_n       (axi_rst_n)
@@ -119,7 +152,7 @@ module vdec #(
         .axi_rready    (axi_rready),
         .axi_rdata     (axi_rdata),
         .axi_rresp     (axi_rresp),
-        .core_up       (core_rst_n),
+        .core_up       (core_rst_n[REGION_SPINE]),
         .creq          (creq),
         .creq_write    (creq_write),
         .creq_addr     (creq_addr),
@@ -160,7 +193,7 @@ module vdec #(
 
     vdec_loader u_loader (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (core_rst_n[REGION_SPINE]),
         .creq           (creq),
         .creq_write     (creq_write),
         .creq_addr      (creq_addr),
@@ -208,7 +241,7 @@ module vdec #(
         .LANES (LANES)
     ) u_score_in (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (core_rst_n[REGION_SPINE]),
         .score_valid       (score_valid),
         .score_ready       (score_ready),
         .score_data        (score_data),
@@ -260,7 +293,7 @@ module vdec #(
         .LANES (LANES)
     ) u_frame_ctrl (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n[REGION_SPINE]),
         .cmd_start          (cmd_start),
         .cmd_end            (cmd_end),
         .cmd_end_frames     (cmd_end_frames),
@@ -335,7 +368,7 @@ module vdec #(
         .LANES (LANES)
     ) u_token_feed (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n[REGION_SPINE]),
         .feed_start         (feed_start),
         .feed_mode          (feed_mode),
         .feed_offset        (feed_offset),
@@ -384,7 +417,7 @@ module vdec #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         vdec_lane u_lane (
             .clk         (clk),
-            .rst_n       (core_rst_n),
+            .rst_n       (core_rst_n[REGION_LANE + lane]),
             .scan_en     (scan_en),
             .threshold   (threshold),
             .frame_half  (frame_half),
@@ -422,7 +455,7 @@ module vdec #(
         .LANES (LANES)
     ) u_lex_store (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (core_rst_n[REGION_SPINE]),
         .lex_req       (lex_req),
         .lex_addr      (lex_addr),
         .lex_gnt       (lex_gnt),
@@ -443,7 +476,7 @@ module vdec #(
         .LANES (LANES)
     ) u_lm_unit (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (core_rst_n[REGION_LM]),
         .scan_en      (scan_en),
         .threshold    (threshold),
         .start_lex    (start_lex),
@@ -483,7 +516,7 @@ module vdec #(
         .LANES (LANES)
     ) u_bank_xbar (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (core_rst_n[REGION_SPINE]),
         .upd_valid (upd_valid),
         .upd_ready (upd_ready),
         .upd_token (upd_token),
@@ -500,7 +533,7 @@ module vdec #(
     for (genvar set = 0; set < 2; set++) begin : g_set
         vdec_set_ctrl u_set_ctrl (
             .clk            (clk),
-            .rst_n          (core_rst_n),
+            .rst_n          (core_rst_n[REGION_SET + set]),
             .scan_en        (scan_en),
             .bank_swap      (bank_swap),
             .bank_clear     (bank_clear),
@@ -524,7 +557,7 @@ module vdec #(
 
     vdec_lattice u_lattice (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (core_rst_n[REGION_LATTICE]),
         .scan_en    (scan_en),
         .rec_valid  (rec_valid),
         .rec_ready  (rec_ready),

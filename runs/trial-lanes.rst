@@ -9,38 +9,42 @@ Trial synthesis of LANES
 1 Purpose
 =========
 
-The plan sets ``LANES`` within 1 to 3 to come nearest 30,000 placed cells,
-after a first synthesis at the planned two lanes. The runs below were made
-with ``make trial-lanes`` (synthesis at the slow corner, 8 threads) and with
-``make place-check`` at one and two lanes (``SYNTH_LANES`` set in the
-environment), on the RTL of commit 2fe5c27.
+The plan accepts ``LANES`` from 1 to 3 after trial synthesis. The first record
+of this run, on the RTL of commit 2fe5c27, set one lane as nearest to 30,000
+placed cells. That rule weighed cells alone and dropped a lane and its score
+memory, although the scope of work fixes 15 SRAM macros as placed and plans
+two lanes. The run was repeated with ``make trial-lanes`` (synthesis at the
+slow corner, 8 threads) on the RTL with the region reset copies, and the
+decision below replaces the first one.
 
 2 Results
 =========
 
-The table below gives the counts. Placed cells include the tie cells and
-buffers that repair adds, and exclude the macros.
+The table below gives the counts. Placed cells include the tie cells,
+buffers, clock trees and hold buffers that the layout flow adds, and exclude
+the macros and fill; they come from run signoff-6 at two lanes.
 
-===== ================= =========== ============ ====== ============
-Lanes Synthesized cells Registers   Placed cells Macros WNS placed
-===== ================= =========== ============ ====== ============
-1     23,351            5,157       31,425       14     +0.74 ns
-2     27,076            5,951       35,950       15     +0.72 ns
-3     30,843            6,746       not placed   16     not run
-===== ================= =========== ============ ====== ============
+===== ================= =========== ====== ==================== ===============
+Lanes Synthesized cells Registers   Macros Detailed placement   Routed
+===== ================= =========== ====== ==================== ===============
+1     22,037            4,742       14     not placed           not placed
+2     25,686            5,543       15     34,450               37,414
+3     29,305            6,341       16     not placed           not placed
+===== ================= =========== ====== ==================== ===============
 
-Placement adds about 8,000 cells to either count: 2,750 tie cells (repair
-gives every tied macro pin and flop reset its own tie cell), 600 to 800
-repair buffers, and the buffers of the scan enable tree. The clock trees and
-hold repair will add about 1,500 more at either count.
+The first record gave 23,351, 27,076 and 30,843 synthesized cells on the
+older RTL, and 31,425 and 35,950 cells at detailed placement for one and two
+lanes.
 
 3 Decision
 ==========
 
-One lane comes nearest 30,000 placed cells (31,425 against 35,950), so
-``LANES`` is 1 and the block has 14 macros. The throughput goal is stated per
-lane, frame cycles times lanes at most 3,000, so one lane is held to the same
-arc rate as two. The cycle model predicts 2,492 cycles a frame at one lane
-(``model/cycle_report.txt``), within the goal; the testbench's workload run
-gives the measured figure. Three lanes would also miss the goal in the cycle
-model, because the two lexicon memories cannot feed a third lane.
+``LANES`` is 2, the count that gives the 15 macros of the scope of work and
+the two lanes of its plan. The cell count of the scope is an estimate, so the
+specification's planned size is corrected to the measured two-lane counts,
+and nothing is added or removed to approach 30,000 cells. The throughput goal,
+frame cycles times lanes at most 3,000, allows 1,500 cycles a frame at two
+lanes; the testbench's workload run measured 1,281 (run signoff-6) and the
+cycle model predicts about 1,321. Three lanes would miss the goal in the cycle
+model, because the two lexicon memories and the two set controllers cannot
+feed a third lane.

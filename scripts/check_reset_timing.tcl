@@ -2,11 +2,11 @@
 # check_reset_timing.tcl    Timed reset assertion at both corners
 # ==============================================================================
 
-# The reset synchronizers assert on a clock edge, so what a reset clears
-# must settle within the cycle wherever a memory, a clock gate, a port or
-# the other domain reads it. The timer leaves the clear arcs of flops
-# untimed by default, and sign-off with it, so this check turns them on and
-# times the paths from each synchronizer's last stage.
+# The resets assert on a clock edge, at the registered copy of each region,
+# so what a reset clears must settle within the cycle wherever a memory, a
+# clock gate, a port or the other domain reads it. The timer leaves the
+# clear arcs of flops untimed by default, and sign-off with it, so this
+# check turns them on and times the paths from each region's copy.
 source flow/settings.tcl
 
 foreach lef $lef_files {
@@ -44,11 +44,14 @@ if {[info exists ::env(CHECK_EXTRACT)] && $::env(CHECK_EXTRACT)} {
 # Paths from the synchronizers
 # ------------------------------------------------------------------------------
 
+# One registered copy a region drives the clears: seven in the core domain at
+# two lanes (spine, two lanes, two set controllers, LM unit, lattice) and one
+# in the AXI domain
 set starts {}
-foreach sync {u_core_reset_sync u_axi_reset_sync} {
-    set found [get_pins -quiet "${sync}.stage2*/CLK"]
-    if {![llength $found]} {
-        error "check_reset_timing: no last stage found in $sync"
+foreach {pattern count} {g_core_reset*u_copy.copy*/CLK 7 u_axi_reset_copy.copy*/CLK 1} {
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] != $count} {
+        error "check_reset_timing: [llength $found] reset copies match $pattern, expected $count"
     }
     lappend starts {*}$found
 }

@@ -6,8 +6,8 @@ BENCH_DIR       ?= build/tb
 BENCH_JOBS      ?= 4
 BENCH_PERIOD_NS ?= 8.333
 BENCH_DESIGN    ?= design.json
-BENCH_TOP       := vdec_tb
-BENCH_FILES     := tb/vdec_tb_monitor.sv tb/vdec_tb.sv
+BENCH_TOP       := vdec_tb_cover
+BENCH_FILES     := tb/vdec_tb_monitor.sv tb/vdec_tb.sv tb/vdec_tb_cover.sv
 BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_RTL        = $(shell python3 -c 'import json, os; d = "$(BENCH_DESIGN)"; \
                        print(" ".join(os.path.join(os.path.dirname(d), f) for f in json.load(open(d))["files"]))')
@@ -16,7 +16,7 @@ BENCH_RTL        = $(shell python3 -c 'import json, os; d = "$(BENCH_DESIGN)"; \
 # named by its plusargs without the plus signs, joined by commas.
 BENCH_RUN_LIST   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-.PHONY: bench bench-one
+.PHONY: bench bench-one bench-lanes-fault
 
 $(BENCH_BIN): $(BENCH_DESIGN) tb/kit_models.f $(BENCH_FILES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)
@@ -61,3 +61,14 @@ bench: $(BENCH_BIN)
 bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST='+test=name ...'"; exit 1; }
 	@$(call bench_run,$(TEST))
+
+# The lanes run must fail on the sets case, which decodes correctly but has
+# no LM update in the cycle of a lane update of the same key
+bench-lanes-fault: $(BENCH_BIN)
+	@log=$(BENCH_DIR)/lanes_fault.log; \
+	$(BENCH_BIN) +test=lanes +case=sets +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep -h "^COVER" $$log; \
+	grep -q "cover point key_lane_lm was not reached" $$log && grep -q "^BENCH FAIL" $$log \
+	    && ! grep -q "lattice entry" $$log \
+	    && echo "lanes run failed on the sets case as required" \
+	    || { echo "lanes run did not fail on its cover points (see $$log)"; exit 1; }

@@ -323,6 +323,53 @@ module vdec_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Cover points of concurrent requests
+    // ------------------------------------------------------------------------
+
+    // The counts come from signals inside the design, which the bench itself
+    // never reads, because the same bench runs on netlists. The cover wrapper
+    // (tb/vdec_tb_cover.sv), which make bench builds around this module,
+    // counts them and sets cover_counted and cover_lanes.
+    localparam int COVER_POINTS = 7;
+
+    bit     cover_counted = 1'b0;
+    int     cover_lanes = 0;
+    longint cover_count [COVER_POINTS];
+    string  cover_name [COVER_POINTS] = '{
+        "set_both_lanes", "key_both_lanes", "key_lane_lm", "lexicon_both_lanes",
+        "lane0_stalled", "lane1_stalled", "lane2_stalled"
+    };
+
+    initial
+        foreach (cover_count[i])
+            cover_count[i] = 0;
+
+    // Points between lanes need two lanes, and a stall point its own lane
+    function automatic bit cover_applies(input int point);
+        if (point == 2)
+            return 1'b1;
+        if (point < 4)
+            return lanes >= 2;
+        return lanes >= 2 && point - 4 < lanes;
+    endfunction
+
+    task automatic check_cover(input string what);
+        if (!cover_counted) begin
+            $display("COVER not counted: this build has no cover wrapper, so %s checks the outcome only", what);
+            return;
+        end
+        for (int point = 0; point < COVER_POINTS; point++) begin
+            if (!cover_applies(point))
+                $display("COVER %s n/a at LANES = %0d", cover_name[point], lanes);
+            else begin
+                $display("COVER %s %0d", cover_name[point], cover_count[point]);
+                if (cover_count[point] == 0)
+                    fail($sformatf("%s: cover point %s was not reached", what, cover_name[point]));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Random numbers
     // ------------------------------------------------------------------------
 
@@ -539,7 +586,7 @@ module vdec_tb;
     // Resets fall between clock edges, as an asynchronous reset may. They rise
     // a quarter period after an axi_aclk edge, so that the next edge is the
     // first of both domains with the reset released. Lattice entries taken at
-    // the two edges before the internal reset asserts still belong to the
+    // the three edges before the internal reset asserts still belong to the
     // cut utterance.
     task automatic core_reset_assert();
         @(posedge clk);
@@ -548,7 +595,7 @@ module vdec_tb;
         core_in_reset = 1'b1;
         core_reset_count++;
         core_fall_cycle = axi_cycle;
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         settle();
         lattice_restart();
     endtask
@@ -577,10 +624,15 @@ module vdec_tb;
         answered_reads = 0;
     endtask
 
+    // The master may raise a valid from the first edge after the rise on,
+    // which is when axi_up is set
+    longint axi_release_cycle = 0;
+
     task automatic axi_reset_release();
         @(posedge axi_aclk);
         settle();
         axi_aresetn = 1'b1;
+        axi_release_cycle = axi_cycle;
         @(posedge axi_aclk);
         axi_up = 1'b1;
     endtask
@@ -1037,6 +1089,8 @@ module vdec_tb;
             lanes = int'(id[3:0]);
             id_expected = id;
         end
+        if (cover_counted && cover_lanes != lanes)
+            fail($sformatf("ID gives LANES = %0d, the design has %0d lanes", lanes, cover_lanes));
     endtask
 
     task automatic check_core_idle(input string what);
@@ -1619,6 +1673,14 @@ module vdec_tb;
         final_checks();
     endtask
 
+    // Both lanes and the LM unit on the same set controllers, keys and
+    // lexicon memories. The lattice and status registers check the outcome,
+    // and every cover point must be reached.
+    task automatic run_lanes();
+        run_plain();
+        check_cover("lanes");
+    endtask
+
     task automatic run_noisy();
         require_final_token = 1'b1;
         run_plain();
@@ -2080,6 +2142,8 @@ module vdec_tb;
                 repeat (6) @(posedge axi_aclk);
                 axi_reset_release();
                 read_expect(ADDR_BEAM, BEAM_DEFAULT, OKAY, "first access after the AXI reset");
+                note($sformatf("reset_axi: the first access, valid from the first edge after the rise, was taken at edge %0d",
+                               last_read_address_cycle - axi_release_cycle + 1));
                 read_expect(ADDR_START_STATE, 32'h0, OKAY, "after the AXI reset");
                 read_expect(ADDR_LM_SEED, 32'h0, OKAY, "after the AXI reset");
                 read_expect(ADDR_ID, id_expected, OKAY, "after the AXI reset");
@@ -2334,6 +2398,8 @@ module vdec_tb;
                 run_plain();
             "noisy":
                 run_noisy();
+            "lanes":
+                run_lanes();
             "utterance":
                 run_end_count();
             "workload":

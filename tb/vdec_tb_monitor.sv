@@ -62,10 +62,13 @@ module vdec_tb_monitor (
     // Core clock side
     // ------------------------------------------------------------------------
 
-    // The internal reset follows the pin by two rising edges both ways. An
+    // The internal reset follows the pin by three rising edges both ways,
+    // two in the synchronizer and one in the region's registered copy. An
     // edge is live when the values sampled there come from logic out of
-    // reset: with the pin high from the third edge after the rise, with the
-    // pin low only at the first two edges after the fall.
+    // reset: with the pin high from the fourth edge after the rise, with the
+    // pin low only at the first three edges after the fall.
+    localparam int RESET_EDGES = 3;
+
     int          core_edges_high = 0;
     int          core_edges_low = 0;
     logic        lat_was_stalled = 1'b0;
@@ -78,7 +81,7 @@ module vdec_tb_monitor (
         score_beats = 0;
     end
 
-    assign core_live = rst_n ? core_edges_high >= 2 : core_edges_low < 2;
+    assign core_live = rst_n ? core_edges_high >= RESET_EDGES : core_edges_low < RESET_EDGES;
 
     always @(posedge clk) begin
         if (armed) begin
@@ -116,11 +119,11 @@ module vdec_tb_monitor (
 
         if (rst_n) begin
             core_edges_low <= 0;
-            if (core_edges_high < 2)
+            if (core_edges_high < RESET_EDGES)
                 core_edges_high <= core_edges_high + 1;
         end else begin
             core_edges_high <= 0;
-            if (core_edges_low < 2)
+            if (core_edges_low < RESET_EDGES)
                 core_edges_low <= core_edges_low + 1;
         end
 
@@ -156,7 +159,7 @@ module vdec_tb_monitor (
         read_responses = 0;
     end
 
-    assign axi_live = axi_aresetn ? axi_edges_high >= 2 : axi_edges_low < 2;
+    assign axi_live = axi_aresetn ? axi_edges_high >= RESET_EDGES : axi_edges_low < RESET_EDGES;
 
     // AXI4 wants valid and ready low for the whole time the pin is low,
     // from just after its fall and not only from the internal reset on
@@ -228,11 +231,11 @@ module vdec_tb_monitor (
 
         if (axi_aresetn) begin
             axi_edges_low <= 0;
-            if (axi_edges_high < 2)
+            if (axi_edges_high < RESET_EDGES)
                 axi_edges_high <= axi_edges_high + 1;
         end else begin
             axi_edges_high <= 0;
-            if (axi_edges_low < 2)
+            if (axi_edges_low < RESET_EDGES)
                 axi_edges_low <= axi_edges_low + 1;
         end
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# async_assert.py    RTL copy whose reset synchronizer asserts at once
+# async_assert.py    RTL copy whose region resets assert with the pin
 # ============================================================================
 
 import json
@@ -25,17 +25,19 @@ def main():
         shutil.copyfile(os.path.join(root, name), target)
         copied.append(target)
 
-    # The pin is ANDed into the synchronizer output, so that the internal
-    # reset falls with the pin and still rises on the second clock edge.
-    sync = [path for path in copied if os.path.basename(path) == "vdec_reset_sync.sv"]
-    if len(sync) != 1:
-        sys.exit("async_assert.py: vdec_reset_sync.sv is not in the file list")
-    text = open(sync[0]).read()
+    # The pin is ANDed into the output of the region copy, which every region
+    # of both domains takes its reset from, so that each region reset falls
+    # with the pin and still rises on the clock edge. A fault in the
+    # synchronizer would be masked by the copies.
+    copy = [path for path in copied if os.path.basename(path) == "vdec_reset_copy.sv"]
+    if len(copy) != 1:
+        sys.exit("async_assert.py: vdec_reset_copy.sv is not in the file list")
+    text = open(copy[0]).read()
     pattern = re.compile(r"^(\s*assign\s+reset_n\s*=\s*)(.+?);", re.MULTILINE)
     if len(pattern.findall(text)) != 1:
-        sys.exit("async_assert.py: no single 'assign reset_n' line in vdec_reset_sync.sv")
+        sys.exit("async_assert.py: no single 'assign reset_n' line in vdec_reset_copy.sv")
     text = pattern.sub(r"\1(\2) & reset_n_async;", text)
-    open(sync[0], "w").write(text)
+    open(copy[0], "w").write(text)
 
     print(" ".join(copied))
 

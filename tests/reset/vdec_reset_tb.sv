@@ -12,9 +12,13 @@ package vdec_reset_timing;
     localparam int LM_BACKOFF   = 2;
     localparam int LATTICE      = 3;
     localparam int SCORES       = 4;
-    localparam int REQUEST      = 5;
-    localparam int ANSWER       = 6;
-    localparam int GROUPS       = 7;
+    localparam int LANE_READ    = 5;
+    localparam int REQUEST      = 6;
+    localparam int ANSWER       = 7;
+    localparam int GROUPS       = 8;
+
+    // Rising edges from a reset pin change to the region resets
+    localparam int RESET_EDGES  = 3;
 
     realtime core_edge = -1.0;
     realtime axi_edge = -1.0;
@@ -24,6 +28,14 @@ package vdec_reset_timing;
     int      silent [GROUPS];
     event    final_check;
 
+    // Region reset copies
+    int      copies = 0;
+    int      copy_asserts = 0;
+    int      copy_releases = 0;
+    int      copies_wrong = 0;
+    int      copies_silent = 0;
+    int      edge_errors = 0;
+
     function automatic string group_name(input int group);
         case (group)
             TOKEN_BANK: return "256x64 token bank";
@@ -31,6 +43,7 @@ package vdec_reset_timing;
             LM_BACKOFF: return "256x32 back-off memory";
             LATTICE:    return "512x32 lattice buffer";
             SCORES:     return "2P 512x32 score memory";
+            LANE_READ:  return "score read address (lane)";
             REQUEST:    return "command request (axi_aclk)";
             default:    return "command answer (clk)";
         endcase
@@ -107,6 +120,11 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist vdec_reset_watch #(.GROUP(vdec_reset_timing
             B_BIST_ADDR, B_BIST_DIN, B_BIST_BM})
 );
 
+// The low read address bits come from the lane's own arc register alone
+bind RM_IHPSG13_2P_512x32_c2_bm_bist vdec_reset_watch #(.GROUP(vdec_reset_timing::LANE_READ)) u_lane_watch (
+    .pins (B_ADDR[7:0])
+);
+
 // Command channel between the AXI slave and the loader
 bind vdec_loader vdec_reset_watch #(.GROUP(vdec_reset_timing::REQUEST)) u_request_watch (
     .pins ({creq, creq_write, creq_addr, creq_wdata})
@@ -114,6 +132,66 @@ bind vdec_loader vdec_reset_watch #(.GROUP(vdec_reset_timing::REQUEST)) u_reques
 
 bind vdec_loader vdec_reset_watch #(.GROUP(vdec_reset_timing::ANSWER)) u_answer_watch (
     .pins ({cack, cack_err, cack_rdata})
+);
+
+// ----------------------------------------------------------------------------
+// Edge count of each region's reset copy
+// ----------------------------------------------------------------------------
+
+// Before each rising edge the copy's output must equal the pin as it stood
+// before the edge RESET_EDGES earlier
+module vdec_reset_edges (
+    input logic clk,
+    input logic pin,
+    input logic reset_n
+);
+
+    logic [vdec_reset_timing::RESET_EDGES-1:0] pin_before = 'x;
+    logic last = 1'bx;
+    int   asserts = 0;
+    int   releases = 0;
+    int   errors = 0;
+
+    initial vdec_reset_timing::copies++;
+
+    always @(posedge clk) begin
+        if (vdec_reset_timing::armed) begin
+            if (reset_n !== pin_before[vdec_reset_timing::RESET_EDGES-1]) begin
+                vdec_reset_timing::edge_errors++;
+                if (errors < 3)
+                    $display("EDGES %m: reset %b before the edge at %.3f ns, the pin was %b %0d edges earlier",
+                             reset_n, $realtime, pin_before[vdec_reset_timing::RESET_EDGES-1],
+                             vdec_reset_timing::RESET_EDGES);
+                errors++;
+            end
+            if (last === 1'b1 && reset_n === 1'b0) begin
+                asserts++;
+                vdec_reset_timing::copy_asserts++;
+            end
+            if (last === 1'b0 && reset_n === 1'b1) begin
+                releases++;
+                vdec_reset_timing::copy_releases++;
+            end
+        end
+        last = reset_n;
+        pin_before = {pin_before[vdec_reset_timing::RESET_EDGES-2:0], pin};
+    end
+
+    always @(vdec_reset_timing::final_check) begin
+        if (errors > 0)
+            vdec_reset_timing::copies_wrong++;
+        if (asserts == 0 || releases == 0) begin
+            vdec_reset_timing::copies_silent++;
+            $display("SILENT %m: %0d assertions and %0d releases seen", asserts, releases);
+        end
+    end
+
+endmodule
+
+bind vdec_reset_copy vdec_reset_edges u_reset_edges (
+    .clk     (clk),
+    .pin     (reset_n_async),
+    .reset_n (reset_n)
 );
 
 // ----------------------------------------------------------------------------
@@ -226,6 +304,58 @@ module vdec_reset_tb;
             #(HALF);
             clk = 1'b0;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core reset as the AXI slave sees it
+    // ------------------------------------------------------------------------
+
+    // Before an axi_aclk edge the slave's sampled core state equals rst_n as
+    // it stood before the clk edge seven edges earlier: two synchronizer
+    // stages and the spine's copy on clk, then two flops on axi_aclk.
+    localparam int AXI_VIEW_EDGES = 7;
+
+    // A change is counted by the axi_aclk edge after the pin change at which
+    // the slave's state took it: the third or the fourth, by the pin's phase
+    logic [AXI_VIEW_EDGES-1:0] rst_n_before = 'x;
+    logic   core_up_last = 1'bx;
+    longint axi_edges = 0;
+    longint fall_edges = 0;
+    longint rise_edges = 0;
+    int     axi_view_errors = 0;
+    int     axi_view_falls [5];
+    int     axi_view_rises [5];
+
+    initial
+        foreach (axi_view_falls[k]) begin
+            axi_view_falls[k] = 0;
+            axi_view_rises[k] = 0;
+        end
+
+    always @(negedge rst_n)
+        fall_edges = axi_edges;
+
+    always @(posedge rst_n)
+        rise_edges = axi_edges;
+
+    always @(posedge clk) begin
+        if (axi_edge == $realtime) begin
+            axi_edges++;
+            if (armed) begin
+                if (dut.u_axi.core_up_sync !== rst_n_before[AXI_VIEW_EDGES-1]) begin
+                    if (axi_view_errors < 3)
+                        $display("AXI VIEW %.3f ns: sampled core state %b before the edge, rst_n was %b %0d clk edges earlier",
+                                 $realtime, dut.u_axi.core_up_sync, rst_n_before[AXI_VIEW_EDGES-1], AXI_VIEW_EDGES);
+                    axi_view_errors++;
+                end
+                if (core_up_last === 1'b1 && dut.u_axi.core_up_sync === 1'b0)
+                    axi_view_falls[axi_edges - 1 - fall_edges > 4 ? 0 : axi_edges - 1 - fall_edges]++;
+                if (core_up_last === 1'b0 && dut.u_axi.core_up_sync === 1'b1)
+                    axi_view_rises[axi_edges - 1 - rise_edges > 4 ? 0 : axi_edges - 1 - rise_edges]++;
+            end
+            core_up_last = dut.u_axi.core_up_sync;
+        end
+        rst_n_before = {rst_n_before[AXI_VIEW_EDGES-2:0], rst_n};
     end
 
     // ------------------------------------------------------------------------
@@ -479,12 +609,42 @@ module vdec_reset_tb;
         end
         if (watchers[TOKEN_BANK] != 8 || watchers[LEXICON] != 3 || watchers[LM_BACKOFF] != 1 || watchers[LATTICE] != 1)
             fail("the macro count differs from 8 token banks, 3 512x64, 1 256x32 and 1 512x32");
+        if (watchers[SCORES] != dut.LANES || watchers[LANE_READ] != dut.LANES)
+            fail($sformatf("%0d score memories and %0d lane read ports watched at %0d lanes", watchers[SCORES],
+                           watchers[LANE_READ], dut.LANES));
         if (total_silent > 0)
             fail($sformatf("%0d watched groups saw no change", total_silent));
         if (core_resets < 40 || axi_resets < 12)
             fail($sformatf("only %0d core and %0d AXI resets were applied", core_resets, axi_resets));
         $display("%0d core resets, %0d AXI resets, %0d pin changes between clock edges", core_resets, axi_resets,
                  violations);
+
+        // Region copies: LANES + 5 on clk, one on axi_aclk
+        $display("COPIES %0d region resets, %0d with a wrong edge count, %0d assertions, %0d releases", copies,
+                 copies_wrong, copy_asserts, copy_releases);
+        if (copies != dut.LANES + 6)
+            fail($sformatf("%0d region reset copies found, %0d expected at %0d lanes", copies, dut.LANES + 6,
+                           dut.LANES));
+        if (copies_silent > 0)
+            fail($sformatf("%0d region reset copies saw no assertion or no release", copies_silent));
+        if (copy_asserts != (dut.LANES + 5) * core_resets + axi_resets
+                || copy_releases != (dut.LANES + 5) * core_resets + axi_resets)
+            fail($sformatf("%0d assertions and %0d releases at the copies, %0d each expected", copy_asserts,
+                           copy_releases, (dut.LANES + 5) * core_resets + axi_resets));
+        if (edge_errors > 0)
+            fail($sformatf("%0d edges with a region reset that is not the pin %0d edges earlier", edge_errors,
+                           RESET_EDGES));
+        $display("AXI VIEW core resets seen at the third and fourth axi_aclk edge %0d and %0d, other %0d",
+                 axi_view_falls[3], axi_view_falls[4], axi_view_falls.sum() - axi_view_falls[3] - axi_view_falls[4]);
+        $display("AXI VIEW releases seen at the third and fourth axi_aclk edge %0d and %0d, other %0d",
+                 axi_view_rises[3], axi_view_rises[4], axi_view_rises.sum() - axi_view_rises[3] - axi_view_rises[4]);
+        if (axi_view_falls[3] + axi_view_falls[4] != core_resets || axi_view_rises[3] + axi_view_rises[4] != core_resets)
+            fail("the AXI slave did not see every core reset and release at the third or fourth axi_aclk edge");
+        if (axi_view_falls[3] == 0 || axi_view_falls[4] == 0 || axi_view_rises[3] == 0 || axi_view_rises[4] == 0)
+            fail("the core resets did not fall and rise in both halves of an axi_aclk cycle");
+        if (axi_view_errors > 0)
+            fail("the AXI slave's view of the core reset is off its edge count");
+
         if (errors == 0 && violations == 0)
             $display("RESET TIMING PASS");
         else

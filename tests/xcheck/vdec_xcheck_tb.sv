@@ -28,8 +28,21 @@ module vdec_xcheck_tb;
     wire  [7:0]  scan_out;
     int          unknown = 0;
 
-    always #(CORE_PERIOD / 2) clk = ~clk;
-    always #(CORE_PERIOD) axi_aclk = ~axi_aclk;
+    // Both clocks rise together at every other clk edge, as at the pins
+    initial begin
+        forever begin
+            #(CORE_PERIOD / 2);
+            clk = 1'b1;
+            axi_aclk = 1'b1;
+            #(CORE_PERIOD / 2);
+            clk = 1'b0;
+            #(CORE_PERIOD / 2);
+            clk = 1'b1;
+            #(CORE_PERIOD / 2);
+            clk = 1'b0;
+            axi_aclk = 1'b0;
+        end
+    end
 
     vdec dut (
         .clk         (clk),
@@ -71,9 +84,10 @@ module vdec_xcheck_tb;
     wire [12:0] control = {score_ready, lat_valid, lat_last, axi_awready, axi_wready, axi_bvalid,
                            axi_bresp, axi_arready, axi_rvalid, axi_rresp, scan_out[0]};
 
-    // The synchronizers start unknown and assert the internal resets at their
-    // second clock edge, so the outputs must be known from the third AXI
-    // cycle of reset on, through the release and after it
+    // The synchronizers and region copies start unknown, and each region
+    // reset asserts at the third edge of its clock, so the outputs must be
+    // known from the third AXI edge of reset on, through the release and
+    // after it
     initial begin
         // both resets from power-up, released apart
         repeat (8) @(posedge axi_aclk);
