@@ -6,6 +6,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tests/reset/reset.mk
+include flow/handoff.mk
 
 SHELL      := /bin/bash
 BUILD      := build/flow
@@ -17,10 +18,12 @@ export FLOW_BUILD   := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci reset-check reset-check-fault eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
 
 all: place-check
 
@@ -136,6 +139,13 @@ clock-check-fault: $(BUILD)/5_place.def
 	! CHECK_DEF=$(BUILD)/5_place.def $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_clock.log 2>&1
 	grep "^FAIL clock clk: skew" $(BUILD)/fault_clock.log
 
+# The hold buffer count must fail on a copy of the final layout with delay
+# cells added under the repair's own name, as an ECO leaves them
+hold-check-fault: $(BUILD)/final/vdec.def
+	python3 tests/clock/add_hold_buffers.py $(PLATFORM_LEF) $(BUILD)/final/vdec.def $(BUILD)/fault_hold.def
+	! CHECK_DEF=$(BUILD)/fault_hold.def $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_hold.log 2>&1
+	grep -A1 "^FAIL hold buffers" $(BUILD)/fault_hold.log
+
 # ------------------------------------------------------------------------------
 # Global route with antenna and timing repair
 # ------------------------------------------------------------------------------
@@ -153,7 +163,7 @@ global-route: $(BUILD)/7_global_route.def
 # Detailed route
 # ------------------------------------------------------------------------------
 
-$(BUILD)/route.inputs: $(BUILD)/7_global_route.def flow/route.tcl $(FLOW_ROUTE) FORCE
+$(BUILD)/route.inputs: $(BUILD)/7_global_route.def flow/route.tcl flow/reroute.tcl $(FLOW_ROUTE) FORCE
 	$(stamp)
 
 $(BUILD)/8_route.def: $(BUILD)/route.inputs
@@ -163,17 +173,48 @@ $(BUILD)/8_route.def: $(BUILD)/route.inputs
 route: $(BUILD)/8_route.def
 
 # ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+
+# Parasitics at the sign-off corners from the open extractor, which the
+# repair on the routed wires and the final report read
+SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+$(BUILD)/route_extract.inputs: $(BUILD)/8_route.def flow/extract.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(BUILD)/8_route_slow_1p08V_125C.spef: $(BUILD)/route_extract.inputs
+	$(call run_logged,EXTRACT_DEF=$(BUILD)/8_route.def EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) flow/extract.tcl,$(BUILD)/8_route_extract.log)
+
+$(BUILD)/route_repair.inputs: $(BUILD)/8_route.def $(BUILD)/8_route_slow_1p08V_125C.spef flow/route_repair.tcl flow/reroute.tcl $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/8_1_route_repair.def: $(BUILD)/route_repair.inputs
+	$(call run_logged,$(PNR_RUN) flow/route_repair.tcl,$(BUILD)/8_1_route_repair.log)
+	@grep -h "^Route repair\|^Hold buffers\|^Router violations" $(BUILD)/8_1_route_repair.log
+
+route-repair: $(BUILD)/8_1_route_repair.def
+
+# ------------------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------------------
 
-$(BUILD)/finish.inputs: $(BUILD)/8_route.def flow/finish.tcl flow/stream_gds.py $(FLOW_ROUTE) FORCE
+$(BUILD)/finish.inputs: $(BUILD)/8_1_route_repair.def flow/finish.tcl flow/stream_gds.py $(FLOW_ROUTE) FORCE
 	$(stamp)
 
 $(BUILD)/final/vdec.def: $(BUILD)/finish.inputs
 	$(call run_logged,$(PNR_RUN) flow/finish.tcl,$(BUILD)/9_final.log)
-	@grep -h "^worst slack\|^tns" $(BUILD)/9_final.log
 
-$(BUILD)/final/vdec.gds: $(BUILD)/final/vdec.def
+$(BUILD)/final_extract.inputs: $(BUILD)/final/vdec.def flow/extract.tcl flow/final_report.tcl flow/reroute.tcl $(FLOW_ROUTE) FORCE
+	$(stamp)
+
+$(BUILD)/final/vdec_slow_1p08V_125C.spef: $(BUILD)/final_extract.inputs
+	$(call run_logged,EXTRACT_DEF=$(BUILD)/final/vdec.def EXTRACT_PREFIX=$(BUILD)/final/vdec $(OPENROAD) flow/extract.tcl,$(BUILD)/9_final_extract.log)
+	$(call run_logged,REPORT_DB=$(BUILD)/9_final.odb REPORT_SPEF=$(BUILD)/final/vdec REPORT_SDC= REPORT_DIR=$(BUILD) \
+	    $(PNR_RUN) flow/final_report.tcl,$(BUILD)/9_final_report.log)
+	@grep -h "^worst slack\|^tns" $(BUILD)/9_final_report.log
+
+$(BUILD)/final/vdec.gds: $(BUILD)/final/vdec.def $(BUILD)/final/vdec_slow_1p08V_125C.spef
 	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
 	    -rd def_file=$(BUILD)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(BUILD)/final/stream.log)
 	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/vdec.def IMAGE_FILE=$(BUILD)/9_final.png \
@@ -216,8 +257,10 @@ signoff: place-check final
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
+	$(MAKE) hold-check-fault || status=1; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco eco-check eco-equiv || status=1; \
+	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
@@ -227,16 +270,20 @@ signoff: place-check final
 # ------------------------------------------------------------------------------
 
 ECO := build/eco
-ECO_SCRIPTS := eco/b_step.tcl constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
+ECO_SCRIPTS := eco/b_step.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
 
-$(ECO)/eco.inputs: $(BUILD)/final/vdec.def $(ECO_SCRIPTS) FORCE
+$(ECO)/eco.inputs: $(BUILD)/final/vdec.def $(BUILD)/final/vdec_slow_1p08V_125C.spef $(ECO_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO)/final/vdec.def: $(ECO)/eco.inputs
 	@mkdir -p $(ECO)/final
-	$(call run_logged,ECO_START=$(BUILD)/9_final.odb ECO_SPEF=$(BUILD)/final/vdec.spef ECO_BUILD=$(ECO) \
+	$(call run_logged,ECO_START=$(BUILD)/9_final.odb ECO_SPEF=$(BUILD)/final/vdec ECO_BUILD=$(ECO) \
 	    $(PNR_RUN) eco/b_step.tcl,$(ECO)/eco.log)
 	@grep -h "^ECO:\|^worst slack" $(ECO)/eco.log
+	$(call run_logged,EXTRACT_DEF=$(ECO)/final/vdec.def EXTRACT_PREFIX=$(ECO)/final/vdec $(OPENROAD) flow/extract.tcl,$(ECO)/extract.log)
+	$(call run_logged,REPORT_DB=$(ECO)/eco.odb REPORT_SPEF=$(ECO)/final/vdec REPORT_SDC=constraints/vdec_b.sdc REPORT_DIR=$(ECO) \
+	    $(PNR_RUN) flow/final_report.tcl,$(ECO)/report.log)
+	@grep -h "^worst slack\|^tns" $(ECO)/report.log
 
 $(ECO)/final/vdec.gds: $(ECO)/final/vdec.def
 	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
@@ -265,23 +312,6 @@ eco-equiv-fault: $(ECO)/final/vdec.def
 	python3 tests/eco/invert_buffer.py $(ECO)/final/vdec.v $(ECO)/fault.v
 	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(BUILD)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
 	@tail -n 1 $(ECO)/equiv_fault.log
-
-# ------------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
-# ------------------------------------------------------------------------------
-
-HANDOFF := build/handoff
-
-handoff: final
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/vdec.gds $(BUILD)/final/vdec.v $(BUILD)/final/vdec.spef $(HANDOFF)/
-	grep -v "^set_driving_cell" constraints/vdec_func.sdc > $(HANDOFF)/vdec_func.sdc
-	grep -v "^set_driving_cell" constraints/vdec_shift.sdc > $(HANDOFF)/vdec_shift.sdc
-	@for corner in slow typ fast; do \
-	    HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
-	        > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check

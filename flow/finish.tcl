@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/8_route.odb
+set stage_input $::env(FLOW_BUILD)/8_1_route_repair.odb
 source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 
@@ -58,24 +58,3 @@ foreach macro $macro_masters {
     puts $cells $kit/sg13g2_sram/gds/${macro}.gds
 }
 close $cells
-
-# ------------------------------------------------------------------------------
-# Timing on extracted wires
-# ------------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $final_dir/vdec.spef
-read_spef -corner slow $final_dir/vdec.spef
-read_spef -corner fast $final_dir/vdec.spef
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-foreach corner {slow fast} {
-    report_checks -path_delay min_max -scene $corner -format end -group_path_count 1
-}
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/9_final_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/9_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/9_final_electrical.rpt

@@ -109,20 +109,41 @@ if {$west_x < $core_x0 + $west_width + $min_spine} {
     error "the spine is under $min_spine um: core too narrow"
 }
 
-# Three channels of equal height: two in the token block, one in the model block
-set channel [expr {($core_y1 - $core_y0 - 4 * $token_height - 2 * $model_height - 2 * $macro_gap) / 3}]
-puts [format "Floorplan: macro channels %.1f um" $channel]
-if {$channel < $min_channel} {
-    error [format "macro channels of %.1f um are below %.1f um: core too low" $channel $min_channel]
+# The three channels share the height left by the memories in proportion to
+# the nets that end in them, none below the minimum
+set free_height [expr {$core_y1 - $core_y0 - 4 * $token_height - 2 * $model_height - 2 * $macro_gap}]
+set open_names {south north model}
+set open_height $free_height
+set channel [dict create]
+while {[llength $open_names]} {
+    set wires [tcl::mathop::+ {*}[lmap name $open_names { dict get $channel_wires $name }]]
+    set floored {}
+    foreach name $open_names {
+        if {$open_height * [dict get $channel_wires $name] / $wires < $min_channel} { lappend floored $name }
+    }
+    if {![llength $floored]} {
+        foreach name $open_names {
+            dict set channel $name [expr {$open_height * [dict get $channel_wires $name] / $wires}]
+        }
+        break
+    }
+    foreach name $floored {
+        dict set channel $name $min_channel
+        set open_height [expr {$open_height - $min_channel}]
+    }
+    set open_names [lmap name $open_names { expr {$name in $floored ? [continue] : $name} }]
+}
+foreach name {south north model} {
+    puts [format "Floorplan: %s channel %.1f um" $name [dict get $channel $name]]
 }
 
 # Token rows from the south: MX, R0, MX, R0. Set 0 (banks 0 and 1, its two
 # ways) owns the south channel and set 1 the north one, each way's current
 # and next macros facing each other across it.
 set row_y [list $core_y0]
-lappend row_y [expr {[lindex $row_y 0] + $token_height + $channel}]
+lappend row_y [expr {[lindex $row_y 0] + $token_height + [dict get $channel south]}]
 lappend row_y [expr {[lindex $row_y 1] + $token_height + $macro_gap}]
-lappend row_y [expr {[lindex $row_y 2] + $token_height + $channel}]
+lappend row_y [expr {[lindex $row_y 2] + $token_height + [dict get $channel north]}]
 foreach token_set {0 0 1 1} way {0 1 0 1} column_x [list $west_x $east_x $west_x $east_x] {
     set lower [find_macro $token_master g_set\[$token_set\]/u_set_ctrl/u_sram_${way}_0/u_macro]
     set upper [find_macro $token_master g_set\[$token_set\]/u_set_ctrl/u_sram_${way}_1/u_macro]
@@ -133,7 +154,7 @@ foreach token_set {0 0 1 1} way {0 1 0 1} column_x [list $west_x $east_x $west_x
 # Model block: LM memories under the north edge facing south, lexicon
 # memories facing north across the model channel
 set lm_y  [expr {$core_y1 - $model_height}]
-set lex_y [expr {$lm_y - $channel - $model_height}]
+set lex_y [expr {$lm_y - [dict get $channel model] - $model_height}]
 put_macro [find_macro $model_master u_lex_store/u_sram_0/u_macro] $west_x $lex_y MX
 put_macro [find_macro $model_master u_lex_store/u_sram_1/u_macro] $east_x $lex_y MX
 put_macro [find_macro $model_master u_lm_unit/u_sram_arc/u_macro] $west_x $lm_y R0

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 set stage_input $::env(FLOW_BUILD)/7_global_route.odb
 source flow/load_corners.tcl
+source flow/reroute.tcl
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
@@ -27,14 +28,5 @@ global_connect
 write_db  $build_dir/8_route.odb
 write_def $build_dir/8_route.def
 
-# The router's checker runs once more on the written wires, and its report
-# is counted
-file delete $build_dir/8_route_check.rpt
-detailed_route -check_only -output_drc $build_dir/8_route_check.rpt
-set report [open $build_dir/8_route_check.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "Router violations: $violations"
-if {$violations > 0} {
-    error "$violations routing violations left"
-}
+# The router's checker runs once more on the written wires
+check_routes $build_dir 8_route

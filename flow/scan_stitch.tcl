@@ -196,36 +196,65 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_report
 
 # ------------------------------------------------------------------------------
-# Scan enable tree
+# Scan enable and test mode trees
 # ------------------------------------------------------------------------------
+
+# A tree of buffers by location under a net: each leaf drives a cluster of
+# at most fanout nearby pins, and levels are added until the net itself
+# drives no more than top pins
+proc location_tree {net prefix fanout top} {
+    global block
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [concat $iterm [location $iterm]] : [continue]} }]
+    set level 0
+    while {[llength $loads] > $top} {
+        set next {}
+        set group 0
+        foreach members [cluster $loads $fanout] {
+            set xs [lmap member $members { lindex $member 1 }]
+            set ys [lmap member $members { lindex $member 2 }]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set name ${prefix}_${level}_$group
+            set output [add_buffer $name $net $x $y]
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lappend next [list [[$block findInst $name] findITerm A] $x $y]
+            incr group
+        }
+        puts "Scan: [$net getName] level $level, [llength $next] buffers"
+        set loads $next
+        incr level
+    }
+}
 
 # Every scan enable pin hangs on a tree of buffers whose leaves each drive
 # a cluster of nearby pins
 set scan_enable [$block findNet scan_en]
 unset_dont_touch [get_nets scan_en]
-set loads [lmap iterm [$scan_enable getITerms] { concat $iterm [location $iterm] }]
-set level 0
-while {[llength $loads] > $scan_enable_fanout} {
-    set next {}
-    set group 0
-    foreach members [cluster $loads $scan_enable_fanout] {
-        set xs [lmap member $members { lindex $member 1 }]
-        set ys [lmap member $members { lindex $member 2 }]
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set name scan_enable_buffer_${level}_$group
-        set output [add_buffer $name $scan_enable $x $y]
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $output
+location_tree $scan_enable scan_enable_buffer $scan_enable_fanout $scan_enable_fanout
+
+# test_mode selects the reset bypass at each synchronizer and region copy,
+# across the die. Both modes hold it constant, so timing repair passes its
+# nets by, and each net of its buffer and inverter cone gets a tree of its
+# own down to a single root.
+set test_nets [list [$block findNet test_mode]]
+for {set index 0} {$index < [llength $test_nets]} {incr index} {
+    foreach iterm [[lindex $test_nets $index] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend test_nets [$output getNet] }
         }
-        lappend next [list [[$block findInst $name] findITerm A] $x $y]
-        incr group
     }
-    puts "Scan: scan enable level $level, [llength $next] buffers"
-    set loads $next
-    incr level
+}
+set tree 0
+foreach net $test_nets {
+    location_tree $net test_mode_buffer_$tree 2 1
+    incr tree
 }
 
 # Scan output gates on the enable port itself

@@ -43,9 +43,15 @@ set macro_gap        10.0
 set min_channel      120.0
 set min_spine        300.0
 
-# Each set controller reads both of its ways at once, so the east way's read
-# data crosses the gap between the macro columns to reach its channel. A gap
-# of 100 um left 154 tracks over capacity there at global route, 130 um 3.
+# Signal nets that end in each channel, from the spine or another channel,
+# counted by scripts/channel_wires.py on the equal channels of run signoff-6.
+# The channels share the free height in this proportion.
+set channel_wires    {south 319 north 864 model 711}
+
+# The gap between the macro columns carries the nets between the channels
+# north and south, up to 306 in run signoff-6, on the vertical layers: 130 um
+# give 393 tracks. A gap of 100 um left 154 tracks over capacity at global
+# route (run signoff-4), and 160 um, which narrows the spine, did no better.
 set column_gap       130.0
 
 # Extents of the first floorplan on a 2,900 by 1,450 um core, scaled to the
@@ -99,7 +105,10 @@ set scan_enable_fanout 8
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density    0.65
+# Cells fill a quarter of the area left by the macros. The placer packed
+# the channels' west ends to 65% at a target of 0.65, where the wires from
+# the spine also turn into the channels.
+set place_density    0.50
 set max_transition   0.8
 set slew_margin      0
 set cap_margin       0
@@ -107,6 +116,10 @@ set cap_margin       0
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal only, and sign-off times its slow
+# and fast corners with every capacitance 12% above and below them
+set extraction_corners {slow_1p08V_125C 1.12 typ_1p20V_25C 1.00 fast_1p32V_m40C 0.88}
 
 # Fast corner views, for hold
 set fast_corner       fast_1p32V_m40C
@@ -137,6 +150,11 @@ set max_skew             0.6
 # Slew is repaired with a fifth of the limit in hand from the tree on,
 # because detailed routing lengthens some nets past their global routes
 set route_slew_margin    20
+
+# On extracted wires after routing, slew is repaired to the target with a
+# small margin and hold to a small margin, since each change is routed again
+set final_slew_margin    5
+set final_hold_margin    0.02
 
 # Hold repair keeps 0.1 ns in hand for the memory inputs, whose hold checks
 # are the largest of the block

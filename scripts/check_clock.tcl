@@ -133,8 +133,10 @@ verdict "clock means" $faults
 # Hold buffer area
 # ------------------------------------------------------------------------------
 
-# The flow names every buffer of its hold repair hold_buffer_*. Fill cells
-# are no cells of the logic.
+# The flow renames the buffers of each hold repair hold_buffer_*, and the
+# repair keeps its own name hold<N> for those that setup repair adds or that
+# a stage leaves unnamed, the B-step ECO's among them. Fill cells are no
+# cells of the logic.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
@@ -144,7 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold_buffer_* [$inst getName]]} {
+    if {[regexp {^hold(_buffer_\S+|\d+)$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
