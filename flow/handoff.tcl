@@ -1,31 +1,58 @@
 # ==============================================================================
-# handoff.tcl    Abstract and timing views of the final block
+# handoff.tcl    Corners and libraries of the hand-off views
 # ==============================================================================
 
-# One corner a session, as HANDOFF_CORNER says (slow, typ or fast): with
-# several corners loaded, every timing view takes the slow clock-to-output
 source flow/settings.tcl
 set_thread_count $threads
 
-set handoff_dir $::env(HANDOFF_DIR)
-set view        $::env(HANDOFF_CORNER)
-set std_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view]
-set ram_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $view]
+set handoff_dir  $::env(HANDOFF_DIR)
+set handoff_logs $::env(HANDOFF_LOGS)
 
-read_liberty $platform/lib/sg13g2_stdcell_${std_corner}.lib
-foreach macro $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_${ram_corner}.lib
+# Sign-off corners: standard-cell view, memory view and the factor on every
+# capacitance of the nominal extraction. The kit's extraction rules are
+# nominal only, and sign-off times its slow and fast corners with all
+# capacitance 12% above and below them.
+set handoff_corners {
+    slow_1p08V_125C  slow_1p08V_125C  1.12
+    typ_1p20V_25C    typ_1p20V_25C    1.00
+    fast_1p32V_m40C  fast_1p32V_m55C  0.88
 }
-read_db $build_dir/9_final.odb
 
-# The hand-off SDC has no driving cells, which the timing model would count
-# into every arc
-set ::clock_tree_built 1
-read_sdc $handoff_dir/vdec_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $build_dir/final/vdec.spef
+proc read_corner_libraries {corner {scene ""}} {
+    global platform kit macro_masters handoff_corners
+    set memory_corner [lindex $handoff_corners [expr {[lsearch -exact $handoff_corners $corner] + 1}]]
+    set files [list $platform/lib/sg13g2_stdcell_${corner}.lib]
+    foreach macro $macro_masters {
+        lappend files $kit/sg13g2_sram/lib/${macro}_${memory_corner}.lib
+    }
+    foreach file $files {
+        if {$scene eq ""} {
+            read_liberty $file
+        } else {
+            read_liberty -corner $scene $file
+        }
+    }
+}
 
-write_timing_model -library_name vdec_${view} $handoff_dir/vdec_${view}.lib
-if {$view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/vdec.lef
+# Every corner in one session, each with its own parasitics
+proc read_all_libraries {} {
+    global handoff_corners
+    set corners [lmap {corner memory scale} $handoff_corners { set corner }]
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_corner_libraries $corner $corner
+    }
+}
+
+proc read_all_parasitics {} {
+    global handoff_corners handoff_dir
+    foreach {corner memory scale} $handoff_corners {
+        read_spef -corner $corner $handoff_dir/vdec_${corner}.spef
+    }
+}
+
+# The timer writes the library of the first corner into every driving cell,
+# which a session of another corner lacks, so the name is taken out
+proc drop_driving_libraries {text} {
+    regsub -all -line {^set_driving_cell -library \S+ } $text "set_driving_cell "
 }
