@@ -13,7 +13,9 @@ The table below lists every run that decided something, oldest first. WNS and
 TNS are setup figures of the ``func`` mode at the slow corner with 5% OCV and
 0.25 ns uncertainty; at placement they rest on placement parasitics. Hold,
 overflow and DRC columns read "not run" until a stage reaches them. Cells are
-standard cells as placed, without the macros.
+standard cells as placed, without the macros. A commit marked "+ tree" is
+the base of a run on uncommitted files, which its record describes and the
+next commits land.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,23 @@ standard cells as placed, without the macros.
      - not read
      - 0
      - 33,050
+   * - signoff-6
+     - af5d797 + tree
+     - GDS, whole sign-off (FAIL: record)
+     - 2
+     - +0.673
+     - 0.00
+     - +0.045 (fast)
+     - 3 tracks
+     - 0
+     - 37,414
+   * - signoff-7
+     - af5d797 + tree
+     - GDS, whole sign-off (FAIL: record; own slew), B step slack and electrical (FAIL)
+     - 2
+     - +0.126
+     - 0.00
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 37,465
