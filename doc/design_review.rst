@@ -18,7 +18,12 @@ fixes was reviewed again in the same way and gave findings 18 to 22: a set
 hash that sent every key of a small model to one set controller, an END
 written in the cycle of a frame start, an access cut by a core reset, AXI
 handshake outputs that were not low during the reset pin, and a wrong bound on
-backpointer age. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
+backpointer age. The plan changed again for two lanes, the region reset copies
+and the floorplan sized by its nets, and a third review of the changed
+specification and interface gave findings 23 to 29: an SLVERR rule that the
+extra reset stage broke, two gaps in the AXI reset text, two imprecise
+two-lane outcomes, a reset region wider than stated and figures of the
+floorplan derivation. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -91,7 +96,7 @@ flow run that covers it. Runs are described in the testbench
      - A noisy frame, in which every arc of every active token adds more than BEAM to a cost normalized to the previous best, fails the beam test everywhere and loses the utterance.
      - high
      - Each frame's threshold is the cost of the best ordinary arc of the previous frame's best token plus BEAM, found by a probe through lane 0 before the scan. Both beam tests use it.
-     - bench ``noisy`` (arcs of the noisy frame 1,200 or more above BEAM 1,000), with the traceback compared with the model's exact store
+     - bench ``lanes,then=noisy``, its second part (arcs of the noisy frame 1,200 or more above BEAM 1,000), with the traceback compared with the model's exact store
    * - 13
      - Resets asserted asynchronously change SRAM address and enable registers (address hold 0.9 ns) and loader command registers between clock edges, which corrupts a macro or a command. Timing analysis checks only the release.
      - high
@@ -142,3 +147,38 @@ flow run that covers it. Runs are described in the testbench
      - low
      - The bound is 32,767 records plus the records of two frames, about 4,100, still far below 65,535.
      - specification, section 3.6
+   * - 23
+     - A model write in flight when ``rst_n`` falls in the second ``clk`` cycle of an ``axi_aclk`` cycle commits in the loader at the second core edge, while the slave answers SLVERR at the fifth AXI edge, over four AXI cycles after the fall; the interface said such a late answer has no effect. With the region copy this holds without metastability.
+     - medium
+     - The interface ties the outcome to the edge of acceptance: an access accepted at the third AXI edge after the fall or later gets SLVERR and has no effect; one accepted earlier and still in flight may take effect whatever its response, and its SLVERR can appear up to the fifth edge.
+     - interface, sections 2.2 and 4; bench ``reset_core`` accepts either outcome for an access in flight. No directed run places the commit at the second core edge (listed as open).
+   * - 24
+     - If the slave's own logic read the five handshake flops that the ``axi_aresetn`` pin clears, a pin falling just before an edge could change its state one edge before its own registers clear, and a write could commit to a mixed address.
+     - medium
+     - Already so in the RTL and now stated in the specification (section 6.2): the five pin-cleared flops drive only the ports, and the slave's logic reads copies with the same inputs, which the AXI copy clears.
+     - specification, section 6.2; sign-off's crossing check (the pin reaches only these five flops, which drive only ports); bench ``reset_axi``
+   * - 25
+     - A lane update and an LM walk of word 0 for the same key at equal cost: the total order keeps the lower backpointer, not the lane's update as the interface said.
+     - low
+     - The row says that the update lower in the total order stays: the lane's unless the walk's word is also 0.
+     - interface, section 4; the model decides by the total order (model tests over arrival orders)
+   * - 26
+     - Two updates from both lanes that each insert a new key: the second reads one cycle after the first and the third two cycles later, so a set controller serves one such update every two cycles, not one a cycle.
+     - low
+     - The interface says at most one update a cycle, and an update that changes its set holds the controller a second cycle.
+     - interface, section 4; cycle model (set busy cycles)
+   * - 27
+     - The spine's reset copy also clears the loader and the score input, which sit in the west zone, so its clear net is not local to its registers as the specification said.
+     - low
+     - The specification names the region spine and west zone and gives its measured recovery and removal slack; no RTL change, since the paths have +4.4 ns and +0.44 ns.
+     - run signoff-7 (sign-off timing); specification, section 6.2
+   * - 28
+     - An AXI reset or a BEAM write right after START could change BEAM before a sampling that the interface listed after the 256-cycle clear.
+     - low
+     - The RTL samples BEAM, START_STATE and LM_SEED in the cycle in which the core takes START; the interface now says so.
+     - interface, section 3.3; read in the RTL (frame control loads the three values when it takes START). No directed run writes BEAM or resets the AXI side right after START (listed as open).
+   * - 29
+     - Figures of the floorplan derivation: channel height 562.5 um on a core of 1,440.2 um instead of 562.38 um on the row grid, 306 instead of 308 nets across the north rows, and an access-time margin of under 1 ns stated for every memory where only the score memory has 0.84 ns.
+     - low
+     - Figures corrected in sections 4.2 and 9.3.
+     - specification, sections 4.2 and 9.3; the flow derives the heights itself (``flow/macros.tcl``)

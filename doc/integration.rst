@@ -1,86 +1,471 @@
 .. ============================================================================
-.. integration.rst    Notes for chip integration of vdec
+.. integration.rst    Chip integration datasheet of vdec
 .. ============================================================================
 
-=========================
-vdec integration notes
-=========================
+===========================
+vdec chip integration notes
+===========================
 
 1 Block
 =======
 
-``vdec`` is a hard block of one flat level. Its die is 2,744.6 um by
-1,383.5 um, long side east-west, with 14 SRAM macros at one lane (run
-signoff-4). Two layouts are delivered: the A step and the B step, which is a
-timing ECO of the A-step layout for the industrial grade (run eco-1). The ports,
+``vdec`` is the Viterbi search decoder of the chip, delivered as a hard block
+of one flat level in IHP SG13G2. It contains two expansion lanes and 15 SRAM
+macros. The core runs on ``clk`` at 120 MHz and the AXI4-Lite slave on
+``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline,
+pins and abstract. The A step is the layout that the flow builds, and the
+B step is a timing ECO of that layout for the industrial grade (section 10). The ports,
 registers and record formats are given in the interface document (Bonny-VDEC
-block interface). This note gives what the chip level must provide.
+block interface), and the decoding rules and the floorplan in the
+specification (Bonny-VDEC decoder specification).
 
-2 Pins and neighbours
-=====================
+The outline is sized from the netlist at 52% utilization with the long side
+east-west, as section 9.2 of the specification derives it. The table below
+gives the size of the A-step layout.
 
-The pins are placed by interface edge, as the table below gives. No pin lies
-on an edge span that a macro touches.
+========================== ======================== ==========
+Figure                     Value                    Run
+========================== ======================== ==========
+die, east-west             2,898.24 um              signoff-7
+die, north-south           1,462.86 um              signoff-7
+die area                   4.240 mm2                signoff-7
+core                       2,878.08 x 1,440.18 um   signoff-7
+SRAM macros                15, 1.626 mm2            signoff-7
+standard cells as placed   37,465, 0.636 mm2        signoff-7
+utilization as routed      54.6%                    signoff-7
+========================== ======================== ==========
 
-================================== ================================================
-Interface                          Edge
-================================== ================================================
-``clk``, ``axi_aclk``, resets      southwest corner, beside the pad ring's divider
-score stream (``score_*``)         west edge, level with the score channel
-lattice and AXI4-Lite              north edge, over the west zone and the spine
-test (``scan_*``, ``test_mode``)   south edge, east of the clock pins
-================================== ================================================
+2 Position in the chip
+======================
 
-Signals are routed on Metal1 to Metal5. The supply pins of the block are its
-TopMetal2 straps (VDD and VSS); TopMetal1 and TopMetal2 carry the block grid
-and the chip grid must join it on TopMetal2 or above.
+The block sits between the acoustic-model engine, which adjoins its west
+edge, and the host interconnect to the north. The clock pins are placed at
+the southwest corner, next to the pad ring's clock divider. The table below
+gives the neighbour and the interfaces of each edge. The east edge has no
+pins, and no pin lies on an edge span that a memory touches.
 
-3 Clocks and resets
-===================
+================== ============================== ==================================
+Edge               Neighbour                      Pins
+================== ============================== ==================================
+south, west end    pad ring's clock divider       ``clk``, ``axi_aclk``, ``rst_n``,
+                                                  ``axi_aresetn``
+west               acoustic-model engine          score stream (``score_*``)
+north              host interconnect, and the     lattice stream (``lat_*``),
+                   host's lattice buffer across   AXI4-Lite (``axi_*``)
+                   the die
+south              chip test access               ``scan_in``, ``scan_out``,
+                                                  ``scan_en``, ``test_mode``
+east               none                           none
+================== ============================== ==================================
 
-``axi_aclk`` must be divided from ``clk`` outside the block, so that its rising
-edges meet every other rising edge of ``clk`` at the pins. Paths between the
-two domains are timed as synchronous, with ``axi_aclk`` constrained at exactly
-two core periods (16.666 ns). A chip that cannot keep that phase must not use
-this block unchanged: the command channel is a handshake, but the
-configuration registers are read by the core without a synchronizer.
+3 Pins
+======
 
-Each reset must be held low for at least four cycles of its own clock, with
-that clock running, at power-on too. Both are synchronized inside the block for
-assertion and release, so the internal reset asserts two edges after the pin
-falls. The AXI handshake outputs are the exception: they go low as soon as
-``axi_aresetn`` falls, as AXI4 requires. The score input keeps a complete
-frame sent right after a core reset, so the acoustic engine needs no extra beat
-after a reset.
+3.1 Placement
+-------------
 
-4 Timing budgets at the ports
-=============================
+Every output comes straight from a register, and every input lands in a
+register near its pin. The signal pins are 0.20 by 0.72 um on the die edge,
+on Metal2 on the north and south edges and on Metal3 on the west edge. The
+table below groups the 238 signal pins by interface, with their positions
+along the edge measured from the southwest die corner.
 
-The port budgets are those of the specification and count from the mean clock
-arrival at the block's registers: score stream 3.3 ns in and out, lattice
-stream 4.2 ns in and 4.5 ns out, AXI4-Lite 7.5 ns in and out, test ports
-3.3 ns in functional mode and 20 ns in scan shift. The chip's clock tree must
-deliver ``clk`` and ``axi_aclk`` to the pins with the latency that these
-budgets assume.
+========================================== ===== ====== ==== ======================= ==========
+Interface                                  Edge  Layer  Pins Position (um)           Run
+========================================== ===== ====== ==== ======================= ==========
+clocks and resets                          south Metal2 4    x 40.32 to 69.12        signoff-7
+score stream                               west  Metal3 67   y 658.98 to 774.90      signoff-7
+lattice stream                             north Metal2 35   x 341.28 to 417.12      signoff-7
+AXI4-Lite                                  north Metal2 110  x 1,044.00 to 1,148.64  signoff-7
+``axi_awaddr[1:0]``, ``axi_araddr[1:0]``   north Metal2 4    x 11.04 to 13.92        signoff-7
+``scan_in[6:0]``                           south Metal2 7    x 99.36 to 105.12       signoff-7
+other test pins                            south Metal2 11   x 702.24 to 724.32      signoff-7
+========================================== ===== ====== ==== ======================= ==========
 
-5 Power
+The clock and reset pins lie 9.6 um apart in the order ``clk``, ``axi_aclk``,
+``rst_n``, ``axi_aresetn``. The other test pins are ``scan_in[7]``, the eight
+``scan_out`` pins, ``scan_en`` and ``test_mode``. The low two bits of each AXI
+address are ignored by the block, so their pins have no wire inside it and
+sit at the west end of the north edge. The supply pins are given in
+section 6.1.
+
+3.2 Budgets
+-----------
+
+Every port delay counts from the mean clock arrival at the block's
+registers, not from the clock pin. Section 4.2 gives that arrival at each
+corner. The table below gives the maximum delays of the constraints, in ns,
+outside the block. The minimum delays are 0 for every timed port in both
+modes.
+
+=================================== ============ ========= ========= ===========
+Ports                               Clock        Input     Output    Scan shift,
+                                                 (func)    (func)    in and out
+=================================== ============ ========= ========= ===========
+score stream                        ``clk``      3.3       3.3       20.0
+lattice stream                      ``clk``      4.2       4.5       20.0
+AXI4-Lite                           ``axi_aclk`` 7.5       7.5       20.0
+``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``      3.3       3.3       20.0
+``scan_in[7]``, ``scan_out[7]``     ``axi_aclk`` 3.3       3.3       20.0
+``scan_en``                         both         3.3       .         20.0
+=================================== ============ ========= ========= ===========
+
+The reset pins have no input delay, because they are asynchronous. A maximum
+delay of 8.0 ns (20.0 ns in scan shift) bounds the wire from each reset pin
+to the flops that it reaches, and there is no hold check on them.
+``test_mode`` is held at 0 in functional mode and at 1 in scan shift, so it
+has no budget.
+
+The constraints assume the surroundings given in the table below in both
+modes. A chip that drives an input more weakly or loads an output more
+heavily must time that port with the hand-off models (section 11).
+
+============================ ==================================================
+Item                         Value
+============================ ==================================================
+driver of every input        ``sg13g2_buf_4``, pin X
+load on every output         20 fF
+load on every input          20 fF
+maximum transition           1.2 ns (A step), 0.8 ns (B step)
+uncertainty                  setup 0.25 ns, hold 0.04 ns (A step) and
+                             0.06 ns (B step)
+on-chip variation            5% early and late, on cells and nets
+============================ ==================================================
+
+4 Clocks
+========
+
+4.1 Clock pins and phase
+------------------------
+
+The two clocks and their periods are listed in the table below.
+
+============ ==================== ========== =================================
+Clock        Functional           Scan shift Flops
+============ ==================== ========== =================================
+``clk``      8.333 ns (120 MHz)   50 ns      core, scan chains 0 to 6
+``axi_aclk`` 16.666 ns (60 MHz)   50 ns      AXI slave, scan chain 7
+============ ==================== ========== =================================
+
+``axi_aclk`` is divided by two from ``clk`` in the pad ring, outside the
+block. Its rising edges must coincide at the pins with every other rising
+edge of ``clk``. Both clocks are defined on their pins with the same origin,
+and the paths between the two domains are timed as synchronous, with no
+synchronizer between them. The command channel between the domains is a
+four-phase handshake, but the core reads the AXI-side configuration
+registers directly, so a chip that cannot keep this phase cannot use the
+block unchanged. In scan shift the tester drives both pins at 50 ns on the
+same edge.
+
+An offset between the two clock pins adds to the paths between the domains.
+The table below gives their worst slack in ns, which bounds the offset that
+the chip may leave. It is timed in OpenROAD's timer on the A-step hand-off
+views (section 11), with the functional constraints and all three corners
+loaded, by ``make handoff-timing``; the figures are those of run signoff-6.
+
+========================== ======= ========= ========= ==============================
+Paths                      Check   Slow      Fast      Reduced when ``axi_aclk`` is
+========================== ======= ========= ========= ==============================
+``clk`` to ``axi_aclk``    setup   4.783     6.806     early
+``clk`` to ``axi_aclk``    hold    0.572     0.166     late
+``axi_aclk`` to ``clk``    setup   2.128     5.854     late
+``axi_aclk`` to ``clk``    hold    0.609     0.262     early
+========================== ======= ========= ========= ==============================
+
+An ``axi_aclk`` pin that is up to 0.16 ns late or 0.26 ns early on ``clk``
+therefore keeps every check between the domains met at both corners. The
+B step's higher hold uncertainty alone takes 0.02 ns from both figures.
+
+4.2 Clock trees
+---------------
+
+Each clock has its own tree from its pin at the southwest corner. The AXI
+tree is padded at its root to the mean latency of the core tree. The table
+below gives the figures of the project's clock check on the A-step layout,
+in ns. The check times the slow corner on nominal extracted parasitics,
+without the variation margins, over every register and memory clock pin. The
+same check gave the same figures on the B-step layout, whose clock tree is
+frozen.
+
+======================== ============ ============ ========= ==========
+Figure                   ``clk``      ``axi_aclk`` Target    Run
+======================== ============ ============ ========= ==========
+clock pins               5,399        161          .         signoff-7
+insertion delay, latest  2.381        2.326        3.0       signoff-7
+mean arrival             2.298        2.320        .         signoff-7
+earliest arrival         2.210        2.300        .         signoff-7
+skew                     0.172        0.025        0.6       signoff-7
+======================== ============ ============ ========= ==========
+
+Sign-off places each port delay at a register whose clock arrives near the
+mean of its domain. The table below gives that mean arrival at each corner in
+the functional mode, in ns, with the largest distance of a port register
+(176 on ``clk``, 109 on ``axi_aclk``) from it. The chip's timing of the port
+paths must count this latency from the block's clock pins.
+
+=========== ============ ============ ============ ============ ==========
+Corner      ``clk``      ``axi_aclk`` ``clk`` port ``axi_aclk`` Run
+            mean         mean         registers    port
+                                                   registers
+=========== ============ ============ ============ ============ ==========
+slow        2.377        2.365        0.065        0.009        signoff-7
+typical     1.496        1.488        0.045        0.007        signoff-7
+fast        1.001        1.013        0.030        0.004        signoff-7
+=========== ============ ============ ============ ============ ==========
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset pin, ``rst_n`` for the core
+and ``axi_aresetn`` for the AXI slave, and either can be asserted while the
+other domain runs. Inside the block each pin passes through a two-stage
+synchronizer in its own domain, for assertion and release alike, and then
+through one registered copy for each region of the block. There are seven
+regions in the core and one in the AXI slave. The internal reset therefore
+asserts at the third rising edge of its clock after the pin falls and
+releases at the third rising edge after the pin rises, in every region of
+the domain at once. Metastability of the first stage can add one edge. The
+specification gives the structure in section 6.2, and the interface document
+gives the edges seen at the ports in section 2.2.
+
+The chip must keep the reset rules given in the table below.
+
+============================== ===============================================
+Rule                           Value
+============================== ===============================================
+low time                       at least four cycles of its own clock
+clock during reset             running, at power-on too
+assertion and release          at any time relative to the clock
+``test_mode``                  0 in functional use
+============================== ===============================================
+
+The effect of each reset alone is given in the table below.
+
+================ =============================================================
+Reset            Effect
+================ =============================================================
+``rst_n``        The decoder is idle, the lanes and queues are flushed, and
+                 the token store is unusable until the next utterance start.
+                 ``score_ready`` and ``lat_valid`` are low while the internal
+                 reset is asserted. Score frames and lattice entries held in
+                 the block are lost, and the lexicon and language-model
+                 memories keep their contents. The AXI slave keeps running.
+``axi_aresetn``  The AXI slave is idle. Its five handshake outputs go low as
+                 soon as the pin falls and stay low until the internal reset
+                 releases. BEAM, START_STATE and LM_SEED return to their
+                 defaults, and the core runs on with the configuration that it
+                 sampled at utterance start.
+================ =============================================================
+
+The AXI slave learns of a core reset through two flops on ``axi_aclk``. An
+access to a core resource whose response appears once ``rst_n`` has been low
+for four ``axi_aclk`` cycles or more gets SLVERR and has no effect, and one
+answered earlier may be served normally. After ``rst_n`` rises, an access
+accepted at the fourth rising edge of ``axi_aclk`` or later is served. An
+access in flight when the core reset asserts may or may not take effect,
+whatever its response, so the host should repeat any model write that was in
+flight at a core reset.
+
+With ``test_mode`` at 1 the reset pins drive the internal resets directly,
+past the synchronizers and every region copy, so that the tester controls
+them during scan. ``test_mode`` is static. Its net reaches the bypass
+multiplexer of each synchronizer and copy across the die, and its slowest
+transition is 0.907 ns at the slow corner (run signoff-7), within the A
+step's limit but over the B step's (section 10).
+
+6 Power
 =======
 
-The static IR-drop limit of 3% a rail is the block's own share. Drops of the
-chip grid and of the block add, so the chip level must hold its own grid to
-the rest of its budget at the block's TopMetal2 pins.
+6.1 Supply pins
+---------------
 
-6 Hand-off views
-================
+The block has one supply net, VDD, and one ground net, VSS. The memory array
+supply is joined to VDD inside the block. The grid has Metal1 rails under the
+cells, TopMetal1 straps running north-south and TopMetal2 straps running
+east-west over the whole die, and Metal5 straps over each memory that join
+its Metal4 supply columns to TopMetal1. The straps of both top layers run to
+the die edges. The table below gives them, with centres measured from the
+southwest die corner.
+
+========== =========== ===== ====== ========== ========== ====================
+Layer      Direction   Net   Straps Width (um) Pitch (um) Centres (um)
+========== =========== ===== ====== ========== ========== ====================
+TopMetal2  east-west   VDD   19     3.0        75.6       y 62.74 to 1,423.54
+TopMetal2  east-west   VSS   19     3.0        75.6       y 24.94 to 1,385.74
+TopMetal1  north-south VDD   38     3.0        75.6       x 61.48 to 2,858.68
+TopMetal1  north-south VSS   38     3.0        75.6       x 23.68 to 2,820.88
+========== =========== ===== ====== ========== ========== ====================
+
+VDD and VSS straps alternate 37.8 um apart on both layers. The TopMetal2
+straps are the supply pins and are given in the abstract over their full
+length. The abstract also gives each TopMetal1 strap as a pin stub 1.64 um
+deep at the north and south edges.
+
+The chip grid must join every TopMetal2 strap at both ends, at the west and
+east die edges, on TopMetal2. Nothing can join the straps from above, because
+TopMetal2 is the top metal and the abstract blocks it over the whole die. The
+TopMetal1 stubs may be joined as well, but the IR-drop figures below do not
+count on them.
+
+6.2 Static IR drop
+------------------
+
+The static IR-drop limit of 3% a rail is the block's share of the chip's
+limit. The drops of the chip grid and of the block add, so the share is
+taken from the ends of the TopMetal2 straps inward. Sign-off holds both ends
+of every TopMetal2 strap at the ideal supply, 38 points a net, and computes
+the static drop inside the block at the power of the bench workload at the
+typical corner (1.20 V). The table below gives the result.
+
+============================== ================== ================== ==========
+Figure                         VDD                VSS                Run
+============================== ================== ================== ==========
+limit, block's share           3%                 3%                 .
+static drop                    0.224% (2.69 mV)   0.206% (2.48 mV)   signoff-7
+worst point (um)               2,080.78, 877.45   1,197.56, 1,152.60 signoff-7
+feed points                    38                 38                 signoff-7
+power, workload, typical       33.7 mW            .                  signoff-7
+============================== ================== ================== ==========
+
+The chip may add, at the strap ends, its own limit less the block's share,
+that is its limit less 3% while the block is held to 3%. Counted against the
+measured drop it may add its limit less 0.22%, but only for this layout of
+the block. A chip grid that feeds the straps from one edge only, or through
+the TopMetal1 stubs alone, leaves the block's drop unmeasured. Current density
+in the straps was not checked.
+
+7 Routing over the block
+========================
+
+Signals are routed on Metal1 to Metal5 inside the block, and the grid takes
+TopMetal1 and TopMetal2. The table below gives the use of each layer and the
+length of its signal wire.
+
+========== ========== ======================================== ============ ==========
+Layer      Direction  Use in the block                         Signal wire  Run
+                                                               (mm)
+========== ========== ======================================== ============ ==========
+Metal1     horizontal cell rails, signals                      82.8         signoff-7
+Metal2     vertical   signals, north and south pins            624.3        signoff-7
+Metal3     horizontal signals, west pins                       1,167.4      signoff-7
+Metal4     vertical   signals, memory supply columns           475.6        signoff-7
+Metal5     horizontal signals, memory grid straps              725.1        signoff-7
+TopMetal1  vertical   grid straps                              0            signoff-7
+TopMetal2  horizontal grid straps, supply pins                 0            signoff-7
+========== ========== ======================================== ============ ==========
+
+No layer is free for the chip over the block. The abstract blocks Metal1 to
+TopMetal2 over the whole die, so the chip's router keeps out of it. In the
+layout TopMetal1 and TopMetal2 carry the straps alone, 34.8 um apart, but a
+chip that must pass wires over the block would need an abstract that opens
+those gaps, and the block's timing and sign-off were not checked with chip
+wires there.
+
+8 Test
+======
+
+8.1 Scan shift
+--------------
+
+Scan is full scan with eight chains. In scan shift the tester drives both
+clock pins at 50 ns on the same edge, holds ``test_mode`` at 1 for the whole
+session and shifts with ``scan_en`` at 1. ``scan_en`` selects the scan input
+of every flop and is the test enable of every clock gate, so the gates are
+open while it is 1. The scan shift constraints leave ``scan_en`` free and time
+it as an input, so the capture cycle is timed at 50 ns as well. No mode times
+``test_mode`` at 1 with the functional periods, so capture at speed is not
+constrained. In functional use ``scan_en`` and ``test_mode`` are 0 and every
+``scan_out`` is held at 0.
+
+8.2 Chains
+----------
+
+The chains are stitched by location after placement. Chains 0 to 6 hold the
+core flops and run on ``clk``, and chain 7 holds the AXI flops and runs on
+``axi_aclk``, so no chain crosses between the two trees. No chain ends on a
+reset synchronizer. The table below gives their lengths.
+
+========== ============ ================ ==========
+Chain      Clock        Flops            Run
+========== ============ ================ ==========
+0          ``clk``      768              signoff-7
+1 to 6     ``clk``      769 each         signoff-7
+7          ``axi_aclk`` 161              signoff-7
+all                     5,543            signoff-7
+========== ============ ================ ==========
+
+A full load therefore takes 769 shift cycles, 38.45 us at 50 ns.
+
+9 Clock gates and hold buffers
+==============================
+
+Six clock gates (``sg13g2_slgcp_1``) stop each lane, each set controller,
+the LM unit and the lattice writer when idle. Hold buffers are added after
+the clock tree, mainly on the SRAM inputs, against a budget of 6% and a limit
+of 10% of the standard-cell area. The table below gives both as a share of
+the standard-cell area without fill. The hold buffers are counted by the
+project's clock check.
+
+=========================== ======================== ======================== ==========
+Figure                      A step                   B step                   Run
+=========================== ======================== ======================== ==========
+clock gates                 6, 185 um2, 0.03%        6, 185 um2, 0.03%        signoff-7
+hold buffers                1,431, 15,406 um2, 2.42% 1,498, 15,892 um2, 2.50% signoff-7
+standard-cell area          635,815 um2              636,306 um2              signoff-7
+=========================== ======================== ======================== ==========
+
+10 B step
+=========
+
+The B step adds the industrial temperature grade. It is an ECO script on the
+A-step database that raises the hold uncertainty to 0.06 ns at both corners
+and lowers the maximum transition on core nets to 0.8 ns. The
+script freezes every flop, memory, clock gate and cell on a clock net, and
+legalizes with every unchanged cell locked in place. The table below lists
+what changes for the chip.
+
+========================================================== ========== ==========
+Item                                                       A step     B step
+========================================================== ========== ==========
+hold uncertainty                                           0.04 ns    0.06 ns
+maximum transition                                         1.2 ns     0.8 ns
+periods, setup uncertainty, port budgets, loads, drivers   same       same
+RTL, pins, abstract, clock tree, flops, memories           same       same
+netlist, Liberty, SPEF, GDS                                own set    own set
+========================================================== ========== ==========
+
+The two steppings therefore share one chip floorplan, and each must be timed
+and verified at the chip level with its own set of views (section 11). The
+table below gives the ECO on the A-step layout of run signoff-7. Only the
+electrical and slack checks of sign-off were run on that B-step layout, and
+its slew check failed at the six pins of the ``test_mode`` net (section 5),
+so that B-step layout is not signed off.
+
+============================================== ================= =================
+Figure (run signoff-7)                         A step            B step
+============================================== ================= =================
+cells added, resized, moved                    .                 67, 5, 0
+cells changed, of 37,465 (limit 4%)            .                 72, 0.19%
+worst setup slack, func, slow                  +0.126 ns         +0.126 ns
+worst hold slack, fast                         +0.062 ns         +0.042 ns
+worst transition, slow                         0.907 ns          0.907 ns, 6 pins
+                                                                 over 0.8 ns
+``clk`` insertion delay                        2.381 ns          2.381 ns
+``clk`` skew                                   0.172 ns          0.172 ns
+equivalence to the A-step netlist              .                 proved
+============================================== ================= =================
+
+11 Hand-off views
+=================
 
 ``make handoff`` writes the views of each stepping from its own routed
 database, the A step to ``build/handoff/a`` and the B step to
 ``build/handoff/b``. The make variables ``HANDOFF_A`` and ``HANDOFF_B`` name
 the two layout folders (``build/flow`` and ``build/eco`` by default) and
 ``HANDOFF`` the output folder. Each folder holds the files in the table below,
-with their sizes in bytes from the last run. That run wrote to
-``build/h3/handoff`` from the A-step layout of run signoff-6 in ``build/h3/a``
-and the B-step database that the ECO script made from it in ``build/h3/eco``.
+with their sizes in bytes from the last run. That run wrote the views of
+the A-step layout of run signoff-6 and of the B-step database that the ECO
+script made from it.
 
 ============================== ============ ============ ======================================
 File                           A step       B step       Content
@@ -103,8 +488,8 @@ In the last run they were, pins and antenna data alike. The Liberty, SPEF,
 netlist and GDS files differ, because the B step adds hold buffers and
 resizes cells, so each stepping must be integrated with its own set.
 
-6.1 Corners and models
-----------------------
+11.1 Corners and models
+-----------------------
 
 The Liberty and SPEF files are made at the three sign-off corners in the
 table below.
@@ -147,8 +532,8 @@ constant outputs ``axi_bresp[0]`` and ``axi_rresp[0]`` share one tie cell. A
 LEF abstract cannot describe a net that joins two pins, so an antenna check
 on the abstract can miss a fault on that net.
 
-6.2 Constraints
----------------
+11.2 Constraints
+----------------
 
 The project's constraints place every port delay against the clock pin of
 the register whose clock arrives nearest the mean (a reference pin). They
@@ -175,8 +560,8 @@ reference pin at that corner alone, whereas the hand-off SDC holds one pin
 that is near the mean at every corner. The two can differ by the spread of
 the register arrivals near the mean.
 
-6.3 Checks
-----------
+11.3 Checks
+-----------
 
 ``make handoff`` reads each hand-off SDC back in a fresh session of the
 router for every corner, with the netlist and that corner's SPEF, and fails
@@ -210,8 +595,8 @@ The build does not compare the hand-off SPEF with sign-off's extraction, and
 does not check the Liberty models against flat timing of the chip, the GDS
 against the abstract, or that each database is the one that passed sign-off.
 
-6.4 Timing with the hand-off views
-----------------------------------
+11.4 Timing with the hand-off views
+-----------------------------------
 
 The worst slack of the read-back, in ns, is given in the table below for
 both steppings. It comes from the router's timer.
@@ -247,7 +632,7 @@ shift   fast      9.4024    0.0446    9.4024    0.0454    9.4005        0.0446
 In OpenROAD's timer the A-step views give sign-off's hold slack in every
 mode and corner, to the four decimals shown, and its setup slack within
 2 ps. The parasitics are the same, so the setup difference is put down to
-the reference pins. Sign-off chose them at each corner alone (section 6.2),
+the reference pins. Sign-off chose them at each corner alone (section 11.2),
 and at every corner it chose other pins than those of the hand-off SDC.
 
 The two timers differ on port paths. The router's timer derates the clock

@@ -92,16 +92,18 @@ rst_n        The decoder is idle, the lanes and queues are flushed and the
              stream starts on a whole record (entries of a record that was cut
              are not sent). The lexicon and language-model memories keep their
              contents. Score frames and lattice entries held in the block are
-             lost. An AXI access to a core resource (section 3) whose
-             response appears once ``rst_n`` has been low for four
-             ``axi_aclk`` cycles or more gets SLVERR and has no effect. One
-             answered earlier may be served normally. An access in flight
-             when the core reset asserts (a model write, for example) may or
-             may not take effect, whatever its response, because the commit
-             in the core and the AXI side's sampling of the answer are not
-             tied together. The window ends at most four ``axi_aclk`` cycles
-             after the rise, and an access accepted at the fourth rising edge
-             of ``axi_aclk`` after the rise or later is served.
+             lost. An AXI access to a core resource (section 3) that is
+             accepted at the third rising edge of ``axi_aclk`` after
+             ``rst_n`` falls or later, until the window ends, gets SLVERR and
+             has no effect. One accepted earlier may be served normally. An
+             access accepted earlier and not answered when the core reset
+             asserts (a model write, for example) may or may not take effect,
+             whatever its response, because the commit in the core and the
+             AXI side's sampling of the answer are not tied together; its
+             SLVERR can appear as late as the fifth edge after the fall. The
+             window ends at most four ``axi_aclk`` cycles after the rise, and
+             an access accepted at the fourth rising edge of ``axi_aclk``
+             after the rise or later is served.
 axi_aresetn  The AXI slave is idle. ``axi_awready``, ``axi_wready``,
              ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low while
              ``axi_aresetn`` is low at the pin and stay low until the internal
@@ -254,8 +256,10 @@ FRAMES_END is ignored with START. CONTROL reads as 0.
 -----------------------
 
 START clears the token store (256 cycles), clears FRAMES, LM_MISSES,
-EVICTIONS, TOKENS, DONE and the record number, samples BEAM, START_STATE and
-LM_SEED, inserts the start token and sets ACTIVE.
+EVICTIONS, TOKENS, DONE and the record number, inserts the start token and
+sets ACTIVE. BEAM, START_STATE and LM_SEED are sampled in the cycle in which
+the core takes START, ahead of the clear, so an AXI reset or a register write
+after START has no effect on the utterance.
 
 END gives the number ``N`` of frames in the utterance in FRAMES_END and sets
 END_PENDING. It may be written at any time while ACTIVE is 1, before, during or
@@ -295,9 +299,11 @@ updates to one token set    The set ends the frame holding the two keys whose
                             with its lowest update, sorted, whatever their
                             order, lane or delay. The lattice does not depend
                             on arrival order.
-updates of two lanes to     A set controller serves one update a cycle, and
-one set controller in one   which lane goes first is free. The sets end as in
-cycle                       the row above, so the lattice, FRAMES, TOKENS and
+updates of two lanes to     A set controller takes at most one update a cycle,
+one set controller in one   and an update that changes its set holds it for a
+cycle                       second cycle. Which lane goes first is free. The
+                            sets end as in the row above, so the lattice,
+                            FRAMES, TOKENS and
                             LM_MISSES do not depend on it, and EVICTIONS stays
                             within the range of its row. Only the cycle count
                             changes. The same holds for the LM unit and the
@@ -313,9 +319,11 @@ lanes in one cycle          either order. The key keeps the lower of the two
 the same key from a lane    Either is made first, and EVICTIONS counts as for
 and the LM unit in one      two lanes. The LM unit's update carries the word of
 cycle                       its walk and the lane's update word 0. At equal
-                            cost the lane's update stays, so the token carries
-                            no word and no word record is written for it. A
-                            walk of lower cost keeps its word.
+                            cost the update lower in the total order stays:
+                            the lane's, so that the token carries no word and
+                            no word record is written for it, unless the
+                            walk's word is also 0, when the lower backpointer
+                            stays. A walk of lower cost keeps its word.
 both lanes on one lexicon   One lane reads the memory and the other reads it
 memory in one cycle         in a later cycle, in either order. Only the cycle
                             count changes. A model access cannot meet a lane,
@@ -359,11 +367,11 @@ together on AXI             write (address and data both received) and a read
 AW before W, or W before AW Either order; the write starts when both are held.
 utterance start while       START gets SLVERR. Frames held in the score buffer
 ACTIVE, frames buffered     are not discarded by START.
-core reset during access    An access answered once ``rst_n`` has been low for
-                            four ``axi_aclk`` cycles or more gets SLVERR and
-                            has no effect. An access in flight when the reset
-                            asserts may or may not take effect, whatever its
-                            response (section 2.2).
+core reset during access    An access accepted at the third ``axi_aclk`` edge
+                            after ``rst_n`` falls or later gets SLVERR and has
+                            no effect. An access accepted earlier and still in
+                            flight when the reset asserts may or may not take
+                            effect, whatever its response (section 2.2).
 AXI reset during access     The access may or may not take effect.
 =========================== ===================================================
 

@@ -337,8 +337,8 @@ Cycle Step
 ===== ===================================================================
 
 Every SRAM output is captured in a register at the macro's pins with no logic
-in between, because the slow-corner access time leaves less than 1 ns of the
-period. A lane reads one 64-bit lexicon word for every two arcs, so two lanes
+in between, because the slow-corner access time leaves as little as 0.84 ns
+of the period (section 7.2). A lane reads one 64-bit lexicon word for every two arcs, so two lanes
 use one lexicon read a cycle between the two interleaved memories; a lane that
 loses arbitration for a memory waits one cycle. The lane reaches one arc a
 cycle when every state starts on an even arc and has an even number of arcs,
@@ -523,8 +523,8 @@ domain at two lanes.
 ================== ======================= ====================================
 Region             Copy                    Units cleared
 ================== ======================= ====================================
-spine              ``g_core_reset[0]``     loader, score input, frame control,
-                                           token feed, lexicon store, crossbar
+spine and west     ``g_core_reset[0]``     loader, score input, frame control,
+zone                                       token feed, lexicon store, crossbar
 set controller 0   ``g_core_reset[1]``     set controller 0 (banks 0 and 1)
 set controller 1   ``g_core_reset[2]``     set controller 1 (banks 2 and 3)
 LM unit            ``g_core_reset[3]``     LM unit
@@ -542,8 +542,11 @@ root in the spine, would still put the whole insertion delay of a tree over all
 core flops, from the spine to the far channels, into the one-cycle recovery and
 clear paths. With a copy in each region the long wire from the synchronizer
 becomes a flop-to-flop path with one load a region, which is timed and repaired
-like any data path, and the recovery and clear paths start at a flop next to
-their endpoints and stay within one region. The copies of a domain take the
+like any data path, and the recovery and clear paths start at a flop near
+their endpoints. The spine's copy also clears the loader and the score input
+in the west zone, so its clear net spans about 1.2 by 1 mm; its worst
+recovery slack is +4.42 ns at the slow corner and its worst removal slack
++0.44 ns at the fast one (run signoff-7). The copies of a domain take the
 same synchronizer output at the same edge, so all regions of a domain assert
 and release together. The cost is one more cycle of latency at both edges and
 one flop a region.
@@ -580,8 +583,11 @@ The five handshake outputs of the AXI slave (``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``) are the one exception.
 Their flops are cleared asynchronously from the ``axi_aresetn`` pin and
 released with the AXI copy, because AXI4 requires BVALID and RVALID low while
-ARESETn is low. Every other AXI-domain register takes its reset from the AXI
-copy alone.
+ARESETn is low. These five flops drive the ports alone: the slave's own logic
+reads copies of them with the same inputs, which the AXI copy clears like
+every other AXI-domain register. A pin that falls between edges therefore
+changes no register that the slave's logic reads before the AXI copy
+asserts.
 
 The AXI slave learns that the core is in reset from the spine's copy
 (``core_up``), which it samples through two flops on ``axi_aclk``. The loader
@@ -857,23 +863,24 @@ total                    319     864     711
 ======================== ======= ======= =======
 
 The channels share the height that the memories leave,
-1,440.2 - 4 x 118.78 - 2 x 191.34 - 2 x 10 = 562.5 um, in proportion to these
+1,440.18 - 4 x 118.78 - 2 x 191.34 - 2 x 10 = 562.38 um, in proportion to these
 totals, with none below 120 um. The south channel takes the minimum, and the
-north and model channels share the remaining 442.5 um as 242.7 and 199.7 um.
+north and model channels share the remaining 442.38 um as 242.68 and 199.70 um.
 With equal channels the north channel was the busiest, and global routing
 left 3 tracks over capacity at the west ends of the channels (run signoff-6).
 
-The gap between the columns is sized by the north-south nets, at most 306
-between two channels. Metal2 and Metal4 run north-south on a 0.48 um pitch,
+The gap between the columns is sized by the north-south nets, at most 308
+across one pair of back-to-back rows (306 from the north channel to the
+model channel and 2 from the south channel). Metal2 and Metal4 run north-south on a 0.48 um pitch,
 of which the router keeps 60% and 85% for routing, so a 130 um gap gives
-130 / 0.48 x 1.45 = 393 tracks, 78% used. A 100 um gap gives 302 tracks,
+130 / 0.48 x 1.45 = 393 tracks, 78.4% used. A 100 um gap gives 302 tracks,
 fewer than the nets, and left 154 tracks over capacity (run signoff-4).
 
 Every memory keeps a 20 um keep-out on its pin edge, and the back-to-back rows
 have a blockage between them, which no cell could be reached in. The capture
 flops of the memory outputs are fixed in rows just outside the keep-outs, in
-pin order (``flow/capture.tcl``), because the access time leaves under 1 ns of
-the cycle and an output may load only 64 fF. No pin lies on an edge span that
+pin order (``flow/capture.tcl``), because the access time leaves as little as
+0.84 ns of the cycle and an output may load only 64 fF. No pin lies on an edge span that
 a memory touches. Cells fill a quarter of the area that the memories leave,
 and placement targets a density of 50% so that the clusters at the channels'
 west ends, where the wires from the spine turn in, stay open.
