@@ -151,3 +151,23 @@ next commits land.
      - 0
      - 0
      - 37,465
+   * - signoff-8
+     - 7af5f9d
+     - GDS, whole sign-off (PASS), own checks passed
+     - 2
+     - +0.268
+     - 0.00
+     - +0.077 (fast)
+     - 0 (3 at the first route)
+     - 0
+     - 37,669
+   * - eco-2
+     - 7af5f9d
+     - B-step ECO, whole sign-off (PASS)
+     - 2
+     - +0.270
+     - 0.00
+     - +0.077 (fast, 0.06 ns)
+     - not read
+     - 0
+     - 37,913
