@@ -12,8 +12,9 @@ vdec chip integration notes
 ``vdec`` is the Viterbi search decoder of the chip, delivered as a hard block
 of one flat level in IHP SG13G2. It contains two expansion lanes and 15 SRAM
 macros. The core runs on ``clk`` at 120 MHz and the AXI4-Lite slave on
-``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline,
-pins and abstract. The A step is the layout that the flow builds, and the
+``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline
+and pins. Their abstracts differ only in the antenna figures of one pin
+(section 11). The A step is the layout that the flow builds, and the
 B step is a timing ECO of that layout for the industrial grade (section 10). The ports,
 registers and record formats are given in the interface document (Bonny-VDEC
 block interface), and the decoding rules and the floorplan in the
@@ -26,13 +27,13 @@ gives the size of the A-step layout.
 ========================== ======================== ==========
 Figure                     Value                    Run
 ========================== ======================== ==========
-die, east-west             2,898.24 um              signoff-7
-die, north-south           1,462.86 um              signoff-7
-die area                   4.240 mm2                signoff-7
-core                       2,878.08 x 1,440.18 um   signoff-7
-SRAM macros                15, 1.626 mm2            signoff-7
-standard cells as placed   37,465, 0.636 mm2        signoff-7
-utilization as routed      54.6%                    signoff-7
+die, east-west             2,898.24 um              signoff-8
+die, north-south           1,462.86 um              signoff-8
+die area                   4.240 mm2                signoff-8
+core                       2,878.08 x 1,440.18 um   signoff-8
+SRAM macros                15, 1.626 mm2            signoff-8
+standard cells as placed   37,669, 0.641 mm2        signoff-8
+utilization as routed      54.7%                    signoff-8
 ========================== ======================== ==========
 
 2 Position in the chip
@@ -73,13 +74,13 @@ along the edge measured from the southwest die corner.
 ========================================== ===== ====== ==== ======================= ==========
 Interface                                  Edge  Layer  Pins Position (um)           Run
 ========================================== ===== ====== ==== ======================= ==========
-clocks and resets                          south Metal2 4    x 40.32 to 69.12        signoff-7
-score stream                               west  Metal3 67   y 658.98 to 774.90      signoff-7
-lattice stream                             north Metal2 35   x 341.28 to 417.12      signoff-7
-AXI4-Lite                                  north Metal2 110  x 1,044.00 to 1,148.64  signoff-7
-``axi_awaddr[1:0]``, ``axi_araddr[1:0]``   north Metal2 4    x 11.04 to 13.92        signoff-7
-``scan_in[6:0]``                           south Metal2 7    x 99.36 to 105.12       signoff-7
-other test pins                            south Metal2 11   x 702.24 to 724.32      signoff-7
+clocks and resets                          south Metal2 4    x 40.32 to 69.12        signoff-8
+score stream                               west  Metal3 67   y 658.98 to 774.90      signoff-8
+lattice stream                             north Metal2 35   x 341.28 to 417.12      signoff-8
+AXI4-Lite                                  north Metal2 110  x 1,044.00 to 1,148.64  signoff-8
+``axi_awaddr[1:0]``, ``axi_araddr[1:0]``   north Metal2 4    x 11.04 to 13.92        signoff-8
+``scan_in[6:0]``                           south Metal2 7    x 99.36 to 105.12       signoff-8
+other test pins                            south Metal2 11   x 702.24 to 724.32      signoff-8
 ========================================== ===== ====== ==== ======================= ==========
 
 The clock and reset pins lie 9.6 um apart in the order ``clk``, ``axi_aclk``,
@@ -161,20 +162,25 @@ An offset between the two clock pins adds to the paths between the domains.
 The table below gives their worst slack in ns, which bounds the offset that
 the chip may leave. It is timed in OpenROAD's timer on the A-step hand-off
 views (section 11), with the functional constraints and all three corners
-loaded, by ``make handoff-timing``; the figures are those of run signoff-6.
+loaded, by ``make handoff-timing``. The figures are those of run signoff-8.
 
 ========================== ======= ========= ========= ==============================
 Paths                      Check   Slow      Fast      Reduced when ``axi_aclk`` is
 ========================== ======= ========= ========= ==============================
-``clk`` to ``axi_aclk``    setup   4.783     6.806     early
-``clk`` to ``axi_aclk``    hold    0.572     0.166     late
-``axi_aclk`` to ``clk``    setup   2.128     5.854     late
-``axi_aclk`` to ``clk``    hold    0.609     0.262     early
+``clk`` to ``axi_aclk``    setup   5.301     6.989     early
+``clk`` to ``axi_aclk``    hold    0.542     0.188     late
+``axi_aclk`` to ``clk``    setup   1.464     5.658     late
+``axi_aclk`` to ``clk``    hold    0.423     0.151     early
 ========================== ======= ========= ========= ==============================
 
-An ``axi_aclk`` pin that is up to 0.16 ns late or 0.26 ns early on ``clk``
-therefore keeps every check between the domains met at both corners. The
-B step's higher hold uncertainty alone takes 0.02 ns from both figures.
+An ``axi_aclk`` pin that is up to 0.18 ns late or 0.15 ns early on ``clk``
+therefore keeps every check between the domains met. The typical corner,
+which was timed as well, has more slack on each of these paths than the
+smaller of the two shown. On the B-step views of run eco-2 the same paths
+allow 0.16 ns late and 0.15 ns early. The B step's higher hold uncertainty
+takes 0.02 ns from the hold slack from ``clk`` to ``axi_aclk``, which is
+0.168 ns at the fast corner, and the hold slack from ``axi_aclk`` to ``clk``
+is 0.156 ns there.
 
 4.2 Clock trees
 ---------------
@@ -183,18 +189,19 @@ Each clock has its own tree from its pin at the southwest corner. The AXI
 tree is padded at its root to the mean latency of the core tree. The table
 below gives the figures of the project's clock check on the A-step layout,
 in ns. The check times the slow corner on nominal extracted parasitics,
-without the variation margins, over every register and memory clock pin. The
-same check gave the same figures on the B-step layout, whose clock tree is
-frozen.
+without the variation margins, over every register and memory clock pin. On
+the B-step layout of run eco-2, whose clock tree is frozen, the same check
+passed with the same insertion delay and skew of ``clk`` to two decimals
+(2.79 ns and 0.26 ns).
 
 ======================== ============ ============ ========= ==========
 Figure                   ``clk``      ``axi_aclk`` Target    Run
 ======================== ============ ============ ========= ==========
-clock pins               5,399        161          .         signoff-7
-insertion delay, latest  2.381        2.326        3.0       signoff-7
-mean arrival             2.298        2.320        .         signoff-7
-earliest arrival         2.210        2.300        .         signoff-7
-skew                     0.172        0.025        0.6       signoff-7
+clock pins               5,399        161          .         signoff-8
+insertion delay, latest  2.791        2.696        3.0       signoff-8
+mean arrival             2.651        2.689        .         signoff-8
+earliest arrival         2.535        2.669        .         signoff-8
+skew                     0.256        0.027        0.6       signoff-8
 ======================== ============ ============ ========= ==========
 
 Sign-off places each port delay at a register whose clock arrives near the
@@ -208,9 +215,9 @@ Corner      ``clk``      ``axi_aclk`` ``clk`` port ``axi_aclk`` Run
             mean         mean         registers    port
                                                    registers
 =========== ============ ============ ============ ============ ==========
-slow        2.377        2.365        0.065        0.009        signoff-7
-typical     1.496        1.488        0.045        0.007        signoff-7
-fast        1.001        1.013        0.030        0.004        signoff-7
+slow        2.752        2.734        0.108        0.010        signoff-8
+typical     1.712        1.717        0.061        0.008        signoff-8
+fast        1.128        1.169        0.052        0.006        signoff-8
 =========== ============ ============ ============ ============ ==========
 
 5 Resets
@@ -269,9 +276,10 @@ flight at a core reset.
 With ``test_mode`` at 1 the reset pins drive the internal resets directly,
 past the synchronizers and every region copy, so that the tester controls
 them during scan. ``test_mode`` is static. Its net reaches the bypass
-multiplexer of each synchronizer and copy across the die, and its slowest
-transition is 0.907 ns at the slow corner (run signoff-7), within the A
-step's limit but over the B step's (section 10).
+multiplexer of each synchronizer and copy across the die through buffer
+trees placed by location. In the project's slew check no pin of the A-step
+layout has a slower transition than 0.676 ns at the slow corner (run
+signoff-8), so the net is within the limits of both steppings (section 10).
 
 6 Power
 =======
@@ -284,8 +292,8 @@ supply is joined to VDD inside the block. The grid has Metal1 rails under the
 cells, TopMetal1 straps running north-south and TopMetal2 straps running
 east-west over the whole die, and Metal5 straps over each memory that join
 its Metal4 supply columns to TopMetal1. The straps of both top layers run to
-the die edges. The table below gives them, with centres measured from the
-southwest die corner.
+the die edges. The table below gives them in the layout of run signoff-8,
+with centres measured from the southwest die corner.
 
 ========== =========== ===== ====== ========== ========== ====================
 Layer      Direction   Net   Straps Width (um) Pitch (um) Centres (um)
@@ -321,15 +329,15 @@ typical corner (1.20 V). The table below gives the result.
 Figure                         VDD                VSS                Run
 ============================== ================== ================== ==========
 limit, block's share           3%                 3%                 .
-static drop                    0.224% (2.69 mV)   0.206% (2.48 mV)   signoff-7
-worst point (um)               2,080.78, 877.45   1,197.56, 1,152.60 signoff-7
-feed points                    38                 38                 signoff-7
-power, workload, typical       33.7 mW            .                  signoff-7
+static drop                    0.231% (2.77 mV)   0.217% (2.61 mV)   signoff-8
+worst point (um)               2,086.19, 491.07   1,182.76, 933.82   signoff-8
+feed points                    38                 38                 signoff-8
+power, workload, typical       33.8 mW            .                  signoff-8
 ============================== ================== ================== ==========
 
 The chip may add, at the strap ends, its own limit less the block's share,
 that is its limit less 3% while the block is held to 3%. Counted against the
-measured drop it may add its limit less 0.22%, but only for this layout of
+measured drop it may add its limit less 0.23%, but only for this layout of
 the block. A chip grid that feeds the straps from one edge only, or through
 the TopMetal1 stubs alone, leaves the block's drop unmeasured. Current density
 in the straps was not checked.
@@ -345,13 +353,13 @@ length of its signal wire.
 Layer      Direction  Use in the block                         Signal wire  Run
                                                                (mm)
 ========== ========== ======================================== ============ ==========
-Metal1     horizontal cell rails, signals                      82.8         signoff-7
-Metal2     vertical   signals, north and south pins            624.3        signoff-7
-Metal3     horizontal signals, west pins                       1,167.4      signoff-7
-Metal4     vertical   signals, memory supply columns           475.6        signoff-7
-Metal5     horizontal signals, memory grid straps              725.1        signoff-7
-TopMetal1  vertical   grid straps                              0            signoff-7
-TopMetal2  horizontal grid straps, supply pins                 0            signoff-7
+Metal1     horizontal cell rails, signals                      86.3         signoff-8
+Metal2     vertical   signals, north and south pins            630.3        signoff-8
+Metal3     horizontal signals, west pins                       1,168.8      signoff-8
+Metal4     vertical   signals, memory supply columns           475.5        signoff-8
+Metal5     horizontal signals, memory grid straps              734.2        signoff-8
+TopMetal1  vertical   grid straps                              0            signoff-8
+TopMetal2  horizontal grid straps, supply pins                 0            signoff-8
 ========== ========== ======================================== ============ ==========
 
 No layer is free for the chip over the block. The abstract blocks Metal1 to
@@ -388,10 +396,10 @@ reset synchronizer. The table below gives their lengths.
 ========== ============ ================ ==========
 Chain      Clock        Flops            Run
 ========== ============ ================ ==========
-0          ``clk``      768              signoff-7
-1 to 6     ``clk``      769 each         signoff-7
-7          ``axi_aclk`` 161              signoff-7
-all                     5,543            signoff-7
+0          ``clk``      768              signoff-8
+1 to 6     ``clk``      769 each         signoff-8
+7          ``axi_aclk`` 161              signoff-8
+all                     5,543            signoff-8
 ========== ============ ================ ==========
 
 A full load therefore takes 769 shift cycles, 38.45 us at 50 ns.
@@ -406,13 +414,13 @@ of 10% of the standard-cell area. The table below gives both as a share of
 the standard-cell area without fill. The hold buffers are counted by the
 project's clock check.
 
-=========================== ======================== ======================== ==========
-Figure                      A step                   B step                   Run
-=========================== ======================== ======================== ==========
-clock gates                 6, 185 um2, 0.03%        6, 185 um2, 0.03%        signoff-7
-hold buffers                1,431, 15,406 um2, 2.42% 1,498, 15,892 um2, 2.50% signoff-7
-standard-cell area          635,815 um2              636,306 um2              signoff-7
-=========================== ======================== ======================== ==========
+=========================== ======================== ========================
+Figure                      A step (signoff-8)       B step (eco-2)
+=========================== ======================== ========================
+clock gates                 6, 185 um2, 0.03%        6, 185 um2, 0.03%
+hold buffers                1,352, 14,025 um2, 2.19% 1,590, 15,771 um2, 2.45%
+standard-cell area          640,617 um2              642,401 um2
+=========================== ======================== ========================
 
 10 B step
 =========
@@ -430,30 +438,29 @@ Item                                                       A step     B step
 hold uncertainty                                           0.04 ns    0.06 ns
 maximum transition                                         1.2 ns     0.8 ns
 periods, setup uncertainty, port budgets, loads, drivers   same       same
-RTL, pins, abstract, clock tree, flops, memories           same       same
-netlist, Liberty, SPEF, GDS                                own set    own set
+RTL, pins, clock tree, flops, memories                     same       same
+abstract, netlist, Liberty, SPEF, GDS                      own set    own set
 ========================================================== ========== ==========
 
 The two steppings therefore share one chip floorplan, and each must be timed
 and verified at the chip level with its own set of views (section 11). The
-table below gives the ECO on the A-step layout of run signoff-7. Only the
-electrical and slack checks of sign-off were run on that B-step layout, and
-its slew check failed at the six pins of the ``test_mode`` net (section 5),
-so that B-step layout is not signed off.
+table below gives the ECO of run eco-2 on the A-step layout of run
+signoff-8. Both layouts passed sign-off (SIGNOFF PASS), each against its own
+limits.
 
-============================================== ================= =================
-Figure (run signoff-7)                         A step            B step
-============================================== ================= =================
-cells added, resized, moved                    .                 67, 5, 0
-cells changed, of 37,465 (limit 4%)            .                 72, 0.19%
-worst setup slack, func, slow                  +0.126 ns         +0.126 ns
-worst hold slack, fast                         +0.062 ns         +0.042 ns
-worst transition, slow                         0.907 ns          0.907 ns, 6 pins
-                                                                 over 0.8 ns
-``clk`` insertion delay                        2.381 ns          2.381 ns
-``clk`` skew                                   0.172 ns          0.172 ns
-equivalence to the A-step netlist              .                 proved
-============================================== ================= =================
+============================================== ================== =================
+Figure                                         A step (signoff-8) B step (eco-2)
+============================================== ================== =================
+cells added, resized, moved                    .                  244, 31, 0
+cells changed, of 37,669 (limit 4%)            .                  275, 0.73%
+worst setup slack, func, slow                  +0.268 ns          +0.270 ns
+worst hold slack, fast                         +0.077 ns          +0.077 ns
+worst transition, slow, project's check        0.676 ns           0.576 ns
+``clk`` insertion delay, project's check       2.79 ns            2.79 ns
+``clk`` skew, project's check                  0.26 ns            0.26 ns
+equivalence to the A-step netlist              .                  proved, register
+                                                                  by register
+============================================== ================== =================
 
 11 Hand-off views
 =================
@@ -464,29 +471,30 @@ database, the A step to ``build/handoff/a`` and the B step to
 the two layout folders (``build/flow`` and ``build/eco`` by default) and
 ``HANDOFF`` the output folder. Each folder holds the files in the table below,
 with their sizes in bytes from the last run. That run wrote the views of
-the A-step layout of run signoff-6 and of the B-step database that the ECO
-script made from it.
+the A-step layout of run signoff-8 and of the B-step layout of run eco-2.
 
 ============================== ============ ============ ======================================
 File                           A step       B step       Content
 ============================== ============ ============ ======================================
-``vdec.gds``                     57,354,442   57,384,668 layout, kit cells and memories merged
-``vdec.lef``                        123,081      123,081 abstract
-``vdec.v``                        9,289,771    9,292,903 routed netlist
-``vdec_slow_1p08V_125C.lib``        684,316      683,837 timing model, slow corner
-``vdec_typ_1p20V_25C.lib``          681,710      682,148 timing model, typical corner
-``vdec_fast_1p32V_m40C.lib``        684,609      684,646 timing model, fast corner
-``vdec_slow_1p08V_125C.spef``    42,776,439   42,806,705 parasitics, slow corner
-``vdec_typ_1p20V_25C.spef``      42,776,436   42,806,702 parasitics, typical corner
-``vdec_fast_1p32V_m40C.spef``    42,776,439   42,806,705 parasitics, fast corner
-``vdec_func.sdc``                   112,934      112,934 functional mode constraints
-``vdec_shift.sdc``                  113,128      113,128 scan shift constraints
+``vdec.gds``                     57,246,210   57,369,458 layout, kit cells and memories merged
+``vdec.lef``                        122,801      122,801 abstract
+``vdec.v``                        9,580,880    9,599,052 routed netlist
+``vdec_slow_1p08V_125C.lib``        678,037      677,405 timing model, slow corner
+``vdec_typ_1p20V_25C.lib``          678,123      678,698 timing model, typical corner
+``vdec_fast_1p32V_m40C.lib``        683,173      683,080 timing model, fast corner
+``vdec_slow_1p08V_125C.spef``    42,183,931   42,323,768 parasitics, slow corner
+``vdec_typ_1p20V_25C.spef``      42,183,928   42,323,765 parasitics, typical corner
+``vdec_fast_1p32V_m40C.spef``    42,183,931   42,323,768 parasitics, fast corner
+``vdec_func.sdc``                   113,168      113,168 functional mode constraints
+``vdec_shift.sdc``                  113,362      113,362 scan shift constraints
 ============================== ============ ============ ======================================
 
 The build compares the two abstracts and prints whether they are identical.
-In the last run they were, pins and antenna data alike. The Liberty, SPEF,
-netlist and GDS files differ, because the B step adds hold buffers and
-resizes cells, so each stepping must be integrated with its own set.
+In the last run they differed only in the Metal3 antenna figures (partial
+metal areas and area ratios) of one pin, ``score_data[4]``, so each stepping
+has its own LEF. The Liberty, SPEF, netlist and GDS files differ as well,
+because the B step adds hold buffers and resizes cells, so each stepping
+must be integrated with its own set.
 
 11.1 Corners and models
 -----------------------
@@ -508,10 +516,10 @@ the technology LEF, in the same way as sign-off extracts them. These rules
 are nominal only, and sign-off times its slow and fast corners with all
 capacitance 12% above and below them, so the slow and fast files carry that
 factor in their capacitance unit (``*C_UNIT``). Resistance is the same at
-every corner. On the A-step layout of run signoff-6 each file is the same as
-sign-off's own extraction line for line, apart from the date, and the
-typical file sums to 480.5 pF over all nets. The router's own extraction of
-that layout gave 489.1 pF, worst slacks up to 37 ps apart, and hold misses
+every corner. On the A-step layout of run signoff-6 each file was the same
+as sign-off's own extraction line for line, apart from the date, and the
+typical file summed to 480.5 pF over all nets. The router's own extraction
+of that layout gave 489.1 pF, worst slacks up to 37 ps apart, and hold misses
 of 10 ps (A step) and 30 ps (B step) in scan shift at the fast corner, so it
 is not used for the hand-off.
 
@@ -524,7 +532,7 @@ describe the functional mode, with ``scan_en`` and ``test_mode`` held at 0.
 Every arc is given as two timing groups, and the one with an ``sdf_cond``
 holds the early times. The rising clock-to-output of ``lat_valid`` in the
 late group (smallest clock slew and load) shows the spread of the A-step
-models: 3.23 ns slow, 2.02 ns typical and 1.35 ns fast.
+models of run signoff-6: 3.23 ns slow, 2.02 ns typical and 1.35 ns fast.
 
 The abstract blocks every layer that the block uses, Metal1 to TopMetal2,
 over the whole die, and gives the TopMetal2 straps as the supply pins. The
@@ -545,8 +553,8 @@ clocks and leaf pins, and keeps the project's clocks, uncertainty, derates,
 case analysis, exceptions, loads and driving cells. The driving cells name
 no library, so that the SDC reads with any one corner loaded. The B-step
 files add the hold uncertainty of 0.06 ns and the transition limit of 0.8 ns
-of the industrial grade. The reference pins of the last run are given in the
-table below. They were the same in both modes and both steppings.
+of the industrial grade. The reference pins of run signoff-6 are given in
+the table below. They were the same in both modes and both steppings.
 
 ============ ==============================================================
 Clock        Reference pin
@@ -599,7 +607,8 @@ against the abstract, or that each database is the one that passed sign-off.
 -----------------------------------
 
 The worst slack of the read-back, in ns, is given in the table below for
-both steppings. It comes from the router's timer.
+the A-step layout of run signoff-6 and the B-step ECO made from it. It comes
+from the router's timer.
 
 ======= ========= ========= ========= ========= =========
 Mode    Corner    A setup   A hold    B setup   B hold
@@ -612,36 +621,41 @@ shift   typical   9.0959    0.0962    9.0959    0.0762
 shift   fast      9.3064    0.0236    9.3064    0.0036
 ======= ========= ========= ========= ========= =========
 
-The table below gives the worst slack of the same views in OpenROAD's timer
-(``make handoff-timing``), in ns, beside the figures of run signoff-6, in
-which sign-off timed the same A-step layout with its own constraints and
-extraction. No sign-off run of the B-step database was available to compare.
+The table below gives the worst slack of the views of runs signoff-8 and
+eco-2 in OpenROAD's timer (``make handoff-timing``), in ns, beside the
+figures of those runs, in which sign-off timed the same layouts with its own
+constraints and extraction.
 
-======= ========= ========= ========= ========= ========= ============= =============
-Mode    Corner    A setup   A hold    B setup   B hold    Sign-off      Sign-off
-                                                          setup         hold
-======= ========= ========= ========= ========= ========= ============= =============
-func    slow      0.6734    0.1694    0.6734    0.1534    0.6734        0.1694
-func    typical   2.3336    0.1030    2.3336    0.0970    2.3348        0.1030
-func    fast      2.8715    0.0446    2.8715    0.0454    2.8730        0.0446
-shift   slow      8.9247    0.1694    8.9248    0.1534    8.9263        0.1694
-shift   typical   9.2395    0.1029    9.2395    0.0970    9.2378        0.1029
-shift   fast      9.4024    0.0446    9.4024    0.0454    9.4005        0.0446
-======= ========= ========= ========= ========= ========= ============= =============
+======= ========= ======== ======== ======== ======== ========== ========== ========== ==========
+Mode    Corner    A setup  A hold   B setup  B hold   Sign-off   Sign-off   Sign-off   Sign-off
+                                                      A setup    A hold     B setup    B hold
+======= ========= ======== ======== ======== ======== ========== ========== ========== ==========
+func    slow      0.2681   0.2024   0.2696   0.1999   0.2681     0.2024     0.2696     0.1999
+func    typical   2.1161   0.1255   2.1158   0.1258   2.1151     0.1255     2.1150     0.1258
+func    fast      2.7225   0.0771   2.7224   0.0764   2.7231     0.0771     2.7230     0.0771
+shift   slow      9.1478   0.2024   9.1473   0.1998   9.1459     0.2024     9.1452     0.1998
+shift   typical   9.3849   0.1255   9.3852   0.1258   9.3857     0.1255     9.3859     0.1258
+shift   fast      9.4726   0.0771   9.4727   0.0764   9.4713     0.0771     9.4713     0.0771
+======= ========= ======== ======== ======== ======== ========== ========== ========== ==========
 
 In OpenROAD's timer the A-step views give sign-off's hold slack in every
 mode and corner, to the four decimals shown, and its setup slack within
-2 ps. The parasitics are the same, so the setup difference is put down to
-the reference pins. Sign-off chose them at each corner alone (section 11.2),
-and at every corner it chose other pins than those of the hand-off SDC.
+2 ps. The B-step views do the same within 2.1 ps of setup, except for hold
+at the fast corner, where they give 0.7 ps less than sign-off. Sign-off's
+worst hold path there starts at the input ``axi_wdata[11]``, so it depends
+on the reference pin of that port. The parasitics were the same in run
+signoff-6 (section 11.1), so the differences are put down to the reference
+pins. Sign-off chose them at each corner alone (section 11.2), and in run
+signoff-6 it chose other pins than those of the hand-off SDC at every
+corner.
 
 The two timers differ on port paths. The router's timer derates the clock
 at the reference pin of a port delay as a capture clock, early for setup and
 late for hold, whereas OpenROAD's timer takes it late for setup and early
-for hold. This costs the worst scan shift path 0.23 ns of setup at the slow
-corner in the router's timer. The path from ``scan_en`` through the output
-gate of ``scan_out[7]``, which the core clock launches and the AXI clock
-captures, meets hold at the fast corner by 24 ps (A step) and 4 ps (B step)
-in the router's timer, and by 123 ps and 103 ps in OpenROAD's timer. A chip
-whose timer treats reference pins as the router's does will see the smaller
-margins.
+for hold. In run signoff-6 this cost the worst scan shift path 0.23 ns of
+setup at the slow corner in the router's timer. The path from ``scan_en``
+through the output gate of ``scan_out[7]``, which the core clock launches
+and the AXI clock captures, met hold at the fast corner by 24 ps (A step) and
+4 ps (B step) in the router's timer, and by 123 ps and 103 ps in OpenROAD's
+timer. A chip whose timer treats reference pins as the router's does will
+see the smaller margins.
