@@ -171,3 +171,13 @@ next commits land.
      - not read
      - 0
      - 37,913
+   * - release-1.0
+     - a392c09
+     - GDS, release bars of both steppings (PASS), hand-off views
+     - 2
+     - +0.268
+     - 0.00
+     - +0.077 (fast)
+     - 0 (3 at the first route)
+     - 0
+     - 37,669
