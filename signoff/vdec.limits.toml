@@ -104,3 +104,14 @@ load_ff   = 20
 figure = "lane_cycles"
 value  = "bench_frame_cycles * bench_lanes"
 max    = 3000
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the two-lane block at the frozen RTL: 52% starting utilization of the
+# scan-inserted netlist, 2:1, long side east-west (2,898.24 x 1,462.86 um,
+# 4,239,719 um2). A later layout may not grow it.
+[[goal]]
+figure = "die_area_um2"
+max    = 4240000
