@@ -2,12 +2,12 @@
 # ==============================================================================
 # equiv.sh    Equivalence of a layout netlist with the RTL (eqcheck)
 # ==============================================================================
-# Usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES...
+# Usage: tools/equiv.sh WORK_DIR NETLIST HINTS_DIR RTL_FILES...
 set -euo pipefail
 
 work=$1
 netlist=$2
-stages=$3
+hints=$3
 shift 3
 
 source "$(dirname "$0")/liberty.sh"
@@ -31,7 +31,7 @@ text = re.sub(r'\boutput\s*\[7:0\]\s*scan_out\s*;', 'wire [7:0] scan_out;', text
 text = re.sub(r'(module\s+vdec\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r',?\s*\bscan_out\b', '', m.group(2)) + ');', text, count=1, flags=re.S)
 open(sys.argv[2], 'w').write(text)
 PY
-cp -r "$(realpath "$stages")" "$work/in/stages"
+cp -r "$(realpath "$hints")" "$work/in/hints"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
@@ -47,7 +47,8 @@ coarse_cells: true
 clock: ['clk', 'axi_aclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages']
+hints: ['in/hints']
+clock_gates: as_enables
 report_json: 'report.json'
 budget_wall_s: 1800
 threads: 8

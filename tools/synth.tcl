@@ -70,6 +70,11 @@ if {[info exists ::env(SYNTH_LANES)]} {
 read_rtl -top vdec {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
+# Register banks that share an enable of at least four bits get a clock
+# gate in place of their feedback multiplexers. The gate's test enable is
+# tied off here and joined to scan_en by the layout flow.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 synthesize -effort medium -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
@@ -81,3 +86,5 @@ report_cell_usage > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_netlist $out_dir/vdec.synth.v
+write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
