@@ -21,9 +21,9 @@ export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
-               constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc
+               constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv FORCE
+.PHONY: all ci hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -45,12 +45,12 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_reset_assert.sdc FORCE
+$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_synth.sdc constraints/vdec_interfaces.sdc FORCE
 	$(stamp)
 
 $(BUILD)/synth/vdec.synth.v: $(BUILD)/synth.inputs
 	@mkdir -p $(BUILD)/synth
-	$(call run_logged,$(SYNTH_RUN) $(BUILD)/synth constraints/vdec_flow.sdc $(THREADS) $(RTL_FILES),$(BUILD)/synth/synth.log)
+	$(call run_logged,$(SYNTH_RUN) $(BUILD)/synth constraints/vdec_synth.sdc $(THREADS) $(RTL_FILES),$(BUILD)/synth/synth.log)
 	@grep -h "cells" $(BUILD)/synth/results.txt || true
 
 synth: $(BUILD)/synth/vdec.synth.v
@@ -59,7 +59,7 @@ synth: $(BUILD)/synth/vdec.synth.v
 trial-lanes:
 	@for lanes in 1 2 3; do \
 	    mkdir -p $(BUILD)/trial/lanes$$lanes; \
-	    SYNTH_LANES=$$lanes $(SYNTH_RUN) $(BUILD)/trial/lanes$$lanes constraints/vdec_flow.sdc $(THREADS) $(RTL_FILES) \
+	    SYNTH_LANES=$$lanes $(SYNTH_RUN) $(BUILD)/trial/lanes$$lanes constraints/vdec_synth.sdc $(THREADS) $(RTL_FILES) \
 	        > $(BUILD)/trial/lanes$$lanes/synth.log 2>&1 || exit 1; \
 	    echo "LANES $$lanes: $$(grep -h '^cells\|^registers\|^area' $(BUILD)/trial/lanes$$lanes/results.txt | tr '\n' ' ')"; \
 	done
@@ -105,7 +105,7 @@ place: $(BUILD)/4_scan_stitch.def
 # Repair and detailed placement
 # ------------------------------------------------------------------------------
 
-$(BUILD)/place.inputs: $(BUILD)/4_scan_stitch.def flow/place.tcl flow/image.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/place.inputs: $(BUILD)/4_scan_stitch.def flow/place.tcl flow/tie_trees.tcl flow/image.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/5_place.def: $(BUILD)/place.inputs
@@ -241,6 +241,24 @@ reset-check-fault: $(BUILD)/5_place.def
 	grep "^FAIL reset timing" $(BUILD)/fault_reset.log
 
 # ------------------------------------------------------------------------------
+# Cell and power accounting
+# ------------------------------------------------------------------------------
+
+# Placed standard cells of the final layout by class
+cell-classes: $(BUILD)/final/vdec.def
+	python3 scripts/cell_classes.py $(BUILD)/final/vdec.def
+
+# Sign-off's workload power of each instance, summed by the same classes
+power-split: $(BUILD)/final/vdec.def
+	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(BUILD)/final/vdec.def
+
+# Exact counts and power of a small layout, and failures on a truncated DEF
+# and a garbled power table
+accounting-fault:
+	python3 tests/accounting/cell_classes_test.py
+	python3 tests/accounting/power_split_test.py
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -259,10 +277,14 @@ signoff: place-check final
 	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	$(MAKE) hold-check-fault || status=1; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/cell_classes.py $(BUILD)/final/vdec.def --csv build/signoff/cells_a.csv || status=1; \
+	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(BUILD)/final/vdec.def \
+	    --csv build/signoff/power_a.csv || status=1; \
 	$(MAKE) eco eco-check eco-equiv || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/cell_classes.py $(ECO)/final/vdec.def --csv build/signoff/cells_b.csv || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -337,7 +359,7 @@ place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 # ------------------------------------------------------------------------------
 
 equiv: $(BUILD)/5_place.def
-	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/stages $(RTL_FILES)
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/hints $(RTL_FILES)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of the placed netlist

@@ -6,6 +6,14 @@ set stage_input $::env(FLOW_BUILD)/4_scan_stitch.odb
 source flow/load.tcl
 
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
+
+# Constant nets shared out to tie cells by location. Repairs would give
+# each pin a tie cell of its own again, so the shared nets are kept.
+set tie_all 1
+set tie_prefix tie_share
+source flow/tie_trees.tcl
+set_dont_touch [get_nets tie_share_*_out]
+
 estimate_parasitics -placement
 
 # Slew is repaired to 0.8 ns, below the 1.2 ns of the constraints, so that

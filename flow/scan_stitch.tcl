@@ -73,7 +73,8 @@ proc add_buffer {name input x y} {
     return $output
 }
 
-# Groups of at most size pins, by halving along the longer side
+# Groups of at most size pins, cut along the longer side so that all but
+# one group are full
 proc cluster {pins size} {
     if {[llength $pins] <= $size} { return [list $pins] }
     set xs [lmap pin $pins { lindex $pin 1 }]
@@ -81,8 +82,9 @@ proc cluster {pins size} {
     set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lsort -real -index $index $pins]
-    set half [expr {[llength $sorted] / 2}]
-    concat [cluster [lrange $sorted 0 $half-1] $size] [cluster [lrange $sorted $half end] $size]
+    set groups [expr {([llength $sorted] + $size - 1) / $size}]
+    set cut [expr {$groups / 2 * $size}]
+    concat [cluster [lrange $sorted 0 $cut-1] $size] [cluster [lrange $sorted $cut end] $size]
 }
 
 # ------------------------------------------------------------------------------

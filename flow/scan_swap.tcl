@@ -33,6 +33,31 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $swapped flops swapped"
 
+# Clock gates from synthesis come with the test enable tied low. In shift
+# every gate must pass the clock, so each test enable joins scan_en, and a
+# tie cell left without loads goes.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+    if {$net eq "NULL"} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $net
+    }
+}
+puts "Scan: $joined clock gate test enables joined to scan_en"
+
 # Any flop left without a twin would break a chain
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

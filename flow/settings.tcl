@@ -98,7 +98,7 @@ set scan_twins {
 set clock_gate_master  sg13g2_slgcp_1
 set scan_chains        8
 set scan_axi_chain     7
-set scan_enable_buffer sg13g2_buf_4
+set scan_enable_buffer sg13g2_buf_2
 set scan_enable_fanout 8
 
 # ------------------------------------------------------------------------------
@@ -109,6 +109,11 @@ set scan_enable_fanout 8
 # the channels' west ends to 65% at a target of 0.65, where the wires from
 # the spine also turn into the channels.
 set place_density    0.50
+
+# Constant pins share a tie cell with at most seven neighbours within 50 um,
+# the Liberty fanout limit and a wire well below any slew concern
+set tie_fanout       8
+set tie_span         50.0
 set max_transition   0.8
 set slew_margin      0
 set cap_margin       0
@@ -129,20 +134,19 @@ foreach macro $macro_masters {
     lappend fast_lib_files $kit/sg13g2_sram/lib/${macro}_${fast_macro_corner}.lib
 }
 
-# Clock trunk and trees
+# Clock trees. A strong root and a tight skew aim kept insertion at 2.55 ns
+# and skew at 0.47 ns after the tree, against 2.67 and 0.46 ns without
+# -no_tree_balance and 3.29 and 0.65 ns with the defaults.
 set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_trunk_buffer   sg13g2_buf_16
-set clock_branch_buffer  sg13g2_buf_8
-set clock_trunk_step     800.0
+set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
-set clock_max_skew       0.3
+set clock_max_skew       0.1
 set clock_max_slew       0.25
 set clock_pad_window     0.1
 set clock_pad_passes     40
 
-# Root padding uses plain buffers, whose delay follows the tree's buffers
-# from corner to corner. Delay cells matched the trees at the slow corner
-# and left the AXI tree 0.3 ns late at the fast one.
+# The AXI root is padded with plain buffers, whose delay follows the tree's
+# buffers from corner to corner
 set clock_pad_cells      {sg13g2_buf_2}
 set max_insertion_delay  3.0
 set max_skew             0.6

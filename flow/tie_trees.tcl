@@ -6,13 +6,32 @@
 # later repairs take for constant and never size, so their slew reached
 # 1.6 ns at sign-off. The loads of such a tree move onto tie cells of their
 # value, a few neighbours to each, and the tree's buffers and inverters go.
+# With tie_all set, every constant net is shared out so, also one that a
+# single tie cell drives.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set masters [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
 set pins    [dict create 1 L_HI 0 L_LO]
-set tie_fanout 8
 if {![info exists tie_prefix]} { set tie_prefix tie_tree }
+if {![info exists tie_all]} { set tie_all 0 }
+
+# Groups of at most tie_fanout loads within tie_span um both ways, by
+# halving along the longer side
+proc tie_groups {members} {
+    global tie_fanout tie_span block
+    set dbu [$block getDbUnitsPerMicron]
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $tie_fanout && max($width, $height) <= $tie_span * $dbu} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    concat [tie_groups [lrange $sorted 0 $half-1]] [tie_groups [lrange $sorted $half end]]
+}
 
 proc tree_output {inst} {
     foreach iterm [$inst getITerms] {
@@ -59,16 +78,16 @@ foreach inst [$block getInsts] {
         }
     }
 
-    # Only trees that hold a buffer or an inverter are rebuilt
-    if {![llength $tree_chain]} continue
+    # Without tie_all, only trees that hold a buffer or an inverter are rebuilt
+    if {![llength $tree_chain] && !$tie_all} continue
     lappend roots $inst
     set chain [concat $chain $tree_chain]
     set loads [concat $loads $tree_loads]
     set nets  [concat $nets $tree_nets]
 }
 
-# One tie cell for every group of up to eight neighbouring loads of a value,
-# taken in row order, at the group's middle
+# One tie cell for every group of neighbouring loads of a value, at the
+# group's middle
 set rebuilt 0
 set ties 0
 foreach value {0 1} {
@@ -85,9 +104,8 @@ foreach value {0 1} {
         }
         lappend group [list $iterm $x $y]
     }
-    set group [lsort -integer -index 2 [lsort -integer -index 1 $group]]
-    for {set first 0} {$first < [llength $group]} {incr first $tie_fanout} {
-        set members [lrange $group $first [expr {$first + $tie_fanout - 1}]]
+    if {![llength $group]} continue
+    foreach members [tie_groups $group] {
         set tie [odb::dbInst_create $block [dict get $masters $value] ${tie_prefix}_$ties]
         set tie_net [odb::dbNet_create $block ${tie_prefix}_${ties}_out]
         [$tie findITerm [dict get $pins $value]] connect $tie_net

@@ -49,6 +49,7 @@ step place       make place-check
 step place-fault make place-check-fault
 step reset-arcs-fault make reset-check-fault
 step equiv       make equiv
+step accounting  make accounting-fault
 step scan        make scan-shift
 step scan-fault  make scan-shift-fault
 step xcheck      make xcheck
