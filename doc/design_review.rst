@@ -75,8 +75,8 @@ flow run that covers it. Runs are described in the testbench
    * - 8
      - The B-step budget rests on unenforced slews: about 600 long X1 nets pass 1.2 ns and fail 0.8 ns.
      - medium
-     - The A-step flow repairs maximum transition to 0.8 ns.
-     - ``scripts/check_slew.tcl`` in ``make signoff``: worst 0.834 ns on three pins of the A-step layout (run signoff-5, listed in ``signoff/pending``), 0.643 ns after the B-step ECO, whose sign-off passes the 0.8 ns limit (run eco-1). Nets held constant by tie cells are left out of the project's check
+     - The A-step flow repairs maximum transition to 0.8 ns at every repair step, the last on the routed wires.
+     - ``scripts/check_slew.tcl`` in ``make signoff``: the A-step layout holds the flow's 0.8 ns target after the repair on the routed wires, worst 0.676 ns (run signoff-8), and 0.643 ns after the B-step ECO, whose sign-off passes the 0.8 ns limit (run eco-1). The pending row of 0.834 ns on three pins from run signoff-5 was dropped in run signoff-8. Nets held constant by tie cells are left out of the project's check
    * - 9
      - Lattice pins over the lattice buffer cannot be reached.
      - medium

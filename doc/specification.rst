@@ -20,12 +20,12 @@ interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
 The block is one flat level, ``vdec``, with two expansion lanes, 15 SRAM
-macros and about 37,400 standard cells as placed (section 9). The core clock
-``clk`` runs at 120 MHz (8.333 ns) and the AXI clock ``axi_aclk`` at 60 MHz,
-divided from the core clock outside the block. The sizing parameter ``LANES``
-sets the number of expansion lanes and score memories. It is 2, as the plan
-and its 15 macros require, and the RTL also builds at 1 and 3 for trial
-synthesis.
+macros and about 37,400 standard cells as placed in run signoff-6 (section
+9.1). The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
+``axi_aclk`` at 60 MHz, divided from the core clock outside the block. The
+sizing parameter ``LANES`` sets the number of expansion lanes and score
+memories. It is 2, as the plan and its 15 macros require, and the RTL also
+builds at 1 and 3 for trial synthesis.
 
 2 Data formats
 ==============
@@ -495,8 +495,9 @@ The pad ring divides ``axi_aclk`` from the core clock, so its rising edges meet
 every other rising edge of ``clk`` at the pins. Both clocks are created on their
 ports with the same origin and the paths between them are timed as
 synchronous, so no synchronizer stands between the domains. The AXI tree is
-padded at its root to the mean latency of the core tree within 0.1 ns, which
-keeps the cross-domain paths as short as the timing of either domain allows.
+padded with buffers at its port to the mean latency of the core tree within
+0.1 ns, which keeps the cross-domain paths as short as the timing of either
+domain allows.
 
 The command channel between ``vdec_axi`` and ``vdec_loader`` is a 4-phase
 handshake, so that it is correct whichever edge of ``clk`` meets an edge of
@@ -507,7 +508,31 @@ time and the START write is that access.
 Clock gates (``sg13g2_slgcp_1`` behind ``vdec_clock_gate``, test enable on
 ``scan_en``) stop each lane, each set controller, the LM unit and the lattice
 writer when idle. A gate's enable is the unit's incoming activity or its own
-busy state.
+busy state. Synthesis adds gates of its own for register banks that share an
+enable (section 6.4).
+
+Each clock has one tree, built by the tree builder from its port, the core
+tree from the pin at the southwest corner. The root is an ``sg13g2_buf_16``,
+the tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and
+the builder clusters eight sinks a leaf with a skew aim of 0.1 ns and a slew
+aim of 0.25 ns. It buffers the long way from the pin and balances the branches
+behind the clock gates, which drive their registers directly, against the free
+registers and the memories, so the core tree needs no padding. Release 1.0
+padded the roots of the ungated registers with chains of 16 ``sg13g2_buf_2``
+(80 cells, about 1.6 ns) up to the latest gated root. The table below gives
+the core tree of the 1.1 layout with the flow's builder settings and two
+others, measured by the project's clock check after the tree over every
+register and memory clock pin, at the slow corner with placement parasitics.
+The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+
+========= ===================== ======== ================= ========= ========
+Settings  Root                  Skew aim No-tree-balance   Insertion Skew
+                                         option
+========= ===================== ======== ================= ========= ========
+flow      ``sg13g2_buf_16``     0.1 ns   set               2.553 ns  0.466 ns
+trial     ``sg13g2_buf_16``     0.1 ns   not set           2.666 ns  0.455 ns
+defaults  chosen by the builder 0.3 ns   not set           3.291 ns  0.645 ns
+========= ===================== ======== ================= ========= ========
 
 6.2 Resets
 ----------
@@ -648,6 +673,85 @@ Flops are swapped for scan flops after the floorplan and the chains are
 stitched by location after global placement. No chain ends on a reset
 synchronizer.
 
+``scan_en`` reaches the 5,543 scan flops and the test enables of the 727
+clock gates (6 of the RTL and 721 from synthesis, section 6.4), 6,270 pins,
+through a tree of ``sg13g2_buf_2`` built with the chains
+(``flow/scan_stitch.tcl``). Each buffer drives at most eight pins or
+buffers, the fanout limit of the library. The loads of a level are cut
+along the longer side of their spread so that every group but one is full,
+and levels are added until the port drives at most eight buffers. At 6,270
+pins this gives 784 + 98 + 13 + 2 = 897 buffers. A ``buf_2`` is enough,
+because shift runs at 50 ns and eight pins with the wire of a group are a
+light load. Release 1.0 halved the groups instead, which gave 1,024 leaves
+of about six pins, and used ``sg13g2_buf_4``, 1,170 buffers in all.
+
+6.4 Inferred clock gating
+-------------------------
+
+In release 1.0 (run signoff-8) the flops drew 16.527 mW and the clock network
+8.197 mW of the 33.816 mW of the sustained workload. Synthesis
+(``tools/synth.tcl``) therefore gates every bank of at least four registers
+that share an enable. The library's clock gate with test enable
+(``sg13g2_slgcp_1``) takes the place of the bank's feedback multiplexers, and
+the RTL is unchanged. An inferred gate sits behind the RTL clock gate of its
+registers, where they have one, and drives its bank of four or five flops
+directly, so the inferred gates are the last nodes of the clock tree.
+
+The minimum bank width of four bits is derived in the table below from the
+synthesis of the frozen RTL with and without gating. Areas include the
+macros.
+
+============================== ===================================== ==============
+Quantity                       Derivation                            Value
+============================== ===================================== ==============
+without gating                 synthesis                             25,686 cells,
+                                                                     2,074,717.7 um2
+with gating                    synthesis, 721 gates over 3,405 bits  20,624 cells,
+                                                                     2,044,928.2 um2
+area of a gate                 185.069 / 6, the six RTL gates in the 30.84 um2
+                               1.0 synthesis
+multiplexer per gated bit      (29,789.5 + 721 x 30.84) / 3,405      15.3 um2
+four-bit bank                  4 x 15.3 against one gate             61 um2 for
+                                                                     31 um2
+clock pin of a gate            4.98 fF against 2.94 fF of a scan     1.7 flops
+                               flop, typical corner
+============================== ===================================== ==============
+
+A gate costs the multiplexers of about two bits and loads the tree like 1.7
+flops, so below four bits neither the area nor the clock load gains reliably.
+By the synthesis report, 297 bits in sets of fewer than four bits and 124 bits
+with a late or untimed enable keep their multiplexers.
+
+The table below gives, for each unit instance, the enable registers (the
+registers that synthesis builds with an enable, 3,737 in all as in release
+1.0) and those behind an inferred gate. The registers of the AXI slave and
+the loader keep their multiplexers, because their enables are among the late
+or small sets.
+
+================ ================ ====== ======
+Instance         Enable registers Gated  Share
+================ ================ ====== ======
+``g_lane[0]``    634              625    98.6%
+``g_lane[1]``    618              609    98.5%
+``g_set[0]``     218              216    99.1%
+``g_set[1]``     218              216    99.1%
+``u_axi``        143              0      0%
+``u_bank_xbar``  6                0      0%
+``u_frame_ctrl`` 161              152    94.4%
+``u_lattice``    117              108    92.3%
+``u_lex_store``  4                0      0%
+``u_lm_unit``    672              655    97.5%
+``u_loader``     113              0      0%
+``u_score_in``   82               80     97.6%
+``u_token_feed`` 751              743    98.9%
+total            3,737            3,404  91.1%
+================ ================ ====== ======
+
+Synthesis ties the test enable of an inferred gate low. The layout flow joins
+the test enable of every gate to ``scan_en`` when it swaps in the scan flops
+(``flow/scan_swap.tcl``), so that scan shift clocks every flop. In
+functional mode ``scan_en`` is held at 0 and each gate follows its enable.
+
 7 Timing budgets
 ================
 
@@ -714,6 +818,23 @@ both. It times no clear arc, so ``scripts/check_reset_timing.tcl`` checks the
 clear paths from all eight copies on the routed design at both corners
 (``make reset-check``).
 
+7.4 Synthesis constraints
+-------------------------
+
+The clocks, the mode and the port budgets stand in
+``constraints/vdec_interfaces.sdc``. The functional constraints
+(``constraints/vdec_func.sdc``) source it and add the reset exceptions, and
+the synthesis constraints (``constraints/vdec_synth.sdc``) source it and
+time ``rst_n`` and ``test_mode`` as plain inputs of ``clk`` and
+``axi_aresetn`` as an input of ``axi_aclk``, with an input delay of 0.
+Synthesis keeps the multiplexer of every enable that reads a register whose
+clear is reached through a timing exception or an untimed pin, and every
+clear of the block passes the test-mode bypass of a reset copy, which passes
+``rst_n`` directly in test mode. With the reset exceptions of the functional
+mode and of the layout flow (section 7.3), synthesis found no enable that it
+could gate (section 6.4). The layout flow and sign-off keep the functional
+reset exceptions unchanged.
+
 8 Verification
 ==============
 
@@ -773,30 +894,65 @@ block is built with two lanes and its planned size is corrected to the
 measured two-lane counts below. Nothing is added or removed to approach
 30,000 cells.
 
-The table below gives the trial synthesis at each accepted lane count (make
-trial-lanes, synthesis at the slow corner) and the placed counts at two
-lanes (run signoff-6). Placed cells are standard cells without fill; they
-include the tie cells, repair buffers, clock trees and hold buffers that the
-layout flow adds.
+The table below gives the 1.0 figures, the trial synthesis at each accepted
+lane count without clock gating (make trial-lanes, synthesis at the slow
+corner) and the placed counts at two lanes (run signoff-6), and the
+synthesis of release 1.1 at two lanes with the inferred clock gates of
+section 6.4. Placed cells are standard cells without fill; they include the
+tie cells, repair buffers, clock trees and hold buffers that the layout flow
+adds. The placed counts of release 1.1 are given with its run record.
 
-===== ================= =========== ====== ==================== ===============
-Lanes Synthesized cells Registers   Macros Detailed placement   Routed
-===== ================= =========== ====== ==================== ===============
-1     22,037            4,742       14     not placed           not placed
-2     25,686            5,543       15     34,450               37,414
-3     29,305            6,341       16     not placed           not placed
-===== ================= =========== ====== ==================== ===============
+======= ===== ================= =========== ====== ==================== ===============
+Release Lanes Synthesized cells Registers   Macros Detailed placement   Routed
+======= ===== ================= =========== ====== ==================== ===============
+1.0     1     22,037            4,742       14     not placed           not placed
+1.0     2     25,686            5,543       15     34,450               37,414
+1.0     3     29,305            6,341       16     not placed           not placed
+1.1     2     20,624            5,543       15
+======= ===== ================= =========== ====== ==================== ===============
 
 The throughput goal is frame cycles times lanes at most 3,000, which at two
 lanes is at most 1,500 cycles a frame (section 8).
+
+The table below gives the placed cells of release 1.0 by class (run
+signoff-8, ``scripts/cell_classes.py``) and the section whose rule changes
+the class in release 1.1.
+
+=============================== ====== ===========
+Class                           Cells  Section
+=============================== ====== ===========
+clock gates                     6      6.4
+clock tree                      1,004  6.1
+clock padding                   80     6.1
+scan flops                      5,543  none
+hold buffers                    1,543  none
+timing-repair buffers           5,153  none
+scan-enable buffers             1,170  6.3
+test-mode and tie trees         627    9.4
+tie cells                       3,333  9.4
+design repair                   1,118  none
+synthesis buffers and inverters 3,473  9.4
+logic                           14,619 6.4
+total                           37,669
+=============================== ====== ===========
+
+In the 1.1 layout the 4,392 timing-repair buffers are spread over 2,361
+driving nets, the select and data nets of wide multiplexers (32 on a set
+controller's ``current_sel``, for example). Their number is set by fanout and
+wire length over the 2.9 mm die, not by a repair margin. A placement in which
+the timing-driven placer kept none of its repairs had the slew repair add
+3,628 buffers in their place, at the same cell count (26,811 against 26,831
+placed cells before the clock tree).
 
 9.2 Outline
 -----------
 
 The outline is sized from the scan-inserted netlist at 52% utilization,
 counted as standard-cell and macro area over core area, with the long side
-east-west at 2:1 (``flow/floorplan.tcl``). The table below derives it at two
-lanes.
+east-west at 2:1 (``flow/floorplan.tcl``). The table below gives the 1.0
+derivation at two lanes (run signoff-8). Release 1.1 sizes its outline by
+the same rule from its smaller scan-inserted netlist, and its figures are
+given with its run record.
 
 ============================== ===================================== ==============
 Quantity                       Derivation                            Value
@@ -884,3 +1040,25 @@ pin order (``flow/capture.tcl``), because the access time leaves as little as
 a memory touches. Cells fill a quarter of the area that the memories leave,
 and placement targets a density of 50% so that the clusters at the channels'
 west ends, where the wires from the spine turn in, stay open.
+
+9.4 Constant nets
+-----------------
+
+Every constant input pin takes its value from a tie cell (``sg13g2_tiehi``
+or ``sg13g2_tielo``) near it. When the placed netlist is repaired
+(``flow/place.tcl`` with ``flow/tie_trees.tcl``), the pins of each value are
+cut into groups by halving along the longer side of their spread, until a
+group holds at most eight pins, the fanout limit of the library that
+sign-off's electrical check holds, and spans at most 50 um both ways. One
+tie cell is placed at the middle of each group. The shared nets are kept
+from later repairs, because these would otherwise give each pin a tie cell
+of its own again, as the router's repair did when it split them to about two
+pins a tie.
+
+The block has 7,912 constant pins: the clear pins of the 4,900 flops without
+reset, 3,002 tied memory pins (section 5) and 10 others. At eight pins a tie
+they need at least 989 tie cells, and the halving and the span limit give
+1,625 in the 1.1 layout. Release 1.0 (run signoff-8) had 3,333 tie cells, one
+for each tied memory pin among them, 627 cells of tie and test-mode trees, and
+1,843 buffers and inverters that synthesis had built behind its two tie cells,
+which the sharing now removes.

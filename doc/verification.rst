@@ -327,6 +327,35 @@ of the placed netlist with the RTL (``make equiv``). Each of the first two was
 seen failing on a deliberately broken copy of the netlist
 (``make scan-shift-fault``, ``make xcheck-fault``).
 
+Synthesis replaces the feedback multiplexers of most enable registers with
+clock gates of the library (specification, section 6.4). The equivalence
+proof therefore reads the hints that synthesis writes with its netlist and
+takes each library clock gate as the enable of the flops behind it. It
+proves the placed netlist of the 1.1 layout, with its inferred gates, in
+about 10 s.
+
+The cell and power accounting of the final layout is done by two scripts.
+``scripts/cell_classes.py`` counts the placed standard cells of a DEF by
+class (``make cell-classes``), and ``scripts/power_split.py`` sums sign-off's
+workload power of each instance by the same classes and by SRAM kind
+(``make power-split``), from sign-off's table of instance power and the
+final DEF. ``make accounting-fault`` feeds both scripts the small layout and
+power table of ``tests/accounting`` and requires the exact count and power
+of every class. It then feeds broken copies, and each script must fail with its own
+message, as listed in the table below. A fill cell may be missing from the
+layout or from the table, because it draws no power.
+
+================= =========================================================
+Script            Broken input that must fail
+================= =========================================================
+cell classes      truncated DEF, DEF without a complete COMPONENTS
+                  section, fewer components than COMPONENTS declares, an
+                  unparsed component line
+power split       unparsed line, short line, an instance that is not in
+                  the layout, a layout cell missing from the table, an
+                  instance whose cell differs from the layout's
+================= =========================================================
+
 4 Reset timing bench
 ====================
 
