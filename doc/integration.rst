@@ -13,12 +13,12 @@ vdec chip integration notes
 of one flat level in IHP SG13G2. It contains two expansion lanes and 15 SRAM
 macros. The core runs on ``clk`` at 120 MHz and the AXI4-Lite slave on
 ``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline
-and pins. Their abstracts differ only in the antenna figures of one pin
-(section 11). The A step is the layout that the flow builds, and the
-B step is a timing ECO of that layout for the industrial grade (section 10). The ports,
-registers and record formats are given in the interface document (Bonny-VDEC
-block interface), and the decoding rules and the floorplan in the
-specification (Bonny-VDEC decoder specification).
+and pins, and their abstracts are identical (section 11). The A step is the
+layout that the flow builds, and the B step is a timing ECO of that layout
+for the industrial grade (section 10). The ports, registers and record
+formats are given in the interface document (Bonny-VDEC block interface),
+and the decoding rules and the floorplan in the specification (Bonny-VDEC
+decoder specification).
 
 The outline is sized from the netlist at 52% utilization with the long side
 east-west, as section 9.2 of the specification derives it. The table below
@@ -27,13 +27,13 @@ gives the size of the A-step layout.
 ========================== ======================== ==========
 Figure                     Value                    Run
 ========================== ======================== ==========
-die, east-west             2,898.24 um              signoff-8
-die, north-south           1,462.86 um              signoff-8
-die area                   4.240 mm2                signoff-8
-core                       2,878.08 x 1,440.18 um   signoff-8
-SRAM macros                15, 1.626 mm2            signoff-8
-standard cells as placed   37,669, 0.641 mm2        signoff-8
-utilization as routed      54.7%                    signoff-8
+die, east-west             2,880.96 um              signoff-9
+die, north-south           1,451.52 um              signoff-9
+die area                   4.182 mm2                signoff-9
+core                       2,860.80 x 1,428.84 um   signoff-9
+SRAM macros                15, 1.626 mm2            signoff-9
+standard cells as placed   29,386, 0.582 mm2        signoff-9
+utilization as routed      54.0%                    signoff-9
 ========================== ======================== ==========
 
 2 Position in the chip
@@ -74,21 +74,20 @@ along the edge measured from the southwest die corner.
 ========================================== ===== ====== ==== ======================= ==========
 Interface                                  Edge  Layer  Pins Position (um)           Run
 ========================================== ===== ====== ==== ======================= ==========
-clocks and resets                          south Metal2 4    x 40.32 to 69.12        signoff-8
-score stream                               west  Metal3 67   y 658.98 to 774.90      signoff-8
-lattice stream                             north Metal2 35   x 341.28 to 417.12      signoff-8
-AXI4-Lite                                  north Metal2 110  x 1,044.00 to 1,148.64  signoff-8
-``axi_awaddr[1:0]``, ``axi_araddr[1:0]``   north Metal2 4    x 11.04 to 13.92        signoff-8
-``scan_in[6:0]``                           south Metal2 7    x 99.36 to 105.12       signoff-8
-other test pins                            south Metal2 11   x 702.24 to 724.32      signoff-8
+clocks and resets                          south Metal2 4    x 40.32 to 69.12        signoff-9
+score stream                               west  Metal3 67   y 653.94 to 767.34      signoff-9
+lattice stream                             north Metal2 35   x 354.72 to 480.48      signoff-9
+AXI4-Lite                                  north Metal2 110  x 1,026.72 to 1,131.36  signoff-9
+``axi_awaddr[1:0]``, ``axi_araddr[1:0]``   north Metal2 4    x 11.04 to 13.92        signoff-9
+``scan_in[7:0]``                           south Metal2 8    x 99.36 to 106.08       signoff-9
+other test pins                            south Metal2 10   x 710.88 to 719.52      signoff-9
 ========================================== ===== ====== ==== ======================= ==========
 
 The clock and reset pins lie 9.6 um apart in the order ``clk``, ``axi_aclk``,
-``rst_n``, ``axi_aresetn``. The other test pins are ``scan_in[7]``, the eight
-``scan_out`` pins, ``scan_en`` and ``test_mode``. The low two bits of each AXI
-address are ignored by the block, so their pins have no wire inside it and
-sit at the west end of the north edge. The supply pins are given in
-section 6.1.
+``rst_n``, ``axi_aresetn``. The other test pins are the eight ``scan_out``
+pins, ``scan_en`` and ``test_mode``. The low two bits of each AXI address
+are ignored by the block, so their pins have no wire inside it and sit at
+the west end of the north edge. The supply pins are given in section 6.1.
 
 3.2 Budgets
 -----------
@@ -162,52 +161,54 @@ An offset between the two clock pins adds to the paths between the domains.
 The table below gives their worst slack in ns, which bounds the offset that
 the chip may leave. It is timed in OpenROAD's timer on the A-step hand-off
 views (section 11), with the functional constraints and all three corners
-loaded, by ``make handoff-timing``. The figures are those of run signoff-8.
+loaded, by ``make handoff-timing``. The figures are those of run signoff-9.
 
 ========================== ======= ========= ========= ==============================
 Paths                      Check   Slow      Fast      Reduced when ``axi_aclk`` is
 ========================== ======= ========= ========= ==============================
-``clk`` to ``axi_aclk``    setup   5.301     6.989     early
-``clk`` to ``axi_aclk``    hold    0.542     0.188     late
-``axi_aclk`` to ``clk``    setup   1.464     5.658     late
-``axi_aclk`` to ``clk``    hold    0.423     0.151     early
+``clk`` to ``axi_aclk``    setup   4.606     6.758     early
+``clk`` to ``axi_aclk``    hold    0.749     0.203     late
+``axi_aclk`` to ``clk``    setup   1.884     5.794     late
+``axi_aclk`` to ``clk``    hold    0.316     0.163     early
 ========================== ======= ========= ========= ==============================
 
-An ``axi_aclk`` pin that is up to 0.18 ns late or 0.15 ns early on ``clk``
+An ``axi_aclk`` pin that is up to 0.20 ns late or 0.16 ns early on ``clk``
 therefore keeps every check between the domains met. The typical corner,
 which was timed as well, has more slack on each of these paths than the
-smaller of the two shown. On the B-step views of run eco-2 the same paths
-allow 0.16 ns late and 0.15 ns early. The B step's higher hold uncertainty
-takes 0.02 ns from the hold slack from ``clk`` to ``axi_aclk``, which is
-0.168 ns at the fast corner, and the hold slack from ``axi_aclk`` to ``clk``
-is 0.156 ns there.
+smaller of the two shown. On the B-step views of run eco-3 the same paths
+allow 0.17 ns late and 0.14 ns early. At the fast corner their hold slack is
+0.174 ns from ``clk`` to ``axi_aclk`` and 0.143 ns from ``axi_aclk`` to
+``clk``, 0.029 ns and 0.020 ns below the A step, of which 0.02 ns is the B
+step's higher hold uncertainty.
 
 4.2 Clock trees
 ---------------
 
-Each clock has its own tree from its pin at the southwest corner. The AXI
-tree is padded at its root to the mean latency of the core tree. The table
-below gives the figures of the project's clock check on the A-step layout,
-in ns. The check times the slow corner on nominal extracted parasitics,
-without the variation margins, over every register and memory clock pin. On
-the B-step layout of run eco-2, whose clock tree is frozen, the same check
-passed with the same insertion delay and skew of ``clk`` to two decimals
-(2.79 ns and 0.26 ns).
+Each clock has one tree, built from its pin at the southwest corner. The
+core tree has no root padding. The AXI tree is padded at its root to the
+mean latency of the core tree, with eight buffers at its pin and one more
+after global routing. The clock gates are part of the core tree (section 9).
+The table below gives the figures of the project's clock check on the
+A-step layout, in ns. The check times the slow corner on nominal extracted
+parasitics, without the variation margins, over every register and memory
+clock pin. On the B-step layout of run eco-3, whose clock tree is frozen,
+the same check passed with the same insertion delay and skew of ``clk``
+(1.998 ns and 0.397 ns).
 
 ======================== ============ ============ ========= ==========
 Figure                   ``clk``      ``axi_aclk`` Target    Run
 ======================== ============ ============ ========= ==========
-clock pins               5,399        161          .         signoff-8
-insertion delay, latest  2.791        2.696        3.0       signoff-8
-mean arrival             2.651        2.689        .         signoff-8
-earliest arrival         2.535        2.669        .         signoff-8
-skew                     0.256        0.027        0.6       signoff-8
+clock pins               5,399        161          .         signoff-9
+insertion delay, latest  1.998        1.778        3.0       signoff-9
+mean arrival             1.802        1.772        .         signoff-9
+earliest arrival         1.601        1.765        .         signoff-9
+skew                     0.397        0.012        0.6       signoff-9
 ======================== ============ ============ ========= ==========
 
 Sign-off places each port delay at a register whose clock arrives near the
 mean of its domain. The table below gives that mean arrival at each corner in
 the functional mode, in ns, with the largest distance of a port register
-(176 on ``clk``, 109 on ``axi_aclk``) from it. The chip's timing of the port
+(110 on ``clk``, 109 on ``axi_aclk``) from it. The chip's timing of the port
 paths must count this latency from the block's clock pins.
 
 =========== ============ ============ ============ ============ ==========
@@ -215,9 +216,9 @@ Corner      ``clk``      ``axi_aclk`` ``clk`` port ``axi_aclk`` Run
             mean         mean         registers    port
                                                    registers
 =========== ============ ============ ============ ============ ==========
-slow        2.752        2.734        0.108        0.010        signoff-8
-typical     1.712        1.717        0.061        0.008        signoff-8
-fast        1.128        1.169        0.052        0.006        signoff-8
+slow        1.864        1.803        0.194        0.006        signoff-9
+typical     1.199        1.168        0.129        0.005        signoff-9
+fast        0.813        0.814        0.088        0.004        signoff-9
 =========== ============ ============ ============ ============ ==========
 
 5 Resets
@@ -278,8 +279,8 @@ past the synchronizers and every region copy, so that the tester controls
 them during scan. ``test_mode`` is static. Its net reaches the bypass
 multiplexer of each synchronizer and copy across the die through buffer
 trees placed by location. In the project's slew check no pin of the A-step
-layout has a slower transition than 0.676 ns at the slow corner (run
-signoff-8), so the net is within the limits of both steppings (section 10).
+layout has a slower transition than 0.662 ns at the slow corner (run
+signoff-9), so the net is within the limits of both steppings (section 10).
 
 6 Power
 =======
@@ -292,7 +293,7 @@ supply is joined to VDD inside the block. The grid has Metal1 rails under the
 cells, TopMetal1 straps running north-south and TopMetal2 straps running
 east-west over the whole die, and Metal5 straps over each memory that join
 its Metal4 supply columns to TopMetal1. The straps of both top layers run to
-the die edges. The table below gives them in the layout of run signoff-8,
+the die edges. The table below gives them in the layout of run signoff-9,
 with centres measured from the southwest die corner.
 
 ========== =========== ===== ====== ========== ========== ====================
@@ -323,24 +324,51 @@ limit. The drops of the chip grid and of the block add, so the share is
 taken from the ends of the TopMetal2 straps inward. Sign-off holds both ends
 of every TopMetal2 strap at the ideal supply, 38 points a net, and computes
 the static drop inside the block at the power of the bench workload at the
-typical corner (1.20 V). The table below gives the result.
+typical corner (1.20 V), which section 6.3 gives. The table below gives the
+result.
 
 ============================== ================== ================== ==========
 Figure                         VDD                VSS                Run
 ============================== ================== ================== ==========
 limit, block's share           3%                 3%                 .
-static drop                    0.231% (2.77 mV)   0.217% (2.61 mV)   signoff-8
-worst point (um)               2,086.19, 491.07   1,182.76, 933.82   signoff-8
-feed points                    38                 38                 signoff-8
-power, workload, typical       33.8 mW            .                  signoff-8
+static drop                    0.158% (1.90 mV)   0.162% (1.94 mV)   signoff-9
+worst point (um)               2,079.82, 499.45   1,797.12, 1,085.15 signoff-9
+feed points                    38                 38                 signoff-9
 ============================== ================== ================== ==========
 
 The chip may add, at the strap ends, its own limit less the block's share,
 that is its limit less 3% while the block is held to 3%. Counted against the
-measured drop it may add its limit less 0.23%, but only for this layout of
-the block. A chip grid that feeds the straps from one edge only, or through
-the TopMetal1 stubs alone, leaves the block's drop unmeasured. Current density
-in the straps was not checked.
+measured drop it may add its limit less 0.162%, but only for the layout of
+run signoff-9. A chip grid that feeds the straps from one edge only, or
+through the TopMetal1 stubs alone, leaves the block's drop unmeasured.
+Current density in the straps was not checked.
+
+6.3 Workload power
+------------------
+
+Sign-off computes the power of the bench's sustained workload in the
+functional mode at the typical corner, from the switching activity of its
+simulation. The table below splits the total of run signoff-9 by group of
+cells. Release 1.0 drew 33.8 mW on the same workload (run signoff-8).
+
+========================== ==========
+Group                      Power (mW)
+========================== ==========
+clock tree and padding     4.669
+clock gates (727)          1.374
+flops (5,543)              8.807
+SRAM 1P 256x64 (8)         2.980
+SRAM 2P 512x32 (2)         2.768
+SRAM 1P 512x64 (3)         0.769
+SRAM 1P 256x32 (1)         0.016
+SRAM 1P 512x32 (1)         0.001
+buffers and inverters      1.626
+logic and tie cells        0.550
+total                      23.561
+========================== ==========
+
+The buffers and inverters are those of timing and design repair, the hold
+buffers, the scan-enable and test-mode trees and those of synthesis.
 
 7 Routing over the block
 ========================
@@ -353,13 +381,13 @@ length of its signal wire.
 Layer      Direction  Use in the block                         Signal wire  Run
                                                                (mm)
 ========== ========== ======================================== ============ ==========
-Metal1     horizontal cell rails, signals                      86.3         signoff-8
-Metal2     vertical   signals, north and south pins            630.3        signoff-8
-Metal3     horizontal signals, west pins                       1,168.8      signoff-8
-Metal4     vertical   signals, memory supply columns           475.5        signoff-8
-Metal5     horizontal signals, memory grid straps              734.2        signoff-8
-TopMetal1  vertical   grid straps                              0            signoff-8
-TopMetal2  horizontal grid straps, supply pins                 0            signoff-8
+Metal1     horizontal cell rails, signals                      96.1         signoff-9
+Metal2     vertical   signals, north and south pins            557.9        signoff-9
+Metal3     horizontal signals, west pins                       1,035.4      signoff-9
+Metal4     vertical   signals, memory supply columns           456.7        signoff-9
+Metal5     horizontal signals, memory grid straps              798.8        signoff-9
+TopMetal1  vertical   grid straps                              0            signoff-9
+TopMetal2  horizontal grid straps, supply pins                 0            signoff-9
 ========== ========== ======================================== ============ ==========
 
 No layer is free for the chip over the block. The abstract blocks Metal1 to
@@ -396,10 +424,10 @@ reset synchronizer. The table below gives their lengths.
 ========== ============ ================ ==========
 Chain      Clock        Flops            Run
 ========== ============ ================ ==========
-0          ``clk``      768              signoff-8
-1 to 6     ``clk``      769 each         signoff-8
-7          ``axi_aclk`` 161              signoff-8
-all                     5,543            signoff-8
+0          ``clk``      768              signoff-9
+1 to 6     ``clk``      769 each         signoff-9
+7          ``axi_aclk`` 161              signoff-9
+all                     5,543            signoff-9
 ========== ============ ================ ==========
 
 A full load therefore takes 769 shift cycles, 38.45 us at 50 ns.
@@ -407,20 +435,27 @@ A full load therefore takes 769 shift cycles, 38.45 us at 50 ns.
 9 Clock gates and hold buffers
 ==============================
 
-Six clock gates (``sg13g2_slgcp_1``) stop each lane, each set controller,
-the LM unit and the lattice writer when idle. Hold buffers are added after
-the clock tree, mainly on the SRAM inputs, against a budget of 6% and a limit
-of 10% of the standard-cell area. The table below gives both as a share of
-the standard-cell area without fill. The hold buffers are counted by the
-project's clock check.
+The block has 727 clock gates (``sg13g2_slgcp_1``). Six are in the RTL and
+stop each lane, each set controller, the LM unit and the lattice writer when
+idle. Synthesis infers the other 721 in front of banks of four or more flops
+that share an enable (3,404 of the 3,737 enable flops), and the flow joins
+their test enables to ``scan_en`` as for the RTL gates. Each inferred gate
+sits behind the RTL gate of its flops, where they have one, and clocks four
+or five flops, or three where it takes the rest of a wider bank (three
+gates).
 
-=========================== ======================== ========================
-Figure                      A step (signoff-8)       B step (eco-2)
-=========================== ======================== ========================
-clock gates                 6, 185 um2, 0.03%        6, 185 um2, 0.03%
-hold buffers                1,352, 14,025 um2, 2.19% 1,590, 15,771 um2, 2.45%
-standard-cell area          640,617 um2              642,401 um2
-=========================== ======================== ========================
+Hold buffers are added after the clock tree against a budget of 6% and a
+limit of 10% of the standard-cell area. The table below gives the gates and
+the hold buffers as a share of the standard-cell area without fill. The
+hold buffers are counted by the project's clock check.
+
+=========================== ========================= =========================
+Figure                      A step (signoff-9)        B step (eco-3)
+=========================== ========================= =========================
+clock gates                 727, 22,424 um2, 3.85%    727, 22,424 um2, 3.85%
+hold buffers                1,204, 13,067 um2, 2.25%  1,318, 13,898 um2, 2.38%
+standard-cell area          581,956 um2               582,827 um2
+=========================== ========================= =========================
 
 10 B step
 =========
@@ -439,25 +474,26 @@ hold uncertainty                                           0.04 ns    0.06 ns
 maximum transition                                         1.2 ns     0.8 ns
 periods, setup uncertainty, port budgets, loads, drivers   same       same
 RTL, pins, clock tree, flops, memories                     same       same
-abstract, netlist, Liberty, SPEF, GDS                      own set    own set
+abstract                                                   same       same
+netlist, Liberty, SPEF, GDS                                own set    own set
 ========================================================== ========== ==========
 
 The two steppings therefore share one chip floorplan, and each must be timed
 and verified at the chip level with its own set of views (section 11). The
-table below gives the ECO of run eco-2 on the A-step layout of run
-signoff-8. Both layouts passed sign-off (SIGNOFF PASS), each against its own
+table below gives the ECO of run eco-3 on the A-step layout of run
+signoff-9. Both layouts passed sign-off (SIGNOFF PASS), each against its own
 limits.
 
 ============================================== ================== =================
-Figure                                         A step (signoff-8) B step (eco-2)
+Figure                                         A step (signoff-9) B step (eco-3)
 ============================================== ================== =================
-cells added, resized, moved                    .                  244, 31, 0
-cells changed, of 37,669 (limit 4%)            .                  275, 0.73%
-worst setup slack, func, slow                  +0.268 ns          +0.270 ns
-worst hold slack, fast                         +0.077 ns          +0.077 ns
-worst transition, slow, project's check        0.676 ns           0.576 ns
-``clk`` insertion delay, project's check       2.79 ns            2.79 ns
-``clk`` skew, project's check                  0.26 ns            0.26 ns
+cells added, resized, moved                    .                  119, 16, 0
+cells changed, of 29,386 (limit 4%)            .                  135, 0.46%
+worst setup slack, func, slow                  +0.437 ns          +0.436 ns
+worst hold slack, fast                         +0.072 ns          +0.061 ns
+worst transition, slow, project's check        0.662 ns           0.662 ns
+``clk`` insertion delay, project's check       2.00 ns            2.00 ns
+``clk`` skew, project's check                  0.40 ns            0.40 ns
 equivalence to the A-step netlist              .                  proved, register
                                                                   by register
 ============================================== ================== =================
@@ -471,30 +507,28 @@ database, the A step to ``build/handoff/a`` and the B step to
 the two layout folders (``build/flow`` and ``build/eco`` by default) and
 ``HANDOFF`` the output folder. Each folder holds the files in the table below,
 with their sizes in bytes from the last run. That run wrote the views of
-the A-step layout of run signoff-8 and of the B-step layout of run eco-2.
+the A-step layout of run signoff-9 and of the B-step layout of run eco-3.
 
 ============================== ============ ============ ======================================
 File                           A step       B step       Content
 ============================== ============ ============ ======================================
-``vdec.gds``                     57,246,210   57,369,458 layout, kit cells and memories merged
-``vdec.lef``                        122,801      122,801 abstract
-``vdec.v``                        9,580,880    9,599,052 routed netlist
-``vdec_slow_1p08V_125C.lib``        678,037      677,405 timing model, slow corner
-``vdec_typ_1p20V_25C.lib``          678,123      678,698 timing model, typical corner
-``vdec_fast_1p32V_m40C.lib``        683,173      683,080 timing model, fast corner
-``vdec_slow_1p08V_125C.spef``    42,183,931   42,323,768 parasitics, slow corner
-``vdec_typ_1p20V_25C.spef``      42,183,928   42,323,765 parasitics, typical corner
-``vdec_fast_1p32V_m40C.spef``    42,183,931   42,323,768 parasitics, fast corner
-``vdec_func.sdc``                   113,168      113,168 functional mode constraints
-``vdec_shift.sdc``                  113,362      113,362 scan shift constraints
+``vdec.gds``                     51,133,182   51,194,594 layout, kit cells and memories merged
+``vdec.lef``                        124,629      124,629 abstract
+``vdec.v``                        8,513,922    8,522,347 routed netlist
+``vdec_slow_1p08V_125C.lib``        673,597      673,101 timing model, slow corner
+``vdec_typ_1p20V_25C.lib``          671,166      672,758 timing model, typical corner
+``vdec_fast_1p32V_m40C.lib``        664,302      663,883 timing model, fast corner
+``vdec_slow_1p08V_125C.spef``    36,270,746   36,330,719 parasitics, slow corner
+``vdec_typ_1p20V_25C.spef``      36,270,743   36,330,716 parasitics, typical corner
+``vdec_fast_1p32V_m40C.spef``    36,270,746   36,330,719 parasitics, fast corner
+``vdec_func.sdc``                   115,040      115,040 functional mode constraints
+``vdec_shift.sdc``                  115,234      115,234 scan shift constraints
 ============================== ============ ============ ======================================
 
 The build compares the two abstracts and prints whether they are identical.
-In the last run they differed only in the Metal3 antenna figures (partial
-metal areas and area ratios) of one pin, ``score_data[4]``, so each stepping
-has its own LEF. The Liberty, SPEF, netlist and GDS files differ as well,
-because the B step adds hold buffers and resizes cells, so each stepping
-must be integrated with its own set.
+In the last run they were, so one LEF serves both steppings. The Liberty,
+SPEF, netlist and GDS files differ, because the B step adds hold buffers and
+resizes cells, so each stepping must be integrated with its own set.
 
 11.1 Corners and models
 -----------------------
@@ -516,12 +550,13 @@ the technology LEF, in the same way as sign-off extracts them. These rules
 are nominal only, and sign-off times its slow and fast corners with all
 capacitance 12% above and below them, so the slow and fast files carry that
 factor in their capacitance unit (``*C_UNIT``). Resistance is the same at
-every corner. On the A-step layout of run signoff-6 each file was the same
-as sign-off's own extraction line for line, apart from the date, and the
-typical file summed to 480.5 pF over all nets. The router's own extraction
-of that layout gave 489.1 pF, worst slacks up to 37 ps apart, and hold misses
-of 10 ps (A step) and 30 ps (B step) in scan shift at the fast corner, so it
-is not used for the hand-off.
+every corner. On the layouts of runs signoff-9 and eco-3 each file was the
+same as sign-off's own extraction line for line, apart from the date, and
+the A-step typical file summed to 446.8 pF over all nets. On the layout of
+run signoff-6, whose typical file summed to 480.5 pF, the router's own
+extraction gave 489.1 pF, worst slacks up to 37 ps apart, and hold misses of
+10 ps (A step) and 30 ps (B step) in scan shift at the fast corner, so it is
+not used for the hand-off.
 
 Each Liberty file is written in a session that loads only its own corner,
 because with several corners loaded every view takes the slow corner's
@@ -532,7 +567,7 @@ describe the functional mode, with ``scan_en`` and ``test_mode`` held at 0.
 Every arc is given as two timing groups, and the one with an ``sdf_cond``
 holds the early times. The rising clock-to-output of ``lat_valid`` in the
 late group (smallest clock slew and load) shows the spread of the A-step
-models of run signoff-6: 3.23 ns slow, 2.02 ns typical and 1.35 ns fast.
+models of run signoff-9: 2.17 ns slow, 1.37 ns typical and 0.92 ns fast.
 
 The abstract blocks every layer that the block uses, Metal1 to TopMetal2,
 over the whole die, and gives the TopMetal2 straps as the supply pins. The
@@ -553,14 +588,15 @@ clocks and leaf pins, and keeps the project's clocks, uncertainty, derates,
 case analysis, exceptions, loads and driving cells. The driving cells name
 no library, so that the SDC reads with any one corner loaded. The B-step
 files add the hold uncertainty of 0.06 ns and the transition limit of 0.8 ns
-of the industrial grade. The reference pins of run signoff-6 are given in
-the table below. They were the same in both modes and both steppings.
+of the industrial grade. The reference pins of runs signoff-9 and eco-3 are
+given in the table below. They were the same in both modes and both
+steppings.
 
 ============ ==============================================================
 Clock        Reference pin
 ============ ==============================================================
-``clk``      ``g_lane[1].u_lane.queue_entry[294]$_DFFE_PP_/CLK``
-``axi_aclk`` ``u_axi.w_data[12]$_DFFE_PP_/CLK``
+``clk``      ``g_set[1].u_set_ctrl.u_sram_0_1.read_data[24]$_DFF_P_/CLK``
+``axi_aclk`` ``u_axi.aw_addr[3]$_DFFE_PP_/CLK``
 ============ ==============================================================
 
 Sign-off reads the constraints once for each corner and chooses the
@@ -607,22 +643,22 @@ against the abstract, or that each database is the one that passed sign-off.
 -----------------------------------
 
 The worst slack of the read-back, in ns, is given in the table below for
-the A-step layout of run signoff-6 and the B-step ECO made from it. It comes
-from the router's timer.
+the A-step layout of run signoff-9 and the B-step layout of run eco-3. It
+comes from the router's timer.
 
 ======= ========= ========= ========= ========= =========
 Mode    Corner    A setup   A hold    B setup   B hold
 ======= ========= ========= ========= ========= =========
-func    slow      0.6662    0.1680    0.6662    0.1535
-func    typical   2.3333    0.1020    2.3333    0.0971
-func    fast      2.8714    0.0441    2.8714    0.0454
-shift   slow      8.6971    0.1680    8.6971    0.1535
-shift   typical   9.0959    0.0962    9.0959    0.0762
-shift   fast      9.3064    0.0236    9.3064    0.0036
+func    slow      0.4373    0.1882    0.4368    0.2054
+func    typical   2.6375    0.1265    2.6372    0.1145
+func    fast      3.0901    0.0677    3.0900    0.0476
+shift   slow      8.8215    0.1315    8.8211    0.1110
+shift   typical   9.1839    0.0681    9.1836    0.0478
+shift   fast      9.4024    0.0484    9.4024    0.0284
 ======= ========= ========= ========= ========= =========
 
-The table below gives the worst slack of the views of runs signoff-8 and
-eco-2 in OpenROAD's timer (``make handoff-timing``), in ns, beside the
+The table below gives the worst slack of the views of runs signoff-9 and
+eco-3 in OpenROAD's timer (``make handoff-timing``), in ns, beside the
 figures of those runs, in which sign-off timed the same layouts with its own
 constraints and extraction.
 
@@ -630,24 +666,21 @@ constraints and extraction.
 Mode    Corner    A setup  A hold   B setup  B hold   Sign-off   Sign-off   Sign-off   Sign-off
                                                       A setup    A hold     B setup    B hold
 ======= ========= ======== ======== ======== ======== ========== ========== ========== ==========
-func    slow      0.2681   0.2024   0.2696   0.1999   0.2681     0.2024     0.2696     0.1999
-func    typical   2.1161   0.1255   2.1158   0.1258   2.1151     0.1255     2.1150     0.1258
-func    fast      2.7225   0.0771   2.7224   0.0764   2.7231     0.0771     2.7230     0.0771
-shift   slow      9.1478   0.2024   9.1473   0.1998   9.1459     0.2024     9.1452     0.1998
-shift   typical   9.3849   0.1255   9.3852   0.1258   9.3857     0.1255     9.3859     0.1258
-shift   fast      9.4726   0.0771   9.4727   0.0764   9.4713     0.0771     9.4713     0.0771
+func    slow      0.4368   0.1884   0.4365   0.2055   0.4368     0.1884     0.4365     0.2055
+func    typical   2.6377   0.1264   2.6374   0.1284   2.6361     0.1264     2.6359     0.1284
+func    fast      3.0904   0.0721   3.0903   0.0615   3.0896     0.0721     3.0895     0.0615
+shift   slow      9.0016   0.1884   9.0012   0.2055   9.0005     0.1884     9.0003     0.2055
+shift   typical   9.3008   0.1264   9.3005   0.1284   9.2992     0.1264     9.2990     0.1284
+shift   fast      9.4839   0.0721   9.4839   0.0615   9.4839     0.0721     9.4839     0.0615
 ======= ========= ======== ======== ======== ======== ========== ========== ========== ==========
 
-In OpenROAD's timer the A-step views give sign-off's hold slack in every
-mode and corner, to the four decimals shown, and its setup slack within
-2 ps. The B-step views do the same within 2.1 ps of setup, except for hold
-at the fast corner, where they give 0.7 ps less than sign-off. Sign-off's
-worst hold path there starts at the input ``axi_wdata[11]``, so it depends
-on the reference pin of that port. The parasitics were the same in run
-signoff-6 (section 11.1), so the differences are put down to the reference
-pins. Sign-off chose them at each corner alone (section 11.2), and in run
-signoff-6 it chose other pins than those of the hand-off SDC at every
-corner.
+In OpenROAD's timer the views of both steppings give sign-off's hold slack
+in every mode and corner, to the four decimals shown, and its setup slack
+within 2 ps. The parasitics were the same as sign-off's in both runs
+(section 11.1), so the differences are put down to the reference pins.
+Sign-off chose them at each corner alone (section 11.2), and in both runs
+it chose other pins than those of the hand-off SDC at every corner, except
+the ``axi_aclk`` pin at the typical corner.
 
 The two timers differ on port paths. The router's timer derates the clock
 at the reference pin of a port delay as a capture clock, early for setup and

@@ -520,9 +520,12 @@ behind the clock gates, which drive their registers directly, against the free
 registers and the memories, so the core tree needs no padding. Release 1.0
 padded the roots of the ungated registers with chains of 16 ``sg13g2_buf_2``
 (80 cells, about 1.6 ns) up to the latest gated root. The table below gives
-the core tree of the 1.1 layout with the flow's builder settings and two
-others, measured by the project's clock check after the tree over every
-register and memory clock pin, at the slow corner with placement parasitics.
+the core tree of the 1.1 layout with the flow's builder settings (run
+signoff-9) and two others tried on the same placement, measured by the
+project's clock check after the tree over every register and memory clock
+pin, at the slow corner with placement parasitics. On the routed layout of
+run signoff-9 the same check reads 1.998 ns of insertion delay and 0.397 ns
+of skew on extracted parasitics.
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 ========= ===================== ======== ================= ========= ========
@@ -898,9 +901,9 @@ The table below gives the 1.0 figures, the trial synthesis at each accepted
 lane count without clock gating (make trial-lanes, synthesis at the slow
 corner) and the placed counts at two lanes (run signoff-6), and the
 synthesis of release 1.1 at two lanes with the inferred clock gates of
-section 6.4. Placed cells are standard cells without fill; they include the
-tie cells, repair buffers, clock trees and hold buffers that the layout flow
-adds. The placed counts of release 1.1 are given with its run record.
+section 6.4 (run signoff-9). Placed cells are standard cells without fill;
+they include the tie cells, repair buffers, clock trees and hold buffers that
+the layout flow adds.
 
 ======= ===== ================= =========== ====== ==================== ===============
 Release Lanes Synthesized cells Registers   Macros Detailed placement   Routed
@@ -908,36 +911,37 @@ Release Lanes Synthesized cells Registers   Macros Detailed placement   Routed
 1.0     1     22,037            4,742       14     not placed           not placed
 1.0     2     25,686            5,543       15     34,450               37,414
 1.0     3     29,305            6,341       16     not placed           not placed
-1.1     2     20,624            5,543       15
+1.1     2     20,624            5,543       15     26,662               29,386
 ======= ===== ================= =========== ====== ==================== ===============
 
 The throughput goal is frame cycles times lanes at most 3,000, which at two
 lanes is at most 1,500 cycles a frame (section 8).
 
-The table below gives the placed cells of release 1.0 by class (run
-signoff-8, ``scripts/cell_classes.py``) and the section whose rule changes
-the class in release 1.1.
+The table below gives the placed cells by class of release 1.0 (run
+signoff-8) and release 1.1 (run signoff-9), counted by
+``scripts/cell_classes.py``, and the section whose rule changed the class.
 
-=============================== ====== ===========
-Class                           Cells  Section
-=============================== ====== ===========
-clock gates                     6      6.4
-clock tree                      1,004  6.1
-clock padding                   80     6.1
-scan flops                      5,543  none
-hold buffers                    1,543  none
-timing-repair buffers           5,153  none
-scan-enable buffers             1,170  6.3
-test-mode and tie trees         627    9.4
-tie cells                       3,333  9.4
-design repair                   1,118  none
-synthesis buffers and inverters 3,473  9.4
-logic                           14,619 6.4
-total                           37,669
-=============================== ====== ===========
+=============================== ====== ====== ===========
+Class                           1.0    1.1    Section
+=============================== ====== ====== ===========
+clock gates                     6      727    6.4
+clock tree                      1,004  606    6.1
+clock padding                   80     9      6.1
+scan flops                      5,543  5,543  none
+hold buffers                    1,543  1,327  none
+timing-repair buffers           5,153  4,359  none
+scan-enable buffers             1,170  897    6.3
+test-mode and tie trees         627    10     9.4
+tie cells                       3,333  1,625  9.4
+design repair                   1,118  1,341  none
+synthesis buffers and inverters 3,473  3,788  9.4
+logic                           14,619 9,154  6.4
+total                           37,669 29,386
+=============================== ====== ====== ===========
 
-In the 1.1 layout the 4,392 timing-repair buffers are spread over 2,361
-driving nets, the select and data nets of wide multiplexers (32 on a set
+In the 1.1 layout (run signoff-9) the 4,392 buffers that timing repair
+inserted (4,359 buffers and inverters, and 33 delay cells that count as hold
+buffers) are spread over 2,361 driving nets, the select and data nets of wide multiplexers (32 on a set
 controller's ``current_sel``, for example). Their number is set by fanout and
 wire length over the 2.9 mm die, not by a repair margin. A placement in which
 the timing-driven placer kept none of its repairs had the slew repair add
@@ -949,10 +953,25 @@ placed cells before the clock tree).
 
 The outline is sized from the scan-inserted netlist at 52% utilization,
 counted as standard-cell and macro area over core area, with the long side
-east-west at 2:1 (``flow/floorplan.tcl``). The table below gives the 1.0
-derivation at two lanes (run signoff-8). Release 1.1 sizes its outline by
-the same rule from its smaller scan-inserted netlist, and its figures are
-given with its run record.
+east-west at 2:1 (``flow/floorplan.tcl``). The table below derives it for
+release 1.1 at two lanes (run signoff-9). The clock gates take the feedback
+multiplexers out of the netlist, so the outline shrinks with it, and the die
+stays inside the 4,240,000 um2 of the 1.0 outline.
+
+============================== ===================================== ==============
+Quantity                       Derivation                            Value
+============================== ===================================== ==============
+standard-cell area             scan-inserted netlist                 0.499 mm2
+macro area                     as in release 1.0                     1.626 mm2
+core area                      (0.499 + 1.626) / 0.52                4.088 mm2
+core, 2:1                      sqrt(4.088 / 2) by twice that, on     2,860.80 x
+                               the rows and tracks                   1,428.84 um
+die                            core and a 10 um margin, on the site  2,880.96 x
+                               and row grid                          1,451.52 um
+                                                                     (4.182 mm2)
+============================== ===================================== ==============
+
+The table below gives the 1.0 derivation (run signoff-8) for comparison.
 
 ============================== ===================================== ==============
 Quantity                       Derivation                            Value
@@ -1052,13 +1071,13 @@ group holds at most eight pins, the fanout limit of the library that
 sign-off's electrical check holds, and spans at most 50 um both ways. One
 tie cell is placed at the middle of each group. The shared nets are kept
 from later repairs, because these would otherwise give each pin a tie cell
-of its own again, as the router's repair did when it split them to about two
+of its own again, as the placement repair did when it split them to about two
 pins a tie.
 
 The block has 7,912 constant pins: the clear pins of the 4,900 flops without
 reset, 3,002 tied memory pins (section 5) and 10 others. At eight pins a tie
 they need at least 989 tie cells, and the halving and the span limit give
-1,625 in the 1.1 layout. Release 1.0 (run signoff-8) had 3,333 tie cells, one
-for each tied memory pin among them, 627 cells of tie and test-mode trees, and
-1,843 buffers and inverters that synthesis had built behind its two tie cells,
-which the sharing now removes.
+1,625 (run signoff-9). Synthesis drives them all from two tie cells through
+1,843 buffers and inverters, which the sharing removes. Release 1.0 (run
+signoff-8) had 3,333 tie cells, one for each tied memory pin among them, and
+627 cells of tie and test-mode trees.

@@ -181,3 +181,23 @@ next commits land.
      - 0 (3 at the first route)
      - 0
      - 37,669
+   * - signoff-9
+     - 74af5d2
+     - GDS, whole sign-off (PASS), gated clocks, shared ties
+     - 2
+     - +0.437
+     - 0.00
+     - +0.072 (fast)
+     - 0 (9 at the first route)
+     - 0
+     - 29,386
+   * - eco-3
+     - 74af5d2
+     - B-step ECO, whole sign-off (PASS)
+     - 2
+     - +0.436
+     - 0.00
+     - +0.061 (fast, 0.06 ns)
+     - not read
+     - 0
+     - 29,505
