@@ -23,7 +23,13 @@ and the floorplan sized by its nets, and a third review of the changed
 specification and interface gave findings 23 to 29: an SLVERR rule that the
 extra reset stage broke, two gaps in the AXI reset text, two imprecise
 two-lane outcomes, a reset region wider than stated and figures of the
-floorplan derivation. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
+floorplan derivation. Release 1.1 changed the plan for power and area
+without an RTL change, and a fourth review of the changed sections (6.1,
+6.3, 6.4, 7.4, 9.1, 9.2 and 9.4) gave findings 30 to 37: channel heights
+left at the 1.0 core, the RTL gates said to drive their registers directly,
+a minimum bank width that its own table did not derive, counts on two bases,
+the padding of each release, a clear statement that left out the AXI side,
+reset pins in test mode, and cell counts that disagreed. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -182,3 +188,43 @@ flow run that covers it. Runs are described in the testbench
      - low
      - Figures corrected in sections 4.2 and 9.3.
      - specification, sections 4.2 and 9.3; the flow derives the heights itself (``flow/macros.tcl``)
+   * - 30
+     - The channel heights of section 9.3 split the 1.0 core height of 1,440.18 um; on the 1.1 core of 1,428.84 um they overrun the free height by 11.34 um.
+     - medium
+     - Section 9.3 gives the split on the 1.1 core (551.04 um: 120, 236.46 and 194.58 um) beside the 1.0 one. The flow derives the heights itself, so the layout was right.
+     - run signoff-9 (floorplan log: 120.0, 236.5 and 194.6 um); specification, section 9.3
+   * - 31
+     - Section 6.1 said the clock gates drive their registers directly, but one RTL gate of a lane feeds about 130 inferred gates, far past any slew limit without a tree.
+     - medium
+     - The text says that the builder puts a sub-tree of eight sinks a leaf behind each RTL gate and that only the inferred gates drive their flops directly.
+     - run signoff-9 (sign-off's electrical and clocks checks, clock-pin slew within limits); specification, section 6.1
+   * - 32
+     - By the table of section 6.4 a set of three bits already gains area and clock load, so the table did not derive the four-bit minimum, and "a bank of at least four" clashed with gates of four or five flops.
+     - low
+     - The text says that three bits would also gain, that four keeps a bit in hand for the gate's own check and tree node, that three was not tried, and how synthesis splits a set (718 gates of four or five flops, 3 of three).
+     - specification, section 6.4; synthesis register record of run signoff-9
+   * - 33
+     - Section 6.4 gave 3,405 gated bits and 297 + 124 ungated bits, against 3,404 gated and 333 ungated enable registers in its table.
+     - low
+     - The text says that the synthesis report counts bits before mapping, including one register not built with an enable, and the table counts registers by name.
+     - specification, section 6.4
+   * - 34
+     - The padding of each release was unclear: 1.0's 80 padding cells were all on core roots, and the flow sets an option against tree balancing while the text credits balancing for the missing padding.
+     - low
+     - Section 6.1 gives the padding of each release (1.0: 80 core, none at the AXI root; 1.1: none in the core, 9 at the AXI root) and says that the option only stops a tree from waiting to spare hold cells.
+     - specification, section 6.1; runs signoff-8 and signoff-9 (cell classes)
+   * - 35
+     - Section 7.4 said every clear passes ``rst_n`` in test mode, but AXI clears pass ``axi_aresetn`` and five handshake flops take the pin directly.
+     - low
+     - The text names each domain's pin and the five flops.
+     - specification, sections 6.2 and 7.4
+   * - 36
+     - In test mode a reset pin that changes while the clocks run reaches the inferred gates' enables through the clear arcs, which neither mode times, so a gate could clip a clock pulse.
+     - low
+     - Section 6.3 requires the tester to change the reset pins in test mode only while both clocks are stopped.
+     - specification, section 6.3; not checked by a run (listed as open)
+   * - 37
+     - Cell counts disagreed: section 1 still gave about 37,400 cells, section 9.1 credited the tie sharing for a rise in synthesis buffers, a trial count stood beside the placed count without saying so, and the 1.0 scan-enable leaves held 5.4 pins, not about six.
+     - low
+     - Section 1 gives 29,386 cells (run signoff-9), the class table credits no section for the synthesis buffers, the trial counts are named as trials with the 1.0 scan-enable tree, and 6.3 gives 5.4 pins.
+     - specification, sections 1, 6.3 and 9.1

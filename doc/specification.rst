@@ -20,7 +20,7 @@ interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
 The block is one flat level, ``vdec``, with two expansion lanes, 15 SRAM
-macros and about 37,400 standard cells as placed in run signoff-6 (section
+macros and 29,386 standard cells as placed in run signoff-9 (section
 9.1). The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
 ``axi_aclk`` at 60 MHz, divided from the core clock outside the block. The
 sizing parameter ``LANES`` sets the number of expansion lanes and score
@@ -515,11 +515,17 @@ Each clock has one tree, built by the tree builder from its port, the core
 tree from the pin at the southwest corner. The root is an ``sg13g2_buf_16``,
 the tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and
 the builder clusters eight sinks a leaf with a skew aim of 0.1 ns and a slew
-aim of 0.25 ns. It buffers the long way from the pin and balances the branches
-behind the clock gates, which drive their registers directly, against the free
-registers and the memories, so the core tree needs no padding. Release 1.0
-padded the roots of the ungated registers with chains of 16 ``sg13g2_buf_2``
-(80 cells, about 1.6 ns) up to the latest gated root. The table below gives
+aim of 0.25 ns. It buffers the long way from the pin, builds a sub-tree of
+eight sinks a leaf behind each of the six RTL clock gates, whose sinks are
+the inferred gates and the other registers of the unit, and balances the
+branches behind the gates against the free registers and the memories. Only
+the inferred gates drive their flops directly (section 6.4). The core tree
+therefore needs no padding. The builder's option against waiting for a later
+tree to spare hold cells is set; it does not switch off that balancing.
+Release 1.0 padded the roots of the ungated core registers with five chains
+of 16 ``sg13g2_buf_2`` (80 cells, about 1.6 ns) up to the latest gated root,
+and its AXI root needed none. In release 1.1 the core tree has no padding
+and the AXI root has 9 buffers (run signoff-9). The table below gives
 the core tree of the 1.1 layout with the flow's builder settings (run
 signoff-9) and two others tried on the same placement, measured by the
 project's clock check after the tree over every register and memory clock
@@ -676,6 +682,12 @@ Flops are swapped for scan flops after the floorplan and the chains are
 stitched by location after global placement. No chain ends on a reset
 synchronizer.
 
+In test mode ``rst_n`` and ``axi_aresetn`` drive the clears directly. A
+tester must change them only while both clocks are stopped, because a clear
+reaches the enables of the inferred clock gates through its flops' outputs,
+and neither mode times that path (the reset timing check starts at the
+region copies, which test mode bypasses).
+
 ``scan_en`` reaches the 5,543 scan flops and the test enables of the 727
 clock gates (6 of the RTL and 721 from synthesis, section 6.4), 6,270 pins,
 through a tree of ``sg13g2_buf_2`` built with the chains
@@ -686,21 +698,24 @@ and levels are added until the port drives at most eight buffers. At 6,270
 pins this gives 784 + 98 + 13 + 2 = 897 buffers. A ``buf_2`` is enough,
 because shift runs at 50 ns and eight pins with the wire of a group are a
 light load. Release 1.0 halved the groups instead, which gave 1,024 leaves
-of about six pins, and used ``sg13g2_buf_4``, 1,170 buffers in all.
+of 5.4 pins on average, and used ``sg13g2_buf_4``, 1,170 buffers in all.
 
 6.4 Inferred clock gating
 -------------------------
 
 In release 1.0 (run signoff-8) the flops drew 16.527 mW and the clock network
 8.197 mW of the 33.816 mW of the sustained workload. Synthesis
-(``tools/synth.tcl``) therefore gates every bank of at least four registers
-that share an enable. The library's clock gate with test enable
-(``sg13g2_slgcp_1``) takes the place of the bank's feedback multiplexers, and
-the RTL is unchanged. An inferred gate sits behind the RTL clock gate of its
-registers, where they have one, and drives its bank of four or five flops
-directly, so the inferred gates are the last nodes of the clock tree.
+(``tools/synth.tcl``) therefore gates the registers that share an enable
+where at least four bits do. The library's clock gate with test enable
+(``sg13g2_slgcp_1``) takes the place of the feedback multiplexers, and the
+RTL is unchanged. Synthesis splits a set into banks that one gate can drive
+without a tree: 718 of the 721 gates drive four or five flops and 3 drive
+the last three bits of a wider set (run signoff-9). An inferred gate sits
+behind the RTL clock gate of its registers, where they have one, and drives
+its bank directly, so the inferred gates are the last nodes of the clock
+tree.
 
-The minimum bank width of four bits is derived in the table below from the
+The table below gives the figures behind the minimum width, from the
 synthesis of the frozen RTL with and without gating. Areas include the
 macros.
 
@@ -721,9 +736,15 @@ clock pin of a gate            4.98 fF against 2.94 fF of a scan     1.7 flops
 ============================== ===================================== ==============
 
 A gate costs the multiplexers of about two bits and loads the tree like 1.7
-flops, so below four bits neither the area nor the clock load gains reliably.
-By the synthesis report, 297 bits in sets of fewer than four bits and 124 bits
-with a late or untimed enable keep their multiplexers.
+flops, so by these figures a set of three bits would also gain. The minimum
+of four keeps one bit in hand on both, because a gate also adds a
+clock-gating check on its enable and a node to the tree; a minimum of three
+was not tried. By the synthesis report, 297 bits in sets of fewer than four
+bits and 124 bits with a late or untimed enable keep their multiplexers.
+The report counts register bits before mapping, and its 3,405 gated bits
+hold one register that is not built with an enable (``u_lattice.stored[0]``),
+so they differ from the counts by register name below (3,404 gated and 333
+not gated).
 
 The table below gives, for each unit instance, the enable registers (the
 registers that synthesis builds with an enable, 3,737 in all as in release
@@ -831,9 +852,11 @@ the synthesis constraints (``constraints/vdec_synth.sdc``) source it and
 time ``rst_n`` and ``test_mode`` as plain inputs of ``clk`` and
 ``axi_aresetn`` as an input of ``axi_aclk``, with an input delay of 0.
 Synthesis keeps the multiplexer of every enable that reads a register whose
-clear is reached through a timing exception or an untimed pin, and every
-clear of the block passes the test-mode bypass of a reset copy, which passes
-``rst_n`` directly in test mode. With the reset exceptions of the functional
+clear is reached through a timing exception or an untimed pin. Every clear
+of a core register passes the test-mode bypass of a region's reset copy,
+which passes ``rst_n`` directly in test mode, and every clear of an AXI
+register passes that of the AXI copy with ``axi_aresetn``, but for the five
+handshake flops that the pin clears directly (section 6.2). With the reset exceptions of the functional
 mode and of the layout flow (section 7.3), synthesis found no enable that it
 could gate (section 6.4). The layout flow and sign-off keep the functional
 reset exceptions unchanged.
@@ -934,7 +957,7 @@ scan-enable buffers             1,170  897    6.3
 test-mode and tie trees         627    10     9.4
 tie cells                       3,333  1,625  9.4
 design repair                   1,118  1,341  none
-synthesis buffers and inverters 3,473  3,788  9.4
+synthesis buffers and inverters 3,473  3,788  none
 logic                           14,619 9,154  6.4
 total                           37,669 29,386
 =============================== ====== ====== ===========
@@ -945,7 +968,8 @@ buffers) are spread over 2,361 driving nets, the select and data nets of wide mu
 controller's ``current_sel``, for example). Their number is set by fanout and
 wire length over the 2.9 mm die, not by a repair margin. A placement in which
 the timing-driven placer kept none of its repairs had the slew repair add
-3,628 buffers in their place, at the same cell count (26,811 against 26,831
+3,628 buffers in their place, at the same cell count (two trial placements
+with the scan-enable tree of release 1.0: 26,811 against 26,831
 placed cells before the clock tree).
 
 9.2 Outline
@@ -1037,10 +1061,12 @@ from the north channel   247     .       306
 total                    319     864     711
 ======================== ======= ======= =======
 
-The channels share the height that the memories leave,
-1,440.18 - 4 x 118.78 - 2 x 191.34 - 2 x 10 = 562.38 um, in proportion to these
-totals, with none below 120 um. The south channel takes the minimum, and the
-north and model channels share the remaining 442.38 um as 242.68 and 199.70 um.
+The channels share the height that the memories leave in proportion to these
+totals, with none below 120 um. On the 1.1 core this height is
+1,428.84 - 4 x 118.78 - 2 x 191.34 - 2 x 10 = 551.04 um. The south channel
+takes the minimum, and the north and model channels share the remaining
+431.04 um as 236.46 and 194.58 um (run signoff-9; release 1.0 had 562.38 um,
+shared as 120, 242.68 and 199.70 um).
 With equal channels the north channel was the busiest, and global routing
 left 3 tracks over capacity at the west ends of the channels (run signoff-6).
 
@@ -1078,6 +1104,8 @@ The block has 7,912 constant pins: the clear pins of the 4,900 flops without
 reset, 3,002 tied memory pins (section 5) and 10 others. At eight pins a tie
 they need at least 989 tie cells, and the halving and the span limit give
 1,625 (run signoff-9). Synthesis drives them all from two tie cells through
-1,843 buffers and inverters, which the sharing removes. Release 1.0 (run
+1,843 buffers and inverters, which the sharing removes. The middle of a group
+of memory pins can fall inside the memory's keep-out, and detailed placement
+then moves the tie cell to the nearest free site outside it. Release 1.0 (run
 signoff-8) had 3,333 tie cells, one for each tied memory pin among them, and
 627 cells of tie and test-mode trees.
