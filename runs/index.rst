@@ -201,3 +201,13 @@ next commits land.
      - not read
      - 0
      - 29,505
+   * - release-1.1
+     - ca47274
+     - GDS, release bars of both steppings (PASS), hand-off views
+     - 2
+     - +0.437
+     - 0.00
+     - +0.072 (fast)
+     - 0 (9 at the first route)
+     - 0
+     - 29,386
