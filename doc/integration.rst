@@ -692,3 +692,34 @@ and the AXI clock captures, met hold at the fast corner by 24 ps (A step) and
 4 ps (B step) in the router's timer, and by 123 ps and 103 ps in OpenROAD's
 timer. A chip whose timer treats reference pins as the router's does will
 see the smaller margins.
+
+12 Model layout
+===============
+
+The host loads the lexicon and the language model through the model memories
+of the AXI slave (interface document, section 3.1). Tokens are kept in 512
+two-way sets chosen by a fixed hash of the lexicon state and the LM state
+(specification, section 3.1). The model compiler should keep the layout
+rules given in the table below. Within them no set receives more than two
+keys of 128 lexicon states and 8 LM contexts, so no token is evicted, and
+both set controllers share the updates.
+
+============================= =================================================
+Rule                          Value
+============================= =================================================
+lexicon states                each on a multiple of 2, 4, 8 or 16 arcs, and all
+                              below arc 256, 512, 1,024 or 2,048 respectively
+LM states that tokens carry   8 contexts numbered ``c + 2^b j`` (``j`` from 0
+                              to 7), ``c`` a multiple of ``2^(b+3)``, ``b``
+                              from 0 to 5, for example 0 to 7 or 0x20 j
+============================= =================================================
+
+Release 1.1 asked for states on even arcs below arc 512 and LM states
+numbered from 0, and lost tokens with states on multiples of four arcs or
+with LM states 0x20 j. Both layouts are within the rules above. A model
+outside the rules still decodes by the same rules, but a set that receives
+more than two keys keeps the two lowest and EVICTIONS counts the others.
+Specification section 8 gives the tokens kept for other layouts (LM states
+from an odd base, states at random places). Every update that a word end
+produces carries START_STATE, so all of them go to the set controller that
+START_STATE selects.

@@ -103,28 +103,61 @@ in ``model/`` implements them.
 ----------
 
 A token key selects one of 512 two-way sets of the token store. The set hash
-and the banks of the two ways are::
+``s`` is a fixed XOR function of the lexicon state ``lex[10:0]`` and the LM
+state ``lm[7:0]``. The set and the banks of its two ways are::
 
-    s     = lex[9:1] ^ {lm[0], lm[1], lm[2], lm[3], lm[4], lm[5], lm[6], lm[7], lm[0]}
-                     ^ {lex[0], 7'b0, lex[10]}
     pair  = s[0]
     slot  = s[8:1]
     bank  = 2 pair + way
 
-Bit by bit, ``s[0] = lex[1] ^ lm[0] ^ lex[10]``, ``s[k] = lex[k+1] ^
-lm[8-k]`` for ``k`` from 1 to 7, and ``s[8] = lex[9] ^ lm[0] ^ lex[0]``. For
-a fixed LM state the hash is one to one on the lexicon states below 512. The
-LM bits enter reversed, so that the low bits of both halves of the key, which
-vary most in a packed model, reach the pair bit and the slot. A model that is
-packed from arc 0 with states of two and four arcs on even arcs, and whose LM
-states are numbered from 0, reaches nearly every set and loads both set
-controllers evenly.
-Note that ``lex[4:2]`` and ``lm[7:5]`` meet in ``s[3:1]`` and that ``s[0]``
-and ``s[8]`` both take ``lm[0]``. A model whose states all start on multiples
-of four arcs below arc 512 therefore uses half of the sets, and one whose LM
-states share their low bits (0x20 j, for example) crowds ``s[3:1]``. The model
-compiler should number the LM states from 0. Section 8 gives the measured
-effect.
+The key bits of each set bit are given in the table below, with the reason
+for them.
+
+===== ================================== =====================================
+Bit   Key bits                           Reason
+===== ================================== =====================================
+s[0]  lex[1] ^ lex[2] ^ lex[3] ^ lex[10] pair, varies for states on multiples
+                                         of 2, 4 or 8 arcs and between the
+                                         halves of a lexicon above 1,024 arcs
+s[1]  lex[2] ^ lex[9] ^ lm[0]            lex[2] as in s[0], lex[9] for states
+                                         on multiples of 16 arcs, second term
+                                         of lm[0]
+s[2]  lex[3] ^ lm[2] ^ lm[5]             lex[3] as in s[0], LM bits 2 and 5
+s[3]  lex[4] ^ lm[3]                     second term of lm[3]
+s[4]  lex[5] ^ lm[5]                     second term of lm[5]
+s[5]  lex[6] ^ lm[1]                     second term of lm[1]
+s[6]  lex[7] ^ lm[4]                     second term of lm[4]
+s[7]  lex[8] ^ lm[0] ^ lm[3] ^ lm[6]     LM bits 0, 3 and 6
+s[8]  lex[0] ^ lm[1] ^ lm[4] ^ lm[7]     states on odd arcs, LM bits 1, 4
+                                         and 7
+===== ================================== =====================================
+
+The lexicon bits ``lex[8:0]`` map to the nine set bits by a triangular
+matrix, so for a fixed LM state the hash is one to one on the lexicon states
+below 512. A model whose states start on multiples of ``2^a`` arcs below arc
+``2^(a+7)`` (``a`` from 1 to 4) varies ``lex[a+6:a]``. These bits change the
+set in every direction but two, which are ``s[8]`` and ``s[7]`` for ``a`` =
+1, and ``s[8]`` and ``s[2]`` for ``a`` from 2 to 4. The LM bits go to
+``s[7]``, ``s[8]`` and ``s[2]`` in turn, so any three adjacent LM bits reach
+both. The second terms of ``lm[0]``, ``lm[1]``, ``lm[3]``, ``lm[4]``
+and ``lm[5]`` make the hash one to one on the 256 LM states of a fixed
+lexicon state, and these fill the 256 sets of the set controller that the
+lexicon state selects. No LM bit enters ``s[0]``, which already has four
+terms.
+
+Because the hash is linear, a model whose keys differ only in ``k`` key bits
+puts at most ``2^(k - r)`` of them into one set, where ``r`` is the rank of
+the hash on those bits. For states placed as above and 8 LM contexts
+numbered ``c + 2^b j``, with ``c`` a multiple of ``2^(b+3)`` (``b`` from 0
+to 5), ``k`` is 10 and ``r`` is 9 in all 24 combinations, so no set receives
+more than two keys and none is evicted. The pair bit varies in each of
+them. Every update of the LM unit carries the START_STATE lexicon state, so
+all of them go to the set controller that START_STATE selects.
+
+One copy of the hash is 17 two-input XOR gates. The block holds four copies,
+one in each lane, one in frame control for the start token and one in the
+LM unit, each computed from the registers that fed the 1.1 hash. Section 8
+gives the measured figures and the functions that were tried.
 
 Way 0 of a set is bank ``2 pair`` and way 1 is bank ``2 pair + 1``, both at
 ``slot``. The scan order of a bank runs through the index ``i`` from 0 to
@@ -886,23 +919,91 @@ testbench prints ``FIGURE frame_cycles``, the mean cycles a frame, and
 for set conflicts, back-off stalls, the probe and the frame turn-around. At two
 lanes that is at most 1,500 cycles a frame. The cycle-level model
 (``model/cycle_model.py``, with the probe and the two set controllers)
-predicts 1,321 cycles a frame at two lanes (``model/cycle_report.txt``).
-Three lanes take 1,183 cycles a frame and miss the goal, because the two set
-controllers then hold the lanes for about 900 cycles a frame.
+predicts 1,359 cycles a frame at two lanes (``make cycle-model``, report
+``model/cycle_report.txt``), against 1,321 with the 1.1 hash. Three lanes
+take 1,169 cycles a frame and miss the goal, because the two set controllers
+then hold the lanes for about 810 cycles a frame.
 
 The two-way sets lose tokens only where a set receives more than two keys.
-The workload places its keys so that none does, and its odd and even states
-go to different set controllers. The figures below come from
-``model/accuracy.py`` (report ``model/accuracy_report.txt``). With the
-workload's states placed at random, the sets keep 89 to 91% of the keys
-reached in a frame and the best path equals the exact store's in every case
-run. Packed as a model compiler lays it out (states of two and four arcs on
-even arcs below arc 512, LM states numbered from 0), the workload reaches 504
-sets a frame, each set controller takes half of the updates and no token is
-evicted. The previous hash, ``lex[8:0] ^ {lm, 0} ^ lex[10:9]``, sent every
-update of that layout to set controller 0 and kept 238 of the 600 tokens. The
-same report shows the limits of the current hash: with four arcs in every
-state it keeps 501 of 600 tokens, and with LM states 0x20 j only 228.
+The figures below come from ``make accuracy`` (``model/accuracy.py``, report
+``model/accuracy_report.txt``), which decodes each case with the exact store
+and with the sets of each set hash compared. The report checks every row and
+fails when a target of the table below is missed. Run with the 1.1 hash in
+place of the block's (``make accuracy-fault``), it fails on the four-arc and
+even-lm layouts.
+
+============================================ ================== ==============
+Target of the block's hash                   Rows               Hash 1.2
+============================================ ================== ==============
+no set receives more than two keys           workload, compiler no eviction
+at least 95% of the exact store's tokens     four-arc, even-lm  100.0%, 100.0%
+set controller 1 takes 40 to 60% of updates  every layout       44.0 to 46.0%
+at least 89% of the keys reached are kept    four random cases  90.5 to 96.0%
+at least 89% kept on average                 24 random cases    90.9%
+best path and final cost of the exact store  every row          met
+============================================ ================== ==============
+
+The workload is also laid out in the ways given in the table below. In a
+layout of 2 and 4 arcs every third state keeps only its two passing arcs.
+The eight-arc layout was fixed before attempt A was derived and the odd-lm
+layout before attempt B, so neither entered the derivation of the function
+that it tests.
+
+========== ======= ================================================ =========
+Layout     Arcs    State i starts at arc                            LM states
+========== ======= ================================================ =========
+workload   4       1024 (i mod 2) + 32 (q mod 32) + 16 (q div 32),  0x20 j
+                   q = i div 2
+compiler   2 and 4 packed from arc 0 on even arcs                   0 to 16
+four-arc   4       packed from arc 0                                0 to 16
+even-lm    2 and 4 packed from arc 0 on even arcs                   0x20 j
+eight-arc  2 and 4 8 i                                              0 to 16
+odd-lm     2 and 4 packed from arc 0 on even arcs                   11 to 27
+========== ======= ================================================ =========
+
+Three functions were derived for release 1.2, and the second (B) is the hash
+of section 3.1. Attempt A makes the rank 9 on the key bits that the
+workload, compiler, four-arc and even-lm layouts vary (``lex[7:1]``,
+``lex[8:2]`` or ``lex[10:4]`` with ``lm[2:0]`` or ``lm[7:5]``). It keeps every
+token of those layouts but only 83.6% in the eight-arc layout, whose keys it
+allows four to a set, so it was fitted to the layouts it was derived on.
+Attempt B makes the rank 9 for each of the 24 combinations of section 3.1.
+The eight-arc layout is one of them, so it no longer tests an untuned choice
+for B, and the odd-lm layout was added for that purpose. Attempt C is B with
+``s[3]``, ``s[4]`` and ``s[5]`` as in release 1.1 (``lex[4] ^ lm[5]``,
+``lex[5] ^ lm[4]`` and ``lex[6] ^ lm[3]``) and ``s[6] = lex[7] ^ lm[7]``,
+which would leave the gates of three set bits unchanged in the layout. The
+table below gives, for each function, the kept share of the exact store's
+tokens in each layout with the most keys a set in parentheses, and the mean
+kept share of the keys reached in the 24 random cases.
+
+======= ===== ========= ========= ========= ========= ========= ========= ======
+Hash    XOR2  workload  compiler  four-arc  even-lm   eight-arc odd-lm    random
+======= ===== ========= ========= ========= ========= ========= ========= ======
+1.0     10    26.8 (8)  39.6 (8)  49.7 (4)  77.5 (4)  100.0 (2) 37.2 (16) 91.2
+1.1     11    100.0 (2) 100.0 (2) 83.5 (4)  38.0 (8)  55.1 (4)  100.0 (4) 90.4
+A       15    100.0 (2) 100.0 (2) 100.0 (2) 100.0 (2) 83.6 (4)  100.0 (4) 91.1
+B (1.2) 17    100.0 (2) 100.0 (2) 100.0 (2) 100.0 (2) 100.0 (2) 96.4 (4)  90.9
+C       17    100.0 (2) 100.0 (2) 100.0 (2) 100.0 (2) 100.0 (2) 92.7 (4)  89.6
+======= ===== ========= ========= ========= ========= ========= ========= ======
+
+The 1.0 hash keeps every token of the eight-arc layout but sends all but
+13.3% of its updates to set controller 0. The odd-lm contexts 11 to 18
+differ in four independent combinations of LM bits rather than three, so
+with B up to four of its keys share a set. B evicts 230 to 885 of its tokens
+over the utterance, and the best path stays that of the exact store.
+
+A random case is the workload with its states placed at random multiples of
+four arcs. With any linear hash the eight keys of one state, one for each LM
+context, take eight sets that form one of 64 groups, and the states fall
+into the groups at random. The kept share of one random placement is
+therefore a draw whose expected value is the same for every function of rank
+9, and the 24 placements of the report scatter from 83.9 to 95.5% with the
+1.1 hash and from 86.6 to 96.0% with B. Six placements fall below 89% with
+B, as with 1.1, and ten with C. B was kept rather than C because the four
+random cases of the report meet the 89% target with B (96.0, 91.8, 93.3 and
+90.5%) and random7 does not with C (86.5%). That choice rests on the draw
+and not on a property of the function.
 
 9 Size and floorplan
 ====================

@@ -370,13 +370,12 @@ def node_lex(node):
 
     Node i starts at arc 1024 (i mod 2) + 32 (q mod 32) + 16 (q div 32) with
     q = i div 2, so every state starts on an even arc and its four arcs fill
-    two lexicon words. The LM states 0x20 j enter the set hash in bits 3 to
-    1 only. Nodes 0 to 63 leave those bits at 0 and fill the other six set
-    bits once each, and nodes 64 to 74 differ from nodes 0 to 10 only in
-    lex[4], which flips set bit 3, so no set receives more than two of the
-    600 keys of the steady frames and none evicts. Odd nodes go to set controller 1 and even nodes to set
-    controller 0, so the two passing arcs of a node, to nodes 2i and 2i + 1,
-    go to different set controllers.
+    two lexicon words. The keys differ only in lex[10:4] and in lm[7:5] of
+    the LM states 0x20 j, ten bits on which the set hash has rank 9, so no
+    set receives more than two of the 600 keys of the steady frames and none
+    evicts. The pair bit of these states is lex[10], so odd nodes go to set
+    controller 1 and even nodes to set controller 0, and the two passing
+    arcs of a node, to nodes 2i and 2i + 1, go to different set controllers.
     """
     half = node // 2
     return 1024 * (node % 2) + 32 * (half % 32) + 16 * (half // 32)
@@ -580,7 +579,7 @@ def case_backpressure():
 # ----------------------------------------------------------------------------
 
 SETS_HUB = 0x1E0
-SETS_MEMBERS = {"X": 0x1F0, "Y": 0x3F1, "Z1": 0x5F2, "Z2": 0x7F3}
+SETS_MEMBERS = {"X": 0x1F0, "Y": 0x3F6, "Z1": 0x5F2, "Z2": 0x7F4}
 SETS_AFTER = {"X": 0x1F8, "Y": 0x1FA}
 SETS_WORDS = {"X": 0x0A5, "Y": 0x0B6}
 SETS_PDFS = {"hub": 500, "X": 501, "Y": 502, "Z1": 503, "Z2": 504,
@@ -591,16 +590,17 @@ def case_sets():
     """Directed two-way set content, then the random load of many keys a set.
 
     Utterance 0: the start state reaches the hub, whose four arcs lead to X,
-    Y, Z1 and Z2. Their lexicon states differ only in lex[10] and lex[1],
-    which the set hash folds into one bit, and in lex[9] and lex[0], which it
-    folds into another, so the four keys share one set. Y costs 10 more
-    than X, Z1 and Z2 more still, so the set keeps X and Y and evicts Z1 and
-    Z2. In the next frame X's only arc costs 60 and Y's 0, so Y's word wins
-    the end scan. A one-way store keeps only X and ends with X's word.
+    Y, Z1 and Z2. Y differs from X in lex[9], lex[2] and lex[1], Z1 in
+    lex[10] and lex[1] and Z2 in lex[10], lex[9] and lex[2], each a change
+    that leaves every bit of the set hash as it is, so the four keys share
+    one set. Y costs 10 more than X, Z1 and Z2 more still, so the set keeps
+    X and Y and evicts Z1 and Z2. In the next frame X's only arc costs 60
+    and Y's 0, so Y's word wins the end scan. A one-way store keeps only X
+    and ends with X's word.
 
     Utterance 1 is the random model of the case with beam 0xFFFF, where the
-    LM states 0 to 7 differ in set bits 0, 6, 7 and 8 only, many sets receive
-    three keys or more and many updates saturate.
+    LM states 0 to 7 differ in set bits 1, 2, 5, 7 and 8 only, many sets
+    receive three keys or more and many updates saturate.
     """
     def check(case, results):
         total = totals(results[1])
@@ -712,7 +712,7 @@ def case_noisy():
 # ----------------------------------------------------------------------------
 
 RECORDS_LINE = 0x010
-RECORDS_BRANCH = 0x220
+RECORDS_BRANCH = 0x222
 RECORDS_START = 0x040
 RECORDS_WORD_A = 0x200
 RECORDS_WORD_B = 0x201
@@ -736,11 +736,10 @@ def case_records():
     the threshold. In the last frame it leaves through its exit word, the
     only token of the end scan at cost 0.
 
-    For a fixed lexicon state the LM states fill 256 sets, those with set
-    bit 0 equal to bit 8 or those with the two bits different. The start
-    and line states take one half and the branch state (lex[9] set) the
-    other, so no set ever receives more than two keys and the exact store
-    agrees.
+    For a fixed lexicon state the 256 LM states fill the 256 sets of the set
+    controller that the state selects. The start and line states use set
+    controller 0 and the branch state (lex[1] set) set controller 1, so no
+    set ever receives more than two keys and the exact store agrees.
     """
     case = Case("records")
     rng = random.Random(3)
@@ -900,10 +899,10 @@ def case_lattice_full():
 
     Every arc of the start state scores 0x400 in frame 2, so the threshold
     from the best token passes all 4,096 of them. They reach 16 lexicon
-    states in every LM state. For a fixed lexicon state the LM states fill
-    one half of the sets, and the 13 states below arc 512 take one half and
-    the three above it the other, so every set receives three keys or more
-    and the end scan reads 1,024 tokens from full sets after 3,072 evictions.
+    states in every LM state. For a fixed lexicon state the 256 LM states
+    fill the 256 sets of one set controller, and eight of the 16 states
+    select each set controller, so every set receives eight keys and the
+    end scan reads 1,024 tokens from full sets after 3,072 evictions.
     """
     case = Case("lattice_full")
     rng = random.Random(7)
@@ -1034,9 +1033,8 @@ def case_tie():
     cost 0. In utterance 1 the first-scanned token presents its tie arc
     first and the other token last, after three arcs into the same set
     controller; in utterance 2 it is the other way round. Every state of
-    the layout starts on a multiple of four arcs below 0x200 and every LM
-    state is even, so lex[1], lex[10] and lm[0] are 0 and all keys fall in
-    pair 0.
+    the layout starts on a multiple of 16 arcs below 0x200, so lex[3:1] and
+    lex[10] are 0 and all keys fall in pair 0.
     """
     case = Case("tie")
     case.beam = 0x0100
@@ -1049,7 +1047,7 @@ def case_tie():
     for group in (1, 2):
         for name in ("A", "B", "C", "D", "E", "X", "Z1", "Z2", "Z3"):
             layout[(name, group)] = lex
-            lex += 8 + 8 * group
+            lex += 16 * group
 
     start_arcs = []
     for group in (1, 2):
@@ -1138,9 +1136,11 @@ def case_lanes():
     every frame reads the hub, the 24 spokes and both hot states, so both
     lanes send a stream of updates to three keys: (H0, 0x10) and (hub,
     0x10) on set controller 0 and (H1, 0x10) on set controller 1. The LM
-    walks of the spokes produce the hub key as well. Set controller 0 takes
-    nearly every update, so a lane waits for it while the other reaches set
-    controller 1 or the LM queue.
+    walks of the spokes produce the hub key as well. The spokes start on
+    multiples of four arcs, and lex[2] ^ lex[3] sends half of them to each
+    set controller. Set controller 0 takes about 70% of the updates, so a
+    lane waits for it while the other reaches set controller 1 or the LM
+    queue.
 
     Arc weights and scores lie between 0 and 3, so many updates of one key
     tie in cost and are ordered by word and backpointer. The hub key keeps a

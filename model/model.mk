@@ -6,7 +6,9 @@ PYTHON      ?= python3
 MODEL_DIR   := model
 CASES_DIR   := tests/cases
 
-.PHONY: cases cycle-model accuracy model-test
+MODEL_BUILD := build/model
+
+.PHONY: cases cycle-model accuracy accuracy-fault model-test
 
 # Test cases
 # The regenerated files must equal the committed ones, so any change of the
@@ -27,6 +29,16 @@ cycle-model:
 # Token sets against the exact store
 accuracy:
 	$(PYTHON) $(MODEL_DIR)/accuracy.py --report $(MODEL_DIR)/accuracy_report.txt
+
+# The same run with the 1.1 hash in place of the block's must fail its targets
+accuracy-fault:
+	@mkdir -p $(MODEL_BUILD)
+	@if $(PYTHON) $(MODEL_DIR)/accuracy.py --candidate 1.1 \
+		--report $(MODEL_BUILD)/accuracy_fault.txt > /dev/null; then \
+		echo "accuracy.py passes with the 1.1 hash"; \
+		exit 1; \
+	fi
+	@grep "^FAIL" $(MODEL_BUILD)/accuracy_fault.txt
 
 # Model self-test
 model-test:

@@ -31,34 +31,74 @@ def put_lm(lm_arcs, seed, state, word, next_state, weight, second=False):
 class Hashes(unittest.TestCase):
 
     def test_set_hash(self):
-        # lex 0x5A5: lex[9:1] 0x0D2, {lex[0], 7'b0, lex[10]} 0x101;
-        # lm 0x0B reversed 0xD0, so {lm reversed, lm[0]} 0x1A1
+        # lex 0x5A5 = 101 1010 0101, lm 0x0B = 0000 1011
+        # s[0] x1^x2^x3^x10 = 0^1^0^1 = 0    s[5] x6^m1 = 0^1 = 1
+        # s[1] x2^x9^m0 = 1^0^1 = 0          s[6] x7^m4 = 1^0 = 1
+        # s[2] x3^m2^m5 = 0                  s[7] x8^m0^m3^m6 = 1^1^1^0 = 1
+        # s[3] x4^m3 = 0^1 = 1               s[8] x0^m1^m4^m7 = 1^1^0^0 = 0
+        # s[4] x5^m5 = 1^0 = 1
         s = vm.set_hash(0x5A5, 0x0B)
-        self.assertEqual(s, 0x072)
+        self.assertEqual(s, 0x0F8)
         self.assertEqual(vm.pair_of(s), 0)
-        self.assertEqual(vm.slot_of(s), 0x39)
-        self.assertEqual(vm.scan_index(s, 1), 0x0E5)
+        self.assertEqual(vm.slot_of(s), 0x7C)
+        self.assertEqual(vm.scan_index(s, 1), 0x1F1)
+        # lex 0x00A, lm 0x80: s[0] x1^x3 = 0, s[2] x3 = 1, s[7] 0, s[8] m7 = 1
+        self.assertEqual(vm.set_hash(0x00A, 0x80), 0x104)
+        self.assertEqual(vm.set_hash(0x002, 0x00), 0x001)
 
     def test_set_hash_bits(self):
         def bit(value, index):
             return (value >> index) & 1
         rng = random.Random(9)
-        for _ in range(2000):
-            lex, lm = rng.randrange(vm.LEX_ARCS), rng.randrange(vm.LM_STATES)
+        keys = [(rng.randrange(vm.LEX_ARCS), rng.randrange(vm.LM_STATES)) for _ in range(3000)]
+        keys += [(1 << n, 0) for n in range(11)] + [(0, 1 << n) for n in range(8)]
+        for lex, lm in keys:
+            x = [bit(lex, n) for n in range(11)]
+            m = [bit(lm, n) for n in range(8)]
+            expected = [x[1] ^ x[2] ^ x[3] ^ x[10],
+                        x[2] ^ x[9] ^ m[0],
+                        x[3] ^ m[2] ^ m[5],
+                        x[4] ^ m[3],
+                        x[5] ^ m[5],
+                        x[6] ^ m[1],
+                        x[7] ^ m[4],
+                        x[8] ^ m[0] ^ m[3] ^ m[6],
+                        x[0] ^ m[1] ^ m[4] ^ m[7]]
             s = vm.set_hash(lex, lm)
-            self.assertEqual(bit(s, 0), bit(lex, 1) ^ bit(lm, 0) ^ bit(lex, 10))
-            for k in range(1, 8):
-                self.assertEqual(bit(s, k), bit(lex, k + 1) ^ bit(lm, 8 - k))
-            self.assertEqual(bit(s, 8), bit(lex, 9) ^ bit(lm, 0) ^ bit(lex, 0))
+            self.assertEqual([bit(s, k) for k in range(9)], expected, (hex(lex), hex(lm)))
+        # lex[11] is not a key bit
+        self.assertEqual(vm.set_hash(0x800 | 0x123, 0x45), vm.set_hash(0x123, 0x45))
 
-    def test_small_lexicon_fills_every_set(self):
-        # one to one on lex below 512 for each LM state, and every set
-        # reached from even states with 16 LM states
-        for lm in (0x00, 0x01, 0x5A):
+    def test_one_to_one(self):
+        # for a fixed LM state on the lexicon states below 512, and for a
+        # fixed lexicon state on the 256 LM states, which share one pair
+        for lm in (0x00, 0x01, 0x5A, 0xFF):
             self.assertEqual(len({vm.set_hash(lex, lm) for lex in range(512)}), vm.SETS)
-        used = {vm.set_hash(lex, lm) for lex in range(0, 512, 2) for lm in range(16)}
-        self.assertEqual(len(used), vm.SETS)
-        self.assertEqual({vm.pair_of(s) for s in used}, {0, 1})
+        for lex in (0x000, 0x002, 0x1F0, 0x7FF):
+            sets = {vm.set_hash(lex, lm) for lm in range(vm.LM_STATES)}
+            self.assertEqual(len(sets), vm.LM_STATES)
+            self.assertEqual({vm.pair_of(s) for s in sets}, {vm.pair_of(vm.set_hash(lex, 0))})
+
+    def test_aligned_layouts_use_every_set(self):
+        # States on multiples of 2, 4, 8 or 16 arcs (lex[a+6:a] varying) and
+        # LM states numbered on a step of 1 to 32 (lm[b+2:b] varying): every
+        # set receives exactly two keys of the 1,024, and the pair bit varies
+        for low in range(1, 5):
+            for step in range(6):
+                counts = Counter(vm.set_hash(state << low, context << step)
+                                 for state in range(128) for context in range(8))
+                with self.subTest(lex_bits=low, lm_bits=step):
+                    self.assertEqual(len(counts), vm.SETS)
+                    self.assertEqual(set(counts.values()), {2})
+                    self.assertEqual({vm.pair_of(s) for s in counts}, {0, 1})
+
+    def test_previous_faults_gone(self):
+        # 1.1 put lm[0] into s[0] and s[8] and lm[7:5] onto lex[4:2]: states on
+        # multiples of four arcs reached 256 sets, LM states 0x20 j 128
+        four = {vm.set_hash(4 * state, lm) for state in range(75) for lm in range(8)}
+        even = {vm.set_hash(2 * state, 0x20 * j) for state in range(125) for j in range(8)}
+        self.assertGreaterEqual(len(four), 300)
+        self.assertGreaterEqual(len(even), 500)
 
     def test_scan_order(self):
         # slot-major, then pair, then way

@@ -28,16 +28,41 @@ def sat(value):
 # Hashes
 # ----------------------------------------------------------------------------
 
-def reversed_lm(lm):
-    return int("{:08b}".format(lm & 0xFF)[::-1], 2)
+# Lexicon and LM bits of each set hash bit, s[0] first
+SET_HASH_TERMS = [
+    ((1, 2, 3, 10), ()),
+    ((2, 9),        (0,)),
+    ((3,),          (2, 5)),
+    ((4,),          (3,)),
+    ((5,),          (5,)),
+    ((6,),          (1,)),
+    ((7,),          (4,)),
+    ((8,),          (0, 3, 6)),
+    ((0,),          (1, 4, 7)),
+]
 
 
-def set_hash(lex, lm):
-    """lex[9:1] ^ {lm[0], lm[1], ..., lm[7], lm[0]} ^ {lex[0], 7'b0, lex[10]}"""
-    value = (lex >> 1) & 0x1FF
-    value ^= (reversed_lm(lm) << 1) | (lm & 1)
-    value ^= ((lex & 1) << 8) | ((lex >> 10) & 1)
-    return value
+def bit_mask(positions):
+    return sum(1 << position for position in positions)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def linear_hash(terms):
+    """Set hash whose bit k is the parity of the key bits named in terms[k]."""
+    masks = [(bit_mask(lex_bits), bit_mask(lm_bits)) for lex_bits, lm_bits in terms]
+
+    def hash_of(lex, lm):
+        value = 0
+        for index, (lex_mask, lm_mask) in enumerate(masks):
+            value |= (parity(lex & lex_mask) ^ parity(lm & lm_mask)) << index
+        return value
+    return hash_of
+
+
+set_hash = linear_hash(SET_HASH_TERMS)
 
 
 def pair_of(set_index):
