@@ -27,30 +27,40 @@ and compares the words found with the best path of the case
 Each run has a watchdog and ends in BENCH PASS. A run given ``+then=CASE``
 applies both resets after its own case and then decodes the second case
 plainly. ``make bench`` builds the bench inside ``tb/vdec_tb_cover.sv``,
-which counts the cover points of section 1.3 from signals inside the design.
-The sign-off command builds ``tb/vdec_tb.sv`` alone, because it runs the same
-bench on the netlists and holds it to the ports. The runs are listed in the
-table below, with their wall time in ``make bench`` on the RTL of this step at
-``LANES`` = 2. Together they take about 6.6 s.
+which counts the cover points of sections 1.3 and 1.5 from signals inside the
+design. The sign-off command builds ``tb/vdec_tb.sv`` alone, because it runs
+the same bench on the netlists and holds it to the ports. The runs are listed
+in the table below, with their wall time at ``LANES`` = 2 in ``make bench
+BENCH_DESIGN=build/func/design.json BENCH_DIR=build/tb_func`` on the 1.2 RTL,
+which is the frozen 1.1 RTL with the set hash patch (``make func-rtl``).
+Together they take about 7.7 s. Verilator built the bench in 9 to 15
+minutes on this machine with four jobs, as the machine's load varied. Sections 1.5 to 1.7 describe the
+directed steps that the reset_core, reset_axi and utterance runs gained in
+release 1.2.
 
 ========================= ===================== ============================================= =======
 Run                       Cases                 Purpose                                       Time
 ========================= ===================== ============================================= =======
-workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.36 s
+workload                  workload              sustained workload, ``FIGURE frame_cycles``   0.50 s
                                                 and ``FIGURE lanes``
-reset_core                reset_core            core reset in mid-frame and mid-record,       0.33 s
+reset_core                reset_core            core reset in mid-frame and mid-record,       0.36 s
                                                 SLVERR window, access in the first served
                                                 cycle, restart, then a core reset between
                                                 frames followed at once by a complete frame,
                                                 then END of 2048 with no frame, then
                                                 lexicon reads cut by a core reset at
-                                                twelve successive cycles
-reset_axi                 reset_axi             AXI reset in mid-traffic, handshake outputs   0.21 s
+                                                twelve successive cycles, then lexicon
+                                                writes cut at fourteen successive ``clk``
+                                                phases (section 1.6)
+reset_axi                 reset_axi             AXI reset in mid-traffic, handshake outputs   0.30 s
                                                 low from 0.1 ns after the pin falls,
-                                                defaults, first access
-backpressure              backpressure          random ready and valid on both streams and    0.52 s
+                                                defaults, first access, then the case again
+                                                with the configuration written right after
+                                                START and again with an AXI reset right
+                                                after START (section 1.7)
+backpressure              backpressure          random ready and valid on both streams and    0.57 s
                                                 every AXI channel
-tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.39 s
+tie, then backoff         tie, backoff          equal-cost updates to one key in both         0.40 s
                                                 orders, then walks of depth 0 to 2,
                                                 second-slot hits, root misses and a looping
                                                 back-off table
@@ -58,32 +68,37 @@ lattice_full              lattice_full          full record buffer holds the dec
                                                 drains
 axi_errors                smoke                 every SLVERR case, END below the frames       0.35 s
                                                 started, write before read, staging register
-sets                      sets                  four keys in one set, then many sets with     0.28 s
+sets                      sets                  four keys in one set, then many sets with     0.38 s
                                                 three keys or more, EVICTIONS range
-utterance                 utterance             END before the frames arrive, END with the    0.31 s
+utterance                 utterance             END before the frames arrive, END with the    0.81 s
                                                 next utterance's first frame held, END of 0
-                                                during the store clear with a frame held
-framing, then smoke       reset_core, smoke     a short frame and a frame without             0.42 s
+                                                during the store clear with a frame held,
+                                                that frame in the next utterance, then END
+                                                of 0 against a frame start in both phases
+                                                of the score input (section 1.5)
+framing, then smoke       reset_core, smoke     a short frame and a frame without             0.39 s
                                                 ``score_last``, then a small decode of three
                                                 frames
-lanes, then noisy         lanes, noisy          both lanes and the LM unit on one set         0.40 s
+lanes, then noisy         lanes, noisy          both lanes and the LM unit on one set         0.42 s
                                                 controller, key and lexicon memory in one
                                                 cycle, one lane stalled while the other runs,
                                                 cover points of these cases (section 1.3),
                                                 then a frame whose arcs all add more than
                                                 BEAM, final record naming a token
-records                   records               266 frames and 65,585 records, a path         2.73 s
+records                   records               266 frames and 65,585 records, a path         2.91 s
                                                 through a continuation record
 ========================= ===================== ============================================= =======
 
-At ``LANES`` = 2 the workload run prints ``FIGURE frame_cycles 1281`` and
-``FIGURE lanes 2``. Frames 17 to 27 took 14,091 cycles, so a frame takes 1,281
-cycles and the lane cycles are 2,562, against the goal of 3,000 (1,500 cycles
-a frame at two lanes). The bench reads the lane count from the ID register,
-and in ``make bench`` it also requires that count to equal the lanes that the
-design instantiates. The cycle model predicts 1,320.7 cycles a frame at two
-lanes with a set queue of two (``make cycle-model``, ``model/cycle_report.txt``),
-3% above the measurement. The records run simulates 291,042 cycles.
+At ``LANES`` = 2 the workload run prints ``FIGURE frame_cycles 1304`` and
+``FIGURE lanes 2`` on the 1.2 RTL. Frames 17 to 27 took 14,349 cycles, so a
+frame takes 1,304 cycles and the lane cycles are 2,608, against the goal of
+3,000 (1,500 cycles a frame at two lanes). The 1.1 RTL took 1,281 cycles a
+frame on the cases of its own hash. The bench reads the lane count from the
+ID register, and in ``make bench`` it also requires that count to equal the
+lanes that the design instantiates. The cycle model predicts 1,358.7 cycles a
+frame at two lanes with a set queue of two (``make cycle-model``,
+``model/cycle_report.txt``), 4% above the measurement. The records run
+simulates 290,952 cycles.
 
 1.2 Checks of the review cases
 ------------------------------
@@ -151,30 +166,33 @@ lattice changes when a set keeps the highest update of a key, or when an LM
 update wins a tie with a lane update, so the run fails under either rule.
 
 The cover points are listed in the table below, with their counts in ``make
-bench``. Each is counted at every rising edge of ``clk`` from the requests at
+bench`` on the 1.2 RTL. Each is counted at every rising edge of ``clk`` from the requests at
 the crossbar, the lexicon memories and the LM queue. The run prints every
 count and fails when a point that applies at the built lane count stays at 0.
 
 ================== ================================================== =====
 Cover point        Case                                               Count
 ================== ================================================== =====
-set_both_lanes     updates of both lanes to one set controller in one 412
+set_both_lanes     updates of both lanes to one set controller in one 162
                    cycle
-key_both_lanes     the same key from both lanes in one cycle          80
-key_lane_lm        the same key from a lane and the LM unit in one    160
+key_both_lanes     the same key from both lanes in one cycle          85
+key_lane_lm        the same key from a lane and the LM unit in one    153
                    cycle
-lexicon_both_lanes both lanes on one lexicon memory in one cycle      24
-lane0_stalled      lane 0 waits for a set controller or the LM queue  106
+lexicon_both_lanes both lanes on one lexicon memory in one cycle      44
+lane0_stalled      lane 0 waits for a set controller or the LM queue  54
                    while lane 1 moves on to another of them
-lane1_stalled      the same with the lanes exchanged                  10
+lane1_stalled      the same with the lanes exchanged                  9
 lane2_stalled      the same for lane 2, which exists at ``LANES`` = 3 n/a
 ================== ================================================== =====
 
-``make bench-lanes-fault`` runs the lanes test on the sets case, which
+``make bench-lanes-fault`` runs the lanes test on the reset_core case, which
 decodes correctly but never has an LM update in the cycle of a lane update of
 the same key. The run fails as required with ``lanes: cover point key_lane_lm
-was not reached`` and BENCH FAIL, while the other points count 985, 32, 78,
-149 and 138. On the smoke case every point stays at 0.
+was not reached`` and BENCH FAIL, while the other points count 196, 5, 31, 36
+and 31, and the target requires that no other point is reported. On the smoke
+case every point stays at 0. The target used the sets case up to release 1.1.
+The sets case of the 1.2 hash reaches key_lane_lm once, so the lanes test
+passes on it and the target moved to the reset_core case.
 
 The model tests (``make model-test``) decode the lanes, tie and sets cases
 with each frame's updates applied one by one, in orders that two or three
@@ -216,35 +234,226 @@ framing, then smoke  ``port rule: score_ready is high during the core reset``
 ==================== ========================================================
 
 Both reset runs still apply each reset alone in mid-traffic and access the
-block in the first cycle after each release. After each of the 14 core
+block in the first cycle after each release. After each of the 28 core
 resets of reset_core, a lexicon read starts in the first ``axi_aclk`` cycle
 after ``rst_n`` rises and gets SLVERR, and the next read, started three cycles
 after the rise, gets OKAY. reset_axi presents its first read from the first
 edge after ``axi_aresetn`` rises, the earliest that AXI4 allows, and the slave
 takes it at the fifth edge, the first with ARREADY high.
 
+1.5 END at a frame start
+------------------------
+
+A frame start is decided one cycle before it is made. END accepted in that
+cycle is judged against the frames started before it, and when its count
+equals them the start is cancelled and the frame stays held for the next
+utterance (specification, section 3.7, and Bonny-VDEC block interface,
+section 4). The utterance run reaches that cycle from the ports. After its
+first steps it starts utterance 0 again with the frame that the END of 0
+left held, and then repeats a step that starts an utterance, waits 400
+cycles for the store clear, sends the first 127 beats of the frame of the
+case's one-frame utterance and then races its last beat against END of 0. END
+is offered eight ``axi_aclk`` cycles after a reference edge. The last beat is
+offered 34 ``clk`` cycles after the same edge in the first step, 24 in the
+second and one cycle earlier in each further step. Every step is checked
+against the interface as follows.
+
+* END of 0 with OKAY: the utterance ends with no frame, as the case's empty
+  utterance (its four entries, traceback, FRAMES of 0), and the frame stays
+  held. The next START decodes it as the case's one-frame utterance.
+* END of 0 with SLVERR: the frame belongs to this utterance, END of 1 gets
+  OKAY and the utterance is the case's one-frame utterance.
+* OKAY after a step that got SLVERR fails, and so does SLVERR when END's
+  response came before the last beat was taken. The steps stop after three
+  refusals and must have had at least one OKAY.
+
+The score input takes a beat only every other ``clk`` cycle, in a phase set
+by the release of the core reset, and END is taken at an ``axi_aclk`` edge.
+One series of steps therefore places the start decision only in every other
+cycle relative to END, and two successive steps take the last beat in the
+same cycle. The series runs twice, the second time after a core reset whose
+pin rises in the second ``clk`` cycle of an ``axi_aclk`` cycle. The results
+in ``make bench`` on the 1.2 RTL are listed in the table below. The offset is
+the cycle in which the last beat was taken, counted from the edge at which
+the slave took END.
+
+============ ================= ======== =========================================
+Series       Offset, ``clk``   END of 0 Start decision
+============ ================= ======== =========================================
+first        17, then 7 to 1   OKAY     9 steps, the frame held. At offset 1 the
+                                        start was decided in the cycle in which
+                                        the loader judged END and was cancelled.
+first        -1 to -3          SLVERR   3 steps, the frame started first
+second       18, then 8 to 2   OKAY     8 steps, the frame held. At offset 2 the
+                                        start would have been decided in the
+                                        cycle of END and was not.
+second       0 to -2           SLVERR   3 steps
+============ ================= ======== =========================================
+
+The cover wrapper counts frame control's cancel (cover point
+``start_cancelled``, 2 in the first series) and the cycles in which a start
+would be decided while END is taken (``start_held_by_end``, 2 in the second
+series), and in ``make bench`` the utterance run fails if either stays at 0.
+In the sign-off command the run checks the outcome alone. The run now takes
+88,246 cycles.
+
+Two mutants of the RTL branch are killed by the run (section 2.3). With the
+cancel held at 0 the first series fails with ``utterance 3 end: DONE not set
+within 60000 cycles of END``, because the frame starts in the ending
+utterance, whose count is then never reached. With the start allowed in the
+cycle of END the second series fails with the same line. A first version of
+the run had the first series alone, and that mutant survived it.
+
+1.6 Model write cut at the second core edge
+-------------------------------------------
+
+The reset_core run ends with fourteen lexicon writes cut by a core reset.
+Each step stages a new low half of a spare word, then writes its high half
+and lets ``rst_n`` fall one ``clk`` cycle later relative to the write than in
+the step before, from acceptance at the fourth ``axi_aclk`` edge after the
+fall to acceptance three edges before it. After the release the bench reads
+the word back. The interface gives the outcome rule (sections 2.2 and 4),
+which the run checks in every step:
+
+* a write accepted at the third ``axi_aclk`` edge after the fall or later gets
+  SLVERR and has no effect;
+* a write accepted earlier may take effect or not, whatever its response, but
+  only as a whole 64-bit word with its staged low half, and its response
+  appears by the fifth edge;
+* every write gets OKAY or SLVERR, and both outcomes occur over the steps.
+
+The results in ``make bench`` on the 1.2 RTL are listed in the table below.
+Edge 0 is the last ``axi_aclk`` edge before the fall, and the response edge
+is the one at which ``axi_bvalid`` rose.
+
+=================== ======== ======== ==========
+Fall in ``clk``     Accepted Response Word
+cycle               at edge  at edge
+=================== ======== ======== ==========
+second              4        SLVERR 5 unchanged
+first               3        SLVERR 4 unchanged
+second              3        SLVERR 5 unchanged
+first               2        SLVERR 4 unchanged
+second              2        SLVERR 5 unchanged
+first               1        SLVERR 4 unchanged
+second              1        SLVERR 5 unchanged
+first               0        SLVERR 4 unchanged
+second              0        OKAY 5   written
+first               -1       OKAY 4   written
+second              -1       OKAY 4   written
+first               -2       OKAY 3   written
+second              -2       OKAY 3   written
+first               -3       OKAY 2   written
+=================== ======== ======== ==========
+
+The write accepted at edge 0 with the fall in the second ``clk`` cycle is the
+case of review finding 23. The loader takes it at the second core edge after
+the fall, the memory writes the whole word at the third, where the region
+reset asserts, and the slave answers OKAY at the fifth ``axi_aclk`` edge.
+With the fall in the first ``clk`` cycle the loader would take the same
+write at the third core edge, where its registers clear, and the write has no
+effect.
+
+The outcome rule allows every response and effect for the write that
+commits at the second edge, as long as the word stays whole. No mutant of
+that commit was found that breaks the rule, because the memory samples the
+loader's request before the reset clears it. The mutant
+``loader_request_kept`` takes the loader's lexicon request flop out of the
+core reset. The write taken at the third core edge (fall in the first cycle,
+accepted at edge 0) then reaches the memory one edge later with the staged
+half cleared, and the run fails with ``lexicon word 1022 reads
+0x5eed000700000000 after a write cut by a core reset (accepted at edge 0),
+expected 0x0bad00010bad0000 or 0x5eed0007c0de0007``. The run thus kills a
+mutant of the loader's commit under the reset in the neighbouring phase, not
+at the second-edge commit itself.
+
+The edge table of the interface (section 2.2) gives the fourth edge (fall in
+the first ``clk`` cycle) or the fifth (fall in the second) as the first from
+which every response to a core resource is SLVERR, and the specification
+(section 6.2) says the same of the fifth edge. Two steps above answer OKAY at
+those edges: the write accepted at edge 0 with the fall in the second cycle
+(OKAY at edge 5) and the one accepted at edge -1 with the fall in the first
+cycle (OKAY at edge 4). Both writes were in flight when the reset asserted,
+and the outcome rule of the same section allows them. The run therefore
+checks the outcome rule and not that row, which is listed as open in section
+5.
+
+1.7 Configuration after START
+-----------------------------
+
+BEAM, START_STATE and LM_SEED are sampled in the cycle in which the core takes
+START, so a register write or an AXI reset after START has no effect on the
+utterance (Bonny-VDEC block interface, section 3.3). The reset_axi run decodes
+its case twice more after its own checks:
+
+* BEAM (a quarter of the loaded value), START_STATE (another LM state whose
+  back-off entry the case loads) and LM_SEED (bits 0, 2, 4, 6 and 8
+  inverted) are written right after the response to START. The first of these
+  writes reaches BEAM about six ``axi_aclk`` cycles after the core took START.
+* ``axi_aresetn`` falls a quarter ``clk`` cycle after the edge at which the
+  slave takes START, so that the three registers return to their defaults at
+  the third ``axi_aclk`` edge, one ``axi_aclk`` cycle after frame control has
+  sampled them. START's response is lost. After the release STATUS must read
+  ACTIVE and the three registers their defaults.
+
+Each decode must give the case's lattice, traceback, FRAMES, TOKENS, LM_MISSES
+and EVICTIONS range, and the registers are restored before the next step. The
+mutant ``config_sampled_after_clear`` samples the three registers at the end
+of the store clear instead of at START, as the interface said before review
+finding 28. The first decode fails on it with ``lattice entry 4 (record 2):
+got 0x4000001c last 0, expected 0x054f0066 last 0``. The second decode alone
+also fails on it, at the run's watchdog in the four-state simulator, because
+the default START_STATE names LM state 0, whose back-off entry the case leaves
+unwritten.
+
 2 Coverage and mutants
 ======================
 
+2.1 Coverage and the sign-off draws
+-----------------------------------
+
 The figures below come from ``signoff run signoff/vdec.toml --only
-design,bench,coverage,mutants -j 4 --out build/h1/signoff`` on the RTL of this
-step at ``LANES`` = 2, with the twelve runs of ``design.json``. All twelve
-passed in its bench check, in 6.0 s of simulation. Two mutants of each draw
-were proved to change no output and were replaced.
+design,bench,coverage,mutants -j 4 --out build/tv/signoff``, whose design is
+the 1.2 RTL (``build/func/design.json``) at ``LANES`` = 2, with the twelve
+runs of ``design.json`` and the cases of the 1.2 hash. All twelve passed in
+its bench check, in 5.6 s of simulation, with ``bench_frame_cycles=1304``.
+Two mutants of each draw were proved to change no output and were replaced.
+The figures of release 1.1 (run in ``build/h1/signoff`` on the 1.1 RTL) are
+given beside them.
 
-======================== ======================= ==============
-Figure                   Result                  Bar
-======================== ======================= ==============
-lines                    99.7% (1,121 of 1,124)  90%
-branches                 98.1% (460 of 469)      90%
-mutants, all modules     30 of 30                85%
-mutants, control logic   20 of 20                70%
-======================== ======================= ==============
+======================== ======================= ======================= ==============
+Figure                   1.2                     1.1                     Bar
+======================== ======================= ======================= ==============
+lines                    99.9% (1,137 of 1,138)  99.7% (1,121 of 1,124)  90%
+branches                 98.5% (462 of 469)      98.1% (460 of 469)      90%
+mutants, all modules     30 of 30                30 of 30                85%
+mutants, control logic   20 of 20                20 of 20                70%
+======================== ======================= ======================= ==============
 
-No mutant of the draw at two lanes survives. The draw at one lane (CI, commit
-d936831) left four survivors, which were each answered with a check or a
-reason, as listed in the table below. Each mutant was applied by hand to a
-copy of the RTL, selected at run time, and the bench was run against it.
+Frame control's cancelled frame start, which the 1.1 report listed as missed
+(``vdec_frame_ctrl.sv`` lines 190 and 262 of the 1.1 RTL), is covered: the
+cancel arm of the start count (lines 197 and 198 of the 1.2 RTL) and the
+return from the claim to the wait state (line 269). The coverage data of the
+sign-off run counts each twice in the utterance run (section 1.5) and never in
+the other eleven runs. The report lists what the runs still do not reach: the
+unmapped default of the AXI decode (``vdec_axi.sv`` line 275), the wait for
+the start-token insert (``vdec_frame_ctrl.sv`` line 255), the saturation of
+EVICTIONS (line 318), a drop by the LM unit's second beam test
+(``vdec_lm_unit.sv`` line 239), the test-mode arms of the reset synchronizer
+and of the reset copy, which scan simulation covers, and one arm of the
+feed's backpointer age test (``vdec_token_feed.sv`` line 261). At one lane,
+five further points were code that only two or more lanes reach
+(``vdec_lex_store.sv`` lines 53, 63 and 76, ``vdec_lm_unit.sv`` lines 79 and
+96), and at two lanes the runs reach them.
+
+2.2 Survivors of the one-lane draw
+----------------------------------
+
+The draw at one lane (CI, commit d936831) left four survivors, which were each
+answered with a check or a reason, as listed in the table below with the
+results found then, each mutant applied by hand to a copy of the 1.1 RTL.
+Three of them are now in the own mutant list of section 2.3, and the fourth,
+which no run can kill, is the input of the list's fault check.
 
 ========================================= ============= ====================================================
 Survivor                                  Answer        Result on the mutant
@@ -297,25 +506,88 @@ read the lexicon while a lane does, because model accesses during decoding
 get SLVERR before they reach the memories. That reason holds at one lane
 only. At two lanes, lane 0 with the stuck select also wins memory 0 when
 lane 1 wins memory 1 in the same cycle, and then takes memory 0's word as its
-own. A copy of the RTL with lane 0's select stuck fails the workload,
+own. On the 1.1 RTL a copy with lane 0's select stuck failed the workload,
 reset_axi, lattice_full, sets and lanes runs, for example with ``lattice
 entry 27 (record 13): got 0x00080017 last 1, expected 0x00080019`` in the
-lanes run. The clock-gate mutant was not applied at two lanes. Its reason
-does not depend on the lane count, because the interface leaves the order of
-word ends and walks free at any count.
+lanes run. The clock-gate mutant passes the lanes run at two lanes too (the
+fault check of section 2.3). Its reason does not depend on the lane count,
+because the interface leaves the order of word ends and walks free at any
+count.
 
-At one lane, five points of the coverage report were code that only two or
-more lanes reach (``vdec_lex_store.sv`` lines 53, 63 and 76,
-``vdec_lm_unit.sv`` lines 79 and 96). At two lanes the runs reach them. The
-report of the run above lists what the runs still do not reach: the unmapped
-default of the AXI decode (``vdec_axi.sv`` line 275), the cancelled frame
-start of frame control, an END accepted in the one cycle of a start
-(``vdec_frame_ctrl.sv`` lines 190 and 262), the wait for the start-token
-insert (line 248), the saturation of EVICTIONS (line 311), a drop by the LM
-unit's second beam test (``vdec_lm_unit.sv`` line 239), the test-mode arms of
-the reset synchronizer and of the reset copy, which scan simulation covers,
-and one arm of the feed's backpointer age test (``vdec_token_feed.sv`` line
-261).
+2.3 Own mutants
+---------------
+
+The project's own mutants of the 1.2 RTL are kept in ``tests/mutants/``, one
+patch for each mutant, to be applied with ``patch -p1`` to a copy of the RTL
+after the set hash patch. ``tests/mutants/list.tsv`` gives each mutant, the
+runs that must kill it and the reason. ``make mutants-own``
+(``tests/mutants/mutants.mk``) copies the RTL that ``build/func/design.json``
+lists into ``build/mutants/``, runs every run of the list on the copy without
+a mutant, and then applies each patch to its own copy and runs its named
+runs. The target passes only if the copy without a mutant passes every run
+and every mutant fails at least one of its runs. A patch that does not apply,
+or a copy that does not build or start, fails the target.
+
+The runs use the four-state simulator through ``SIM_RUN``, with the bench
+alone as the sign-off command builds it, so that no mutant is killed by a
+cover point of the wrapper. The simulator compiles and runs one run in 1 to 8
+s. Verilator took 520 s to build the bench before a run of 0.4 s, so a
+Verilator build for each of eleven copies would take over an hour (reset_core
+on the 1.1 RTL: 2.3 s in the simulator, 520 s and 0.4 s in Verilator).
+
+The mutants and their results in ``make mutants-own`` on the 1.2 RTL with the
+cases of the 1.2 hash are listed in the table below. All 11 were killed and
+the copy without a mutant passed its seven runs, in 28 s.
+
+============================ ============================================ ================= ==============================================
+Mutant                       Change                                       Run               First failing line
+============================ ============================================ ================= ==============================================
+end_cancel_never             frame control never cancels a start          utterance         ``utterance 3 end: DONE not set within 60000
+                             (review finding 19)                                            cycles of END``
+end_start_same_cycle         a start may be decided in the cycle of END   utterance         the same, in the second series
+                             (finding 19)
+loader_request_kept          the loader's lexicon request flop has no     reset_core        ``lexicon word 1022 reads 0x5eed000700000000
+                             core reset (finding 23)                                        after a write cut by a core reset (accepted
+                                                                                            at edge 0)``
+config_sampled_after_clear   BEAM, START_STATE and LM_SEED sampled at the reset_axi         ``lattice entry 4 (record 2): got 0x4000001c
+                             end of the store clear (finding 28)                            last 0, expected 0x054f0066 last 0``
+end_count_bit11_hold         bit 11 of the END count inverted in its      reset_core        ``lattice entry 36 (0x40000000, last 0) is
+                             hold path (section 2.2)                                        beyond the 36 entries of the case``
+loader_commit_active_stuck   ``st_active`` stuck at 1 in the loader's     reset_core        ``lexicon word 0 reads 0x00000000 with OKAY,
+                             commit term (section 2.2)                                      cut by a core reset 1 cycles after AR``
+lexicon_select_lane0_stuck   lane 0's select of lexicon memory 0 stuck at lanes, then noisy ``final status: read of LM_MISSES gave OKAY
+                             1 (section 2.2)                                                0x0000000f, expected OKAY 0x0000000e``
+hash_wrong_bit               set hash bit 3 of the lanes takes lexicon    sets, workload    ``lattice entry 57 (record 28): got
+                             bit 5 instead of 4                                             0x0005004c last 1, expected 0x0005004f``
+hash_dropped_term            set hash bit 1 of the lanes without LM bit 0 sets, tie then    ``lattice entry 78 (record 39): got
+                                                                          backoff           0x026afb56 last 0, expected 0x400004a9``
+hash_old_lanes               the 1.1 set hash in the lanes                sets, workload    ``lattice entry 7 (record 3): got 0x0002000c
+                                                                                            last 1, expected 0x0002000a last 1``
+hash_old_everywhere          the 1.1 set hash in the lanes, the LM unit   sets, workload    the same line as hash_old_lanes
+                             and frame control, which is the 1.1 RTL
+============================ ============================================ ================= ==============================================
+
+Each hash mutant fails both of its runs. The hash mutants were also run once
+against all twelve runs, with the results in the table below. The 1.1 RTL
+itself (hash_old_everywhere) fails 8 of the 12 runs on the cases of the 1.2
+hash.
+
+=================== ============ =============================================================
+Mutant              Runs failed  Runs that fail
+=================== ============ =============================================================
+hash_wrong_bit      5 of 12      workload, backpressure, tie then backoff, sets, records
+hash_dropped_term   7 of 12      reset_core, reset_axi, backpressure, tie then backoff,
+                                 axi_errors, sets, framing then smoke
+hash_old_lanes      10 of 12     every run but lattice_full and utterance
+hash_old_everywhere 8 of 12      workload, reset_axi, backpressure, tie then backoff,
+                                 lattice_full, sets, utterance, records
+=================== ============ =============================================================
+
+``make mutants-own-fault`` runs the target on ``tests/mutants/fault.tsv``,
+whose one mutant holds the LM unit's clock gate open (the third survivor of
+section 2.2). The target fails on it as required with ``SURVIVED
+lm_clock_gate_open`` and ``MUTANTS FAIL: lm_clock_gate_open``, while the copy
+without a mutant passes.
 
 3 Netlist checks
 ================
@@ -394,11 +666,37 @@ pin, as in the A step.
 5 Open points
 =============
 
-No run fails on the RTL of this step, so ``tb/pending`` lists none. The cover
-points of section 1.3 are counted only by ``make bench``, which CI does not
-run. In the sign-off command, and so in CI, the lanes run checks the outcome
-alone and prints ``COVER not counted``. The bench was not run at two lanes on
-the synthesized and final netlists, and the sign-off run of section 2 left out
-every check but design, bench, coverage and mutants. Verilator builds the bench
-in about seven minutes on this machine with four jobs, because it expands
-every task call in place.
+No run fails on the 1.2 RTL, so ``tb/pending`` lists none. The points below
+remain open or unchecked.
+
+* The edge table of the interface (section 2.2) and the specification
+  (section 6.2) give the first edge from which every response to a core
+  resource is SLVERR. A model write in flight at a core reset is answered
+  OKAY at that edge, the fourth or the fifth (section 1.6). The outcome rule
+  allows it, so the documents disagree with each other, and the run does not
+  check that row.
+* The commit of a model write at the second core edge after ``rst_n`` falls
+  is placed and checked, but the outcome rule leaves every response and
+  effect open there, and no mutant of that commit breaks the whole-word rule.
+  The mutant of the loader's commit is killed one ``clk`` phase later, at a
+  take on the third edge (section 1.6).
+* BEAM, START_STATE and LM_SEED sampled in the cycle in which the core takes
+  START cannot be told from a sampling up to two ``clk`` cycles later. The
+  slave serves one access at a time and answers START first, so the earliest
+  register write lands about six ``axi_aclk`` cycles after the sampling, and
+  an AXI reset that falls as soon as the slave has taken START clears the
+  registers one ``axi_aclk`` cycle after it. An earlier fall would cut START
+  before the core takes it. The run kills a sampling at the end of the store
+  clear, the case of review finding 28.
+* The cover points of sections 1.3 and 1.5 are counted only by ``make bench``,
+  which CI does not run. In the sign-off command, and so in CI, the lanes and
+  utterance runs check the outcome alone and print ``COVER not counted``.
+* The own mutants run in the four-state simulator, while the sign-off command
+  runs the bench in Verilator. A mutant that leads a walk to an unwritten
+  memory word stops at the watchdog in the four-state simulator instead of
+  failing on a lattice entry.
+* The bench was not run at two lanes on the synthesized and final netlists of
+  release 1.2, and the sign-off run of section 2 left out every check but
+  design, bench, coverage and mutants.
+* Verilator takes 9 to 15 minutes to build the bench on this machine with
+  four jobs, because it expands every task call in place.

@@ -9,8 +9,9 @@ BENCH_DESIGN    ?= design.json
 BENCH_TOP       := vdec_tb_cover
 BENCH_FILES     := tb/vdec_tb_monitor.sv tb/vdec_tb.sv tb/vdec_tb_cover.sv
 BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_RTL        = $(shell python3 -c 'import json, os; d = "$(BENCH_DESIGN)"; \
-                       print(" ".join(os.path.join(os.path.dirname(d), f) for f in json.load(open(d))["files"]))')
+# File paths in a design list are relative to the project root, as for
+# sign-off, also for a list that lies in a build folder
+BENCH_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 
 # The runs are the plusargs entries of design.json, one line a run. A run is
 # named by its plusargs without the plus signs, joined by commas.
@@ -62,13 +63,15 @@ bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST='+test=name ...'"; exit 1; }
 	@$(call bench_run,$(TEST))
 
-# The lanes run must fail on the sets case, which decodes correctly but has
-# no LM update in the cycle of a lane update of the same key
+# The lanes run must fail on the reset_core case, which decodes correctly
+# and reaches every other point but has no LM update in the cycle of a lane
+# update of the same key
 bench-lanes-fault: $(BENCH_BIN)
 	@log=$(BENCH_DIR)/lanes_fault.log; \
-	$(BENCH_BIN) +test=lanes +case=sets +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	$(BENCH_BIN) +test=lanes +case=reset_core +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	grep -h "^COVER" $$log; \
 	grep -q "cover point key_lane_lm was not reached" $$log && grep -q "^BENCH FAIL" $$log \
 	    && ! grep -q "lattice entry" $$log \
-	    && echo "lanes run failed on the sets case as required" \
+	    && [ $$(grep -c "was not reached" $$log) -eq 1 ] \
+	    && echo "lanes run failed on the reset_core case as required" \
 	    || { echo "lanes run did not fail on its cover points (see $$log)"; exit 1; }

@@ -233,6 +233,16 @@ module vdec_tb;
             #(drive_time - $realtime);
     endtask
 
+    // Rising edges of axi_aclk after the time step of since, up to and
+    // including the time step of later
+    function automatic int axi_edges_between(input realtime since, input realtime later);
+        longint first;
+        longint last;
+        first = longint'(since * 1000.0);
+        last = longint'(later * 1000.0);
+        return int'((last - half_ps) / (4 * half_ps) - (first - half_ps) / (4 * half_ps));
+    endfunction
+
     // ------------------------------------------------------------------------
     // Run state
     // ------------------------------------------------------------------------
@@ -334,6 +344,8 @@ module vdec_tb;
 
     bit     cover_counted = 1'b0;
     int     cover_lanes = 0;
+    longint cover_cancelled = 0;
+    longint cover_held_by_end = 0;
     longint cover_count [COVER_POINTS];
     string  cover_name [COVER_POINTS] = '{
         "set_both_lanes", "key_both_lanes", "key_lane_lm", "lexicon_both_lanes",
@@ -575,6 +587,7 @@ module vdec_tb;
     int     core_reset_count = 0;
     longint core_fall_cycle = 0;
     longint core_release_cycle = 0;
+    realtime core_fall_time = 0.0;
 
     // Core resources answer SLVERR once rst_n has been low for four axi_aclk
     // cycles, so an access that starts in the fifth cycle after the fall or
@@ -595,6 +608,7 @@ module vdec_tb;
         core_in_reset = 1'b1;
         core_reset_count++;
         core_fall_cycle = axi_cycle;
+        core_fall_time = $realtime;
         repeat (3) @(posedge clk);
         settle();
         lattice_restart();
@@ -611,6 +625,10 @@ module vdec_tb;
     task automatic axi_reset_assert();
         @(posedge axi_aclk);
         settle();
+        axi_reset_fall();
+    endtask
+
+    task automatic axi_reset_fall();
         axi_aresetn = 1'b0;
         axi_up = 1'b0;
         axi_reset_count++;
@@ -679,6 +697,8 @@ module vdec_tb;
     int     data_first_writes = 0;
     longint last_write_pending_cycle = 0;
     longint last_read_address_cycle = 0;
+    realtime last_write_accept_time = 0.0;
+    realtime last_write_answer_time = 0.0;
     int     force_data_gap = -1;
     bit     hold_rready = 1'b0;
 
@@ -744,6 +764,8 @@ module vdec_tb;
         bit     data_sent;
         longint address_cycle;
         longint data_cycle;
+        realtime address_time;
+        realtime data_time;
         int     waited;
 
         forever begin
@@ -757,6 +779,8 @@ module vdec_tb;
             data_sent = 1'b0;
             address_cycle = 0;
             data_cycle = 0;
+            address_time = 0.0;
+            data_time = 0.0;
 
             fork
                 begin
@@ -773,6 +797,7 @@ module vdec_tb;
                         end while (generation == axi_reset_count && !axi_awready && address_waited < AXI_TIMEOUT);
                         address_sent = generation == axi_reset_count && axi_awready;
                         address_cycle = axi_cycle;
+                        address_time = $realtime;
                         settle();
                         if (generation == axi_reset_count) begin
                             axi_awvalid = 1'b0;
@@ -798,6 +823,7 @@ module vdec_tb;
                         end while (generation == axi_reset_count && !axi_wready && data_waited < AXI_TIMEOUT);
                         data_sent = generation == axi_reset_count && axi_wready;
                         data_cycle = axi_cycle;
+                        data_time = $realtime;
                         settle();
                         if (generation == axi_reset_count) begin
                             axi_wvalid = 1'b0;
@@ -817,6 +843,7 @@ module vdec_tb;
                 else if (data_cycle < address_cycle)
                     data_first_writes++;
                 last_write_pending_cycle = address_cycle > data_cycle ? address_cycle : data_cycle;
+                last_write_accept_time = address_time > data_time ? address_time : data_time;
                 waited = 0;
                 do begin
                     @(posedge axi_aclk);
@@ -826,6 +853,7 @@ module vdec_tb;
                     if (axi_bvalid && axi_bready) begin
                         write_response = axi_bresp;
                         write_answered = 1'b1;
+                        last_write_answer_time = $realtime;
                         answered_writes++;
                     end else
                         fail($sformatf("write 0x%04h: no response within %0d cycles", write_address, AXI_TIMEOUT));
@@ -1634,22 +1662,26 @@ module vdec_tb;
         read_expect(ADDR_STATUS, STATUS_DONE, OKAY, "final status");
         read_expect(ADDR_ID, id_expected, OKAY, "final status");
         check_config("final status");
+        end_counts("end of run", entry_count);
+    endtask
 
-        wait_entries(entry_count, "end of run");
+    // Entries of the last utterance, and each transfer counted once
+    task automatic end_counts(input string what, input int entries);
+        wait_entries(entries, what);
         repeat (300) @(posedge clk);
-        if (lat_index != entry_count)
-            fail($sformatf("end of run: %0d lattice entries received, the case has %0d", lat_index, entry_count));
+        if (lat_index != entries)
+            fail($sformatf("%s: %0d lattice entries received, %0d expected", what, lat_index, entries));
         if (monitor_write_responses != answered_writes)
-            fail($sformatf("end of run: %0d write responses on the port, %0d writes answered",
+            fail($sformatf("%s: %0d write responses on the port, %0d writes answered", what,
                            monitor_write_responses, answered_writes));
         if (monitor_read_responses != answered_reads)
-            fail($sformatf("end of run: %0d read responses on the port, %0d reads answered",
+            fail($sformatf("%s: %0d read responses on the port, %0d reads answered", what,
                            monitor_read_responses, answered_reads));
         if (monitor_lattice_entries != lat_received)
-            fail($sformatf("end of run: %0d lattice transfers on the port, %0d taken by the scoreboard",
+            fail($sformatf("%s: %0d lattice transfers on the port, %0d taken by the scoreboard", what,
                            monitor_lattice_entries, lat_received));
         if (monitor_score_beats != beats_sent)
-            fail($sformatf("end of run: %0d score transfers on the port, %0d beats sent", monitor_score_beats,
+            fail($sformatf("%s: %0d score transfers on the port, %0d beats sent", what, monitor_score_beats,
                            beats_sent));
     endtask
 
@@ -1686,14 +1718,130 @@ module vdec_tb;
         run_plain();
     endtask
 
+    // END of 0 against a frame that completes on its own. The first step
+    // takes the last beat of the one-frame utterance's frame after END's
+    // response, and each further step one clk cycle earlier, from eight
+    // cycles after END is taken to well before it. END taken ahead of the
+    // start gets OKAY, and so does END in the cycle in which the start is
+    // decided, which cancels it. Either way the utterance has no frame and
+    // the frame is held for the next one. Once the frame has started, END of
+    // 0 gets SLVERR and the frame belongs to this utterance.
+    task automatic end_at_frame_start();
+        logic [1:0] response;
+        bit         answered;
+        realtime    beat_time;
+        int         frame;
+        int         lead;
+        int         held;
+        int         refused;
+        int         received;
+
+        frame = utterance_first_frame[2];
+        held = 0;
+        refused = 0;
+        lead = 34;
+        while (refused < 3 && lead >= 0) begin
+            received = lat_received;
+            write_expect(ADDR_CONTROL, 32'h1, OKAY, "START before END at a frame start");
+            repeat (400) @(posedge clk);
+            @(posedge clk);
+            send_beats(frame, 0, 127);
+            stop_scores();
+            repeat (20) @(posedge clk);
+
+            @(posedge axi_aclk);
+            fork
+                begin
+                    repeat (8) @(posedge axi_aclk);
+                    axi_write(ADDR_CONTROL, end_command(0), 4'hF, response, answered);
+                end
+                begin
+                    repeat (lead) @(posedge clk);
+                    send_beat(score_list[frame * 128 + 127], 1'b1);
+                    beat_time = $realtime;
+                    stop_scores();
+                end
+            join
+
+            if (lat_received != received)
+                fail("END at a frame start: lattice entries arrived before END was answered");
+            if (!answered || !(response inside {OKAY, SLVERR})) begin
+                fail($sformatf("END of 0 at a frame start got %s", answered ? response_name(response) : "no response"));
+                return;
+            end
+            note($sformatf("utterance: last beat taken %0d clk cycles after END, END of 0 %s",
+                           longint'((beat_time - last_write_accept_time) * 1000.0) / (2 * half_ps),
+                           response_name(response)));
+
+            if (response == OKAY) begin
+                if (refused > 0)
+                    fail("END of 0 got OKAY with the last beat taken earlier than for a refused END");
+                held++;
+                lat_index = utterance_first_entry[3];
+                wait_done(3);
+                lat_index = utterance_first_entry[2];
+                start_utterance(2);
+                end_utterance(2);
+            end else begin
+                if (last_write_answer_time < beat_time)
+                    fail("END of 0 got SLVERR before the last beat of the frame was taken");
+                refused++;
+                lat_index = utterance_first_entry[2];
+                end_utterance(2);
+            end
+            lead = lead > 24 ? 24 : lead - 1;
+        end
+
+        note($sformatf("utterance: END of 0 at a frame start kept the frame held %0d times and was refused %0d times",
+                       held, refused));
+        if (held == 0 || refused < 3)
+            fail("utterance: the steps did not span the frame start, both responses expected");
+    endtask
+
+    // The score input takes a beat every other clk cycle, in a phase set by
+    // the core reset release, and END is taken on an axi_aclk edge. The steps
+    // are therefore run twice, the second time after a release one clk cycle
+    // later, so that the start can be decided in the cycle before END and in
+    // the cycle of END.
+    task automatic end_at_frame_start_both_phases();
+        end_at_frame_start();
+        end_counts("END at a frame start", utterance_end_entry[2]);
+
+        core_reset_assert();
+        repeat (6) @(posedge axi_aclk);
+        @(posedge axi_aclk);
+        @(posedge clk);
+        settle();
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        core_release_cycle = axi_cycle;
+        repeat (20) @(posedge axi_aclk);
+        note("utterance: core reset released in the second clk cycle of an axi_aclk cycle");
+        end_at_frame_start();
+        end_counts("END at a frame start", utterance_end_entry[2]);
+
+        if (!cover_counted)
+            $display("COVER not counted: this build has no cover wrapper, so utterance checks the outcome only");
+        else begin
+            $display("COVER start_cancelled %0d", cover_cancelled);
+            $display("COVER start_held_by_end %0d", cover_held_by_end);
+            if (cover_cancelled == 0)
+                fail("utterance: END never fell in the cycle after a start was decided (cover point start_cancelled)");
+            if (cover_held_by_end == 0)
+                fail("utterance: END never fell in the cycle in which a start would be decided (cover point start_held_by_end)");
+        end
+    endtask
+
     // END at three points of the score stream: (a) before the frames of the
     // utterance have arrived, (b) with the first frame of the next utterance
-    // already complete in the block, and (c) with a count of 0.
+    // already complete in the block, and (c) with a count of 0. The frame
+    // held through (c) then starts the next utterance, and END of 0 meets a
+    // frame start.
     task automatic run_end_count();
         int first_part;
 
-        if (utterance_count < 4 || utterance_frames[0] < 2 || utterance_frames[2] < 1 || utterance_frames[3] != 0) begin
-            fail("utterance: the case needs four utterances, of at least 2, any, at least 1 and 0 frames");
+        if (utterance_count < 4 || utterance_frames[0] < 2 || utterance_frames[2] != 1 || utterance_frames[3] != 0) begin
+            fail("utterance: the case needs four utterances, of at least 2, any, 1 and 0 frames");
             finish_run();
         end
         prepare();
@@ -1729,6 +1877,14 @@ module vdec_tb;
         write_expect(ADDR_CONTROL, end_command(0), OKAY, "END of 0 during the store clear");
         wait_done(3);
         final_checks();
+
+        // The frame held through that END starts the next utterance
+        lat_index = utterance_first_entry[0];
+        start_utterance(0);
+        send_frames(utterance_first_frame[0] + 1, utterance_frames[0] - 1);
+        end_utterance(0);
+
+        end_at_frame_start_both_phases();
     endtask
 
     task automatic run_workload();
@@ -1988,6 +2144,96 @@ module vdec_tb;
             fail("reset_core: the resets did not span the lexicon read, both responses expected");
     endtask
 
+    // A lexicon write cut by a core reset at fourteen successive clk phases,
+    // from acceptance at the fourth axi_aclk edge after the fall to acceptance
+    // well before it. One of them commits in the loader at the second core
+    // edge after the fall. An access accepted at the third edge or later must
+    // get SLVERR and have no effect. One accepted earlier may take effect or
+    // not, but only as a whole 64-bit word with its staged low half.
+    task automatic write_cut_by_core_reset();
+        logic [1:0]  response;
+        bit          answered;
+        logic [63:0] prior;
+        logic [63:0] found;
+        logic [63:0] wanted;
+        logic [15:0] address;
+        int          word;
+        int          spare;
+        int          accepted;
+        int          appeared;
+        bit          second_cycle;
+        int          effect_count;
+        int          none_count;
+
+        spare = unused_lexicon_word(1);
+        word = first_loaded_lexicon_word();
+        if (spare < 0 || word < 0) begin
+            fail("reset_core: the case leaves no second spare lexicon word");
+            return;
+        end
+        address = LEXICON_BASE + 16'(spare * 8);
+        prior = 64'h0BAD_0001_0BAD_0000;
+        write_expect(address, prior[31:0], OKAY, "word before the cut writes");
+        write_expect(address + 16'h4, prior[63:32], OKAY, "word before the cut writes");
+
+        effect_count = 0;
+        none_count = 0;
+        for (int delay = 0; delay < 14; delay++) begin
+            wanted = {32'h5EED_0000 | 32'(delay), 32'hC0DE_0000 | 32'(delay)};
+            write_expect(address, wanted[31:0], OKAY, "low half before the cut write");
+
+            @(posedge axi_aclk);
+            fork
+                begin
+                    repeat (3) @(posedge axi_aclk);
+                    axi_write(address + 16'h4, wanted[63:32], 4'hF, response, answered);
+                end
+                begin
+                    repeat (delay) @(posedge clk);
+                    core_reset_assert();
+                end
+            join
+
+            accepted = axi_edges_between(core_fall_time, last_write_accept_time);
+            appeared = axi_edges_between(core_fall_time, last_write_answer_time) - 1;
+            second_cycle = ((longint'(core_fall_time * 1000.0) - half_ps) % (4 * half_ps)) >= 2 * half_ps;
+            repeat (4) @(posedge axi_aclk);
+            core_reset_release();
+            access_after_core_reset(word);
+
+            read_register(address, found[31:0]);
+            read_register(address + 16'h4, found[63:32]);
+            note($sformatf("reset_core: write cut, fall in clk cycle %0d, accepted at edge %0d, %s at edge %0d, word %s",
+                           second_cycle ? 2 : 1, accepted, answered ? response_name(response) : "no response", appeared,
+                           found === wanted ? "written" : found === prior ? "unchanged" : "corrupted"));
+
+            if (!answered)
+                fail($sformatf("write cut by a core reset (accepted at edge %0d after the fall) got no response",
+                               accepted));
+            else if (response != OKAY && response != SLVERR)
+                fail($sformatf("write cut by a core reset got %s", response_name(response)));
+            else if (accepted >= 3 && response != SLVERR)
+                fail($sformatf("write accepted at edge %0d after rst_n fell got %s, expected SLVERR", accepted,
+                               response_name(response)));
+            if (found !== wanted && found !== prior)
+                fail($sformatf("lexicon word %0d reads 0x%016h after a write cut by a core reset (accepted at edge %0d), expected 0x%016h or 0x%016h",
+                               spare, found, accepted, prior, wanted));
+            else if (found === wanted && accepted >= 3)
+                fail($sformatf("write accepted at edge %0d after rst_n fell took effect", accepted));
+            if (answered && accepted < 3 && appeared > 5)
+                fail($sformatf("write in flight at a core reset (accepted at edge %0d) was answered at edge %0d, after the fifth",
+                               accepted, appeared));
+            if (found === wanted)
+                effect_count++;
+            else
+                none_count++;
+            prior = found;
+        end
+        note($sformatf("reset_core: %0d cut writes took effect, %0d did not", effect_count, none_count));
+        if (effect_count == 0 || none_count == 0)
+            fail("reset_core: the resets did not span the commit of the lexicon write, both outcomes expected");
+    endtask
+
     task automatic run_reset_core();
         int          spare;
         int          word;
@@ -2101,11 +2347,78 @@ module vdec_tb;
 
         end_count_waits();
         read_cut_by_core_reset();
+        write_cut_by_core_reset();
     endtask
 
     // ------------------------------------------------------------------------
     // AXI reset during decoding
     // ------------------------------------------------------------------------
+
+    // BEAM, START_STATE and LM_SEED are sampled in the cycle in which the
+    // core takes START. Neither new values written right after START's
+    // response nor an AXI reset that falls right after the slave takes START
+    // may change the utterance.
+    task automatic config_after_start();
+        logic [1:0]  response;
+        bit          answered;
+        logic [31:0] status;
+        int          other_lm;
+
+        // Another LM state with a loaded back-off entry, since a walk from a
+        // state with none would read an unwritten word in four-state runs
+        other_lm = -1;
+        foreach (backoff_loaded[state])
+            if (other_lm < 0 && backoff_loaded[state] && 8'(state) != loaded_start[23:16])
+                other_lm = state;
+        if (other_lm < 0) begin
+            fail("reset_axi: the case loads the back-off entry of one LM state only");
+            return;
+        end
+
+        lat_index = 0;
+        write_expect(ADDR_CONTROL, 32'h1, OKAY, "START before the configuration writes");
+        write_config(ADDR_BEAM, loaded_beam >> 2);
+        write_config(ADDR_START_STATE, {8'h00, 8'(other_lm), loaded_start[15:0]});
+        write_config(ADDR_LM_SEED, loaded_seed ^ 32'h0000_0155);
+        check_config("configuration written after START");
+        send_frames(utterance_first_frame[0], utterance_frames[0]);
+        end_utterance(0);
+        utterance_status("configuration written after START");
+        restore_config();
+
+        lat_index = 0;
+        fork
+            axi_write(ADDR_CONTROL, 32'h1, 4'hF, response, answered);
+            begin
+                @(posedge axi_aclk iff (axi_awvalid && axi_awready && axi_wvalid && axi_wready));
+                settle();
+                axi_reset_fall();
+            end
+        join
+        note("reset_axi: AXI reset a quarter cycle after the slave took START");
+        repeat (6) @(posedge axi_aclk);
+        axi_reset_release();
+        check_config("AXI reset right after START");
+        read_register(ADDR_STATUS, status);
+        if (status !== STATUS_ACTIVE) begin
+            fail($sformatf("reset_axi: STATUS reads 0x%08h after START cut by an AXI reset, the sampling at START was not reached",
+                           status));
+            return;
+        end
+        send_frames(utterance_first_frame[0], utterance_frames[0]);
+        end_utterance(0);
+        utterance_status("AXI reset right after START");
+        restore_config();
+        check_config("configuration restored");
+    endtask
+
+    task automatic utterance_status(input string what);
+        logic [31:0] evictions;
+        read_expect(ADDR_LM_MISSES, meta[4], OKAY, what);
+        read_register(ADDR_EVICTIONS, evictions);
+        if (evictions[31:16] != 0 || evictions < meta[5] || evictions > meta[6])
+            fail($sformatf("%s: EVICTIONS reads %0d, expected %0d to %0d", what, evictions, meta[5], meta[6]));
+    endtask
 
     task automatic run_reset_axi();
         logic [1:0]  response;
@@ -2185,6 +2498,13 @@ module vdec_tb;
         for (int u = 1; u < utterance_count; u++)
             run_utterance(u);
         final_checks();
+
+        if (utterance_count != 1)
+            fail("reset_axi: the case needs one utterance, decoded again after START");
+        else begin
+            config_after_start();
+            end_counts("configuration after START", entry_count);
+        end
     endtask
 
     // ------------------------------------------------------------------------

@@ -31,6 +31,22 @@ module vdec_tb_cover;
         return first[62:44] == second[62:44];
     endfunction
 
+    // END taken in the cycle after a start was decided, which frame control
+    // cancels, and END in the cycle in which a start would be decided. State
+    // 3 of frame control waits between frames.
+    localparam logic [2:0] FRAME_BETWEEN = 3'd3;
+
+    always @(posedge bench.clk) begin
+        if (bench.monitor_armed && bench.core_live) begin
+            if (bench.dut.u_frame_ctrl.cancel)
+                bench.cover_cancelled++;
+            if (bench.dut.u_frame_ctrl.state == FRAME_BETWEEN && bench.dut.u_frame_ctrl.drained
+                    && bench.dut.u_frame_ctrl.score_frame_ready && !bench.dut.u_frame_ctrl.score_release
+                    && bench.dut.u_frame_ctrl.cmd_end)
+                bench.cover_held_by_end++;
+        end
+    end
+
     always @(posedge bench.clk) begin
         bit [MAX_LANES-1:0] stalled;
         bit [MAX_LANES-1:0] moved;
