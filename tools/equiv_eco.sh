@@ -19,8 +19,11 @@ cp "$golden" "$work/in/a_step.v"
 cp "$candidate" "$work/in/b_step.v"
 
 # Both netlists hold the same flops under the same names, so they are
-# paired one to one; scan is compared in functional mode only
+# paired one to one; scan is compared in functional mode only. With
+# EQUIV_LIST_ALL=1 every differing point is reported, not the first 16.
 quoted=$(printf "'%s', " "${libs[@]}")
+reported=16
+if [ "${EQUIV_LIST_ALL:-0}" = 1 ]; then reported=100000; fi
 cat > "$work/job.yaml" <<YAML
 input_paths: ['in/a_step.v', 'in/b_step.v']
 verilog_design1_top: 'vdec'
@@ -33,6 +36,7 @@ constants: {scan_en: 0, test_mode: 0}
 report_json: 'report.json'
 budget_wall_s: 1800
 threads: 8
+max_reported_differences: $reported
 YAML
 
 cd "$work"
