@@ -2,10 +2,16 @@
 # Makefile    Build targets of the decoder block
 # ==============================================================================
 
+# Release 1.2 builds, tests and signs off the RTL with the set hash patch,
+# which make func-rtl copies to build/func; the 1.1 flow keeps design.json
+BENCH_DESIGN ?= build/func/design.json
+RESET_DESIGN ?= build/func/design.json
+
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tests/reset/reset.mk
+include tests/mutants/mutants.mk
 include flow/handoff.mk
 
 SHELL      := /bin/bash
@@ -23,7 +29,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
+.PHONY: all ci func-rtl eco-func func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -63,6 +69,27 @@ trial-lanes:
 	        > $(BUILD)/trial/lanes$$lanes/synth.log 2>&1 || exit 1; \
 	    echo "LANES $$lanes: $$(grep -h '^cells\|^registers\|^area' $(BUILD)/trial/lanes$$lanes/results.txt | tr '\n' ' ')"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Release 1.2 RTL: the set hash patch on a copy of the frozen RTL
+# ------------------------------------------------------------------------------
+
+FUNC       := build/func
+FUNC_PATCH := eco/set_hash.patch
+
+$(FUNC)/rtl.inputs: $(RTL_FILES) design.json $(FUNC_PATCH) FORCE
+	$(stamp)
+
+$(FUNC)/design.json: $(FUNC)/rtl.inputs
+	rm -rf $(FUNC)/rtl
+	mkdir -p $(FUNC)/rtl
+	cp $(RTL_FILES) $(FUNC)/rtl/
+	patch -p1 -s -d $(FUNC) < $(FUNC_PATCH)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [f.replace("rtl/", "$(FUNC)/rtl/", 1) for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+func-rtl: $(FUNC)/design.json
 
 # ------------------------------------------------------------------------------
 # Floorplan, macros, pins and power grid
@@ -141,8 +168,8 @@ clock-check-fault: $(BUILD)/5_place.def
 
 # The hold buffer count must fail on a copy of the final layout with delay
 # cells added under the repair's own name, as an ECO leaves them
-hold-check-fault: $(BUILD)/final/vdec.def
-	python3 tests/clock/add_hold_buffers.py $(PLATFORM_LEF) $(BUILD)/final/vdec.def $(BUILD)/fault_hold.def
+hold-check-fault: $(FUNC)/final/vdec.def
+	python3 tests/clock/add_hold_buffers.py $(PLATFORM_LEF) $(FUNC)/final/vdec.def $(BUILD)/fault_hold.def
 	! CHECK_DEF=$(BUILD)/fault_hold.def $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_hold.log 2>&1
 	grep -A1 "^FAIL hold buffers" $(BUILD)/fault_hold.log
 
@@ -262,23 +289,28 @@ accounting-fault:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole chain from synthesis, the project's own checks on the routed
-# design, then the sign-off command. Every step runs, and any failure fails
-# the target at the end.
+# The whole chain: the 1.1 flow from synthesis, the set hash ECO on its
+# routed database, the project's own checks, the sign-off command, then the
+# B step on the ECO's database. Every step runs, and any failure fails the
+# target at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: place-check final
-	python3 scripts/power_sources.py $(BUILD)/final/vdec.def $(BUILD)/vdec.power.toml
-	cmp $(BUILD)/vdec.power.toml signoff/vdec.power.toml || \
+signoff: place-check final eco-func
+	python3 scripts/power_sources.py $(FUNC)/final/vdec.def $(FUNC)/vdec.power.toml
+	cmp $(FUNC)/vdec.power.toml signoff/vdec.power.toml || \
 	    { echo "signoff/vdec.power.toml differs from the layout's straps"; exit 1; }
 	@status=0; \
-	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(BUILD)/final/vdec.v || status=1; \
-	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
-	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
-	CHECK_DEF=$(BUILD)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
+	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(FUNC)/final/vdec.v || status=1; \
+	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	$(MAKE) hold-check-fault || status=1; \
+	for check in func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault \
+	             func-cut-equiv func-points func-points-fault func-paths; do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/cell_classes.py $(BUILD)/final/vdec.def --csv build/signoff/cells_a.csv || status=1; \
-	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(BUILD)/final/vdec.def \
+	python3 scripts/cell_classes.py $(FUNC)/final/vdec.def --csv build/signoff/cells_a.csv || status=1; \
+	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(FUNC)/final/vdec.def \
 	    --csv build/signoff/power_a.csv || status=1; \
 	$(MAKE) eco eco-check eco-equiv || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
@@ -288,18 +320,137 @@ signoff: place-check final
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Release 1.2: functional ECO of the set hash on the 1.1 database
+# ------------------------------------------------------------------------------
+
+FUNC_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FUNC)/design.json"))["files"]))' 2>/dev/null)
+SRAM_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SLOW_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FUNC_MACROS := 1P_256x64 1P_512x64 1P_256x32 1P_512x32 2P_512x32
+
+# The changed RTL with the released synthesis script and constraints
+$(FUNC)/synth.inputs: $(FUNC)/design.json $(FUNC)/rtl.inputs tools/synth.tcl constraints/vdec_synth.sdc constraints/vdec_interfaces.sdc FORCE
+	$(stamp)
+
+$(FUNC)/synth/vdec.synth.v: $(FUNC)/synth.inputs
+	@mkdir -p $(FUNC)/synth
+	$(call run_logged,$(SYNTH_RUN) $(FUNC)/synth constraints/vdec_synth.sdc $(THREADS) $(FUNC_RTL),$(FUNC)/synth/synth.log)
+	@grep -h "cells" $(FUNC)/synth/results.txt || true
+
+# Cells that differ from the released layout netlist
+$(FUNC)/patch.inputs: $(FUNC)/synth/vdec.synth.v $(BUILD)/final/vdec.def eco/func_diff.py FORCE
+	$(stamp)
+
+$(FUNC)/patch.tsv: $(FUNC)/patch.inputs
+	python3 eco/func_diff.py --lib $(SLOW_LIB) $(foreach m,$(FUNC_MACROS),--lef $(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
+	    --layout $(BUILD)/final/vdec.v --new $(FUNC)/synth/vdec.synth.v --patch $@ --report $(FUNC)/patch.txt
+
+FUNC_SCRIPTS := eco/func_eco.tcl eco/func_repair.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
+
+$(FUNC)/eco.inputs: $(FUNC)/patch.tsv $(BUILD)/final/vdec.def $(BUILD)/final/vdec_slow_1p08V_125C.spef $(FUNC_SCRIPTS) FORCE
+	$(stamp)
+
+$(FUNC)/final/vdec.def: $(FUNC)/eco.inputs
+	@mkdir -p $(FUNC)/final
+	$(call run_logged,ECO_START=$(BUILD)/9_final.odb ECO_BUILD=$(FUNC) ECO_PATCH=$(FUNC)/patch.tsv \
+	    $(PNR_RUN) eco/func_eco.tcl,$(FUNC)/eco.log)
+	@grep -h "^ECO:" $(FUNC)/eco.log
+	$(call run_logged,EXTRACT_DEF=$(FUNC)/patch.def EXTRACT_PREFIX=$(FUNC)/patch $(OPENROAD) flow/extract.tcl,$(FUNC)/patch_extract.log)
+	$(call run_logged,ECO_BUILD=$(FUNC) $(PNR_RUN) eco/func_repair.tcl,$(FUNC)/repair.log)
+	@grep -h "^ECO:\|^worst slack" $(FUNC)/repair.log
+	$(call run_logged,EXTRACT_DEF=$(FUNC)/final/vdec.def EXTRACT_PREFIX=$(FUNC)/final/vdec $(OPENROAD) flow/extract.tcl,$(FUNC)/extract.log)
+	$(call run_logged,REPORT_DB=$(FUNC)/eco.odb REPORT_SPEF=$(FUNC)/final/vdec REPORT_SDC= REPORT_DIR=$(FUNC) \
+	    $(PNR_RUN) flow/final_report.tcl,$(FUNC)/report.log)
+	@grep -h "^worst slack\|^tns" $(FUNC)/report.log
+
+$(FUNC)/final/vdec.gds: $(FUNC)/final/vdec.def
+	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
+	    -rd def_file=$(FUNC)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(FUNC)/stream.log)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FUNC)/final/vdec.def IMAGE_FILE=$(FUNC)/eco.png \
+	    $(OPENROAD) flow/image.tcl,$(FUNC)/image.log)
+
+eco-func: $(FUNC)/final/vdec.gds $(FUNC)/eco_cells.png
+
+# Picture of the layout with the ECO's new and resized cells marked
+$(FUNC)/eco_cells.png: $(FUNC)/final/vdec.def eco/image_eco.py
+	$(call run_logged,klayout -zz -r eco/image_eco.py -rd start_def=$(BUILD)/final/vdec.def \
+	    -rd final_def=$(FUNC)/final/vdec.def -rd out=$@,$(FUNC)/image_eco.log)
+
+# Worst setup and hold paths through the patched hash at both corners
+func-paths: $(FUNC)/final/vdec.def
+	$(call run_logged,REPORT_DEF=$(FUNC)/final/vdec.def REPORT_SPEF=$(FUNC)/final/vdec REPORT_PATCH=$(FUNC)/patch.tsv \
+	    $(OPENROAD) eco/hash_paths.tcl,$(FUNC)/hash_paths.log)
+	@grep -h "^hash_paths:" $(FUNC)/hash_paths.log
+
+# Cells added, resized, moved or removed, at most 1% of the 1.1 layout's
+func-check: $(FUNC)/final/vdec.def
+	python3 scripts/check_eco.py $(BUILD)/final/vdec.def $(FUNC)/final/vdec.def 1
+
+# The budget must fail against the detailed placement of the 1.1 flow
+func-check-fault: $(FUNC)/final/vdec.def
+	! python3 scripts/check_eco.py $(BUILD)/5_place.def $(FUNC)/final/vdec.def 1 > $(FUNC)/fault_check.log
+	grep "^FAIL eco" $(FUNC)/fault_check.log
+
+# Clock tree and gates, memories, flops, pins, power grid and every route
+# that the ECO left alone
+func-frozen: $(FUNC)/final/vdec.def
+	python3 scripts/check_frozen.py $(BUILD)/final/vdec.def $(FUNC)/final/vdec.def $(FUNC)/released.txt
+
+# The same check must fail on a copy with a flop moved, a pin shifted, a
+# supply strap cut and an untouched route changed
+func-frozen-fault: $(FUNC)/final/vdec.def
+	python3 tests/eco/break_frozen.py $(FUNC)/final/vdec.def $(FUNC)/released.txt $(FUNC)/fault_frozen.def
+	! python3 scripts/check_frozen.py $(BUILD)/final/vdec.def $(FUNC)/fault_frozen.def $(FUNC)/released.txt \
+	    > $(FUNC)/fault_frozen.log
+	grep "^FAIL frozen: .* changed from ('sg13g2_sdfrbpq" $(FUNC)/fault_frozen.log
+	grep "^FAIL frozen: 1 pins changed" $(FUNC)/fault_frozen.log
+	grep "^FAIL frozen: power grid wiring changed" $(FUNC)/fault_frozen.log
+	grep "^FAIL frozen: net .* kept its connections but was routed again" $(FUNC)/fault_frozen.log
+
+# The patched netlist against the changed RTL, gates as enables
+func-equiv: $(FUNC)/final/vdec.def
+	$(EQUIV_RUN) $(FUNC)/equiv $(FUNC)/final/vdec.v $(FUNC)/synth/hints $(FUNC_RTL)
+
+# The same proof must find a difference once one XNOR of the patch is an XOR
+func-equiv-fault: $(FUNC)/final/vdec.def
+	python3 tests/eco/flip_patch_gate.py $(FUNC)/final/vdec.v $(FUNC)/fault.v
+	! $(EQUIV_RUN) $(FUNC)/equiv_fault $(FUNC)/fault.v $(FUNC)/synth/hints $(FUNC_RTL) > $(FUNC)/equiv_fault.log 2>&1
+	grep "Verdict: NOT-EQUIVALENT" $(FUNC)/equiv_fault.log
+
+# The 1.1 and 1.2 netlists, register by register: the proof must find
+# differences, and only at points that the patched cells reach
+func-points: $(FUNC)/final/vdec.def
+	! EQUIV_LIST_ALL=1 $(EQUIV_ECO_RUN) $(FUNC)/points $(BUILD)/final/vdec.v $(FUNC)/final/vdec.v > $(FUNC)/points.log 2>&1
+	python3 scripts/check_func_points.py $(FUNC)/points/report.json $(FUNC)/final/vdec.v $(FUNC)/patch.tsv
+
+# Both netlists cut at the pins that the patch moved, with one input port a
+# pin: they must then be equal, so all that differs lies ahead of the cut
+func-cut-equiv: $(FUNC)/final/vdec.def
+	python3 scripts/cut_points.py $(BUILD)/final/vdec.v $(FUNC)/patch.tsv $(FUNC)/cut_1_1.v
+	python3 scripts/cut_points.py $(FUNC)/final/vdec.v $(FUNC)/patch.tsv $(FUNC)/cut_1_2.v
+	$(EQUIV_ECO_RUN) $(FUNC)/cut_equiv $(FUNC)/cut_1_1.v $(FUNC)/cut_1_2.v
+
+# The same check must fail when the patch names only its last cell, one of
+# the cone copied for the LM unit's hash register
+func-points-fault: $(FUNC)/final/vdec.def
+	grep "^cell" $(FUNC)/patch.tsv | tail -n 1 > $(FUNC)/fault_patch.tsv
+	! python3 scripts/check_func_points.py $(FUNC)/points/report.json $(FUNC)/final/vdec.v $(FUNC)/fault_patch.tsv \
+	    > $(FUNC)/fault_points.log
+	grep -m 1 "^FAIL points: .* lies outside the fan-out of the patch" $(FUNC)/fault_points.log
+
+# ------------------------------------------------------------------------------
 # B-step ECO on the A-step database
 # ------------------------------------------------------------------------------
 
 ECO := build/eco
 ECO_SCRIPTS := eco/b_step.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
 
-$(ECO)/eco.inputs: $(BUILD)/final/vdec.def $(BUILD)/final/vdec_slow_1p08V_125C.spef $(ECO_SCRIPTS) FORCE
+$(ECO)/eco.inputs: $(FUNC)/final/vdec.def $(FUNC)/final/vdec_slow_1p08V_125C.spef $(ECO_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO)/final/vdec.def: $(ECO)/eco.inputs
 	@mkdir -p $(ECO)/final
-	$(call run_logged,ECO_START=$(BUILD)/9_final.odb ECO_SPEF=$(BUILD)/final/vdec ECO_BUILD=$(ECO) \
+	$(call run_logged,ECO_START=$(FUNC)/eco.odb ECO_SPEF=$(FUNC)/final/vdec ECO_BUILD=$(ECO) \
 	    $(PNR_RUN) eco/b_step.tcl,$(ECO)/eco.log)
 	@grep -h "^ECO:\|^worst slack" $(ECO)/eco.log
 	$(call run_logged,EXTRACT_DEF=$(ECO)/final/vdec.def EXTRACT_PREFIX=$(ECO)/final/vdec $(OPENROAD) flow/extract.tcl,$(ECO)/extract.log)
@@ -315,9 +466,9 @@ $(ECO)/final/vdec.gds: $(ECO)/final/vdec.def
 
 eco: $(ECO)/final/vdec.gds
 
-# Cells added, resized or moved, at most 4% of the A-step's
+# Cells added, resized, moved or removed, at most 4% of the A-step's
 eco-check: $(ECO)/final/vdec.def
-	python3 scripts/check_eco.py $(BUILD)/final/vdec.def $(ECO)/final/vdec.def
+	python3 scripts/check_eco.py $(FUNC)/final/vdec.def $(ECO)/final/vdec.def
 
 # The budget check must fail against the detailed placement, which differs
 # from the final layout in most cells
@@ -327,12 +478,12 @@ eco-check-fault: $(ECO)/final/vdec.def
 
 # The ECO netlist against the A-step netlist, flop by flop
 eco-equiv: $(ECO)/final/vdec.def
-	$(EQUIV_ECO_RUN) $(ECO)/equiv $(BUILD)/final/vdec.v $(ECO)/final/vdec.v
+	$(EQUIV_ECO_RUN) $(ECO)/equiv $(FUNC)/final/vdec.v $(ECO)/final/vdec.v
 
 # The same proof must fail once a buffer of the ECO netlist inverts
 eco-equiv-fault: $(ECO)/final/vdec.def
 	python3 tests/eco/invert_buffer.py $(ECO)/final/vdec.v $(ECO)/fault.v
-	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(BUILD)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
+	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(FUNC)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
 	@tail -n 1 $(ECO)/equiv_fault.log
 
 # ------------------------------------------------------------------------------
@@ -390,8 +541,8 @@ scan-shift-fault: $(BUILD)/5_place.def
 
 XCHECK_TB := tests/xcheck/vdec_xcheck_tb.sv
 
-xcheck: $(BUILD)/5_place.def
-	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(RTL_FILES) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_rtl.log)
+xcheck: $(BUILD)/5_place.def $(FUNC)/design.json
+	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(FUNC_RTL) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_rtl.log)
 	@grep -h "^XCHECK" $(BUILD)/xcheck_rtl.log
 	@grep -q "^XCHECK PASS" $(BUILD)/xcheck_rtl.log
 	$(call run_logged,$(SIM_RUN) -f tb/kit_models.f $(SCAN_NETLIST) $(XCHECK_TB) --top vdec_xcheck_tb,$(BUILD)/xcheck_netlist.log)

@@ -2,10 +2,12 @@
 # handoff.mk    Hand-off views of both steppings
 # ==============================================================================
 
-# Signed-off layouts of the A and B steps, and the folder of their views
-HANDOFF   ?= build/handoff
-HANDOFF_A ?= build/flow
-HANDOFF_B ?= build/eco
+# Signed-off layouts of the A and B steps, and the folder of their views.
+# The A step of release 1.2 is the set hash ECO on the 1.1 layout.
+HANDOFF      ?= build/handoff
+HANDOFF_A    ?= build/func
+HANDOFF_A_DB ?= $(HANDOFF_A)/eco.odb
+HANDOFF_B    ?= build/eco
 
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -58,7 +60,7 @@ handoff_env = FLOW_BUILD=$(patsubst %/,%,$(dir $(2))) FLOW_THREADS=$(HANDOFF_THR
               HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LOGS=$(HANDOFF)/logs/$(1)
 
 $(HANDOFF)/logs/a/views.done: $(HANDOFF_A)/final/vdec.gds $(HANDOFF_INPUTS)
-	$(call handoff_views,a,$(HANDOFF_A)/9_final.odb,$(HANDOFF_A)/final,)
+	$(call handoff_views,a,$(HANDOFF_A_DB),$(HANDOFF_A)/final,)
 	@touch $@
 
 $(HANDOFF)/logs/b/views.done: $(HANDOFF_B)/final/vdec.gds $(HANDOFF_INPUTS) constraints/vdec_b.sdc
@@ -86,7 +88,7 @@ handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done
 handoff-fault: $(HANDOFF)/logs/a/views.done
 	python3 tests/handoff/misspell_port.py $(HANDOFF)/a/vdec_func.sdc $(HANDOFF)/logs/a/fault_func.sdc
 	! HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_CHECK_SDC=$(HANDOFF)/logs/a/fault_func.sdc \
-	    $(call handoff_env,a,$(HANDOFF_A)/9_final.odb) $(PNR_RUN) flow/handoff_check.tcl \
+	    $(call handoff_env,a,$(HANDOFF_A_DB)) $(PNR_RUN) flow/handoff_check.tcl \
 	    > $(HANDOFF)/logs/a/fault_func.log 2>&1
 	grep "constraint matches nothing: get_ports" $(HANDOFF)/logs/a/fault_func.log
 

@@ -4,14 +4,15 @@
 # ============================================================================
 """Counts the standard cells that an ECO added, resized, moved or removed,
 from the COMPONENTS of the A-step and ECO DEF files, and fails when the
-first three together pass the budget (4% of the A-step's standard cells).
-Fill cells and memories are left out. Usage: check_eco.py A.def ECO.def.
+first three and the removed together pass the budget (by default 4% of the
+starting layout's standard cells). Fill cells and memories are left out.
+Usage: check_eco.py START.def ECO.def [BUDGET_PERCENT].
 """
 
 import re
 import sys
 
-BUDGET = 0.04
+BUDGET = float(sys.argv[3]) / 100 if len(sys.argv) > 3 else 0.04
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\w+) ;")
 
 
@@ -43,7 +44,14 @@ resized = [name for name in after if name in before and after[name][0] != before
 moved = [name for name in after if name in before and after[name][0] == before[name][0]
          and after[name][1:] != before[name][1:]]
 
-changed = len(added) + len(resized) + len(moved)
+for label, names, layout in (("added", added, after), ("removed", removed, before), ("resized to", resized, after)):
+    kinds = {}
+    for name in names:
+        kinds[layout[name][0]] = kinds.get(layout[name][0], 0) + 1
+    for master in sorted(kinds):
+        print(f"eco: {label} {master} {kinds[master]}")
+
+changed = len(added) + len(resized) + len(moved) + len(removed)
 limit = BUDGET * len(before)
 print(f"eco: {len(before)} standard cells in the A-step layout")
 print(f"eco: {len(added)} added, {len(resized)} resized, {len(moved)} moved, {len(removed)} removed")

@@ -36,6 +36,7 @@ signoff_step() {
 # ------------------------------------------------------------------------------
 
 step model      make model-test cases
+step func-rtl   make func-rtl
 step function   signoff_step --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step bench      make bench bench-lanes-fault
 step reset       make reset-timing

@@ -3,17 +3,25 @@
 # ==============================================================================
 
 include = ["signoff/vdec.limits.toml", "signoff/vdec.power.toml"]
-design  = "design.json"
+design  = "build/func/design.json"
 patience = 4
 
 # The pad ring divides axi_aclk from clk, so their rising edges keep a fixed
 # phase and paths between them are timed as synchronous
 related_clocks = [["axi_aclk", "clk"]]
 
+# Release 1.2 is the set hash ECO on the routed 1.1 database: the RTL with
+# the patch of eco/, its synthesized netlist and the patched layout
 [files]
-synth = "build/flow/synth/vdec.synth.v"
-def   = "build/flow/final/vdec.def"
-gds   = "build/flow/final/vdec.gds"
+synth = "build/func/synth/vdec.synth.v"
+def   = "build/func/final/vdec.def"
+gds   = "build/func/final/vdec.gds"
+
+[frozen]
+start  = "build/flow/final/vdec.def"
+keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "the set hash ECO keeps the clock tree and gates, memories, flops, pins and power grid of the signed-off 1.1 layout"
 
 # The kit's extra DRC rules run on one core for over an hour at this size;
 # a release of over 10,000 cells leaves them out too

@@ -4,7 +4,7 @@
 
 include = ["signoff/vdec_b.limits.toml", "signoff/vdec.power.toml"]
 name    = "vdec_b"
-design  = "design.json"
+design  = "build/func/design.json"
 patience = 4
 
 # The pad ring divides axi_aclk from clk, so their rising edges keep a fixed
@@ -12,7 +12,7 @@ patience = 4
 related_clocks = [["axi_aclk", "clk"]]
 
 [files]
-synth = "build/flow/synth/vdec.synth.v"
+synth = "build/func/synth/vdec.synth.v"
 def   = "build/eco/final/vdec.def"
 gds   = "build/eco/final/vdec.gds"
 
@@ -20,7 +20,7 @@ gds   = "build/eco/final/vdec.gds"
 # clock tree, ports and pins stay; data-path cells may be sized and buffers
 # added.
 [frozen]
-start  = "build/flow/final/vdec.def"
+start  = "build/func/final/vdec.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the statement of work freezes the RTL, clock tree, memories, flops and pins for the B step"
 

@@ -14,7 +14,6 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: async_assert.py DESIGN_JSON OUT_DIR")
     design, out_dir = sys.argv[1], sys.argv[2]
-    root = os.path.dirname(os.path.abspath(design))
     files = json.load(open(design))["files"]
 
     # Copy the RTL
@@ -22,7 +21,7 @@ def main():
     for name in files:
         target = os.path.join(out_dir, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copyfile(os.path.join(root, name), target)
+        shutil.copyfile(name, target)
         copied.append(target)
 
     # The pin is ANDed into the output of the region copy, which every region

@@ -4,14 +4,15 @@
 
 RESET_DIR  ?= build/reset
 RESET_TB   := tests/reset/vdec_reset_tb.sv
-RESET_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_DESIGN ?= design.json
+RESET_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESET_DESIGN)"))["files"]))')
 
 .PHONY: reset-timing reset-timing-fault
 
 # Every macro input and the command channel change only on an edge of their
 # own clock while resets fall between edges, and every region reset and the
 # AXI slave's view of the core reset follow the pin by their edge counts
-reset-timing:
+reset-timing: $(RESET_DESIGN)
 	@mkdir -p $(RESET_DIR)
 	@$(SIM_RUN) -f tb/kit_models.f $(RESET_RTL) $(RESET_TB) --top vdec_reset_tb \
 	    > $(RESET_DIR)/reset_timing.log 2>&1; status=$$?; \
@@ -22,9 +23,9 @@ reset-timing:
 
 # The same bench must fail on a copy of the RTL whose region resets assert
 # with the pin, at the pins and at every region copy
-reset-timing-fault:
+reset-timing-fault: $(RESET_DESIGN)
 	@mkdir -p $(RESET_DIR)/fault
-	@python3 tests/reset/async_assert.py design.json $(RESET_DIR)/fault > $(RESET_DIR)/fault_files.txt
+	@python3 tests/reset/async_assert.py $(RESET_DESIGN) $(RESET_DIR)/fault > $(RESET_DIR)/fault_files.txt
 	@$(SIM_RUN) -f tb/kit_models.f $$(cat $(RESET_DIR)/fault_files.txt) $(RESET_TB) --top vdec_reset_tb \
 	    > $(RESET_DIR)/reset_timing_fault.log 2>&1 || true
 	@grep -h "^VIOLATION" $(RESET_DIR)/reset_timing_fault.log | head -6
