@@ -11,7 +11,7 @@ BENCH_FILES     := tb/vdec_tb_monitor.sv tb/vdec_tb.sv tb/vdec_tb_cover.sv
 BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # File paths in a design list are relative to the project root, as for
 # sign-off, also for a list that lies in a build folder
-BENCH_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
 
 # The runs are the plusargs entries of design.json, one line a run. A run is
 # named by its plusargs without the plus signs, joined by commas.

@@ -5,7 +5,7 @@
 RESET_DIR  ?= build/reset
 RESET_TB   := tests/reset/vdec_reset_tb.sv
 RESET_DESIGN ?= design.json
-RESET_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESET_DESIGN)"))["files"]))')
+RESET_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESET_DESIGN)"))["files"]))' 2>/dev/null)
 
 .PHONY: reset-timing reset-timing-fault
 
