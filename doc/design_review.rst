@@ -29,7 +29,10 @@ without an RTL change, and a fourth review of the changed sections (6.1,
 left at the 1.0 core, the RTL gates said to drive their registers directly,
 a minimum bank width that its own table did not derive, counts on two bases,
 the padding of each release, a clear statement that left out the AXI side,
-reset pins in test mode, and cell counts that disagreed. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
+reset pins in test mode, and cell counts that disagreed. Release 1.2 adds
+finding 38, a function fault of the set hash that the accuracy report
+showed, and fixes it with a new hash that goes into the signed-off layout as
+an ECO. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -137,7 +140,7 @@ flow run that covers it. Runs are described in the testbench
      - END written in the cycle in which a frame starts has no stated outcome: the plan does not say whether that frame belongs to the ending utterance or whether END is accepted.
      - high
      - A start is decided one cycle before it is made. END is judged against the frames started before it, and one whose count equals them cancels the start, which stays held for the next utterance.
-     - frame control's own unit bench during design (300 utterances with END aimed at the cycle of a frame start; not committed). The top-level bench does not reach the cancelled start: coverage lists that branch as missed (``doc/verification.rst``), and ``utterance`` and ``axi_errors`` cover END before, during and after the frames
+     - bench ``utterance``: END of 0 raced against a frame start, one ``clk`` cycle earlier each step, in both phases of the score input; the cancelled start is reached twice and covered, and the run fails on the mutants ``end_cancel_never`` and ``end_start_same_cycle`` (verification, sections 1.5 and 2.3). ``axi_errors`` covers END before, during and after the frames
    * - 20
      - A model write in flight when the core reset asserts can commit in the loader while the AXI side already samples the reset, so its response does not say whether it took effect.
      - medium
@@ -157,7 +160,7 @@ flow run that covers it. Runs are described in the testbench
      - A model write in flight when ``rst_n`` falls in the second ``clk`` cycle of an ``axi_aclk`` cycle commits in the loader at the second core edge, while the slave answers SLVERR at the fifth AXI edge, over four AXI cycles after the fall; the interface said such a late answer has no effect. With the region copy this holds without metastability.
      - medium
      - The interface ties the outcome to the edge of acceptance: an access accepted at the third AXI edge after the fall or later gets SLVERR and has no effect; one accepted earlier and still in flight may take effect whatever its response, and its SLVERR can appear up to the fifth edge.
-     - interface, sections 2.2 and 4; bench ``reset_core`` accepts either outcome for an access in flight. No directed run places the commit at the second core edge (listed as open).
+     - interface, sections 2.2 and 4; bench ``reset_core``: fourteen model writes cut by a core reset at successive ``clk`` phases, one of them committed at the second core edge (OKAY at the fifth AXI edge, word written, which the outcome rule allows); the edge table of the interface and specification section 6.2 now except the answer to an access accepted before the third edge. The mutant ``loader_request_kept`` fails the run one phase later, since at the second-edge commit any outcome is allowed (verification, section 1.6)
    * - 24
      - If the slave's own logic read the five handshake flops that the ``axi_aresetn`` pin clears, a pin falling just before an edge could change its state one edge before its own registers clear, and a write could commit to a mixed address.
      - medium
@@ -182,7 +185,7 @@ flow run that covers it. Runs are described in the testbench
      - An AXI reset or a BEAM write right after START could change BEAM before a sampling that the interface listed after the 256-cycle clear.
      - low
      - The RTL samples BEAM, START_STATE and LM_SEED in the cycle in which the core takes START; the interface now says so.
-     - interface, section 3.3; read in the RTL (frame control loads the three values when it takes START). No directed run writes BEAM or resets the AXI side right after START (listed as open).
+     - interface, section 3.3; bench ``reset_axi``: the case decoded again with BEAM, START_STATE and LM_SEED written right after START's response, and once more with ``axi_aresetn`` falling a quarter cycle after the slave takes START; the mutant ``config_sampled_after_clear`` fails it. A sampling up to two ``clk`` cycles after the core takes START cannot be told apart at the ports (verification, section 1.7)
    * - 29
      - Figures of the floorplan derivation: channel height 562.5 um on a core of 1,440.2 um instead of 562.38 um on the row grid, 306 instead of 308 nets across the north rows, and an access-time margin of under 1 ns stated for every memory where only the score memory has 0.84 ns.
      - low
@@ -228,3 +231,8 @@ flow run that covers it. Runs are described in the testbench
      - low
      - Section 1 gives 29,386 cells (run signoff-9), the class table credits no section for the synthesis buffers, the trial counts are named as trials with the 1.0 scan-enable tree, and 6.3 gives 5.4 pins.
      - specification, sections 1, 6.3 and 9.1
+   * - 38
+     - With four arcs in every state (states on multiples of four arcs below arc 512, LM states 0 to 16), the 1.1 hash gives ``s[0]`` and ``s[8]`` the same term ``lm[0]``, so the pair bit and the top slot bit move together, and ``lex[4:2]`` and ``lm[7:5]`` share ``s[3:1]``. A steady frame reaches 255.8 of 512 sets and keeps 500.9 of 599.6 tokens (83.5%); with LM states 0x20 j the sets keep 227.7 (38.0%). Accuracy report of release 1.1, four-arc and even-lm rows, which were shown and not checked.
+     - high
+     - Release 1.2 changes the set hash to a fixed XOR function of rank 9 on every aligned layout, one to one on the lexicon states below 512 for a fixed LM state, 17 XOR2 a copy (specification, sections 3.1 and 8). The four-arc and even-lm layouts keep 100.0%, and the eight-arc and odd-lm layouts, fixed before the choice, 100.0% and 96.4%. The change is a patch of the frozen RTL (``eco/set_hash.patch``) and goes into the signed-off 1.1 layout as a functional ECO (specification, section 10).
+     - accuracy report, every row checked (``make accuracy``; ``make accuracy-fault`` fails with the 1.1 hash); model tests of the hash; own mutants ``hash_wrong_bit``, ``hash_dropped_term``, ``hash_old_lanes`` and ``hash_old_everywhere``, all killed (verification, section 2.3); run signoff-10

@@ -13,9 +13,10 @@ vdec chip integration notes
 of one flat level in IHP SG13G2. It contains two expansion lanes and 15 SRAM
 macros. The core runs on ``clk`` at 120 MHz and the AXI4-Lite slave on
 ``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline
-and pins, and their abstracts are identical (section 11). The A step is the
-layout that the flow builds, and the B step is a timing ECO of that layout
-for the industrial grade (section 10). The ports, registers and record
+and pins, and their abstracts are identical (section 11). The A step of
+release 1.2 is the layout that the flow builds for release 1.1 with the set
+hash changed by a functional ECO (specification, section 10), and the B
+step is a timing ECO of that layout for the industrial grade (section 10). The ports, registers and record
 formats are given in the interface document (Bonny-VDEC block interface),
 and the decoding rules and the floorplan in the specification (Bonny-VDEC
 decoder specification).
@@ -27,13 +28,13 @@ gives the size of the A-step layout.
 ========================== ======================== ==========
 Figure                     Value                    Run
 ========================== ======================== ==========
-die, east-west             2,880.96 um              signoff-9
-die, north-south           1,451.52 um              signoff-9
-die area                   4.182 mm2                signoff-9
-core                       2,860.80 x 1,428.84 um   signoff-9
-SRAM macros                15, 1.626 mm2            signoff-9
-standard cells as placed   29,386, 0.582 mm2        signoff-9
-utilization as routed      54.0%                    signoff-9
+die, east-west             2,880.96 um              signoff-10
+die, north-south           1,451.52 um              signoff-10
+die area                   4.182 mm2                signoff-10
+core                       2,860.80 x 1,428.84 um   signoff-10
+SRAM macros                15, 1.626 mm2            signoff-10
+standard cells as placed   29,455, 0.583 mm2        signoff-10
+utilization as routed      54.0%                    signoff-10
 ========================== ======================== ==========
 
 2 Position in the chip
@@ -191,18 +192,20 @@ after global routing. The clock gates are part of the core tree (section 9).
 The table below gives the figures of the project's clock check on the
 A-step layout, in ns. The check times the slow corner on nominal extracted
 parasitics, without the variation margins, over every register and memory
-clock pin. On the B-step layout of run eco-3, whose clock tree is frozen,
-the same check passed with the same insertion delay and skew of ``clk``
-(1.998 ns and 0.397 ns).
+clock pin. The set hash ECO and the B step keep the cells of the clock
+tree frozen. The route of the ECO had to leave one leaf net of the core
+tree free (``clknet_leaf_56_clk``), whose wire then changed. The 1.2 layout
+reads 3 ps more insertion delay than the 1.1 layout of run signoff-9 (1.998
+ns, skew 0.397 ns); the cause of that difference was not examined.
 
 ======================== ============ ============ ========= ==========
 Figure                   ``clk``      ``axi_aclk`` Target    Run
 ======================== ============ ============ ========= ==========
-clock pins               5,399        161          .         signoff-9
-insertion delay, latest  1.998        1.778        3.0       signoff-9
-mean arrival             1.802        1.772        .         signoff-9
-earliest arrival         1.601        1.765        .         signoff-9
-skew                     0.397        0.012        0.6       signoff-9
+clock pins               5,399        161          .         signoff-10
+insertion delay, latest  2.001        1.778        3.0       signoff-10
+mean arrival             1.814        1.772        .         signoff-10
+earliest arrival         1.611        1.766        .         signoff-10
+skew                     0.390        0.012        0.6       signoff-10
 ======================== ============ ============ ========= ==========
 
 Sign-off places each port delay at a register whose clock arrives near the
@@ -450,11 +453,11 @@ the hold buffers as a share of the standard-cell area without fill. The
 hold buffers are counted by the project's clock check.
 
 =========================== ========================= =========================
-Figure                      A step (signoff-9)        B step (eco-3)
+Figure                      A step (signoff-10)       B step (eco-4)
 =========================== ========================= =========================
-clock gates                 727, 22,424 um2, 3.85%    727, 22,424 um2, 3.85%
-hold buffers                1,204, 13,067 um2, 2.25%  1,318, 13,898 um2, 2.38%
-standard-cell area          581,956 um2               582,827 um2
+clock gates                 727, 22,424 um2, 3.85%    727, 22,424 um2, 3.84%
+hold buffers                1,230, 13,260 um2, 2.28%  1,329, 13,980 um2, 2.40%
+standard-cell area          582,647 um2               583,449 um2
 =========================== ========================= =========================
 
 10 B step
@@ -480,23 +483,23 @@ netlist, Liberty, SPEF, GDS                                own set    own set
 
 The two steppings therefore share one chip floorplan, and each must be timed
 and verified at the chip level with its own set of views (section 11). The
-table below gives the ECO of run eco-3 on the A-step layout of run
-signoff-9. Both layouts passed sign-off (SIGNOFF PASS), each against its own
-limits.
+table below gives the ECO of run eco-4 on the A-step layout of run
+signoff-10. Both layouts passed sign-off (SIGNOFF PASS), each against its
+own limits.
 
-============================================== ================== =================
-Figure                                         A step (signoff-9) B step (eco-3)
-============================================== ================== =================
-cells added, resized, moved                    .                  119, 16, 0
-cells changed, of 29,386 (limit 4%)            .                  135, 0.46%
-worst setup slack, func, slow                  +0.437 ns          +0.436 ns
-worst hold slack, fast                         +0.072 ns          +0.061 ns
-worst transition, slow, project's check        0.662 ns           0.662 ns
-``clk`` insertion delay, project's check       2.00 ns            2.00 ns
-``clk`` skew, project's check                  0.40 ns            0.40 ns
-equivalence to the A-step netlist              .                  proved, register
-                                                                  by register
-============================================== ================== =================
+============================================== =================== =================
+Figure                                         A step (signoff-10) B step (eco-4)
+============================================== =================== =================
+cells added, resized, moved                    .                   109, 16, 0
+cells changed, of 29,455 (limit 4%)            .                   125, 0.42%
+worst setup slack, func, slow                  +0.348 ns           +0.349 ns
+worst hold slack, fast                         +0.072 ns           +0.061 ns
+worst transition, slow, project's check        0.661 ns            0.661 ns
+``clk`` insertion delay, project's check       2.00 ns             2.00 ns
+``clk`` skew, project's check                  0.39 ns             0.40 ns
+equivalence to the A-step netlist              .                   proved, register
+                                                                   by register
+============================================== =================== =================
 
 11 Hand-off views
 =================
@@ -504,31 +507,35 @@ equivalence to the A-step netlist              .                  proved, regist
 ``make handoff`` writes the views of each stepping from its own routed
 database, the A step to ``build/handoff/a`` and the B step to
 ``build/handoff/b``. The make variables ``HANDOFF_A`` and ``HANDOFF_B`` name
-the two layout folders (``build/flow`` and ``build/eco`` by default) and
+the two layout folders (``build/func`` and ``build/eco`` by default) and
 ``HANDOFF`` the output folder. Each folder holds the files in the table below,
 with their sizes in bytes from the last run. That run wrote the views of
-the A-step layout of run signoff-9 and of the B-step layout of run eco-3.
+the A-step layout of run signoff-10 and of the B-step layout of run eco-4,
+from an in-tree build whose final DEF files are identical to those runs'.
 
 ============================== ============ ============ ======================================
 File                           A step       B step       Content
 ============================== ============ ============ ======================================
-``vdec.gds``                     51,133,182   51,194,594 layout, kit cells and memories merged
+``vdec.gds``                     51,324,752   51,374,374 layout, kit cells and memories merged
 ``vdec.lef``                        124,629      124,629 abstract
-``vdec.v``                        8,513,922    8,522,347 routed netlist
-``vdec_slow_1p08V_125C.lib``        673,597      673,101 timing model, slow corner
-``vdec_typ_1p20V_25C.lib``          671,166      672,758 timing model, typical corner
-``vdec_fast_1p32V_m40C.lib``        664,302      663,883 timing model, fast corner
-``vdec_slow_1p08V_125C.spef``    36,270,746   36,330,719 parasitics, slow corner
-``vdec_typ_1p20V_25C.spef``      36,270,743   36,330,716 parasitics, typical corner
-``vdec_fast_1p32V_m40C.spef``    36,270,746   36,330,719 parasitics, fast corner
-``vdec_func.sdc``                   115,040      115,040 functional mode constraints
-``vdec_shift.sdc``                  115,234      115,234 scan shift constraints
+``vdec.v``                        8,523,551    8,531,372 routed netlist
+``vdec_slow_1p08V_125C.lib``        673,535      672,996 timing model, slow corner
+``vdec_typ_1p20V_25C.lib``          671,997      672,796 timing model, typical corner
+``vdec_fast_1p32V_m40C.lib``        664,186      663,911 timing model, fast corner
+``vdec_slow_1p08V_125C.spef``    36,484,313   36,536,446 parasitics, slow corner
+``vdec_typ_1p20V_25C.spef``      36,484,310   36,536,443 parasitics, typical corner
+``vdec_fast_1p32V_m40C.spef``    36,484,313   36,536,446 parasitics, fast corner
+``vdec_func.sdc``                   112,934      115,040 functional mode constraints
+``vdec_shift.sdc``                  113,128      115,234 scan shift constraints
 ============================== ============ ============ ======================================
 
 The build compares the two abstracts and prints whether they are identical.
 In the last run they were, so one LEF serves both steppings. The Liberty,
 SPEF, netlist and GDS files differ, because the B step adds hold buffers and
-resizes cells, so each stepping must be integrated with its own set.
+resizes cells, so each stepping must be integrated with its own set. The
+SDC files differ in the hold uncertainty and in the register that each
+port delay names as its reference pin, which the writer picks near the mean
+clock arrival of each layout.
 
 11.1 Corners and models
 -----------------------

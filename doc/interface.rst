@@ -99,8 +99,9 @@ rst_n        The decoder is idle, the lanes and queues are flushed and the
              access accepted earlier and not answered when the core reset
              asserts (a model write, for example) may or may not take effect,
              whatever its response, because the commit in the core and the
-             AXI side's sampling of the answer are not tied together; its
-             SLVERR can appear as late as the fifth edge after the fall. The
+             AXI side's sampling of the answer are not tied together. Its
+             answer, SLVERR or OKAY, can appear as late as the fifth edge
+             after the fall. The
              window ends at most four ``axi_aclk`` cycles after the rise, and
              an access accepted at the fourth rising edge of ``axi_aclk``
              after the rise or later is served.
@@ -130,7 +131,8 @@ falls
 first score or lattice transfer after ``rst_n``     ``clk``      5th        6th
 rises
 first edge from which every response to a core      ``axi_aclk`` 4th or 5th 5th
-resource is SLVERR, after ``rst_n`` falls
+resource is SLVERR, after ``rst_n`` falls, but the
+answer to an access accepted before the 3rd edge
 first edge from which every access to a core        ``axi_aclk`` 3rd or 4th 4th
 resource accepted there is served, after ``rst_n``
 rises

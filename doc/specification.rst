@@ -20,8 +20,9 @@ interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
 The block is one flat level, ``vdec``, with two expansion lanes, 15 SRAM
-macros and 29,386 standard cells as placed in run signoff-9 (section
-9.1). The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
+macros and 29,455 standard cells as placed in run signoff-10, release 1.2,
+which is the 1.1 layout of 29,386 cells (run signoff-9, section 9.1) with
+the set hash ECO of section 10. The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
 ``axi_aclk`` at 60 MHz, divided from the core clock outside the block. The
 sizing parameter ``LANES`` sets the number of expansion lanes and score
 memories. It is 2, as the plan and its 15 macros require, and the RTL also
@@ -688,7 +689,11 @@ The slave decides an access in the cycle after an ``axi_aclk`` edge from the
 second flop, and the response appears at the next edge. It therefore treats
 the core as in reset from the third or fourth ``axi_aclk`` edge after
 ``rst_n`` falls, never later than the fourth, and every response to a core
-resource that appears from the fifth edge on is SLVERR. After ``rst_n`` rises
+resource that appears from the fifth edge on is SLVERR, except the answer to
+an access accepted before the third edge and still in flight. That answer
+can be OKAY at the fourth or fifth edge, as a model write whose commit falls
+at the second core edge after the fall shows in the ``reset_core`` run
+(review finding 23). After ``rst_n`` rises
 it serves the core again from the fourth edge at the latest. The AXI side
 thus sees a core reset up to four ``axi_aclk`` cycles after ``rst_n`` falls,
 and sees the core up to four ``axi_aclk`` cycles after ``rst_n`` rises, which
@@ -1210,3 +1215,95 @@ of memory pins can fall inside the memory's keep-out, and detailed placement
 then moves the tie cell to the nearest free site outside it. Release 1.0 (run
 signoff-8) had 3,333 tie cells, one for each tied memory pin among them, and
 627 cells of tie and test-mode trees.
+
+10 Set hash ECO
+===============
+
+10.1 Method
+-----------
+
+Release 1.2 changes the set hash (section 3.1) of a layout that was signed
+off as release 1.1, so the change goes into the routed 1.1 database as a
+functional ECO and not as a new layout. The RTL of ``rtl/`` stays frozen,
+and ``make func-rtl`` applies the patch ``eco/set_hash.patch`` to a copy of
+it in ``build/func/rtl``. The 1.1 flow rebuilds its database from the frozen
+RTL, and ``make eco-func`` then runs the steps given in the table below on
+that database.
+
+====================== ======================= =================================================
+Step                   Script                  Action
+====================== ======================= =================================================
+synthesis              ``tools/synth.tcl``     the patched RTL with the released script and
+                                               constraints
+patch                  ``eco/func_diff.py``    the cells that differ between the 1.1 layout
+                                               netlist and the new netlist
+placement and route    ``eco/func_eco.tcl``    new cells placed and legalized alone, the touched
+                                               nets routed with all other routes held
+repair                 ``eco/func_repair.tcl`` setup, hold and slew on the extracted wires of
+                                               the patch, only by sizing and buffering
+====================== ======================= =================================================
+
+The patch compares the two netlists by simulation signatures: every flop
+output, memory output and input port is a shared variable, ``scan_en`` is
+held at 0, and 1,024 random patterns give each net a signature. An endpoint
+(the data pin of a flop, clock gate or memory, or an output) whose signature
+differs between the netlists has changed. The hash feeds the pair select
+and so the routing of every update, and 1,020 of the 16,666 endpoints change.
+The changed logic is found where it starts: a net that is an XOR of flops
+and whose function only one netlist has, and that feeds no further such
+XOR, is a hash output. Each such net of the layout is paired with the one of
+the new netlist that reaches the same endpoints within four gates, and its
+loads move to a copy of the new net's cone, built from the new netlist down
+to nets whose function the layout already has. Where the hash reads logic
+rather than flops (the LM state that the LM unit selects), the endpoint's
+whole new cone is copied down to such nets. The patched layout netlist is
+then simulated again, and every endpoint must match the new netlist, else
+the patch is refused. Cells of the layout that lose all their loads are
+removed. Clock gates keep their places and enables. Synthesis writes 182 of
+the enables of the new netlist in another form, and the equivalence proof
+of the patched netlist with the patched RTL shows that the 1.1 gates serve.
+
+The router of the flow moves sound wires of other nets to make room for an
+ECO's nets. For the route of the patch every net that keeps its wires is
+therefore held as a special net with the same shapes, and its wire is put
+back afterwards. Nets with wire within 2 um of a new or changed cell are
+left free, because the pins of that cell cannot be reached otherwise. Where
+violations remain, the nets that they name and the nets around them are
+also left free and the route runs again, up to four times. Clock nets are
+held unless a violation names them. The names of the nets left free are
+written to ``build/func/released.txt``.
+
+10.2 Frozen objects and budget
+------------------------------
+
+The table below gives what the ECO keeps and the check that holds it. Each
+check was seen to fail on a broken copy of its input.
+
+============================================ =================================== ==================================
+Kept                                         Check                               Failing case
+============================================ =================================== ==================================
+clock tree, clock gates, memories, flops     ``make func-frozen``                a flop moved by one site
+(master, place, orientation), none added
+pins                                         ``make func-frozen``, sign-off's    a pin moved by one track
+                                             frozen check
+power grid wiring                            ``make func-frozen``                a segment of VDD dropped
+every route of a net with unchanged pins on  ``make func-frozen``                one coordinate of a held net
+unchanged cells, but the nets left free                                          shifted
+cells added, removed, resized or moved, at   ``make func-check``                 the 1.1 detailed placement as
+most 1% of the 1.1 layout's 29,386                                               the start
+============================================ =================================== ==================================
+
+10.3 Equivalence
+----------------
+
+The patched netlist is proved equal to the patched RTL, with the clock gates
+taken as enables (``make func-equiv``), and the same proof fails with the 1.1
+netlist (``make func-equiv-fault``). The 1.1 and 1.2 netlists are compared
+register by register in two ways. Whole, the proof must find differences,
+and every point that it lists must lie in the fan-out of the patch cells
+(``make func-points``). The checker lists the points of its first sweep
+only, so the complete statement comes from the second way: both netlists
+are cut at every pin that the patch moved, each such pin is driven by an
+input port of its own, and the two cut netlists must then be proved equal
+(``make func-cut-equiv``). All that differs therefore lies ahead of the cut,
+in the cones of the set hash.

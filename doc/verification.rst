@@ -374,9 +374,9 @@ which every response to a core resource is SLVERR, and the specification
 those edges: the write accepted at edge 0 with the fall in the second cycle
 (OKAY at edge 5) and the one accepted at edge -1 with the fall in the first
 cycle (OKAY at edge 4). Both writes were in flight when the reset asserted,
-and the outcome rule of the same section allows them. The run therefore
-checks the outcome rule and not that row, which is listed as open in section
-5.
+and the outcome rule of the same section allows them. The run checks the
+outcome rule, and the table row and the specification now except the answer
+to an access accepted before the third edge.
 
 1.7 Configuration after START
 -----------------------------
@@ -669,12 +669,6 @@ pin, as in the A step.
 No run fails on the 1.2 RTL, so ``tb/pending`` lists none. The points below
 remain open or unchecked.
 
-* The edge table of the interface (section 2.2) and the specification
-  (section 6.2) give the first edge from which every response to a core
-  resource is SLVERR. A model write in flight at a core reset is answered
-  OKAY at that edge, the fourth or the fifth (section 1.6). The outcome rule
-  allows it, so the documents disagree with each other, and the run does not
-  check that row.
 * The commit of a model write at the second core edge after ``rst_n`` falls
   is placed and checked, but the outcome rule leaves every response and
   effect open there, and no mutant of that commit breaks the whole-word rule.

@@ -211,3 +211,23 @@ next commits land.
      - 0 (9 at the first route)
      - 0
      - 29,386
+   * - signoff-10
+     - 218b350
+     - set hash ECO on the 1.1 database, GDS, whole sign-off (PASS)
+     - 2
+     - +0.348
+     - 0.00
+     - +0.072 (fast)
+     - 1 edge by 1 track at the repair's route
+     - 0
+     - 29,455
+   * - eco-4
+     - 218b350
+     - B-step ECO on signoff-10, whole sign-off (PASS)
+     - 2
+     - +0.349
+     - 0.00
+     - +0.061 (fast, 0.06 ns)
+     - not read
+     - 0
+     - 29,564
