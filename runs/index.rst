@@ -231,3 +231,13 @@ next commits land.
      - not read
      - 0
      - 29,564
+   * - release-1.2
+     - 088caa1
+     - set hash ECO, GDS, release bars of both steppings (PASS), hand-off views
+     - 2
+     - +0.348
+     - 0.00
+     - +0.072 (fast)
+     - 1 edge by 1 track at the repair's route
+     - 0
+     - 29,455
