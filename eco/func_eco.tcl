@@ -146,7 +146,9 @@ if {[dict size $placed] != [llength $added]} {
 
 # Repair waits for the extracted wires of the next stage, because the new
 # nets have no parasitics yet
+set keep_out [keep_out_wires $block [changed_areas $block $before] 40000 $before]
 set changed [legalize_changed $block $before]
+drop_keep_out $keep_out
 global_route -start_incremental
 set dirty [clear_changed_wires $block $before]
 foreach net [dict values $touched] {

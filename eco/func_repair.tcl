@@ -61,7 +61,9 @@ repair_timing -hold -hold_margin $final_hold_margin
 set hold_added [rename_new $block $after_setup hold_buffer_func]
 puts "ECO: $hold_added hold buffers"
 
+set keep_out [keep_out_wires $block [changed_areas $block $before] 40000 $before]
 set changed [legalize_changed $block $before]
+drop_keep_out $keep_out
 set dirty [clear_changed_wires $block $before]
 puts "ECO: repair changed $changed cells, $dirty nets to route again"
 route_held $block [changed_areas $block $before] $release_margin $eco_dir repair

@@ -8,8 +8,11 @@ orientations, and none is added; pins and the power grid's wiring are
 unchanged; every net whose connections are unchanged keeps its routing
 exactly, save those that the ECO's route left free beside its changed
 cells, which the files after the two DEFs list one a line. A net with a pin
-on a new, removed, resized or moved cell counts as touched.
-Usage: check_frozen.py START.def ECO.def [RELEASED.txt ...]
+on a new, removed, resized or moved cell counts as touched. Clock nets keep
+their wires even where they are listed; a clock net whose pins changed is
+named. With --spares, every cell but fill keeps its master and place, and
+only spare cells are added.
+Usage: check_frozen.py [--spares] START.def ECO.def [RELEASED.txt ...]
 """
 
 import re
@@ -82,10 +85,14 @@ def read(path):
     return design
 
 
-start = read(sys.argv[1])
-final = read(sys.argv[2])
+arguments = sys.argv[1:]
+spares_only = arguments[0] == "--spares"
+if spares_only:
+    arguments = arguments[1:]
+start = read(arguments[0])
+final = read(arguments[1])
 released = set()
-for path in sys.argv[3:]:
+for path in arguments[2:]:
     released |= {line.strip().replace("\\", "") for line in open(path) if line.strip()}
 
 # Flops, clock gates, memories and every cell on a clock net
@@ -102,6 +109,18 @@ for name, (master, *_rest) in sorted(final["components"].items()):
     if name not in start["components"] and (FROZEN_MASTERS.match(master) or name in clocked_final):
         fail(f"{name} ({master}) was added among the frozen kinds")
 
+# Every other cell, for a stage that only adds spares
+if spares_only:
+    fill = ("sg13g2_fill_", "sg13g2_decap_")
+    for name, place in sorted(start["components"].items()):
+        if place[0].startswith(fill):
+            continue
+        if final["components"].get(name) != place:
+            fail(f"{name} changed from {place} to {final['components'].get(name)}")
+    for name, (master, *_rest) in sorted(final["components"].items()):
+        if name not in start["components"] and not master.startswith(fill) and not name.startswith("spare_"):
+            fail(f"{name} ({master}) was added and is no spare")
+
 # Pins and the power grid
 if start["pins"] != final["pins"]:
     changed = sum(1 for a, b in zip(start["pins"], final["pins"]) if a != b)
@@ -114,11 +133,16 @@ changed_cells = {name for name, place in start["components"].items() if final["c
 touched = 0
 rerouted = []
 freed = []
-for name, (pins, wiring, _) in start["nets"].items():
+opened = []
+for name, (pins, wiring, clock) in start["nets"].items():
     if name not in final["nets"] or final["nets"][name][0] != pins or any(cell in changed_cells for cell, _ in pins):
         touched += 1
+        if clock:
+            opened.append(name)
     elif final["nets"][name][1] != wiring:
-        if name.replace("\\", "") in released:
+        if clock:
+            fail(f"clock net {name} kept its connections but was routed again")
+        elif name.replace("\\", "") in released:
             freed.append(name)
         else:
             rerouted.append(name)
@@ -130,6 +154,7 @@ if len(rerouted) > 20:
 print(f"frozen: {len(frozen)} flops, clock gates, memories and clock tree cells compared")
 print(f"frozen: {len(start['pins'])} pins, {len(start['grid'])} supply nets compared")
 print(f"frozen: {touched} nets touched, {len(start['nets']) - touched} untouched, of which {len(rerouted)} routed again")
+print(f"frozen: {len(opened)} clock nets with changed pins{': ' + ', '.join(opened) if opened else ''}")
 print(f"frozen: {len(released)} nets left free beside changed cells, {len(freed)} of them untouched and routed again")
 if failures:
     sys.exit(1)
