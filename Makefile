@@ -29,7 +29,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci func-rtl eco-func func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
+.PHONY: all ci func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -75,6 +75,7 @@ trial-lanes:
 # ------------------------------------------------------------------------------
 
 FUNC       := build/func
+SPARES     := build/spares
 FUNC_PATCH := eco/set_hash.patch
 
 $(FUNC)/rtl.inputs: $(RTL_FILES) design.json $(FUNC_PATCH) FORCE
@@ -168,8 +169,8 @@ clock-check-fault: $(BUILD)/5_place.def
 
 # The hold buffer count must fail on a copy of the final layout with delay
 # cells added under the repair's own name, as an ECO leaves them
-hold-check-fault: $(FUNC)/final/vdec.def
-	python3 tests/clock/add_hold_buffers.py $(PLATFORM_LEF) $(FUNC)/final/vdec.def $(BUILD)/fault_hold.def
+hold-check-fault: $(SPARES)/final/vdec.def
+	python3 tests/clock/add_hold_buffers.py $(PLATFORM_LEF) $(SPARES)/final/vdec.def $(BUILD)/fault_hold.def
 	! CHECK_DEF=$(BUILD)/fault_hold.def $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_hold.log 2>&1
 	grep -A1 "^FAIL hold buffers" $(BUILD)/fault_hold.log
 
@@ -290,33 +291,35 @@ accounting-fault:
 # ------------------------------------------------------------------------------
 
 # The whole chain: the 1.1 flow from synthesis, the set hash ECO on its
-# routed database, the project's own checks, the sign-off command, then the
-# B step on the ECO's database. Every step runs, and any failure fails the
-# target at the end.
+# routed database, the spare cells, the project's own checks, the sign-off
+# command, then the B step on the spares and its trial at 0.08 ns. Every
+# step runs, and any failure fails the target at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: place-check final eco-func
-	python3 scripts/power_sources.py $(FUNC)/final/vdec.def $(FUNC)/vdec.power.toml
-	cmp $(FUNC)/vdec.power.toml signoff/vdec.power.toml || \
+signoff: place-check final eco-func eco-spares
+	python3 scripts/power_sources.py $(SPARES)/final/vdec.def $(SPARES)/vdec.power.toml
+	cmp $(SPARES)/vdec.power.toml signoff/vdec.power.toml || \
 	    { echo "signoff/vdec.power.toml differs from the layout's straps"; exit 1; }
 	@status=0; \
-	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(FUNC)/final/vdec.v || status=1; \
-	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
-	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
-	CHECK_DEF=$(FUNC)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
+	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(SPARES)/final/vdec.v || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	$(MAKE) hold-check-fault || status=1; \
 	for check in func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault \
-	             func-cut-equiv func-points func-points-fault func-paths; do \
+	             func-cut-equiv func-points func-points-fault func-paths func-path-compare \
+	             spares-check spares-check-fault spares-frozen spares-frozen-fault spares-equiv; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	signoff run signoff/vdec.toml $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/cell_classes.py $(FUNC)/final/vdec.def --csv build/signoff/cells_a.csv || status=1; \
-	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(FUNC)/final/vdec.def \
+	python3 scripts/cell_classes.py $(SPARES)/final/vdec.def --csv build/signoff/cells_a.csv || status=1; \
+	python3 scripts/power_split.py build/signoff/vdec/power/instances.tsv $(SPARES)/final/vdec.def \
 	    --csv build/signoff/power_a.csv || status=1; \
 	$(MAKE) eco eco-check eco-equiv || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(ECO)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/cell_classes.py $(ECO)/final/vdec.def --csv build/signoff/cells_b.csv || status=1; \
+	$(MAKE) b-trial || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -382,6 +385,22 @@ func-paths: $(FUNC)/final/vdec.def
 	    $(OPENROAD) eco/hash_paths.tcl,$(FUNC)/hash_paths.log)
 	@grep -h "^hash_paths:" $(FUNC)/hash_paths.log
 
+# The lane access-cost path of the 1.1 and ECO layouts side by side, with
+# sign-off's constraints: clock arrivals, parasitics and coupling by net
+LANE_ENDPOINT := g_lane[1].u_lane.access_cost[10]$$_DFF_P_/D
+define path_compare
+	$(call run_logged,COMPARE_DB=$(1)/final/vdec.def COMPARE_SPEF=$(1)/final/vdec COMPARE_OUT=$(FUNC)/lane_$(2).tsv \
+	    COMPARE_SDC=constraints/vdec_func.sdc COMPARE_RESET_ARCS=0 COMPARE_RELEASED=$(FUNC)/released.txt \
+	    COMPARE_TO='$(LANE_ENDPOINT)' $(OPENROAD) scripts/path_compare.tcl,$(FUNC)/lane_$(2).log)
+endef
+
+func-path-compare: $(FUNC)/final/vdec.def
+	$(call path_compare,$(BUILD),1_1)
+	$(call path_compare,$(FUNC),eco)
+	python3 scripts/path_diff.py $(FUNC)/lane_1_1.tsv $(FUNC)/lane_eco.tsv \
+	    --defs $(BUILD)/final/vdec.def $(FUNC)/final/vdec.def > $(FUNC)/lane_compare.txt
+	@head -n 30 $(FUNC)/lane_compare.txt
+
 # Cells added, resized, moved or removed, at most 1% of the 1.1 layout's
 func-check: $(FUNC)/final/vdec.def
 	python3 scripts/check_eco.py $(BUILD)/final/vdec.def $(FUNC)/final/vdec.def 1
@@ -439,36 +458,147 @@ func-points-fault: $(FUNC)/final/vdec.def
 	grep -m 1 "^FAIL points: .* lies outside the fan-out of the patch" $(FUNC)/fault_points.log
 
 # ------------------------------------------------------------------------------
-# B-step ECO on the A-step database
+# Release 1.3: spare cells in the routed A-step database
+# ------------------------------------------------------------------------------
+
+STD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# Hold endpoints of least margin and pins of highest transition, which get
+# hold and slew spares beside them
+$(SPARES)/sites.inputs: $(FUNC)/final/vdec.def $(FUNC)/final/vdec_slow_1p08V_125C.spef eco/spare_sites.tcl \
+                        constraints/vdec_b.sdc flow/load_corners.tcl flow/reroute.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(SPARES)/sites.tsv: $(SPARES)/sites.inputs
+	$(call run_logged,SPARE_START=$(FUNC)/eco.odb SPARE_SPEF=$(FUNC)/final/vdec SPARE_SITES=$@ \
+	    $(PNR_RUN) eco/spare_sites.tcl,$(SPARES)/sites.log)
+	@grep -h "^Spare sites" $(SPARES)/sites.log
+
+$(SPARES)/plan.inputs: $(SPARES)/sites.tsv $(FUNC)/final/vdec.def eco/spare_plan.py FORCE
+	$(stamp)
+
+$(SPARES)/spares.tsv: $(SPARES)/plan.inputs
+	python3 eco/spare_plan.py --def $(FUNC)/final/vdec.def --lef $(STD_LEF) --sites $(SPARES)/sites.tsv \
+	    --out $@ --report $(SPARES)/plan.txt
+
+SPARE_SCRIPTS := eco/spares.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
+                 flow/load_corners.tcl $(FLOW_COMMON)
+
+$(SPARES)/eco.inputs: $(SPARES)/spares.tsv $(FUNC)/final/vdec.def $(SPARE_SCRIPTS) FORCE
+	$(stamp)
+
+$(SPARES)/final/vdec.def: $(SPARES)/eco.inputs
+	@mkdir -p $(SPARES)/final
+	$(call run_logged,SPARE_START=$(FUNC)/eco.odb SPARE_PLAN=$(SPARES)/spares.tsv SPARE_BUILD=$(SPARES) \
+	    $(PNR_RUN) eco/spares.tcl,$(SPARES)/eco.log)
+	@grep -h "^Spares:\|^ECO:" $(SPARES)/eco.log
+	$(call run_logged,EXTRACT_DEF=$(SPARES)/final/vdec.def EXTRACT_PREFIX=$(SPARES)/final/vdec $(OPENROAD) flow/extract.tcl,$(SPARES)/extract.log)
+	$(call run_logged,REPORT_DB=$(SPARES)/eco.odb REPORT_SPEF=$(SPARES)/final/vdec REPORT_SDC= REPORT_DIR=$(SPARES) \
+	    $(PNR_RUN) flow/final_report.tcl,$(SPARES)/report.log)
+	@grep -h "^worst slack\|^tns" $(SPARES)/report.log
+
+$(SPARES)/final/vdec.gds: $(SPARES)/final/vdec.def
+	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
+	    -rd def_file=$(SPARES)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(SPARES)/stream.log)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SPARES)/final/vdec.def IMAGE_FILE=$(SPARES)/eco.png \
+	    $(OPENROAD) flow/image.tcl,$(SPARES)/image.log)
+
+# Picture of the A step with the spares marked by kind
+$(SPARES)/spares.png: $(SPARES)/final/vdec.def eco/image_spares.py
+	$(call run_logged,klayout -zz -r eco/image_spares.py -rd def_file=$(SPARES)/final/vdec.def \
+	    -rd used_file= -rd out=$@,$(SPARES)/image_spares.log)
+
+eco-spares: $(SPARES)/final/vdec.gds $(SPARES)/spares.png
+
+# Every logic cell within 150 um of a whole group, spares 1.5 to 3% of the
+# placed cells
+spares-check: $(SPARES)/final/vdec.def
+	python3 scripts/check_spares.py $(SPARES)/final/vdec.def $(STD_LEF) --csv $(SPARES)/coverage.csv
+
+# The same check must fail once the groups of the west third are taken out
+spares-check-fault: $(SPARES)/final/vdec.def
+	python3 tests/eco/drop_spare_groups.py $(SPARES)/final/vdec.def $(SPARES)/fault_groups.def
+	! python3 scripts/check_spares.py $(SPARES)/fault_groups.def $(STD_LEF) > $(SPARES)/fault_groups.log
+	grep "^FAIL spares:" $(SPARES)/fault_groups.log
+
+# Every other cell, route, the clock tree, pins and grid as the set hash
+# ECO left them
+spares-frozen: $(SPARES)/final/vdec.def
+	python3 scripts/check_frozen.py --spares $(FUNC)/final/vdec.def $(SPARES)/final/vdec.def $(SPARES)/released.txt
+
+spares-frozen-fault: $(SPARES)/final/vdec.def
+	python3 tests/eco/break_frozen.py $(SPARES)/final/vdec.def $(SPARES)/released.txt $(SPARES)/fault_frozen.def
+	! python3 scripts/check_frozen.py --spares $(FUNC)/final/vdec.def $(SPARES)/fault_frozen.def $(SPARES)/released.txt \
+	    > $(SPARES)/fault_frozen.log
+	grep "^FAIL frozen: .* changed from ('sg13g2_sdfrbpq" $(SPARES)/fault_frozen.log
+	grep "^FAIL frozen: 1 pins changed" $(SPARES)/fault_frozen.log
+	grep "^FAIL frozen: power grid wiring changed" $(SPARES)/fault_frozen.log
+	grep "^FAIL frozen: net .* kept its connections but was routed again" $(SPARES)/fault_frozen.log
+
+# The netlist with spares against the set hash ECO's, register by register
+spares-equiv: $(SPARES)/final/vdec.def
+	$(EQUIV_ECO_RUN) $(SPARES)/equiv $(FUNC)/final/vdec.v $(SPARES)/final/vdec.v
+
+# ------------------------------------------------------------------------------
+# B step on the spares, metal and via layers only
 # ------------------------------------------------------------------------------
 
 ECO := build/eco
-ECO_SCRIPTS := eco/b_step.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
+ECO_SCRIPTS := eco/b_step.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
+               constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
 
-$(ECO)/eco.inputs: $(FUNC)/final/vdec.def $(FUNC)/final/vdec_slow_1p08V_125C.spef $(ECO_SCRIPTS) FORCE
+# One B-step build: folder, hold uncertainty (empty for the limit's)
+define b_step
+	@mkdir -p $(1)/final
+	$(call run_logged,ECO_START=$(SPARES)/eco.odb ECO_SPEF=$(SPARES)/final/vdec ECO_BUILD=$(1) \
+	    ECO_HOLD_UNCERTAINTY=$(2) $(PNR_RUN) eco/b_step.tcl,$(1)/eco.log)
+	@grep -h "^ECO:\|^worst slack" $(1)/eco.log
+	$(call run_logged,EXTRACT_DEF=$(1)/final/vdec.def EXTRACT_PREFIX=$(1)/final/vdec $(OPENROAD) flow/extract.tcl,$(1)/extract.log)
+	@echo "$(if $(2),set_clock_uncertainty -hold $(2) [all_clocks])" > $(1)/hold.sdc
+	$(call run_logged,REPORT_DB=$(1)/eco.odb REPORT_SPEF=$(1)/final/vdec REPORT_SDC="constraints/vdec_b.sdc $(1)/hold.sdc" \
+	    REPORT_DIR=$(1) $(PNR_RUN) flow/final_report.tcl,$(1)/report.log)
+	@grep -h "^worst slack\|^tns" $(1)/report.log
+endef
+
+$(ECO)/eco.inputs: $(SPARES)/final/vdec.def $(SPARES)/final/vdec_slow_1p08V_125C.spef $(ECO_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO)/final/vdec.def: $(ECO)/eco.inputs
-	@mkdir -p $(ECO)/final
-	$(call run_logged,ECO_START=$(FUNC)/eco.odb ECO_SPEF=$(FUNC)/final/vdec ECO_BUILD=$(ECO) \
-	    $(PNR_RUN) eco/b_step.tcl,$(ECO)/eco.log)
-	@grep -h "^ECO:\|^worst slack" $(ECO)/eco.log
-	$(call run_logged,EXTRACT_DEF=$(ECO)/final/vdec.def EXTRACT_PREFIX=$(ECO)/final/vdec $(OPENROAD) flow/extract.tcl,$(ECO)/extract.log)
-	$(call run_logged,REPORT_DB=$(ECO)/eco.odb REPORT_SPEF=$(ECO)/final/vdec REPORT_SDC=constraints/vdec_b.sdc REPORT_DIR=$(ECO) \
-	    $(PNR_RUN) flow/final_report.tcl,$(ECO)/report.log)
-	@grep -h "^worst slack\|^tns" $(ECO)/report.log
+	$(call b_step,$(ECO),)
 
 $(ECO)/final/vdec.gds: $(ECO)/final/vdec.def
 	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd technology_file=$(BUILD)/final/sg13g2.lyt \
 	    -rd def_file=$(ECO)/final/vdec.def -rd cells_file=$(BUILD)/final/cells.txt -rd out_file=$@,$(ECO)/stream.log)
 	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/vdec.def IMAGE_FILE=$(ECO)/eco.png \
 	    $(OPENROAD) flow/image.tcl,$(ECO)/image.log)
+	$(call run_logged,klayout -zz -r eco/image_spares.py -rd def_file=$(ECO)/final/vdec.def \
+	    -rd used_file=$(ECO)/used_spares.txt -rd out=$(ECO)/spares.png,$(ECO)/image_spares.log)
 
 eco: $(ECO)/final/vdec.gds
 
-# Cells added, resized, moved or removed, at most 4% of the A-step's
+# Trial of the B step at 0.08 ns of hold uncertainty, which is not shipped
+TRIAL := build/trial
+$(TRIAL)/eco.inputs: $(ECO)/eco.inputs FORCE
+	$(stamp)
+
+$(TRIAL)/final/vdec.def: $(TRIAL)/eco.inputs
+	$(call b_step,$(TRIAL),0.08)
+
+# The same at 0.12 ns, past the A step's own hold margin, which shows what
+# the hold spares mend
+REACH := build/trial_reach
+$(REACH)/eco.inputs: $(ECO)/eco.inputs FORCE
+	$(stamp)
+
+$(REACH)/final/vdec.def: $(REACH)/eco.inputs
+	$(call b_step,$(REACH),0.12)
+
+b-trial: $(TRIAL)/final/vdec.def $(REACH)/final/vdec.def
+
+# Cells added, removed, moved or resized and spares used, at most 4% of the
+# A step's
 eco-check: $(ECO)/final/vdec.def
-	python3 scripts/check_eco.py $(FUNC)/final/vdec.def $(ECO)/final/vdec.def
+	python3 scripts/check_eco.py $(SPARES)/final/vdec.def $(ECO)/final/vdec.def
 
 # The budget check must fail against the detailed placement, which differs
 # from the final layout in most cells
@@ -478,12 +608,12 @@ eco-check-fault: $(ECO)/final/vdec.def
 
 # The ECO netlist against the A-step netlist, flop by flop
 eco-equiv: $(ECO)/final/vdec.def
-	$(EQUIV_ECO_RUN) $(ECO)/equiv $(FUNC)/final/vdec.v $(ECO)/final/vdec.v
+	$(EQUIV_ECO_RUN) $(ECO)/equiv $(SPARES)/final/vdec.v $(ECO)/final/vdec.v
 
 # The same proof must fail once a buffer of the ECO netlist inverts
 eco-equiv-fault: $(ECO)/final/vdec.def
 	python3 tests/eco/invert_buffer.py $(ECO)/final/vdec.v $(ECO)/fault.v
-	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(FUNC)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
+	! $(EQUIV_ECO_RUN) $(ECO)/equiv_fault $(SPARES)/final/vdec.v $(ECO)/fault.v > $(ECO)/equiv_fault.log 2>&1
 	@tail -n 1 $(ECO)/equiv_fault.log
 
 # ------------------------------------------------------------------------------

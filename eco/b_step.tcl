@@ -1,83 +1,157 @@
 # ==============================================================================
-# b_step.tcl    B-step timing ECO on the A-step database
+# b_step.tcl    B step on spare cells, metal and via layers only
 # ==============================================================================
 
 set ::clock_tree_built 1
 set stage_input $::env(ECO_START)
 source flow/load_corners.tcl
 source flow/reroute.tcl
+source eco/routes.tcl
 read_sdc constraints/vdec_b.sdc
+if {[info exists ::env(ECO_HOLD_UNCERTAINTY)] && $::env(ECO_HOLD_UNCERTAINTY) ne ""} {
+    set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
+}
 set_propagated_clock [all_clocks]
 
 set eco_dir $::env(ECO_BUILD)
 set final_dir $eco_dir/final
 file mkdir $final_dir
 set block [ord::get_db_block]
-
+set units [$block getDbUnitsPerMicron]
 read_corner_parasitics $::env(ECO_SPEF)
 
-# Hold is repaired to a small margin only, because every buffer counts
-# against the ECO's budget of 4% of the cells
-set eco_hold_margin 0.02
+# A spare is taken only this close to the pin it serves, since its two nets
+# load the path that it delays
+set reach [expr {60 * $units}]
+
 puts "A-step database against the B-step limits"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -violators
 
 # ------------------------------------------------------------------------------
-# Frozen objects
+# Misses
 # ------------------------------------------------------------------------------
 
-# Flops, memories, clock gates and every cell on a clock net keep their
-# masters and places. Only data-path cells may be sized, and new buffers
-# only join data nets.
-set frozen 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set keep [expr {[$master isBlock] || [$master isSequential]}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set keep 1 }
-    }
-    if {$keep} {
-        $inst setDoNotTouch true
-        incr frozen
+with_output_to_variable report {
+    report_checks -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 0 -format end -digits 4
+}
+set hold {}
+foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} [string trim $line] - pin - - slack]} {
+        lappend hold [list $pin $slack]
     }
 }
-puts "Frozen instances: $frozen"
-
-remove_fillers
-set before [snapshot $block]
-
-# ------------------------------------------------------------------------------
-# Repair on the routed wires
-# ------------------------------------------------------------------------------
-
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
-set after_design [snapshot $block]
-repair_timing -hold -hold_margin $eco_hold_margin
-set hold_added [rename_new $block $after_design hold_buffer_eco]
-puts "ECO: $hold_added hold buffers"
-repair_timing -setup
-
-set changed [legalize_changed $block $before]
-set dirty [clear_changed_wires $block $before]
-puts "ECO: $changed cells new or resized, $dirty nets to route again"
-global_route -end_incremental
-
-route_and_check $eco_dir route
+with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 4
+}
+set slew [regexp -all -line {\(VIOLATED\)$} $report]
+puts "ECO: [llength $hold] hold endpoints and $slew slew pins miss"
 
 # ------------------------------------------------------------------------------
-# Fill, checks and views
+# Hold misses on spare buffers
 # ------------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# Free hold spares: buffers and delay cells whose output drives nothing
+set free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_h\d+_(buf|dly)\d+$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { lappend free $inst }
+    }
+}
+puts "ECO: [llength $free] hold spares free"
+
+set used {}
+set dirty [dict create]
+set open {}
+set count 0
+foreach miss [lsort -real -index 1 $hold] {
+    lassign $miss pin slack
+    regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Nearest free spare, a delay cell where the miss is large
+    set best ""
+    set best_distance $reach
+    foreach spare $free {
+        if {[lsearch -exact $used $spare] >= 0} continue
+        set delay [string match *_dly* [$spare getName]]
+        if {$delay != ($slack < -0.03)} continue
+        lassign [$spare getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        lappend open [list $pin $slack "no free hold spare within reach"]
+        continue
+    }
+
+    # Spare input from its tie to the endpoint's net, the endpoint onto the
+    # spare's output
+    set net [$iterm getNet]
+    set input ""
+    set output ""
+    foreach spare_pin [$best getITerms] {
+        if {[$spare_pin isInputSignal]} { set input $spare_pin }
+        if {[$spare_pin isOutputSignal]} { set output $spare_pin }
+    }
+    set tie [$input getNet]
+    $input disconnect
+    $input connect $net
+    $iterm disconnect
+    set delayed [odb::dbNet_create $block eco_b_net_$count]
+    $iterm connect $delayed
+    $output connect $delayed
+    foreach touched [list $net $tie $delayed] {
+        dict set dirty [$touched getName] $touched
+    }
+    lappend used $best
+    incr count
+    puts "ECO: [$best getName] ([[$best getMaster] getName]) ahead of $pin, slack $slack"
+}
+puts "ECO: [llength $used] spares used, [llength $open] hold endpoints left open"
+foreach item $open {
+    puts "ECO: open [join $item {, }]"
+}
+if {$slew > 0} {
+    puts "ECO: open, $slew slew pins over the limit, for which the spares hold no fix"
+}
+
+# ------------------------------------------------------------------------------
+# Route of the changed nets alone
+# ------------------------------------------------------------------------------
+
+# Cells and fill stay as they are. Every other route is held, clock nets
+# and the grid included.
+if {[dict size $dirty]} {
+    global_route -start_incremental
+    foreach net [dict values $dirty] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    file delete $eco_dir/released.txt
+    route_held $block {} 0 $eco_dir route
+} else {
+    close [open $eco_dir/released.txt w]
+}
 global_connect
 check_placement -verbose
 check_supplies 1
 check_antennas
 check_routes $eco_dir final
+
+set file [open $eco_dir/used_spares.txt w]
+foreach spare $used {
+    puts $file "[$spare getName] [[$spare getMaster] getName]"
+}
+close $file
 
 write_db      $eco_dir/eco.odb
 write_def     $final_dir/vdec.def

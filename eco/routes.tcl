@@ -172,9 +172,9 @@ proc route_held {block areas margin report_dir prefix {open_clocks {}}} {
 # wire near the given areas takes a fixed dummy fill cell while the ECO's
 # cells are legalized, and drop_keep_out takes the dummies away again. The
 # new and resized cells, and the nets on them, which are routed again, are
-# left out. With all_metal2, sites under any Metal2 wire are kept out as
-# well, for cells whose nets must reach their pins with every route held.
-proc keep_out_wires {block areas margin before {all_metal2 0}} {
+# left out. Metal2 wires count as metal2_wires gives: those of clock nets
+# (clock), of every net (all) or none.
+proc keep_out_wires {block areas margin before {metal2_wires clock}} {
     set tech [ord::get_db_tech]
     set metal1 [$tech findLayer Metal1]
     set metal2 [$tech findLayer Metal2]
@@ -241,7 +241,7 @@ proc keep_out_wires {block areas margin before {all_metal2 0}} {
         while {[$shapes next $shape]} {
             if {[$shape isVia]} continue
             set layer [$shape getTechLayer]
-            if {$layer ne $metal1 && !(($clock || $all_metal2) && $layer eq $metal2)} continue
+            if {$layer ne $metal1 && !($layer eq $metal2 && ($metal2_wires eq "all" || ($metal2_wires eq "clock" && $clock)))} continue
             set x0 [expr {[$shape xMin] - $spacing}]
             set x1 [expr {[$shape xMax] + $spacing}]
             set y0 [expr {[$shape yMin] - $spacing}]

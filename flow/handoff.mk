@@ -5,7 +5,7 @@
 # Signed-off layouts of the A and B steps, and the folder of their views.
 # The A step of release 1.2 is the set hash ECO on the 1.1 layout.
 HANDOFF      ?= build/handoff
-HANDOFF_A    ?= build/func
+HANDOFF_A    ?= build/spares
 HANDOFF_A_DB ?= $(HANDOFF_A)/eco.odb
 HANDOFF_B    ?= build/eco
 

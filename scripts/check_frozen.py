@@ -105,8 +105,11 @@ for name in sorted(frozen):
         fail(f"{name} was removed")
     elif final["components"][name] != start["components"][name]:
         fail(f"{name} changed from {start['components'][name]} to {final['components'][name]}")
+# A spare flop joins no clock net until a change puts it to use
 for name, (master, *_rest) in sorted(final["components"].items()):
-    if name not in start["components"] and (FROZEN_MASTERS.match(master) or name in clocked_final):
+    if name in start["components"]:
+        continue
+    if name in clocked_final or (FROZEN_MASTERS.match(master) and not (spares_only and name.startswith("spare_"))):
         fail(f"{name} ({master}) was added among the frozen kinds")
 
 # Every other cell, for a stage that only adds spares

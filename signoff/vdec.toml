@@ -10,18 +10,20 @@ patience = 4
 # phase and paths between them are timed as synchronous
 related_clocks = [["axi_aclk", "clk"]]
 
-# Release 1.2 is the set hash ECO on the routed 1.1 database: the RTL with
-# the patch of eco/, its synthesized netlist and the patched layout
+# Release 1.3 is the set hash ECO on the routed 1.1 database with spare
+# cells added: the RTL with the patch of eco/, its synthesized netlist and
+# the layout with the patch and the spares
 [files]
 synth = "build/func/synth/vdec.synth.v"
-def   = "build/func/final/vdec.def"
-gds   = "build/func/final/vdec.gds"
+def   = "build/spares/final/vdec.def"
+gds   = "build/spares/final/vdec.gds"
 
 [frozen]
 start  = "build/flow/final/vdec.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "the set hash ECO keeps the clock tree and gates, memories, flops, pins and power grid of the signed-off 1.1 layout"
+except = ["spare_g*_flop"]
+reason = "the set hash ECO and the spare cells keep the clock tree and gates, memories, flops, pins and power grid of the signed-off 1.1 layout; the spare flops are new cells on no clock net, their clock pins tied low until a change joins one to a leaf net"
 
 # The kit's extra DRC rules run on one core for over an hour at this size;
 # a release of over 10,000 cells leaves them out too

@@ -16,13 +16,15 @@ synth = "build/func/synth/vdec.synth.v"
 def   = "build/eco/final/vdec.def"
 gds   = "build/eco/final/vdec.gds"
 
-# The ECO starts from the signed-off A-step layout. Flops, memories, the
-# clock tree, ports and pins stay; data-path cells may be sized and buffers
-# added.
+# The B step starts from the signed-off A-step layout and changes only
+# metal and via layers: every cell, fill included, keeps its master and
+# place, and only spare cells join the logic.
 [frozen]
-start  = "build/func/final/vdec.def"
-keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the statement of work freezes the RTL, clock tree, memories, flops and pins for the B step"
+start  = "build/spares/final/vdec.def"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "the B step is a metal-only stepping on the spare cells of the A step, and the statement of work freezes the RTL, clock tree, memories, flops and pins"
+
 
 # The kit's extra DRC rules run on one core for over an hour at this size;
 # a release of over 10,000 cells leaves them out too
