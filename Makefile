@@ -292,8 +292,9 @@ accounting-fault:
 
 # The whole chain: the 1.1 flow from synthesis, the set hash ECO on its
 # routed database, the spare cells, the project's own checks, the sign-off
-# command, then the B step on the spares and its trial at 0.08 ns. Every
-# step runs, and any failure fails the target at the end.
+# command, then the B step on the spares, its trials at 0.08 and 0.12 ns,
+# and the trial of a metal-only functional change. Every step runs, and any
+# failure fails the target at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: place-check final eco-func eco-spares
 	python3 scripts/power_sources.py $(SPARES)/final/vdec.def $(SPARES)/vdec.power.toml
@@ -320,6 +321,10 @@ signoff: place-check final eco-func eco-spares
 	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/cell_classes.py $(ECO)/final/vdec.def --csv build/signoff/cells_b.csv || status=1; \
 	$(MAKE) b-trial || status=1; \
+	for check in eco-metal metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
+	             metal-paths metal-paths-fault metal-repair-trial; do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -592,6 +597,8 @@ $(REACH)/eco.inputs: $(ECO)/eco.inputs FORCE
 
 $(REACH)/final/vdec.def: $(REACH)/eco.inputs
 	$(call b_step,$(REACH),0.12)
+	$(call run_logged,klayout -zz -r eco/image_spares.py -rd def_file=$(REACH)/final/vdec.def \
+	    -rd used_file=$(REACH)/used_spares.txt -rd out=$(REACH)/spares.png,$(REACH)/image_spares.log)
 
 b-trial: $(TRIAL)/final/vdec.def $(REACH)/final/vdec.def
 
@@ -695,3 +702,4 @@ ci:
 	scripts/ci.sh
 
 FORCE:
+include eco/metal.mk
