@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Signed-off layouts of the A and B steps, and the folder of their views.
-# The A step of release 1.2 is the set hash ECO on the 1.1 layout.
+# The A step of release 1.3 is the set hash ECO on the 1.1 layout with the
+# spare cells.
 HANDOFF      ?= build/handoff
 HANDOFF_A    ?= build/spares
 HANDOFF_A_DB ?= $(HANDOFF_A)/eco.odb
@@ -14,7 +15,8 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift
 HANDOFF_INPUTS  := flow/handoff.mk flow/handoff.tcl flow/handoff_abstract.tcl \
                    flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/handoff_check.tcl \
-                   flow/settings.tcl flow/checks.tcl constraints/vdec_func.sdc constraints/vdec_shift.sdc
+                   flow/settings.tcl flow/checks.tcl constraints/vdec_func.sdc constraints/vdec_shift.sdc \
+                   scripts/spare_list.py
 
 .PHONY: handoff-fault handoff-timing
 
@@ -33,6 +35,7 @@ define handoff_views
 	cp $(3)/vdec.gds $(3)/vdec.v $(HANDOFF)/$(1)/
 
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(3)/vdec_$(corner).spef) $(HANDOFF)/$(1)/
+	python3 scripts/spare_list.py $(3)/vdec.def $(HANDOFF)/$(1)/vdec_spares.tsv
 	$(call run_logged,$(call handoff_env,$(1),$(2)) $(PNR_RUN) flow/handoff_abstract.tcl,$(HANDOFF)/logs/$(1)/abstract.log)
 
 	@for mode in $(HANDOFF_MODES); do \
