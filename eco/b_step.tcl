@@ -24,6 +24,13 @@ read_corner_parasitics $::env(ECO_SPEF)
 # load the path that it delays
 set reach [expr {60 * $units}]
 
+# The memory inputs have the largest hold checks of the block. Where a hold
+# spare stands beside one, it is put ahead of any whose fast-corner slack
+# under the B step's uncertainty is below the A step's worst hold slack, so
+# that the industrial grade keeps the commercial grade's margin there. The
+# limit itself needs only slack of zero.
+set hold_guard 0.07
+
 puts "A-step database against the B-step limits"
 report_worst_slack -max
 report_worst_slack -min
@@ -34,19 +41,25 @@ report_worst_slack -min
 
 with_output_to_variable report {
     report_checks -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max 0 -format end -digits 4
+        -slack_max $hold_guard -format end -digits 4
 }
 set hold {}
+set guarded 0
 foreach line [split $report "\n"] {
-    if {[regexp {^(\S+/\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} [string trim $line] - pin - - slack]} {
-        lappend hold [list $pin $slack]
+    if {![regexp {^(\S+/\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} [string trim $line] - pin master - - slack]} continue
+    set memory [string match RM_IHPSG13_* $master]
+    if {$slack < 0} {
+        lappend hold [list $pin $slack [expr {-$slack}]]
+    } elseif {$memory} {
+        lappend hold [list $pin $slack [expr {$hold_guard - $slack}]]
+        incr guarded
     }
 }
 with_output_to_variable report {
     report_check_types -max_slew -violators -digits 4
 }
 set slew [regexp -all -line {\(VIOLATED\)$} $report]
-puts "ECO: [llength $hold] hold endpoints and $slew slew pins miss"
+puts "ECO: [expr {[llength $hold] - $guarded}] hold endpoints and $slew slew pins miss, $guarded memory inputs below $hold_guard ns"
 
 # ------------------------------------------------------------------------------
 # Hold misses on spare buffers
@@ -67,29 +80,36 @@ set dirty [dict create]
 set open {}
 set count 0
 foreach miss [lsort -real -index 1 $hold] {
-    lassign $miss pin slack
+    lassign $miss pin slack deficit
     regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # Nearest free spare, a delay cell where the miss is large
+    # Nearest free spare, a delay cell where the shortfall is large, and the
+    # other kind where none of that one is within reach
     set best ""
-    set best_distance $reach
-    foreach spare $free {
-        if {[lsearch -exact $used $spare] >= 0} continue
-        set delay [string match *_dly* [$spare getName]]
-        if {$delay != ($slack < -0.03)} continue
-        lassign [$spare getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
+    foreach kind [expr {$deficit > 0.03 ? {1 0} : {0 1}}] {
+        set best_distance $reach
+        foreach spare $free {
+            if {[lsearch -exact $used $spare] >= 0} continue
+            if {[string match *_dly* [$spare getName]] != $kind} continue
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $best_distance} {
+                set best $spare
+                set best_distance $distance
+            }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
-        lappend open [list $pin $slack "no free hold spare within reach"]
+        if {$slack < 0} {
+            lappend open [list $pin $slack "no free hold spare within reach"]
+        } else {
+            puts "ECO: $pin, slack $slack, meets the limit and has no free hold spare within reach"
+        }
         continue
     }
 
