@@ -32,7 +32,12 @@ the padding of each release, a clear statement that left out the AXI side,
 reset pins in test mode, and cell counts that disagreed. Release 1.2 adds
 finding 38, a function fault of the set hash that the accuracy report
 showed, and fixes it with a new hash that goes into the signed-off layout as
-an ECO. The plan was fixed for every finding. The table below gives every finding, its severity, the fix now
+an ECO. A review of release 1.2's layout and records gave findings 39 to 44:
+a clock leaf net that the ECO's route freed, a setup loss on an untouched
+path whose cause was not examined, a table figure that no run gave, a count
+of moved cells that disagreed with sign-off's, a B-step route that could
+move other nets, and a layout with no spare cell. The plan was fixed for
+every finding. The table below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -236,3 +241,34 @@ flow run that covers it. Runs are described in the testbench
      - high
      - Release 1.2 changes the set hash to a fixed XOR function of rank 9 on every aligned layout, one to one on the lexicon states below 512 for a fixed LM state, 17 XOR2 a copy (specification, sections 3.1 and 8). The four-arc and even-lm layouts keep 100.0%, and the eight-arc and odd-lm layouts, fixed before the choice, 100.0% and 96.4%. The change is a patch of the frozen RTL (``eco/set_hash.patch``) and goes into the signed-off 1.1 layout as a functional ECO (specification, section 10).
      - accuracy report, every row checked (``make accuracy``; ``make accuracy-fault`` fails with the 1.1 hash); model tests of the hash; own mutants ``hash_wrong_bit``, ``hash_dropped_term``, ``hash_old_lanes`` and ``hash_old_everywhere``, all killed (verification, section 2.3); run signoff-10
+   * - 39
+     - The set hash ECO's route released a leaf net of the core clock tree and routed it again (``clknet_leaf_56_clk``, run signoff-10), so the frozen clock tree did not keep its wires. A new cell (an A22OI of the patch) had been legalized with a pin under the clock net's Metal2, and a route violation then named the clock net, which the route freed; two gated clock nets were freed the same way and kept their wires by chance.
+     - medium
+     - Every ECO route holds every clock net and the power grid, also where a violation names them; only a leaf net whose pins a change joins is opened, and the run names it. Before the new cells are legalized, every free site under a held Metal1 wire or a clock net's Metal2 wire gets a fixed dummy cell, so no new cell lands under a held wire (specification, section 10.1). The set hash ECO was run again with this rule: no clock net was routed again.
+     - ``make func-frozen``, which now fails on any clock net routed again with unchanged pins and fails on the layout of run signoff-10; run signoff-11
+   * - 40
+     - The lane access-cost path lost 0.089 ns of setup slack in the set hash ECO (+0.437 to +0.348 ns, run signoff-10), although the ECO touched none of its cells or its last net, and the cause was not examined.
+     - low
+     - A run compares the path in both layouts with sign-off's constraints (``make func-path-compare``). In release 1.2, three data nets of the path gained 6 to 10 fF of coupling from nets that the ECO reconnected (the D nets of ``u_lm_unit.out_lm[1,4,6]``, routed anew beside them), which cost 0.085 ns; the launch and capture clocks came 0.022 and 0.019 ns later through coupling onto the clock nets that both share, which nearly cancels. The clock leaf of finding 39 is on neither clock path, so it was not the cause. With every clock net held, release 1.3 reads +0.384 ns: the reconnected nets still couple onto the data nets (0.044 ns) and onto the shared clock nets, whose wires are held but gain 56 fF of coupling from new neighbours (launch 0.030 ns and capture 0.022 ns later). Holding the clock gave back 0.036 ns and not the rest. The slack is met, and the layout is not changed for it.
+     - run signoff-11 (``build/func/lane_compare.txt``, figures in its record)
+   * - 41
+     - The README's 1.2 column gave "1 edge by 1 track, free tracks (repair)" for global route overflow, which no run record gives, while the 1.1 database is rebuilt unchanged.
+     - low
+     - The row now gives what the 1.1 global route stage (stage 7, which releases 1.2 and 1.3 rebuild unchanged) reports: 8 gcell edges over the adjusted capacity by 9 tracks in all, each with free tracks, and none short of tracks; the ECO stages route incrementally and report no overflow.
+     - run signoff-11 (stage 7 log); README, section 1
+   * - 42
+     - The README gave "0 moved" for the set hash ECO while sign-off reported ``cells_moved=8``: eight resized cells that the legalizer shifted.
+     - low
+     - The ECO count puts each cell once under the largest of its changes (added, removed, moved, resized in place), so a shifted resized cell counts as moved, and it counts spares put to use. The README gives sign-off's figures beside the project's count.
+     - ``make func-check`` and ``make eco-check``; runs signoff-11 and eco-5
+   * - 43
+     - The B step's route may move wires of other nets (run eco-4), since its repair and route were not held as the set hash ECO's was.
+     - medium
+     - The B step changes metal and via layers only: it rewires free hold spares and routes the changed nets alone with every other route held (specification, section 12); sign-off's frozen check of the B step keeps ``base_layers``.
+     - run eco-5 (sign-off's frozen check with ``base_layers``)
+   * - 44
+     - The 1.2 layout has no spare cell, so a late fix or a stepping needs new base layers: the B step of run eco-4 added 109 cells and resized 16, which changes every mask.
+     - high
+     - Release 1.3 puts 877 spare cells into the routed A step: 69 logic groups, each logic cell within 150 um of a whole group, and 34 hold and slew spares beside the memory inputs of least hold margin (specification, section 11). The B step is a metal-only stepping on them (section 12), and a metal-only functional change is scripted (section 13).
+     - ``make spares-check`` (fails with the west groups taken out), ``make spares-frozen``; runs signoff-11 and eco-5
+

@@ -14,9 +14,10 @@ of one flat level in IHP SG13G2. It contains two expansion lanes and 15 SRAM
 macros. The core runs on ``clk`` at 120 MHz and the AXI4-Lite slave on
 ``axi_aclk`` at 60 MHz. Two steppings are delivered with the same outline
 and pins, and their abstracts are identical (section 11). The A step of
-release 1.2 is the layout that the flow builds for release 1.1 with the set
-hash changed by a functional ECO (specification, section 10), and the B
-step is a timing ECO of that layout for the industrial grade (section 10). The ports, registers and record
+release 1.3 is the layout that the flow builds for release 1.1 with the set
+hash changed by a functional ECO (specification, section 10) and 877 spare
+cells added (section 10.1), and the B step is a metal-only stepping on those
+spares for the industrial grade (section 10.2). The ports, registers and record
 formats are given in the interface document (Bonny-VDEC block interface),
 and the decoding rules and the floorplan in the specification (Bonny-VDEC
 decoder specification).
@@ -460,15 +461,59 @@ hold buffers                1,230, 13,260 um2, 2.28%  1,329, 13,980 um2, 2.40%
 standard-cell area          582,647 um2               583,449 um2
 =========================== ========================= =========================
 
-10 B step
-=========
+10 Spare cells and the B step
+=============================
 
-The B step adds the industrial temperature grade. It is an ECO script on the
-A-step database that raises the hold uncertainty to 0.06 ns at both corners
-and lowers the maximum transition on core nets to 0.8 ns. The
-script freezes every flop, memory, clock gate and cell on a clock net, and
-legalizes with every unchanged cell locked in place. The table below lists
-what changes for the chip.
+10.1 Spare inventory
+--------------------
+
+The A step carries 877 spare cells for changes that need new metal and via
+masks only (specification, section 11). They are given in the table below.
+The hand-off views list each spare with its cell, group, place and
+orientation in ``vdec_spares.tsv`` (section 11), and the picture of run
+signoff-11 shows them by kind.
+
+============================ ============================== ===== ==========================================
+Name                         Cell                           Count Place
+============================ ============================== ===== ==========================================
+``spare_gNN_nand2``          ``sg13g2_nand2_1``             69    one of each in the 69 logic groups, about
+``spare_gNN_nor2``           ``sg13g2_nor2_1``              69    17 um wide, spread over the logic so that
+``spare_gNN_inv``            ``sg13g2_inv_1``               69    every logic cell has a whole group within
+``spare_gNN_a21oi``          ``sg13g2_a21oi_1``             69    150 um
+``spare_gNN_o21ai``          ``sg13g2_o21ai_1``             69
+``spare_gNN_mux2``           ``sg13g2_mux2_1``              69
+``spare_gNN_xnor2``          ``sg13g2_xnor2_1``             69
+``spare_gNN_buf4``           ``sg13g2_buf_4``               69
+``spare_gNN_flop``           ``sg13g2_sdfrbpq_1``           69
+``spare_gNN_tieK``           ``sg13g2_tielo``               207   three in each group, driving its inputs
+``spare_hNN_bufK``           ``sg13g2_buf_1``               11    beside the 11 memory inputs with the least
+``spare_hNN_dly0``           ``sg13g2_dlygate4sd3_1``       15    fast-corner hold margin, and beside 8 pins
+``spare_hNN_buf4K``          ``sg13g2_buf_4``               8     of the highest transition
+``spare_hNN_tie0``           ``sg13g2_tielo``               15
+============================ ============================== ===== ==========================================
+
+Every input of a spare is tied low by the tie cells of its group and no
+output is connected, so the spares never switch. The flops hold their clear
+asserted and their clock low; they are in no scan chain and on no clock tree.
+Each spare stands on sites under no Metal1 wire and has no Metal2 wire over
+its pins, so that a change can reach it without moving another wire.
+
+A metal-only change is made on the routed A-step database: a spare's inputs
+leave its tie net and join the nets of the change, its output drives the
+net that it takes over, the old driver's output is disconnected, and only
+the touched nets are routed again, with every other net held. A spare flop
+takes the clock leaf net of the registers that it stands beside, and that
+leaf is then the only clock net that the change routes. ``make eco-metal``
+runs such a change from an RTL patch (specification, section 13), and the
+B step's script mends hold misses in the same way.
+
+10.2 B step
+-----------
+
+The B step adds the industrial temperature grade: 0.06 ns of hold
+uncertainty at both corners and 0.8 ns of maximum transition on core nets.
+It is a metal-only stepping on the spares, so it keeps every base layer of
+the A step, fill included. The table below lists what changes for the chip.
 
 ========================================================== ========== ==========
 Item                                                       A step     B step
@@ -476,27 +521,29 @@ Item                                                       A step     B step
 hold uncertainty                                           0.04 ns    0.06 ns
 maximum transition                                         1.2 ns     0.8 ns
 periods, setup uncertainty, port budgets, loads, drivers   same       same
-RTL, pins, clock tree, flops, memories                     same       same
+RTL, pins, clock tree, flops, memories, cells and fill     same       same
 abstract                                                   same       same
+metal and via layers                                       own        own
 netlist, Liberty, SPEF, GDS                                own set    own set
 ========================================================== ========== ==========
 
-The two steppings therefore share one chip floorplan, and each must be timed
-and verified at the chip level with its own set of views (section 11). The
-table below gives the ECO of run eco-4 on the A-step layout of run
-signoff-10. Both layouts passed sign-off (SIGNOFF PASS), each against its
-own limits.
+The A step of release 1.3 already meets both B-step limits. The B step
+puts 10 hold spares ahead of the memory inputs whose hold slack under 0.06
+ns would fall below the A step's worst, and changes nothing else. The table
+below gives the figures of both, each against its own limits.
 
 ============================================== =================== =================
-Figure                                         A step (signoff-10) B step (eco-4)
+Figure                                         A step (signoff-11) B step (eco-5)
 ============================================== =================== =================
-cells added, resized, moved                    .                   109, 16, 0
-cells changed, of 29,455 (limit 4%)            .                   125, 0.42%
-worst setup slack, func, slow                  +0.348 ns           +0.349 ns
-worst hold slack, fast                         +0.072 ns           +0.061 ns
-worst transition, slow, project's check        0.661 ns            0.661 ns
+cells added, removed, resized, moved           .                   0, 0, 0, 0
+spares put to use                              .                   10 (0.03%)
+base layers and fill                           .                   unchanged
+worst setup slack, func, slow                  +0.384 ns           +0.384 ns
+worst hold slack, fast                         +0.072 ns           +0.066 ns at
+                                               at 0.04 ns          0.06 ns
+worst transition, slow, project's check        0.671 ns            0.671 ns
 ``clk`` insertion delay, project's check       2.00 ns             2.00 ns
-``clk`` skew, project's check                  0.39 ns             0.40 ns
+``clk`` skew, project's check                  0.39 ns             0.39 ns
 equivalence to the A-step netlist              .                   proved, register
                                                                    by register
 ============================================== =================== =================
@@ -507,35 +554,35 @@ equivalence to the A-step netlist              .                   proved, regis
 ``make handoff`` writes the views of each stepping from its own routed
 database, the A step to ``build/handoff/a`` and the B step to
 ``build/handoff/b``. The make variables ``HANDOFF_A`` and ``HANDOFF_B`` name
-the two layout folders (``build/func`` and ``build/eco`` by default) and
+the two layout folders (``build/spares`` and ``build/eco`` by default) and
 ``HANDOFF`` the output folder. Each folder holds the files in the table below,
 with their sizes in bytes from the last run. That run wrote the views of
-the A-step layout of run signoff-10 and of the B-step layout of run eco-4,
+the A-step layout of run signoff-11 and of the B-step layout of run eco-5,
 from an in-tree build whose final DEF files are identical to those runs'.
 
 ============================== ============ ============ ======================================
 File                           A step       B step       Content
 ============================== ============ ============ ======================================
-``vdec.gds``                     51,324,752   51,374,374 layout, kit cells and memories merged
+``vdec.gds``                     51,717,868   51,719,664 layout, kit cells and memories merged
 ``vdec.lef``                        124,629      124,629 abstract
-``vdec.v``                        8,523,551    8,531,372 routed netlist
-``vdec_slow_1p08V_125C.lib``        673,535      672,996 timing model, slow corner
-``vdec_typ_1p20V_25C.lib``          671,997      672,796 timing model, typical corner
-``vdec_fast_1p32V_m40C.lib``        664,186      663,911 timing model, fast corner
-``vdec_slow_1p08V_125C.spef``    36,484,313   36,536,446 parasitics, slow corner
-``vdec_typ_1p20V_25C.spef``      36,484,310   36,536,443 parasitics, typical corner
-``vdec_fast_1p32V_m40C.spef``    36,484,313   36,536,446 parasitics, fast corner
-``vdec_func.sdc``                   112,934      115,040 functional mode constraints
-``vdec_shift.sdc``                  113,128      115,234 scan shift constraints
+``vdec.v``                        8,587,418    8,587,758 routed netlist
+``vdec_slow_1p08V_125C.lib``        673,508      672,948 timing model, slow corner
+``vdec_typ_1p20V_25C.lib``          672,591      674,164 timing model, typical corner
+``vdec_fast_1p32V_m40C.lib``        664,385      664,233 timing model, fast corner
+``vdec_slow_1p08V_125C.spef``    36,863,115   36,864,893 parasitics, slow corner
+``vdec_typ_1p20V_25C.spef``      36,863,112   36,864,890 parasitics, typical corner
+``vdec_fast_1p32V_m40C.spef``    36,863,115   36,864,893 parasitics, fast corner
+``vdec_func.sdc``                   112,934      112,934 functional mode constraints
+``vdec_shift.sdc``                  113,128      113,128 scan shift constraints
+``vdec_spares.tsv``                  59,400       59,420 spare cells: cell, kind, group, place,
+                                                         orientation, in use or free
 ============================== ============ ============ ======================================
 
 The build compares the two abstracts and prints whether they are identical.
 In the last run they were, so one LEF serves both steppings. The Liberty,
-SPEF, netlist and GDS files differ, because the B step adds hold buffers and
-resizes cells, so each stepping must be integrated with its own set. The
-SDC files differ in the hold uncertainty and in the register that each
-port delay names as its reference pin, which the writer picks near the mean
-clock arrival of each layout.
+SPEF, netlist and GDS files differ in the 10 spares that the B step put to
+use and their nets, so each stepping must be integrated with its own set.
+The SDC files differ in the hold uncertainty and the transition limit.
 
 11.1 Corners and models
 -----------------------

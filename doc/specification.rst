@@ -20,9 +20,9 @@ interface); this document gives the decoding rules, the units, the memories and
 the physical plan.
 
 The block is one flat level, ``vdec``, with two expansion lanes, 15 SRAM
-macros and 29,455 standard cells as placed in run signoff-10, release 1.2,
+macros and 29,458 standard cells as placed in run signoff-11, release 1.3,
 which is the 1.1 layout of 29,386 cells (run signoff-9, section 9.1) with
-the set hash ECO of section 10. The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
+the set hash ECO of section 10, and 877 spare cells (section 11). The core clock ``clk`` runs at 120 MHz (8.333 ns) and the AXI clock
 ``axi_aclk`` at 60 MHz, divided from the core clock outside the block. The
 sizing parameter ``LANES`` sets the number of expansion lanes and score
 memories. It is 2, as the plan and its 15 macros require, and the RTL also
@@ -1269,9 +1269,20 @@ therefore held as a special net with the same shapes, and its wire is put
 back afterwards. Nets with wire within 2 um of a new or changed cell are
 left free, because the pins of that cell cannot be reached otherwise. Where
 violations remain, the nets that they name and the nets around them are
-also left free and the route runs again, up to four times. Clock nets are
-held unless a violation names them. The names of the nets left free are
-written to ``build/func/released.txt``.
+also left free and the route runs again, up to four times. Clock nets and
+the power grid keep their wires in every case, also where a violation names
+them. Only a clock leaf net whose pins an ECO changes, as when a spare flop
+joins the tree, is routed again, and the run names it. The names of the
+nets left free are written to ``build/func/released.txt``.
+
+A new cell legalized under a held Metal1 wire would short it, and one under
+a clock net's Metal2 wire may find no way up from its pins. Release 1.2 met
+both, and its route then freed a clock leaf net and rerouted it (review
+finding 39). Before the new cells are legalized, every free site under a
+held Metal1 wire or a clock net's Metal2 wire within 40 um of them is
+therefore filled with a fixed dummy cell, which is taken out again after
+legalization. The wires of the nets that the ECO connects anew are left
+out, since these nets are routed again anyway.
 
 10.2 Frozen objects and budget
 ------------------------------
@@ -1307,3 +1318,259 @@ are cut at every pin that the patch moved, each such pin is driven by an
 input port of its own, and the two cut netlists must then be proved equal
 (``make func-cut-equiv``). All that differs therefore lies ahead of the cut,
 in the cones of the set hash.
+
+11 Spare cells
+==============
+
+11.1 Plan
+---------
+
+Release 1.3 puts spare cells into the routed A-step database, so that a late
+fix and the B step need new metal and via masks only. There are two kinds.
+Logic spare groups serve a functional change anywhere in the logic, and hold
+and slew spares serve a timing change where the A step has the least margin.
+Spares are 877 of the 30,335 placed cells (2.89%, against at most 3% and at
+least 1.5%), and the other placed cells stay at 29,458 (run signoff-11).
+
+Each logic group holds the cells given in the table below, one of each
+kind that a small change of the decoder's logic needs. The flop is the scan
+flop with reset that the rest of the design uses, so that a register that a
+fix adds or replaces keeps the reset and the drive of its neighbours. The
+group is placed on three rows, the flop alone on one, so that it spans about
+17 um.
+
+================ ==================== ===== ======================================
+Kind             Cell                 Count Use
+================ ==================== ===== ======================================
+NAND2            ``sg13g2_nand2_1``   1     general logic
+NOR2             ``sg13g2_nor2_1``    1     general logic
+INV              ``sg13g2_inv_1``     1     polarity, constant 1 from a tie
+AOI21            ``sg13g2_a21oi_1``   1     and-or terms
+OAI21            ``sg13g2_o21ai_1``   1     or-and terms
+MUX2             ``sg13g2_mux2_1``    1     selects, enables of a register
+XNOR2            ``sg13g2_xnor2_1``   1     hash and compare terms (XOR with INV)
+strong buffer    ``sg13g2_buf_4``     1     a long or heavily loaded net
+flop with reset  ``sg13g2_sdfrbpq_1`` 1     a register
+tie low          ``sg13g2_tielo``     3     the inputs, eight at most a tie
+================ ==================== ===== ======================================
+
+Every input of a spare is tied low through a tie cell of its own group, and
+no output is connected. A spare flop therefore holds its clear asserted and
+its clock low. It is in no scan chain and on no clock tree: its clock pin
+joins a leaf net of the tree by metal when a change puts it to use, and that
+leaf net is then the one clock net that the change routes again. The
+library's fanout limit of eight holds on the tie nets as on every other net.
+
+Coverage is measured from each logic cell (every placed standard cell but
+the spares and fill) to the farthest member of a group, centre to centre, and
+every logic cell must have a whole group within 150 um. A cover of disks of
+136 um about the group targets, 150 um less 10 um for the spread of a
+group's members and 3.5 um for the 5 um grid of the computation, is found
+greedily from the cells that
+the fewest places can reach, and then groups are dropped wherever a
+neighbour can move to take over what they alone covered. The targets
+therefore follow the logic: the dense lane and set controller regions get a
+group every 500 to 800 logic cells, and the thinly populated edges one every
+100 to 150 (``build/spares/coverage.csv``). This gives 61 groups. Members land a few um from their
+targets, and 8 groups are added where a cell then lay beyond 150 um, which
+gives 69. ``make spares-check`` measures the result on the final layout.
+
+Hold spares stand beside the endpoints with the least fast-corner hold
+margin under the B step's 0.06 ns of uncertainty, the SRAM inputs first,
+and slew spares beside the pins of the highest transition at the slow
+corner. Endpoints within 25 um share a cluster of one buffer (``sg13g2_buf_1``)
+each and one delay cell (``sg13g2_dlygate4sd3_1``), the cells that the B step
+of release 1.2 used. They take what the logic groups leave of the 3%: 11
+buffers and 15 delay cells at 11 memory inputs, and 8 strong buffers. The A
+step meets hold at 0.08 ns of uncertainty without them (section 12), so they
+are a reserve for worse lot data.
+
+Their area and leakage are given in section 11.3.
+
+11.2 Placement into the routed database
+---------------------------------------
+
+The spares go into free sites of the routed A step, and only their tie nets
+are routed. ``eco/spare_plan.py`` reads the routed DEF and marks a site
+taken where a cell or a placement blockage lies or where a Metal1 wire of a
+signal net passes, and a pin column closed where a Metal2 wire crosses the
+row. Each spare takes the free site nearest to its target on which it holds
+no taken site and has every signal pin in an open column, so that its pins
+can later be reached by metal without moving a wire. Fill is taken out,
+the spares are placed as planned, the tie nets are routed with every other
+route held as a special net, and fill goes back in the gaps
+(``eco/spares.tcl``). The route frees no other net: its first round ends
+without a violation. ``make spares-frozen`` shows that every other cell
+keeps its master and place, that every route, the clock tree and the power
+grid are unchanged, and that no clock net is routed again.
+
+11.3 Cost
+---------
+
+The table below gives the area and the leakage of the spares by kind, from
+sign-off's power analysis of run signoff-11 (typical corner).
+
+==================================== ===== =========== ==============
+Spare                                Count Area (um2)  Leakage (nW)
+==================================== ===== =========== ==============
+scan flop ``sg13g2_sdfrbpq_1``          69     4,381.8           49.7
+strong buffer ``sg13g2_buf_4``          77     1,117.6           29.5
+MUX2                                    69     1,251.9           15.4
+XNOR2                                   69     1,001.5            8.3
+AOI21, OAI21                           138     1,252.0           12.0
+NAND2, NOR2, INV                       207     1,377.2           12.4
+hold buffer ``sg13g2_buf_1``            11        79.8            1.3
+delay cell ``sg13g2_dlygate4sd3_1``     15       244.9            6.1
+tie cells                              222     1,611.2           12.8
+total                                  877    12,318.0          147.6
+==================================== ===== =========== ==============
+
+The spares add 2.1% to the standard cells' area and 1.3% to the block's
+leakage of 11.0 uW. They never switch, so the workload power is unchanged
+at 23.6 mW.
+
+12 B step on the spares
+=======================
+
+The B step (``eco/b_step.tcl``) changes metal and via layers only. It reads
+the A-step database with the B step's constraints (0.06 ns of hold
+uncertainty at both corners, 0.8 ns of maximum transition) and lists every
+hold endpoint that misses at the fast corner and every pin over the
+transition limit. A hold miss is mended by the nearest free hold spare
+within 60 um of the endpoint, a buffer for a miss of up to 0.03 ns and a
+delay cell for a larger one: the spare's input leaves its tie net and joins
+the endpoint's net, and the endpoint moves to a new net that the spare
+drives. The endpoint's net, the new net and the tie net are routed again,
+with every other route held as a special net, and no cell is added,
+removed, resized or moved, so fill stays too. A miss with no free spare
+within reach, and every transition miss, is listed open. Sign-off's frozen
+check of the B step compares the layout with the A step's and keeps
+``base_layers`` beside the ports, logic, clock tree, pins, pin order and
+outline, so that sign-off itself shows every mask below the first metal
+unchanged.
+
+The A step of release 1.3 meets the B step's limits as it is: its worst
+hold slack at the fast corner with 0.06 ns of uncertainty is +0.052 ns, at
+a score memory's read enable, and its worst transition 0.671 ns. The memory
+inputs have the largest hold checks of the block, and the hold spares stand
+beside those with the least margin. The B step therefore also puts a hold
+spare ahead of each memory input whose fast-corner slack under 0.06 ns is
+below 0.07 ns, the A step's worst hold slack under its own 0.04 ns, where a
+free spare is within reach, so that the industrial grade keeps the
+commercial grade's margin at those inputs. Release 1.2's B step (run eco-4)
+had padded 99 endpoints in the same spirit with new buffers, although none
+of its A step's endpoints missed. Two trials of the same script that are not
+shipped give the reach of the hold spares: at 0.08 ns and at 0.12 ns of
+uncertainty. The table below gives the figures (run eco-5).
+
+============================================ ============== ============== ==============
+Figure                                       B step         trial          trial
+============================================ ============== ============== ==============
+hold uncertainty (ns)                        0.06           0.08           0.12
+hold misses before the change                0              0              1
+memory inputs below 0.07 ns before           12             93             434
+hold spares used                             10             16             19
+misses left open                             0              0              0
+memory inputs below 0.07 ns, no spare near   2              77             416
+worst hold slack after, fast (ns)            +0.066         +0.05          +0.01
+cells added, removed, resized, moved         0              0              0
+============================================ ============== ============== ==============
+
+The B step's hold slack is sign-off's. The trials' figures are the flow's
+report at their own uncertainty, at two decimals. With the A step's worst
+hold slack of +0.072 ns at 0.04 ns, the A step by itself meets hold up to
+about 0.11 ns of uncertainty; the hold spares then mend the few misses of
+the memory inputs beside them, and 0.12 ns left nothing open.
+
+13 Metal-only functional change
+===============================
+
+13.1 Method
+-----------
+
+A late functional fix on the A step is made on the logic spares, so that it
+needs new metal and via masks only. ``make eco-metal`` takes an RTL patch
+(``METAL_PATCH``), applies it to a copy of the 1.2 RTL and runs the steps in
+the table below.
+
+====================== =========================== ================================================
+Step                   Script                      Action
+====================== =========================== ================================================
+synthesis              ``tools/synth.tcl``         the patched RTL with the released script and
+                                                   constraints
+register names         ``eco/metal_map.py``        a register that synthesis names anew for another
+                                                   cell kind takes the layout's name
+patch                  ``eco/func_diff.py``        the changed logic against the A-step netlist, as
+                                                   for the set hash ECO (section 10.1)
+mapping                ``eco/metal_map.py``,       the patch's cells written as one module and
+                       ``tools/map_spares.sh``     mapped by synthesis onto the spare kinds alone,
+                                                   in six ways that each allow other kinds, every
+                                                   mapping checked against the patch on 1,024
+                                                   random vectors
+assignment             ``eco/metal_map.py``        each output takes the mapping whose cells lie
+                                                   nearest, and each cell the nearest free spare of
+                                                   its kind
+wiring and route       ``eco/metal_eco.tcl``       spare inputs leave their tie nets, the patch's
+                                                   nets are connected, the replaced outputs let go,
+                                                   and the touched nets are routed with every other
+                                                   route held; antenna faults are mended by metal
+                                                   bridges
+repair                 ``eco/metal_repair.tcl``    a setup miss through the patch gets a spare
+                                                   strong buffer on its net, a hold miss a hold or
+                                                   strong buffer spare ahead of its endpoint
+====================== =========================== ================================================
+
+A cell that the patch removes cannot be taken out in metal: its output lets
+go of its net and the cell stays, with its inputs as they were. Constants
+come from a tie net, and a constant 1 through a spare inverter. A register
+that changes kind, as when it loses its reset, keeps its cell and is
+rewired. With ``METAL_FLOPS=spare`` a spare flop takes its place instead,
+its clock pin joined to the leaf net of the register it replaces, which is
+then the only clock net routed again. That form of the trial routed clean,
+but its equivalence proof ended undecided, because the proof pairs the
+register of the RTL with the old cell by name, and sign-off's frozen check
+counts the joined flop as a change of the clock tree. It is therefore not
+the default, and the use of a spare flop stays open (README, section 4).
+Where the repair cannot mend a miss, the miss is listed and ``make
+metal-paths`` fails.
+
+13.2 Trial
+----------
+
+The trial patch ``tests/eco_metal/trial.patch``, which the release does not
+ship, joins two of the own mutants: the 1.1 set hash in both lanes and the
+loader's lexicon request register without its reset (verification, section
+2.3). The table below gives its figures (run metal-1).
+
+====================================== ===========================================
+Figure                                 Trial (metal-1)
+====================================== ===========================================
+patch against the A-step netlist       21 XOR2 added, 44 cells removed, 127 of
+                                       16,666 endpoints changed
+spares used                            37 in 10 groups: 8 XNOR2, 7 AOI21, 7 NOR2,
+                                       6 MUX2, 6 NAND2, 3 INV (one a constant 1)
+cells let go                           18 outputs, 17 of their nets taken over
+register                               ``u_loader.ld_lex_req`` rewired, its clear
+                                       tied high through a spare inverter
+nets routed                            91; 9 more freed by the first round's
+                                       violations, none after the second
+clock nets routed again                none
+antenna                                1 net over the ratio after the route, mended
+                                       by a metal bridge
+cells, fill                            154,111 kept in master, place, orientation
+sign-off's frozen check                passed with ``base_layers``
+equivalence with the patched RTL       proved; fails with one spare XNOR2 made XOR2
+testbench                              sets, workload and reset_core fail with the
+                                       same errors on the patched RTL and the trial
+                                       netlist, and pass on the 1.2 RTL and the A
+                                       step
+worst paths through the spares         setup +4.112 ns slow, hold +0.363 ns fast
+repair                                 none needed; at 4.5 ns setup and 0.45 ns
+                                       hold uncertainty it mended 5 setup and 1
+                                       hold miss with 3 spare buffers
+====================================== ===========================================
+
+The spares lie up to 583 um from the drivers and 508 um from the loads of
+their nets, because the lanes' hash terms spread over the whole lane region
+and the mapping takes the nearest groups with free cells of each kind. The
+paths through them keep more than 4 ns of setup slack.

@@ -218,7 +218,7 @@ next commits land.
      - +0.348
      - 0.00
      - +0.072 (fast)
-     - 1 edge by 1 track at the repair's route
+     - 8 edges by 9 tracks over the adjusted capacity at stage 7, all with free tracks
      - 0
      - 29,455
    * - eco-4
@@ -238,6 +238,37 @@ next commits land.
      - +0.348
      - 0.00
      - +0.072 (fast)
-     - 1 edge by 1 track at the repair's route
+     - 8 edges by 9 tracks over the adjusted capacity at stage 7, all with free tracks
      - 0
      - 29,455
+   * - signoff-11
+     - 323d06b
+     - set hash ECO with every clock net held, 877 spare cells, GDS, whole sign-off (PASS)
+     - 2
+     - +0.384
+     - 0.00
+     - +0.072 (fast)
+     - 8 edges by 9 tracks over the adjusted capacity at stage 7, all with free tracks
+     - 0
+     - 29,458 and 877 spares
+   * - eco-5
+     - 1e74f33
+     - B step on the spares, metal only, 10 spares used; sign-off's frozen and timing checks (PASS); trials at 0.08 and 0.12 ns
+     - 2
+     - +0.384
+     - 0.00
+     - +0.066 (fast, 0.06 ns)
+     - not read
+     - 0
+     - 29,458 and 877 spares
+   * - metal-1
+     - 0fa34ee
+     - metal-only functional change on the spares (trial, not shipped)
+     - 2
+     - +0.07 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - not read
+     - 0
+     - 29,458 and 877 spares, 37 in use
+

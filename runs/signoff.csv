@@ -2,34 +2,34 @@ name,figure,value
 vdec,bench_cycles,49220
 vdec,bench_frame_cycles,1304
 vdec,bench_lanes,2
-vdec,cell_area_um2,582647
+vdec,cell_area_um2,594985
 vdec,core_area_um2,4.08763e+06
 vdec,die_area_um2,4.18177e+06
 vdec,excepted_endpoints,1342
 vdec,exceptions,7
-vdec,hold_slack_ns,0.072063
+vdec,hold_slack_ns,0.072141
 vdec,lane_cycles,2608
 vdec,max_delays_ns,28
 vdec,period_ns,8.333
-vdec,power_mw,23.5913
-vdec,setup_slack_ns,0.348351
+vdec,power_mw,23.5929
+vdec,setup_slack_ns,0.383682
 vdec,synth_cells,20437
 vdec,timed_endpoints,33378
-vdec,wire_length_um,2.96277e+06
+vdec,wire_length_um,2.97057e+06
 vdec_b,bench_cycles,49220
 vdec_b,bench_frame_cycles,1304
 vdec_b,bench_lanes,2
-vdec_b,cell_area_um2,583449
+vdec_b,cell_area_um2,594985
 vdec_b,core_area_um2,4.08763e+06
 vdec_b,die_area_um2,4.18177e+06
 vdec_b,excepted_endpoints,1342
 vdec_b,exceptions,7
-vdec_b,hold_slack_ns,0.061474
+vdec_b,hold_slack_ns,0.052141
 vdec_b,lane_cycles,2608
 vdec_b,max_delays_ns,28
 vdec_b,period_ns,8.333
-vdec_b,power_mw,23.5911
-vdec_b,setup_slack_ns,0.348593
+vdec_b,power_mw,23.5929
+vdec_b,setup_slack_ns,0.383682
 vdec_b,synth_cells,20437
 vdec_b,timed_endpoints,33378
-vdec_b,wire_length_um,2.96363e+06
+vdec_b,wire_length_um,2.97057e+06
