@@ -28,7 +28,9 @@ is within reach (commit 1e74f33, specification, section 12). This run
 rebuilt the B step with that script in the build tree at 8 threads, on the
 A step that the record run's files build, and ran sign-off's frozen and
 timing checks on it (``signoff run signoff/vdec_b.toml --only
-frozen,timing``). The release run gives the whole verdict. The first
+frozen,timing``). The release run of the release commit b91d347 then
+gave the whole verdict, SIGNOFF PASS for ``vdec_b`` with 31 checks passed
+and nothing open (run release-1.3). The first
 picture shows the B-step layout, the second its spares by kind with the 10
 in use in red, and the third the spares in use at the trial of 0.12 ns.
 

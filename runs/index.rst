@@ -271,4 +271,14 @@ next commits land.
      - not read
      - 0
      - 29,458 and 877 spares, 37 in use
+   * - release-1.3
+     - b91d347
+     - spare cells, metal-only B step, GDS, release bars of both steppings (PASS), trials, hand-off views
+     - 2
+     - +0.384
+     - 0.00
+     - +0.072 (fast); B +0.066 (fast, 0.06 ns)
+     - 8 edges by 9 tracks over the adjusted capacity at stage 7, all with free tracks
+     - 0
+     - 29,458 and 877 spares
 
