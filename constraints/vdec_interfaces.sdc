@@ -8,11 +8,15 @@
 
 # Both clocks start on the same edge, because the pad ring divides axi_aclk
 # from the core clock. Paths between them are timed as synchronous.
-create_clock -name clk      -period 8.333  [get_ports clk]
+# The periods are those of the 120 MHz steppings unless a speed grade's own
+# constraints set clk_period and axi_period before they read these.
+if {![info exists clk_period]} { set clk_period 8.333 }
+if {![info exists axi_period]} { set axi_period 16.666 }
+create_clock -name clk      -period $clk_period [get_ports clk]
 
 # Exactly twice the core period, as the specification gives it: the pad ring
 # divides axi_aclk by two from the core clock, so every AXI edge is a core edge.
-create_clock -name axi_aclk -period 16.666 [get_ports axi_aclk]
+create_clock -name axi_aclk -period $axi_period [get_ports axi_aclk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.04 [all_clocks]
