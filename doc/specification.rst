@@ -1574,3 +1574,177 @@ The spares lie up to 583 um from the drivers and 508 um from the loads of
 their nets, because the lanes' hash terms spread over the whole lane region
 and the mapping takes the nearest groups with free cells of each kind. The
 paths through them keep more than 4 ns of setup slack.
+
+14 130 MHz speed grade
+======================
+
+14.1 Targets
+------------
+
+The speed grade ``vdec_130`` is a faster commercial grade of the same block,
+which drops into the place of the A step on the chip. It runs ``clk`` at
+7.692 ns (130 MHz) and ``axi_aclk`` at 15.384 ns, divided by two from the
+core clock outside the block and timed as synchronous to it. Scan shift runs
+at 20 MHz as before. The grade has the function and the RTL of release 1.3
+(the RTL with the set hash patch of section 10), and its netlist must be
+proved equal to that RTL and pass the testbench. The 120 MHz A and B steps
+stay as released.
+
+The table below gives the grade's targets where they differ from the A
+step's. Uncertainty, variation, port delays in ns, maximum transition, IR
+drop, routing layers and the outline goal are those of the A step.
+
+=================================== ==============================================
+Target                              Grade ``vdec_130``
+=================================== ==============================================
+core and AXI clocks                 7.692 ns and 15.384 ns, functional mode
+outline, pins, memories             the A step's die, every signal pin and the 15
+                                    macro places; a macro moves only with a reason
+                                    from the paths
+clock insertion and skew            3.0 ns and 0.6 ns over every clock pin of a
+                                    clock, scheduled memory pins included
+hold                                met at both corners with 0.04 ns; hold buffers
+                                    at most 10% of the cell area
+placed cells besides spares         about 30,000, at most 31,500, counted by class
+                                    beside the A step's
+spare cells                         as section 11, 1.5 to 3% of placed cells
+workload power                      at most 27 mW (the A step's 25 mW at the same
+                                    energy per frame), at least 75% of enable flops
+                                    gated
+throughput                          ``lane_cycles`` at most 3,000, as the A step
+=================================== ==============================================
+
+The grade is a configuration of the layout flow, not a copy of it.
+``make grade-130`` runs the same stages with ``GRADE=130`` into
+``build/g130``: synthesis with ``constraints/vdec_130_synth.sdc``, which
+sets the two periods and reads the A step's constraints, and the settings of
+``flow/grade_130.tcl`` on top of the flow's. These take the die, the macro
+places and the signal pins from the A step's floorplan, and give the clock
+schedule of section 14.4. The spares go into the grade's routed database as
+into the A step's (section 11).
+
+14.2 Memory reads
+-----------------
+
+The worst setup path of run signoff-11 (+0.384 ns at 8.333 ns) is a logic
+path of the lane, from ``held_valid`` to ``access_cost[10]``, both under the
+lane's clock gate (launch at 2.015 ns, capture at 1.713 ns plus the period).
+The 1.3 layout therefore meets about 7.95 ns. Timed at 7.692 ns with the
+grade's constraints, it misses by 0.257 ns on that path, by 0.205 ns on the
+address of a set controller memory, and by 0.052 ns on the read of the first
+lexicon memory. The read paths are the ones that a clock schedule serves.
+
+The table below gives each memory kind's read at the slow corner. The access
+is the Liberty's clock to output at the load of the 1.3 layout, without
+variation. The budget is the period less the setup uncertainty, the access
+with 5% of variation, and the capture register's setup time, for a memory
+clock that arrives with its capture register's clock.
+
+=================== ============================ ========= ========== =========
+Macro               Memories                     Access    Capture    Budget at
+                                                           setup      7.692 ns
+=================== ============================ ========= ========== =========
+2P_512x32           score, two                   6.59 ns   0.32 ns    0.20 ns
+1P_512x64           lexicon, two; LM arcs        6.50 ns   0.31 ns    0.31 ns
+1P_512x32           lattice                      6.44 ns   0.32 ns    0.36 ns
+1P_256x64           set controller, eight        5.25 ns   0.34 ns    1.59 ns
+1P_256x32           LM back-off                  5.20 ns   0.32 ns    1.66 ns
+=================== ============================ ========= ========== =========
+
+The budget must also carry the wire from the macro's pins, the clock
+variation on the part of the tree that the macro and its capture register
+do not share (5% early and late on about 1 ns, 0.1 ns less the common-path
+credit) and any lateness of the macro's clock. In the 1.3 layout the first
+lexicon memory's clock arrives 0.044 ns after the registers' mean, and its
+read misses. The four kinds with budgets under 0.4 ns therefore get their
+clocks early.
+
+14.3 Memory inputs
+------------------
+
+An early memory clock takes the same time from every path into the macro:
+address, data, enables and write mask. The table below gives, for each
+memory of the 1.3 layout timed at 7.692 ns, the clock arrival against the
+mean of the registers' (1.977 ns, slow corner, with variation), the worst
+read and input setup slacks and the worst input hold slack at the fast
+corner (``scripts/macro_paths.tcl``).
+
+=========================== =========== =========== =========== =========== ========
+Memory                      Clock       Read        Input       Hold, fast  Planned
+                                                                            offset
+=========================== =========== =========== =========== =========== ========
+``u_score_in`` 0 and 1      -0.131,     +0.146,     +3.348,     +0.072,     -0.30 ns
+                            -0.156      +0.168      +3.073      +0.084
+``u_lattice``               -0.149      +0.247      +2.641      +0.097      -0.30 ns
+``u_lex_store`` 0 and 1     +0.044,     -0.052,     +1.627,     +0.097,     -0.30 ns
+                            -0.038      +0.169      +0.912      +0.121
+``u_lm_unit`` arcs          +0.010      +0.135      +0.965      +0.105      -0.30 ns
+``u_lm_unit`` back-off      -0.001      +1.618      +0.905      +0.135      none
+``g_set[0]``, four          +0.034 to   +1.292 to   +0.082 to   +0.080 to   none
+memories                    +0.054      +1.402      +0.611      +0.096
+``g_set[1]``, four          -0.054 to   +1.317 to   -0.205 to   +0.081 to   none
+memories                    +0.007      +1.404      +0.304      +0.103
+=========================== =========== =========== =========== =========== ========
+
+An offset of -0.30 ns leaves each early memory's inputs at least 0.6 ns of
+the 1.3 layout's slack and adds 0.30 ns to its input hold slack, so that
+fewer delay cells sit on its input paths. The set controller memories keep
+their clocks: their reads have over 1.2 ns to spare, while their addresses
+and enables carry cycle 7 of the set controller (section 7.2) and miss at
+7.692 ns in the 1.3 layout. A later clock for them would need a delay cell
+in the tree and would take the same time from the hold of those inputs,
+which already have delay cells for hold, so they are left to the timing
+repair at the grade's period. The LM back-off memory has margin both ways.
+
+14.4 Clock schedule
+-------------------
+
+The tree builder balances every sink of a clock. After the tree is built,
+``flow/clock_schedule.tcl`` moves the clock pin of each scheduled memory up
+its own tree: it tries the pin's leaf net and each net toward the root,
+measures the pin's slow-corner arrival with the placement's wire estimate,
+and keeps the net whose arrival comes nearest the registers' mean plus the
+offset, with a clock slew of at most 0.3 ns. It finds the macros by their
+master, never goes above the clock gate that drives a memory, so that the
+gating stays as synthesized, and adds no cell. A leaf buffer that drove only
+the moved pin is removed. The tree levels are about 0.2 ns apart, so a pin
+lands within about 0.1 ns of its target, and the script reports the target
+and the arrival of every pin.
+
+The skew limit of 0.6 ns counts every clock pin, the memories' included. It
+is split into 0.30 ns for the register leaves, which the 1.3 tree spread
+over 0.39 ns, and 0.30 ns by which a memory pin may precede the earliest
+register. The check of ``scripts/check_clock.tcl`` reports the register
+leaves, the memory pins and each memory's offset apart, and fails on a skew
+over 0.6 ns across all of them.
+
+No hand trunk is built toward the token block. The binding logic paths of
+the 1.3 layout (the lane's access cost, the set controller's cycle 7) start
+and end under one clock gate, so launch and capture share the tree down to
+the gate's first buffer, and the timer's common-path credit on them was
+0.12 to 0.13 ns. A trunk of the core tree would lengthen the shared part of
+paths between blocks, which have slack, and not that of these paths. The
+README keeps the hand trunk open.
+
+14.5 Ports
+----------
+
+The port delays stay in ns, because the neighbours' clock to output and the
+wires do not shrink with this block's clock. The table below gives the
+budgets at 7.692 ns, derived as in section 7.2.
+
+================================= ==================================== ==========
+Path                              Derivation                           Budget
+================================= ==================================== ==========
+score input to its register       7.692 - 3.3 - 0.25                   4.14 ns
+register to ``score_ready``       7.692 - 3.3 - 0.25                   4.14 ns
+``lat_ready`` to output register  7.692 - 4.2 - 0.25                   3.24 ns
+register to ``lat_*`` output      7.692 - 4.5 - 0.25                   2.94 ns
+AXI input or output               15.384 - 7.5 - 0.25                  7.63 ns
+scan ports in functional mode     7.692 - 3.3 - 0.25                   4.14 ns
+================================= ==================================== ==========
+
+Every port has a register beside its pin (section 9), so the port paths
+keep more than 2 ns. The AXI domain keeps its tree matched to the core
+tree's mean latency within 0.1 ns, and its paths to and from the core are
+timed on the shared edges of the two clocks.
