@@ -15,21 +15,44 @@ include tests/mutants/mutants.mk
 include flow/handoff.mk
 
 SHELL      := /bin/bash
-BUILD      := build/flow
 THREADS    := 8
 OPENROAD   := openroad -exit
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# A speed grade (GRADE=130) runs the same stages into a folder of its own,
+# on the RTL of the release (the set hash patch), at the periods of its own
+# constraints and with the settings of flow/grade_$(GRADE).tcl on top of the
+# flow's. Without GRADE the stages build the 120 MHz A step of release 1.1.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD       := build/flow
+SYNTH_SDC   := constraints/vdec_synth.sdc
+SYNTH_SRC    = $(RTL_FILES)
+SYNTH_DEPS  := $(RTL_FILES)
+GRADE_FILES :=
+GRADE_FLOORPLAN :=
+else
+BUILD       := build/g$(GRADE)
+SYNTH_SDC   := constraints/vdec_$(GRADE)_synth.sdc
+SYNTH_SRC    = $(FUNC_RTL)
+SYNTH_DEPS  := build/func/design.json build/func/rtl.inputs
+GRADE_FILES := flow/grade_$(GRADE).tcl constraints/vdec_$(GRADE)_flow.sdc \
+               constraints/vdec_$(GRADE)_func.sdc constraints/vdec_$(GRADE)_synth.sdc
+# The A step's floorplan, whose die, macros and pins a grade keeps
+GRADE_FLOORPLAN := build/flow/1_floorplan.def
+endif
+
+export FLOW_GRADE   := $(GRADE)
 export FLOW_BUILD   := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth/vdec.synth.v
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl \
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(GRADE_FILES) \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
+.PHONY: all ci grade-130 grade-130-checks grade-130-place grade grade-checks grade-classes outline-fault func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -51,12 +74,12 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD)/synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/vdec_synth.sdc constraints/vdec_interfaces.sdc FORCE
+$(BUILD)/synth.inputs: $(SYNTH_DEPS) tools/synth.tcl $(SYNTH_SDC) constraints/vdec_synth.sdc constraints/vdec_interfaces.sdc FORCE
 	$(stamp)
 
 $(BUILD)/synth/vdec.synth.v: $(BUILD)/synth.inputs
 	@mkdir -p $(BUILD)/synth
-	$(call run_logged,$(SYNTH_RUN) $(BUILD)/synth constraints/vdec_synth.sdc $(THREADS) $(RTL_FILES),$(BUILD)/synth/synth.log)
+	$(call run_logged,$(SYNTH_RUN) $(BUILD)/synth $(SYNTH_SDC) $(THREADS) $(SYNTH_SRC),$(BUILD)/synth/synth.log)
 	@grep -h "cells" $(BUILD)/synth/results.txt || true
 
 synth: $(BUILD)/synth/vdec.synth.v
@@ -75,7 +98,18 @@ trial-lanes:
 # ------------------------------------------------------------------------------
 
 FUNC       := build/func
-SPARES     := build/spares
+
+# Spare cells go into the set hash ECO's layout for the A step, and into the
+# grade's own final layout for a speed grade
+ifeq ($(GRADE),)
+SPARES       := build/spares
+SPARE_SRC    := $(FUNC)
+SPARE_SRC_DB := $(FUNC)/eco.odb
+else
+SPARES       := $(BUILD)/spares
+SPARE_SRC    := $(BUILD)
+SPARE_SRC_DB := $(BUILD)/9_final.odb
+endif
 FUNC_PATCH := eco/set_hash.patch
 
 $(FUNC)/rtl.inputs: $(RTL_FILES) design.json $(FUNC_PATCH) FORCE
@@ -96,8 +130,8 @@ func-rtl: $(FUNC)/design.json
 # Floorplan, macros, pins and power grid
 # ------------------------------------------------------------------------------
 
-$(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/macros.tcl \
-                           flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/floorplan_ref.tcl flow/macros.tcl \
+                           flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) $(GRADE_FLOORPLAN) FORCE
 	$(stamp)
 
 $(BUILD)/1_floorplan.def: $(BUILD)/floorplan.inputs
@@ -149,7 +183,7 @@ detailed-place: $(BUILD)/5_place.def
 
 FLOW_ROUTE := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_pads.tcl
 
-$(BUILD)/cts.inputs: $(BUILD)/5_place.def flow/cts.tcl flow/tie_trees.tcl $(FLOW_ROUTE) FORCE
+$(BUILD)/cts.inputs: $(BUILD)/5_place.def flow/cts.tcl flow/clock_schedule.tcl flow/tie_trees.tcl $(FLOW_ROUTE) FORCE
 	$(stamp)
 
 $(BUILD)/6_cts.def: $(BUILD)/cts.inputs
@@ -293,7 +327,8 @@ accounting-fault:
 # The whole chain: the 1.1 flow from synthesis, the set hash ECO on its
 # routed database, the spare cells, the project's own checks, the sign-off
 # command, then the B step on the spares, its trials at 0.08 and 0.12 ns,
-# and the trial of a metal-only functional change. Every step runs, and any
+# the trial of a metal-only functional change, and the 130 MHz grade with
+# its own checks and sign-off. Every step runs, and any
 # failure fails the target at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: place-check final eco-func eco-spares
@@ -325,6 +360,11 @@ signoff: place-check final eco-func eco-spares
 	             metal-paths metal-paths-fault metal-repair-trial; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) grade-130-checks || status=1; \
+	signoff run signoff/vdec_130.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/cell_classes.py build/g130/spares/final/vdec.def --csv build/signoff/cells_130.csv || status=1; \
+	python3 scripts/power_split.py build/signoff/vdec_130/power/instances.tsv build/g130/spares/final/vdec.def \
+	    --csv build/signoff/power_130.csv || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -470,31 +510,31 @@ STD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # Hold endpoints of least margin and pins of highest transition, which get
 # hold and slew spares beside them
-$(SPARES)/sites.inputs: $(FUNC)/final/vdec.def $(FUNC)/final/vdec_slow_1p08V_125C.spef eco/spare_sites.tcl \
+$(SPARES)/sites.inputs: $(SPARE_SRC)/final/vdec.def $(SPARE_SRC)/final/vdec_slow_1p08V_125C.spef eco/spare_sites.tcl \
                         constraints/vdec_b.sdc flow/load_corners.tcl flow/reroute.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(SPARES)/sites.tsv: $(SPARES)/sites.inputs
-	$(call run_logged,SPARE_START=$(FUNC)/eco.odb SPARE_SPEF=$(FUNC)/final/vdec SPARE_SITES=$@ \
+	$(call run_logged,SPARE_START=$(SPARE_SRC_DB) SPARE_SPEF=$(SPARE_SRC)/final/vdec SPARE_SITES=$@ \
 	    $(PNR_RUN) eco/spare_sites.tcl,$(SPARES)/sites.log)
 	@grep -h "^Spare sites" $(SPARES)/sites.log
 
-$(SPARES)/plan.inputs: $(SPARES)/sites.tsv $(FUNC)/final/vdec.def eco/spare_plan.py FORCE
+$(SPARES)/plan.inputs: $(SPARES)/sites.tsv $(SPARE_SRC)/final/vdec.def eco/spare_plan.py FORCE
 	$(stamp)
 
 $(SPARES)/spares.tsv: $(SPARES)/plan.inputs
-	python3 eco/spare_plan.py --def $(FUNC)/final/vdec.def --lef $(STD_LEF) --sites $(SPARES)/sites.tsv \
+	python3 eco/spare_plan.py --def $(SPARE_SRC)/final/vdec.def --lef $(STD_LEF) --sites $(SPARES)/sites.tsv \
 	    --out $@ --report $(SPARES)/plan.txt
 
 SPARE_SCRIPTS := eco/spares.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
                  flow/load_corners.tcl $(FLOW_COMMON)
 
-$(SPARES)/eco.inputs: $(SPARES)/spares.tsv $(FUNC)/final/vdec.def $(SPARE_SCRIPTS) FORCE
+$(SPARES)/eco.inputs: $(SPARES)/spares.tsv $(SPARE_SRC)/final/vdec.def $(SPARE_SCRIPTS) FORCE
 	$(stamp)
 
 $(SPARES)/final/vdec.def: $(SPARES)/eco.inputs
 	@mkdir -p $(SPARES)/final
-	$(call run_logged,SPARE_START=$(FUNC)/eco.odb SPARE_PLAN=$(SPARES)/spares.tsv SPARE_BUILD=$(SPARES) \
+	$(call run_logged,SPARE_START=$(SPARE_SRC_DB) SPARE_PLAN=$(SPARES)/spares.tsv SPARE_BUILD=$(SPARES) \
 	    $(PNR_RUN) eco/spares.tcl,$(SPARES)/eco.log)
 	@grep -h "^Spares:\|^ECO:" $(SPARES)/eco.log
 	$(call run_logged,EXTRACT_DEF=$(SPARES)/final/vdec.def EXTRACT_PREFIX=$(SPARES)/final/vdec $(OPENROAD) flow/extract.tcl,$(SPARES)/extract.log)
@@ -529,11 +569,11 @@ spares-check-fault: $(SPARES)/final/vdec.def
 # Every other cell, route, the clock tree, pins and grid as the set hash
 # ECO left them
 spares-frozen: $(SPARES)/final/vdec.def
-	python3 scripts/check_frozen.py --spares $(FUNC)/final/vdec.def $(SPARES)/final/vdec.def $(SPARES)/released.txt
+	python3 scripts/check_frozen.py --spares $(SPARE_SRC)/final/vdec.def $(SPARES)/final/vdec.def $(SPARES)/released.txt
 
 spares-frozen-fault: $(SPARES)/final/vdec.def
 	python3 tests/eco/break_frozen.py $(SPARES)/final/vdec.def $(SPARES)/released.txt $(SPARES)/fault_frozen.def
-	! python3 scripts/check_frozen.py --spares $(FUNC)/final/vdec.def $(SPARES)/fault_frozen.def $(SPARES)/released.txt \
+	! python3 scripts/check_frozen.py --spares $(SPARE_SRC)/final/vdec.def $(SPARES)/fault_frozen.def $(SPARES)/released.txt \
 	    > $(SPARES)/fault_frozen.log
 	grep "^FAIL frozen: .* changed from ('sg13g2_sdfrbpq" $(SPARES)/fault_frozen.log
 	grep "^FAIL frozen: 1 pins changed" $(SPARES)/fault_frozen.log
@@ -542,7 +582,7 @@ spares-frozen-fault: $(SPARES)/final/vdec.def
 
 # The netlist with spares against the set hash ECO's, register by register
 spares-equiv: $(SPARES)/final/vdec.def
-	$(EQUIV_ECO_RUN) $(SPARES)/equiv $(FUNC)/final/vdec.v $(SPARES)/final/vdec.v
+	$(EQUIV_ECO_RUN) $(SPARES)/equiv $(SPARE_SRC)/final/vdec.v $(SPARES)/final/vdec.v
 
 # ------------------------------------------------------------------------------
 # B step on the spares, metal and via layers only
@@ -647,7 +687,7 @@ place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 # ------------------------------------------------------------------------------
 
 equiv: $(BUILD)/5_place.def
-	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/hints $(RTL_FILES)
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/hints $(SYNTH_SRC)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of the placed netlist
@@ -693,6 +733,61 @@ xcheck-fault: $(BUILD)/5_place.def
 	    > $(BUILD)/xcheck_fault.log 2>&1 || true
 	@grep -h "^XCHECK" $(BUILD)/xcheck_fault.log | tail -n 1
 	@grep -q "^XCHECK FAIL" $(BUILD)/xcheck_fault.log
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# A grade builds in a make of its own with GRADE set, once the release RTL
+# and the A step's floorplan, whose die, macros and pins it keeps, are built
+A_STEP_DEF := build/spares/final/vdec.def
+
+ifeq ($(GRADE),)
+grade-130: func-rtl build/flow/1_floorplan.def
+	$(MAKE) GRADE=130 grade
+
+grade-130-checks: grade-130
+	$(MAKE) GRADE=130 grade-checks grade-classes
+
+# The grade through detailed placement, for continuous integration
+grade-130-place: func-rtl build/flow/1_floorplan.def
+	$(MAKE) GRADE=130 build/g130/design.json place-check
+else
+$(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vdec_$(GRADE)_func.sdc
+	python3 scripts/grade_design.py $(FUNC)/design.json constraints/vdec_$(GRADE)_func.sdc $@
+
+grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares
+
+# The grade's own checks on its layout with spares: power sources, scan
+# shift, four-state reset, clock, slew, reset timing, floorplan and scan,
+# outline and pins against the A step, and the spare checks
+grade-checks: grade
+	@status=0; \
+	python3 scripts/power_sources.py $(SPARES)/final/vdec.def $(SPARES)/vdec.power.toml || status=1; \
+	cmp $(SPARES)/vdec.power.toml signoff/vdec.power.toml || \
+	    { echo "FAIL signoff/vdec.power.toml differs from the grade's straps"; status=1; }; \
+	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(SPARES)/final/vdec.v || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
+	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
+	python3 scripts/check_outline.py $(A_STEP_DEF) $(SPARES)/final/vdec.def || status=1; \
+	for check in outline-fault spares-check spares-check-fault spares-frozen spares-frozen-fault spares-equiv; do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# The outline check must fail on a copy of the grade's layout with the
+# lattice valid pin moved along the north edge
+outline-fault: $(SPARES)/final/vdec.def
+	python3 tests/outline/move_pin.py $(SPARES)/final/vdec.def $(BUILD)/fault_outline.def lat_valid
+	! python3 scripts/check_outline.py $(A_STEP_DEF) $(BUILD)/fault_outline.def > $(BUILD)/fault_outline.log
+	grep "^FAIL outline: pin lat_valid moved" $(BUILD)/fault_outline.log
+
+# Placed cells by class beside the A step's, and the power split
+grade-classes: $(SPARES)/final/vdec.def
+	python3 scripts/cell_classes.py $(A_STEP_DEF) --csv $(BUILD)/cells_a.csv
+	python3 scripts/cell_classes.py $(SPARES)/final/vdec.def --csv $(BUILD)/cells_grade.csv
+endif
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -36,11 +36,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site_master getWidth] / double($dbu)}]
 set row_height  [expr {[$site_master getHeight] / double($dbu)}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+if {$fixed_floorplan eq ""} {
+    set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
+    set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+} else {
+    # A speed grade keeps the die of the A step, whatever its own netlist's area
+    source flow/floorplan_ref.tcl
+    lassign [ref_die $fixed_floorplan] ref_x0 ref_y0 ref_x1 ref_y1
+    set core_width  [expr {($ref_x1 - $ref_x0) / double($dbu) - 2 * $margin_x}]
+    set core_height [expr {($ref_y1 - $ref_y0) / double($dbu) - 2 * $margin_y}]
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -60,6 +68,10 @@ make_tracks TopMetal2
 
 source flow/macros.tcl
 source flow/pins.tcl
+if {$fixed_floorplan ne ""} {
+    ref_check_macros $fixed_floorplan $macro_masters
+    ref_apply_pins $fixed_floorplan
+}
 source flow/pdn.tcl
 
 # ------------------------------------------------------------------------------

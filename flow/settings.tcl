@@ -6,6 +6,7 @@ set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir   $::env(FLOW_BUILD)
 set sdc_file    constraints/vdec_flow.sdc
+set func_sdc    constraints/vdec_func.sdc
 set corner      slow_1p08V_125C
 set threads     $::env(FLOW_THREADS)
 
@@ -174,3 +175,18 @@ set route_time_limit  3600
 
 # Plain fill only, because the decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade is the same flow with the settings of its own file on top of
+# these, named by FLOW_GRADE (130 for the 130 MHz grade); without it the flow
+# builds the 120 MHz A step
+set grade ""
+set fixed_floorplan ""
+set clock_schedule {}
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    set grade $::env(FLOW_GRADE)
+    source flow/grade_${grade}.tcl
+}

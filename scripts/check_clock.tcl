@@ -27,7 +27,7 @@ foreach lib $lib_files {
 read_def $::env(CHECK_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/vdec_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -59,7 +59,7 @@ foreach pin [all_registers -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
 }
 set macro_pins [dict create]
-foreach cell [get_cells -quiet -filter "is_macro==1" *] {
+foreach cell [get_cells -quiet -filter "is_memory==1 || is_macro==1" *] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
         dict set sinks [get_full_name $pin] $pin
         dict set macro_pins [get_full_name $pin] 1
@@ -102,6 +102,31 @@ foreach clock {clk axi_aclk} {
     verdict "clock $clock" $faults
     puts [format "  %s: %d pins, insertion delay %.3f ns, mean %.3f ns, earliest %.3f ns, skew %.3f ns" \
               $clock [llength $ranked] $latest $mean $earliest $skew]
+}
+
+# Register leaves and memory clock pins apart, and each memory pin against
+# the registers' mean, which is where a grade's clock schedule shows
+foreach clock {clk axi_aclk} {
+    if {![dict exists $latencies $clock]} continue
+    set registers {}
+    set memories {}
+    foreach entry [dict get $latencies $clock] {
+        if {[dict exists $macro_pins [lindex $entry 1]]} { lappend memories $entry } else { lappend registers $entry }
+    }
+    foreach {kind entries} [list registers $registers memories $memories] {
+        if {![llength $entries]} continue
+        set times [lsort -real [lmap entry $entries { lindex $entry 0 }]]
+        puts [format "  %s %s: %d pins, earliest %.3f ns, mean %.3f ns, latest %.3f ns, spread %.3f ns" \
+                  $clock $kind [llength $times] [lindex $times 0] \
+                  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+                  [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+    if {![llength $registers]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers { lindex $entry 0 }]] / [llength $registers]}]
+    foreach entry [lsort -index 1 $memories] {
+        lassign $entry time name
+        puts [format "  %s memory pin %s: %.3f ns, %+.3f ns against the registers' mean" $clock $name $time [expr {$time - $mean}]]
+    }
 }
 
 # The AXI tree against the core tree's mean, over registers alone, as the

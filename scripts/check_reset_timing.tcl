@@ -22,7 +22,7 @@ foreach lib $fast_lib_files {
 read_def $::env(CHECK_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/vdec_func.sdc
+read_sdc $func_sdc
 set sta_preset_clear_arcs_enabled 1
 read_sdc constraints/vdec_reset_assert.sdc
 set_propagated_clock [all_clocks]

@@ -15,7 +15,7 @@ foreach lib $lib_files {
 read_def $::env(CHECK_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/vdec_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
