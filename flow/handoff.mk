@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk    Hand-off views of both steppings
+# handoff.mk    Hand-off views of both steppings and the grade
 # ==============================================================================
 
 # Signed-off layouts of the A and B steps, and the folder of their views.
@@ -28,7 +28,8 @@ HANDOFF_INPUTS  := flow/handoff.mk flow/handoff.tcl flow/handoff_abstract.tcl \
 # ------------------------------------------------------------------------------
 
 # Arguments are the step's folder name, its database, the folder of its final
-# views and its own constraints on top of each mode's
+# views, its own constraints on top of each mode's, and the prefix of a speed
+# grade's mode constraints
 define handoff_views
 	@rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
@@ -40,7 +41,7 @@ define handoff_views
 
 	@for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF)/logs/$(1)/sdc_$$mode.log; echo $$log; \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC="constraints/vdec_$$mode.sdc $(4)" $(call handoff_env,$(1),$(2)) \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC="constraints/vdec_$(5)$$mode.sdc $(4)" $(call handoff_env,$(1),$(2)) \
 	        $(PNR_RUN) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
 	done
 
@@ -70,18 +71,27 @@ $(HANDOFF)/logs/b/views.done: $(HANDOFF_B)/final/vdec.gds $(HANDOFF_INPUTS) cons
 	$(call handoff_views,b,$(HANDOFF_B)/eco.odb,$(HANDOFF_B)/final,constraints/vdec_b.sdc)
 	@touch $@
 
+# The 130 MHz grade, its layout with spares and its own mode constraints
+HANDOFF_G130 ?= build/g130/spares
+
+$(HANDOFF)/logs/g130/views.done: $(HANDOFF_G130)/final/vdec.gds $(HANDOFF_INPUTS) \
+                                 constraints/vdec_130_func.sdc constraints/vdec_130_shift.sdc
+	$(call handoff_views,g130,$(HANDOFF_G130)/eco.odb,$(HANDOFF_G130)/final,,130_)
+	@touch $@
+
 # ------------------------------------------------------------------------------
-# Both steps
+# Both steps and the grade
 # ------------------------------------------------------------------------------
 
-handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done
+handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done $(HANDOFF)/logs/g130/views.done
 	@if cmp -s $(HANDOFF)/a/vdec.lef $(HANDOFF)/b/vdec.lef; then \
 	    echo "Abstract LEF of the A and B steps: identical"; \
 	else \
 	    echo "Abstract LEF of the A and B steps: different"; \
 	    diff $(HANDOFF)/a/vdec.lef $(HANDOFF)/b/vdec.lef | head -n 20; \
 	fi
-	@for step in a b; do \
+	python3 scripts/check_outline.py $(HANDOFF)/a/vdec.lef $(HANDOFF)/g130/vdec.lef
+	@for step in a b g130; do \
 	    echo "$(HANDOFF)/$$step (bytes)"; \
 	    find $(HANDOFF)/$$step -type f -printf "%12s  %f\n" | sort -k 2; \
 	done

@@ -57,5 +57,13 @@ step xcheck      make xcheck
 step xcheck-fault make xcheck-fault
 step early       signoff_step --early build/flow/5_place.def
 
+# ------------------------------------------------------------------------------
+# 130 MHz speed grade through placement
+# ------------------------------------------------------------------------------
+
+step grade-place   make grade-130-place
+step grade-outline python3 scripts/check_outline.py build/flow/5_place.def build/g130/5_place.def
+step grade-early   signoff run signoff/vdec_130.toml --early build/g130/5_place.def
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
