@@ -356,7 +356,7 @@ signoff: place-check final eco-func eco-spares
 	signoff run signoff/vdec_b.toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/cell_classes.py $(ECO)/final/vdec.def --csv build/signoff/cells_b.csv || status=1; \
 	$(MAKE) b-trial || status=1; \
-	for check in eco-metal metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
+	for check in eco-metal metal-names-fault metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
 	             metal-paths metal-paths-fault metal-repair-trial; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -385,13 +385,15 @@ $(FUNC)/synth/vdec.synth.v: $(FUNC)/synth.inputs
 	$(call run_logged,$(SYNTH_RUN) $(FUNC)/synth constraints/vdec_synth.sdc $(THREADS) $(FUNC_RTL),$(FUNC)/synth/synth.log)
 	@grep -h "cells" $(FUNC)/synth/results.txt || true
 
-# Cells that differ from the released layout netlist
+# Cells that differ from the released layout netlist. The set hash ECO keeps
+# the eco_func names of release 1.2, so that its layout stays as built.
 $(FUNC)/patch.inputs: $(FUNC)/synth/vdec.synth.v $(BUILD)/final/vdec.def eco/func_diff.py FORCE
 	$(stamp)
 
 $(FUNC)/patch.tsv: $(FUNC)/patch.inputs
 	python3 eco/func_diff.py --lib $(SLOW_LIB) $(foreach m,$(FUNC_MACROS),--lef $(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
-	    --layout $(BUILD)/final/vdec.v --new $(FUNC)/synth/vdec.synth.v --patch $@ --report $(FUNC)/patch.txt
+	    --layout $(BUILD)/final/vdec.v --new $(FUNC)/synth/vdec.synth.v --prefix eco_func \
+	    --patch $@ --report $(FUNC)/patch.txt
 
 FUNC_SCRIPTS := eco/func_eco.tcl eco/func_repair.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
 
@@ -420,7 +422,7 @@ $(FUNC)/final/vdec.gds: $(FUNC)/final/vdec.def
 eco-func: $(FUNC)/final/vdec.gds $(FUNC)/eco_cells.png
 
 # Picture of the layout with the ECO's new and resized cells marked
-$(FUNC)/eco_cells.png: $(FUNC)/final/vdec.def eco/image_eco.py
+$(FUNC)/eco_cells.png: $(FUNC)/final/vdec.def eco/image_eco.py eco/layout_picture.py
 	$(call run_logged,klayout -zz -r eco/image_eco.py -rd start_def=$(BUILD)/final/vdec.def \
 	    -rd final_def=$(FUNC)/final/vdec.def -rd out=$@,$(FUNC)/image_eco.log)
 
@@ -549,7 +551,7 @@ $(SPARES)/final/vdec.gds: $(SPARES)/final/vdec.def
 	    $(OPENROAD) flow/image.tcl,$(SPARES)/image.log)
 
 # Picture of the A step with the spares marked by kind
-$(SPARES)/spares.png: $(SPARES)/final/vdec.def eco/image_spares.py
+$(SPARES)/spares.png: $(SPARES)/final/vdec.def eco/image_spares.py eco/layout_picture.py
 	$(call run_logged,klayout -zz -r eco/image_spares.py -rd def_file=$(SPARES)/final/vdec.def \
 	    -rd used_file= -rd out=$@,$(SPARES)/image_spares.log)
 
@@ -589,7 +591,7 @@ spares-equiv: $(SPARES)/final/vdec.def
 # ------------------------------------------------------------------------------
 
 ECO := build/eco
-ECO_SCRIPTS := eco/b_step.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
+ECO_SCRIPTS := eco/b_step.tcl eco/spare_wiring.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
                constraints/vdec_b.sdc flow/load_corners.tcl $(FLOW_COMMON)
 
 # One B-step build: folder, hold uncertainty (empty for the limit's)

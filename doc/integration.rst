@@ -505,7 +505,9 @@ the touched nets are routed again, with every other net held. A spare flop
 takes the clock leaf net of the registers that it stands beside, and that
 leaf is then the only clock net that the change routes. ``make eco-metal``
 runs such a change from an RTL patch (specification, section 13), and the
-B step's script mends hold misses in the same way.
+B step's script mends hold misses in the same way. The new cells and nets of
+a change are named after its patch file, and a name that the layout already
+holds is refused, so every later change needs a patch file of another name.
 
 10.2 B step
 -----------

@@ -1259,9 +1259,11 @@ rather than flops (the LM state that the LM unit selects), the endpoint's
 whole new cone is copied down to such nets. The patched layout netlist is
 then simulated again, and every endpoint must match the new netlist, else
 the patch is refused. Cells of the layout that lose all their loads are
-removed. Clock gates keep their places and enables. Synthesis writes 182 of
-the enables of the new netlist in another form, and the equivalence proof
-of the patched netlist with the patched RTL shows that the 1.1 gates serve.
+removed. The new cells and nets are named ``eco_func_N`` and
+``eco_func_net_N``. Clock gates keep their places and enables. Synthesis
+writes 182 of the enables of the new netlist in another form, and the
+equivalence proof of the patched netlist with the patched RTL shows that the
+1.1 gates serve.
 
 The router of the flow moves sound wires of other nets to make room for an
 ECO's nets. For the route of the patch every net that keeps its wires is
@@ -1501,7 +1503,8 @@ synthesis              ``tools/synth.tcl``         the patched RTL with the rele
 register names         ``eco/metal_map.py``        a register that synthesis names anew for another
                                                    cell kind takes the layout's name
 patch                  ``eco/func_diff.py``        the changed logic against the A-step netlist, as
-                                                   for the set hash ECO (section 10.1)
+                                                   for the set hash ECO (section 10.1), with names
+                                                   of its own
 mapping                ``eco/metal_map.py``,       the patch's cells written as one module and
                        ``tools/map_spares.sh``     mapped by synthesis onto the spare kinds alone,
                                                    in six ways that each allow other kinds, every
@@ -1519,6 +1522,14 @@ repair                 ``eco/metal_repair.tcl``    a setup miss through the patc
                                                    strong buffer on its net, a hold miss a hold or
                                                    strong buffer spare ahead of its endpoint
 ====================== =========================== ================================================
+
+The new cells and nets of the patch are named after the patch file, with
+``eco_`` and the file's name without its extension (``eco_trial_N`` and
+``eco_trial_net_N`` for the trial), because the A-step netlist holds the
+``eco_func`` names of the set hash ECO. The comparison refuses a new name
+that the layout netlist holds already, so that a change never takes over a
+cell or net of an earlier one. ``make metal-names-fault`` must see the trial
+refused under the ``eco_func`` prefix.
 
 A cell that the patch removes cannot be taken out in metal: its output lets
 go of its net and the cell stays, with its inputs as they were. Constants
@@ -1540,16 +1551,16 @@ metal-paths`` fails.
 The trial patch ``tests/eco_metal/trial.patch``, which the release does not
 ship, joins two of the own mutants: the 1.1 set hash in both lanes and the
 loader's lexicon request register without its reset (verification, section
-2.3). The table below gives its figures (run metal-1).
+2.3). The table below gives its figures (run metal-2).
 
 ====================================== ===========================================
-Figure                                 Trial (metal-1)
+Figure                                 Trial (metal-2)
 ====================================== ===========================================
-patch against the A-step netlist       21 XOR2 added, 44 cells removed, 127 of
+patch against the A-step netlist       21 XOR2 added, 47 cells removed, 127 of
                                        16,666 endpoints changed
 spares used                            37 in 10 groups: 8 XNOR2, 7 AOI21, 7 NOR2,
                                        6 MUX2, 6 NAND2, 3 INV (one a constant 1)
-cells let go                           18 outputs, 17 of their nets taken over
+cells let go                           18 outputs, 18 of their nets taken over
 register                               ``u_loader.ld_lex_req`` rewired, its clear
                                        tied high through a spare inverter
 nets routed                            91; 9 more freed by the first round's

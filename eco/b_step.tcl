@@ -7,6 +7,7 @@ set stage_input $::env(ECO_START)
 source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
+source eco/spare_wiring.tcl
 read_sdc constraints/vdec_b.sdc
 if {[info exists ::env(ECO_HOLD_UNCERTAINTY)] && $::env(ECO_HOLD_UNCERTAINTY) ne ""} {
     set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
@@ -65,14 +66,7 @@ puts "ECO: [expr {[llength $hold] - $guarded}] hold endpoints and $slew slew pin
 # Hold misses on spare buffers
 # ------------------------------------------------------------------------------
 
-# Free hold spares: buffers and delay cells whose output drives nothing
-set free {}
-foreach inst [$block getInsts] {
-    if {![regexp {^spare_h\d+_(buf|dly)\d+$} [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { lappend free $inst }
-    }
-}
+set free [free_spares $block {^spare_h\d+_(buf|dly)\d+$}]
 puts "ECO: [llength $free] hold spares free"
 
 set used {}
@@ -81,27 +75,14 @@ set open {}
 set count 0
 foreach miss [lsort -real -index 1 $hold] {
     lassign $miss pin slack deficit
-    regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set iterm [endpoint_iterm $block $pin]
+    lassign [iterm_center $iterm] x y
 
     # Nearest free spare, a delay cell where the shortfall is large, and the
     # other kind where none of that one is within reach
     set best ""
-    foreach kind [expr {$deficit > 0.03 ? {1 0} : {0 1}}] {
-        set best_distance $reach
-        foreach spare $free {
-            if {[lsearch -exact $used $spare] >= 0} continue
-            if {[string match *_dly* [$spare getName]] != $kind} continue
-            lassign [$spare getLocation] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance < $best_distance} {
-                set best $spare
-                set best_distance $distance
-            }
-        }
+    foreach delay [expr {$deficit > 0.03 ? {1 0} : {0 1}}] {
+        set best [nearest_spare $free $used $x $y $reach [list delay_spare $delay]]
         if {$best ne ""} break
     }
     if {$best eq ""} {
@@ -113,33 +94,13 @@ foreach miss [lsort -real -index 1 $hold] {
         continue
     }
 
-    # Spare input from its tie to the endpoint's net, the endpoint onto the
-    # spare's output
-    set net [$iterm getNet]
-    set input ""
-    set output ""
-    foreach spare_pin [$best getITerms] {
-        if {[$spare_pin isInputSignal]} { set input $spare_pin }
-        if {[$spare_pin isOutputSignal]} { set output $spare_pin }
-    }
-    set tie [$input getNet]
-    $input disconnect
-    $input connect $net
-    $iterm disconnect
-    set delayed [odb::dbNet_create $block eco_b_net_$count]
-    $iterm connect $delayed
-    $output connect $delayed
-    foreach touched [list $net $tie $delayed] {
-        dict set dirty [$touched getName] $touched
-    }
+    mark_dirty dirty [spare_ahead $block $best $iterm eco_b_net_$count]
     lappend used $best
     incr count
     puts "ECO: [$best getName] ([[$best getMaster] getName]) ahead of $pin, slack $slack"
 }
 puts "ECO: [llength $used] spares used, [llength $open] hold endpoints left open"
-foreach item $open {
-    puts "ECO: open [join $item {, }]"
-}
+report_open $open
 if {$slew > 0} {
     puts "ECO: open, $slew slew pins over the limit, for which the spares hold no fix"
 }
@@ -151,11 +112,7 @@ if {$slew > 0} {
 # Cells and fill stay as they are. Every other route is held, clock nets
 # and the grid included.
 if {[dict size $dirty]} {
-    global_route -start_incremental
-    foreach net [dict values $dirty] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    clear_wires $dirty
     file delete $eco_dir/released.txt
     route_held $block {} 0 $eco_dir route
 } else {

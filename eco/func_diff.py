@@ -13,8 +13,12 @@ the shared inputs, scan_en is 0, and every other input is drawn at random.
 Equal signatures only propose a match; the equivalence proof of the patched
 netlist decides.
 
+New cells and nets are named PREFIX_N and PREFIX_net_N. A name that the
+layout netlist already holds is refused, so each change needs a prefix of
+its own.
+
 Usage: func_diff.py --lib LIB ... --lef LEF ... --layout LAYOUT.v
-                    --new NEW.v --patch OUT.tsv --report OUT.txt
+                    --new NEW.v --prefix PREFIX --patch OUT.tsv --report OUT.txt
 """
 
 import argparse
@@ -25,7 +29,6 @@ import numpy as np
 
 WORDS = 16
 SEED = 12
-PREFIX = "eco_func"
 HELD_LOW = {"scan_en"}
 
 
@@ -137,14 +140,17 @@ class Netlist:
         self.instances = {}
         self.inputs = []
         self.outputs = []
+        self.wires = []
         self.assigns = []
         statements = self.statements(text)
         for words in statements:
             head = words[0]
-            if head in ("module", "endmodule", "wire"):
+            if head in ("module", "endmodule"):
                 continue
-            if head in ("input", "output", "inout"):
-                self.ports(words)
+            if head == "wire":
+                self.wires.extend(self.declared(words))
+            elif head in ("input", "output", "inout"):
+                (self.inputs if head == "input" else self.outputs).extend(self.declared(words))
             elif head == "assign":
                 self.assigns.append((net_name(words[1]), net_name(words[3])))
             else:
@@ -163,18 +169,31 @@ class Netlist:
             else:
                 words.append(token)
 
-    def ports(self, words):
+    @staticmethod
+    def declared(words):
+        """Bits of a port or wire declaration."""
         width = None
         rest = words[1:]
         if rest[0] == "[":
             width = (int(rest[1]), int(rest[3]))
             rest = rest[5:]
+        bits = []
         for word in rest:
             if word == ",":
                 continue
             name = net_name(word)
-            bits = [name] if width is None else [f"{name}[{i}]" for i in range(min(width), max(width) + 1)]
-            (self.inputs if words[0] == "input" else self.outputs).extend(bits)
+            bits.extend([name] if width is None else [f"{name}[{i}]" for i in range(min(width), max(width) + 1)])
+        return bits
+
+    def names(self):
+        """Every instance and net name of the module, buses also whole."""
+        found = set(self.instances) | set(self.inputs) | set(self.outputs) | set(self.wires)
+        for _, pins in self.instances.values():
+            found.update(net for net in pins.values() if net is not None)
+        for target, source in self.assigns:
+            found.update((target, source))
+        found.update({name.rsplit("[", 1)[0] for name in found if name.endswith("]")})
+        return found
 
     def instance(self, words):
         master, name = words[0], net_name(words[1])
@@ -535,9 +554,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--layout", required=True)
     parser.add_argument("--new", required=True)
+    parser.add_argument("--prefix", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    prefix = args.prefix
+    if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", prefix):
+        fail(f"prefix '{prefix}' is not a simple Verilog name")
 
     cells = {}
     for path in args.lef:
@@ -627,9 +650,9 @@ def main():
 
     def inverted(net):
         if net not in inverters:
-            name = f"{PREFIX}_{counter[0]}"
+            name = f"{prefix}_{counter[0]}"
             counter[0] += 1
-            output_net = f"{PREFIX}_net_{len(made_nets)}"
+            output_net = f"{prefix}_net_{len(made_nets)}"
             made_nets.append(output_net)
             created[name] = ("sg13g2_inv_1", {"A": net, "Y": output_net})
             inverters[net] = output_net
@@ -644,9 +667,9 @@ def main():
         name, pin = source
         master, pins = new.netlist.instances[name]
         cell = cells[master]
-        layout_name = f"{PREFIX}_{counter[0]}"
+        layout_name = f"{prefix}_{counter[0]}"
         counter[0] += 1
-        output_net = f"{PREFIX}_net_{len(made_nets)}"
+        output_net = f"{prefix}_net_{len(made_nets)}"
         made_nets.append(output_net)
         new_nets[net] = output_net
         mapping = {}
@@ -745,6 +768,13 @@ def main():
                 continue
             loads[source_net] = [entry for entry in loads.get(source_net, []) if entry[0] != name]
             queue.append(source_net)
+
+    # A later change must not take over the cells and nets of an earlier one
+    taken = layout.netlist.names()
+    clashes = sorted(name for name in list(created) + made_nets if name in taken)
+    if clashes:
+        fail(f"{len(clashes)} new names of prefix {prefix} are in the layout netlist already "
+             f"({', '.join(clashes[:4])}{', ...' if len(clashes) > 4 else ''}); give this change a prefix of its own")
 
     # Patch and report
     with open(args.patch, "w") as patch:

@@ -4,6 +4,7 @@
 
 METAL         := build/metal
 METAL_PATCH   ?= tests/eco_metal/trial.patch
+METAL_PREFIX  := eco_$(shell echo '$(basename $(notdir $(METAL_PATCH)))' | sed 's/[^A-Za-z0-9_]/_/g')
 METAL_THREADS := 4
 METAL_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL)/design.json"))["files"]))' 2>/dev/null)
 METAL_LIBS    := --lib $(SLOW_LIB) $(foreach m,$(FUNC_MACROS),--lef $(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
@@ -12,8 +13,8 @@ METAL_LIBS    := --lib $(SLOW_LIB) $(foreach m,$(FUNC_MACROS),--lef $(SRAM_LEF)/
 # proof is held to four cores here
 METAL_CPUS    ?= 0-3
 
-.PHONY: eco-metal metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault metal-paths metal-paths-fault \
-        metal-repair-trial
+.PHONY: eco-metal metal-names-fault metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
+        metal-paths metal-paths-fault metal-repair-trial
 
 # The 1.2 RTL and the A step are read as built and never remade from here:
 # make func-rtl and make eco-spares build them. A stamp also hashes these
@@ -57,7 +58,9 @@ $(METAL)/synth/vdec.synth.v: $(METAL)/synth.inputs
 # ------------------------------------------------------------------------------
 
 # Registers that synthesis names anew for another kind take the layout's
-# name first, so that the patch compares them
+# name first, so that the patch compares them. New cells and nets are named
+# after the patch file, because the layout holds the eco_func names of the
+# set hash ECO.
 $(METAL)/patch.inputs: $(METAL)/synth/vdec.synth.v eco/func_diff.py eco/metal_map.py FORCE
 	$(call metal_stamp,,$(SPARES)/final/vdec.v)
 
@@ -65,7 +68,15 @@ $(METAL)/patch.tsv: $(METAL)/patch.inputs
 	python3 eco/metal_map.py registers $(METAL_LIBS) --layout $(SPARES)/final/vdec.v \
 	    --new $(METAL)/synth/vdec.synth.v --out $(METAL)/synth/vdec.paired.v --table $(METAL)/registers.tsv
 	python3 eco/func_diff.py $(METAL_LIBS) --layout $(SPARES)/final/vdec.v --new $(METAL)/synth/vdec.paired.v \
-	    --patch $@ --report $(METAL)/patch.txt
+	    --prefix $(METAL_PREFIX) --patch $@ --report $(METAL)/patch.txt
+
+# The comparison must refuse the set hash ECO's prefix, whose names the
+# A-step netlist holds already
+metal-names-fault: $(METAL)/patch.tsv
+	! python3 eco/func_diff.py $(METAL_LIBS) --layout $(SPARES)/final/vdec.v --new $(METAL)/synth/vdec.paired.v \
+	    --prefix eco_func --patch $(METAL)/fault_patch.tsv --report $(METAL)/fault_patch.txt \
+	    > $(METAL)/fault_names.log 2>&1
+	grep "^FAIL func_diff: .* new names of prefix eco_func are in the layout netlist already" $(METAL)/fault_names.log
 
 # A register that synthesis makes of another kind keeps its cell and is
 # rewired. METAL_FLOPS=spare puts a spare flop on the register's clock leaf
@@ -94,8 +105,8 @@ $(METAL)/metal.tsv: $(METAL)/map.inputs
 # Wiring, repair and views
 # ------------------------------------------------------------------------------
 
-METAL_SCRIPTS := eco/metal_eco.tcl eco/metal_repair.tcl eco/metal_antennas.tcl eco/routes.tcl flow/reroute.tcl \
-                 flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
+METAL_SCRIPTS := eco/metal_eco.tcl eco/metal_repair.tcl eco/spare_wiring.tcl eco/metal_antennas.tcl eco/routes.tcl \
+                 flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
 
 $(METAL)/eco.inputs: $(METAL)/metal.tsv $(METAL_SCRIPTS) FORCE
 	$(call metal_stamp,,$(SPARES)/eco.odb)

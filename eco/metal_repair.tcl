@@ -8,6 +8,7 @@ source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
 source eco/metal_antennas.tcl
+source eco/spare_wiring.tcl
 foreach {check variable} {setup ECO_SETUP_UNCERTAINTY hold ECO_HOLD_UNCERTAINTY} {
     if {[info exists ::env($variable)]} {
         set_clock_uncertainty -$check $::env($variable) [all_clocks]
@@ -93,44 +94,6 @@ puts "ECO: [dict size $setup] setup and [dict size $hold] hold endpoints miss th
 
 # Hold: the buffers and delay cells beside the hold endpoints. Setup: the
 # strong buffers of the logic groups and of the slew clusters.
-proc free_spares {block pattern} {
-    set free {}
-    foreach inst [$block getInsts] {
-        if {![regexp $pattern [$inst getName]]} continue
-        set open 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set open 0 }
-        }
-        if {$open} { lappend free $inst }
-    }
-    return $free
-}
-
-proc nearest {free used x y reach accept} {
-    set best ""
-    set best_distance $reach
-    foreach spare $free {
-        if {[lsearch -exact $used $spare] >= 0 || ![{*}$accept $spare]} continue
-        lassign [$spare getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-proc spare_pins {spare} {
-    set input ""
-    set output ""
-    foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} { set input $iterm }
-        if {[$iterm isOutputSignal]} { set output $iterm }
-    }
-    return [list $input $output]
-}
-
 set hold_free [free_spares $block {^spare_h\d+_(buf|dly)\d+$}]
 set setup_free [free_spares $block {^spare_(g\d+_buf4|h\d+_buf4\d+)$}]
 
@@ -149,33 +112,17 @@ set count 0
 
 foreach pin [dict keys $hold] {
     set slack [dict get $hold $pin]
-    regexp {^(.*)/([^/]+)$} $pin - inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set delay_cell [expr {$slack < -0.03}]
-    set best [nearest $hold_free $used $x $y $reach \
-                  [list apply {{delay spare} {expr {[string match *_dly* [$spare getName]] == $delay}}} $delay_cell]]
+    set iterm [endpoint_iterm $block $pin]
+    lassign [iterm_center $iterm] x y
+    set best [nearest_spare $hold_free $used $x $y $reach [list delay_spare [expr {$slack < -0.03}]]]
     if {$best eq ""} {
-        set best [nearest $setup_free $used $x $y $hold_reach {apply {{spare} {return 1}}}]
+        set best [nearest_spare $setup_free $used $x $y $hold_reach any_spare]
     }
     if {$best eq ""} {
         lappend open [list hold $pin $slack "no free hold or buffer spare within reach"]
         continue
     }
-    lassign [spare_pins $best] input output
-    set net [$iterm getNet]
-    set tie [$input getNet]
-    $input disconnect
-    $input connect $net
-    $iterm disconnect
-    set delayed [odb::dbNet_create $block eco_metal_hold_$count]
-    $iterm connect $delayed
-    $output connect $delayed
-    foreach touched [list $net $tie $delayed] {
-        dict set dirty [$touched getName] $touched
-    }
+    mark_dirty dirty [spare_ahead $block $best $iterm eco_metal_hold_$count]
     lappend used $best
     incr count
     puts "ECO: [$best getName] ([[$best getMaster] getName]) ahead of $pin, hold slack $slack"
@@ -205,8 +152,7 @@ dict for {pin slack} $setup {
     foreach point [get_property $path points] {
         set point_pin [get_property $point pin]
         if {[lsearch -exact [lmap p $through {get_full_name $p}] [get_full_name $point_pin]] < 0} continue
-        regexp {^(.*)/([^/]+)$} [get_full_name $point_pin] - inst_name pin_name
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        set net [[endpoint_iterm $block [get_full_name $point_pin]] getNet]
         if {[dict exists $buffered [$net getName]]} continue
         if {[span $net] > $longest_span} {
             set longest $net
@@ -222,7 +168,7 @@ dict for {pin slack} $setup {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     lassign [[$driver getInst] getLocation] x y
-    set best [nearest $setup_free $used $x $y $reach {apply {{spare} {return 1}}}]
+    set best [nearest_spare $setup_free $used $x $y $reach any_spare]
     if {$best eq ""} {
         lappend open [list setup $pin $slack "no free strong buffer spare within reach of [[$driver getInst] getName]"]
         continue
@@ -240,9 +186,7 @@ dict for {pin slack} $setup {
     $input disconnect
     $input connect $longest
     $output connect $strong
-    foreach touched [list $longest $tie $strong] {
-        dict set dirty [$touched getName] $touched
-    }
+    mark_dirty dirty [list $longest $tie $strong]
     dict set buffered [$longest getName] 1
     dict set buffered [$strong getName] 1
     lappend used $best
@@ -250,20 +194,14 @@ dict for {pin slack} $setup {
     puts "ECO: [$best getName] drives [$longest getName] ([expr {$longest_span / double($units)}] um) for $pin, setup slack $slack"
 }
 puts "ECO: repair used [llength $used] spares, [llength $open] misses left open"
-foreach item $open {
-    puts "ECO: open [join $item {, }]"
-}
+report_open $open
 
 # ------------------------------------------------------------------------------
 # Route of the repaired nets alone
 # ------------------------------------------------------------------------------
 
 if {[dict size $dirty]} {
-    global_route -start_incremental
-    foreach net [dict values $dirty] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    clear_wires $dirty
     set open_clocks {}
     set clocks [open $eco_dir/open_clocks.txt]
     while {[gets $clocks name] >= 0} {

@@ -282,3 +282,13 @@ next commits land.
      - 0
      - 29,458 and 877 spares
 
+   * - metal-2
+     - 7ee096e + tree
+     - metal-only trial again with names of its own (``eco_trial``), not shipped
+     - 2
+     - +0.07 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - not read
+     - 0
+     - 29,458 and 877 spares, 37 in use
