@@ -52,7 +52,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(GRADE_FILES) \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci grade-130 grade-130-checks grade-130-place grade grade-checks grade-classes outline-fault func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
+.PHONY: all ci grade-130 grade-130-checks grade-130-place grade grade-checks clock-shares-fault grade-classes outline-fault func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -758,7 +758,11 @@ else
 $(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vdec_$(GRADE)_func.sdc
 	python3 scripts/grade_design.py $(FUNC)/design.json constraints/vdec_$(GRADE)_func.sdc $@
 
-grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares
+grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png
+
+# Picture of the clock wires with the memory clock pins marked
+$(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py
+	$(call run_logged,klayout -zz -r scripts/image_clock.py -rd def_file=$(SPARES)/final/vdec.def -rd out=$@,$(BUILD)/image_clock.log)
 
 # The grade's own checks on its layout with spares: power sources, scan
 # shift, four-state reset, clock, slew, reset timing, floorplan and scan,
@@ -773,10 +777,19 @@ grade-checks: grade
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	python3 scripts/check_outline.py $(A_STEP_DEF) $(SPARES)/final/vdec.def || status=1; \
-	for check in outline-fault spares-check spares-check-fault spares-frozen spares-frozen-fault spares-equiv; do \
+	for check in clock-shares-fault outline-fault spares-check spares-check-fault spares-frozen spares-frozen-fault \
+	             spares-equiv; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The clock check must fail on a copy of the grade's layout with a lexicon
+# memory's clock pin on the net of the core clock's root buffer
+clock-shares-fault: $(SPARES)/final/vdec.def
+	python3 tests/clock/early_memory_pin.py $(SPARES)/final/vdec.def $(BUILD)/fault_clock.def \
+	    u_lex_store.u_sram_1.u_macro A_CLK clknet_0_clk
+	! CHECK_DEF=$(BUILD)/fault_clock.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/fault_clock.log 2>&1
+	grep "^FAIL clock shares clk: memory pin u_lex_store.u_sram_1.u_macro/A_CLK" $(BUILD)/fault_clock.log
 
 # The outline check must fail on a copy of the grade's layout with the
 # lattice valid pin moved along the north edge

@@ -127,6 +127,26 @@ foreach clock {clk axi_aclk} {
         lassign $entry time name
         puts [format "  %s memory pin %s: %.3f ns, %+.3f ns against the registers' mean" $clock $name $time [expr {$time - $mean}]]
     }
+
+    # A grade with a clock schedule splits the skew limit: the register
+    # leaves keep to their share, and each memory pin to its window below
+    # the latest register leaf
+    if {![info exists clock_register_share]} continue
+    set faults {}
+    set times [lsort -real [lmap entry $registers { lindex $entry 0 }]]
+    set spread [expr {[lindex $times end] - [lindex $times 0]}]
+    if {$spread > $clock_register_share} {
+        lappend faults [format "register leaves spread over %.3f ns, over their share of %.2f ns" $spread $clock_register_share]
+    }
+    set earliest [expr {[lindex $times end] - $clock_memory_window}]
+    foreach entry $memories {
+        lassign $entry time name
+        if {$time < $earliest} {
+            lappend faults [format "memory pin %s at %.3f ns, earlier than the latest register leaf less %.2f ns (%.3f ns)" \
+                                $name $time $clock_memory_window $earliest]
+        }
+    }
+    verdict "clock shares $clock" $faults
 }
 
 # The AXI tree against the core tree's mean, over registers alone, as the

@@ -96,3 +96,10 @@ foreach {scene delay} {slow max fast min} {
     lassign [worst_path -path_delay $delay -scene $scene] slack from to
     puts [format "macro_paths: worst %s at %s %s ns, %s to %s" [expr {$delay eq "max" ? "setup" : "hold"}] $scene $slack $from $to]
 }
+
+# Paths between the core and AXI domains, one core period apart
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+    lassign [worst_path -from [get_clocks $from] -to [get_clocks $to] -path_delay max -scene slow] slack start end
+    lassign [worst_path -from [get_clocks $from] -to [get_clocks $to] -path_delay min -scene fast] hold
+    puts [format "macro_paths: %s to %s setup %s ns at slow (%s to %s), hold %s ns at fast" $from $to $slack $start $end $hold]
+}
