@@ -37,7 +37,21 @@ a clock leaf net that the ECO's route freed, a setup loss on an untouched
 path whose cause was not examined, a table figure that no run gave, a count
 of moved cells that disagreed with sign-off's, a B-step route that could
 move other nets, and a layout with no spare cell. The plan was fixed for
-every finding. The table below gives every finding, its severity, the fix now
+every finding. Release 1.4 adds the 130 MHz speed grade, whose plan
+(specification, section 14) changes the clock architecture. A fresh review
+of that section, with the requirements and the grade's limits, worked the
+reads and writes of each memory kind, hold at the memory inputs with the
+offsets, the skew sum, variation on the trees' non-common parts, scan shift
+and the AXI domain at 65 MHz through it from the Liberty, without a timer,
+and gave findings 45 to 54: a skew sum that its own split could exceed,
+offsets not derived for each memory, logic misses at the grade's period
+with no plan, an order of the schedule and repair left open, cross-domain
+paths said to be timed on shared edges, a reach under the clock gates not
+shown, a hold gain stated at the slow corner's value, the two clock pins of
+the score memories, access figures taken at a sharper clock than the tree
+gives, and an input slack claim that left out the landing tolerance. The
+plan was fixed for every finding before the grade's last layout. The table
+below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
 (``tb/vdec_tb.sv``) and in ``runs/``, and the model checks in ``model/``.
@@ -271,4 +285,53 @@ flow run that covers it. Runs are described in the testbench
      - high
      - Release 1.3 puts 877 spare cells into the routed A step: 69 logic groups, each logic cell within 150 um of a whole group, and 34 hold and slew spares beside the memory inputs of least hold margin (specification, section 11). The B step is a metal-only stepping on them (section 12), and a metal-only functional change is scripted (section 13).
      - ``make spares-check`` (fails with the west groups taken out), ``make spares-frozen``; runs signoff-11 and eco-5
-
+   * - 45
+     - With the 1.3 tree's register spread (0.39 ns) and a memory pin landing 0.1 ns before a target of the registers' mean less 0.30 ns, the skew over every pin reaches 0.64 ns, over the 0.6 ns limit; the split took the offset from the mean and the memory share from the earliest register, and the mean was a figure with variation.
+     - high
+     - The register leaves get a share of 0.30 ns, and each memory pin a window of 0.55 ns below the latest register leaf, both on nominal slow-corner arrivals as the clock check measures them; the schedule takes no net outside the window, and the clock check fails on either share (specification, section 14.4).
+     - ``scripts/check_clock.tcl`` (fails with a lexicon memory's pin on the root net, ``make clock-shares-fault``); runs grade-4 and signoff-12
+   * - 46
+     - One offset of -0.30 ns for six memories was not derived for each: in the 1.3 layout at 7.692 ns only the first lexicon memory's read missed (-0.052 ns), and a move is worth its own size, not 0.30 ns.
+     - medium
+     - Each memory's offset gives its read 0.35 ns of slack, from its clock offset and read slack in the grade's first layout (run grade-1), the variation divided out, and the pin takes the latest net that is not later than its target (section 14.3).
+     - runs grade-1, grade-3 and grade-4 (``scripts/macro_paths.tcl``)
+   * - 47
+     - The three misses of the 1.3 layout at 7.692 ns were the lane's access cost (-0.257 ns, capture clock 0.12 ns ahead of launch under one gate), a set controller address (-0.205 ns) and the first lexicon read (-0.052 ns); the schedule serves only the last, and the plan gave the others no figure or next step.
+     - high
+     - The grade's first layout, synthesized and repaired at 7.692 ns with no schedule, is the gate: it met all three (worst setup +0.026 ns at sign-off, on a token feed path); the next steps, had one missed, are stated (section 14.3).
+     - run grade-1 (sign-off's timing on it)
+   * - 48
+     - The plan did not say whether the schedule runs before or after the setup and hold repair, which would have sized delay cells for balanced arrivals or left the inputs' loss unrepaired; a moved pin also loads its new net and delays its other sinks, and a later clock-net repair could buffer the new branch.
+     - medium
+     - The schedule runs right after the tree and the AXI root matching, before the setup and hold repair; it reports the registers' mean and latest arrival after the moves, and no later stage repairs clock nets; the arrivals are reported after the tree and as routed (section 14.4).
+     - runs grade-4 and signoff-12 (schedule table of the tree stage, clock check on the routed layout)
+   * - 49
+     - Paths between the core and AXI domains were said to be timed on the shared edges of the two clocks; they are timed at one core period, from a core edge to the next AXI edge and back, and the core side changes on any core edge, so a two-cycle exception would be false.
+     - medium
+     - Section 14.5 states one core period with no exception and no shared buffer between the trees; the worst slacks between the domains are reported by ``scripts/macro_paths.tcl``.
+     - runs grade-4 and signoff-12
+   * - 50
+     - The lattice and LM arcs memories sit behind clock gates; the plan let a pin move up to a gate's output net, where a macro branch of 18 to 47 fF takes the gate's slew past 0.3 ns and delays every register behind the gate.
+     - medium
+     - The schedule takes only nets of the tree's buffers below a gate or the port, never the gate's or the port's own net (section 14.4); the lattice memory moved one level under its gate's first buffer and the LM arcs memory one level.
+     - run grade-4 (schedule table)
+   * - 51
+     - An offset of 0.30 ns at the slow corner is about 0.16 ns at the fast corner, where the tree's buffers are about 0.54 times as slow, and a slower edge on a higher net raises the macro's hold time; the plan claimed 0.30 ns of hold gain.
+     - low
+     - Section 14.3 states about half the offset at the fast corner and takes no hold result from the schedule before the hold repair after it.
+     - run signoff-12 (hold at both corners)
+   * - 52
+     - The two-port score memory has two clock pins (A written from the score input, B read by the lanes) with no arc between them; the plan moved 'the clock pin' of each memory.
+     - low
+     - Both pins move together, to the same net, and the clock check reports each (sections 14.3 and 14.4).
+     - run grade-4 (schedule table), ``scripts/check_clock.tcl``
+   * - 53
+     - The access figures of the plan were taken at a clock slew of about 0.1 ns; at the tree's 0.25 ns the two-port memory's access is 6.65 ns and its read budget 0.14 ns, not 0.20 ns; section 7.2 gave older figures for the same quantity.
+     - low
+     - Section 14.2 gives the access at a clock slew of 0.25 ns and 10 fF, and section 7.2 points to it.
+     - specification, sections 7.2 and 14.2
+   * - 54
+     - The plan's claim of at least 0.6 ns of input slack after the move fell to 0.55 ns for the lexicon 1 and LM arcs memories once a landing 0.1 ns early was counted.
+     - low
+     - The offsets now come from the grade's first layout, whose memory inputs kept at least 2.09 ns; section 14.3 states over 1.4 ns with a landing up to 0.2 ns early.
+     - runs grade-1 and grade-4

@@ -845,7 +845,10 @@ lexicon read to capture           8.333 - 0.25 - 6.7 x 1.05            1.05 ns
 bank read to capture              8.333 - 0.25 - 5.5 x 1.05            2.31 ns
 ================================= ==================================== ==========
 
-The three SRAM rows leave the capture register's setup time, the wire from the
+The access figures of these rows come from the first plan. Section 14.2 gives
+the Liberty's access at the clock slew of the built tree and the load of the
+layout, which the speed grade's budgets use. The three SRAM rows leave the
+capture register's setup time, the wire from the
 macro pins and the clock skew between the macro and its capture register. They
 are the reason why every macro output is captured with no logic in between and
 why the macro clock pins are balanced with the register leaves. The SRAM inputs
@@ -1646,88 +1649,135 @@ address of a set controller memory, and by 0.052 ns on the read of the first
 lexicon memory. The read paths are the ones that a clock schedule serves.
 
 The table below gives each memory kind's read at the slow corner. The access
-is the Liberty's clock to output at the load of the 1.3 layout, without
-variation. The budget is the period less the setup uncertainty, the access
-with 5% of variation, and the capture register's setup time, for a memory
-clock that arrives with its capture register's clock.
+is the Liberty's clock to output at a clock slew of 0.25 ns, which the tree
+builder aims at, and 10 fF of load, without variation. The budget is the
+period less the setup uncertainty, the access with 5% of variation, and the
+capture register's setup time, for a memory clock that arrives with its
+capture register's clock.
 
 =================== ============================ ========= ========== =========
 Macro               Memories                     Access    Capture    Budget at
                                                            setup      7.692 ns
 =================== ============================ ========= ========== =========
-2P_512x32           score, two                   6.59 ns   0.32 ns    0.20 ns
-1P_512x64           lexicon, two; LM arcs        6.50 ns   0.31 ns    0.31 ns
-1P_512x32           lattice                      6.44 ns   0.32 ns    0.36 ns
-1P_256x64           set controller, eight        5.25 ns   0.34 ns    1.59 ns
-1P_256x32           LM back-off                  5.20 ns   0.32 ns    1.66 ns
+2P_512x32           score, two                   6.65 ns   0.32 ns    0.14 ns
+1P_512x64           lexicon, two; LM arcs        6.51 ns   0.31 ns    0.29 ns
+1P_512x32           lattice                      6.47 ns   0.32 ns    0.33 ns
+1P_256x64           set controller, eight        5.26 ns   0.34 ns    1.60 ns
+1P_256x32           LM back-off                  5.23 ns   0.32 ns    1.63 ns
 =================== ============================ ========= ========== =========
 
 The budget must also carry the wire from the macro's pins, the clock
 variation on the part of the tree that the macro and its capture register
-do not share (5% early and late on about 1 ns, 0.1 ns less the common-path
-credit) and any lateness of the macro's clock. In the 1.3 layout the first
-lexicon memory's clock arrives 0.044 ns after the registers' mean, and its
-read misses. The four kinds with budgets under 0.4 ns therefore get their
-clocks early.
+do not share (5% early and late, less the common-path credit) and any
+lateness of the macro's clock. In the 1.3 layout the first lexicon memory's
+clock arrives 0.044 ns after the registers' mean, and its read misses. The
+four kinds with budgets under 0.4 ns are therefore the candidates for an
+early clock.
 
-14.3 Memory inputs
-------------------
+14.3 Memory inputs and offsets
+------------------------------
 
 An early memory clock takes the same time from every path into the macro:
 address, data, enables and write mask. The table below gives, for each
 memory of the 1.3 layout timed at 7.692 ns, the clock arrival against the
 mean of the registers' (1.977 ns, slow corner, with variation), the worst
 read and input setup slacks and the worst input hold slack at the fast
-corner (``scripts/macro_paths.tcl``).
+corner (``scripts/macro_paths.tcl``). All figures are in ns.
 
-=========================== =========== =========== =========== =========== ========
-Memory                      Clock       Read        Input       Hold, fast  Planned
-                                                                            offset
-=========================== =========== =========== =========== =========== ========
-``u_score_in`` 0 and 1      -0.131,     +0.146,     +3.348,     +0.072,     -0.30 ns
+=========================== =========== =========== =========== ===========
+Memory                      Clock       Read        Input       Hold, fast
+=========================== =========== =========== =========== ===========
+``u_score_in`` 0 and 1      -0.131,     +0.146,     +3.348,     +0.072,
                             -0.156      +0.168      +3.073      +0.084
-``u_lattice``               -0.149      +0.247      +2.641      +0.097      -0.30 ns
-``u_lex_store`` 0 and 1     +0.044,     -0.052,     +1.627,     +0.097,     -0.30 ns
+``u_lattice``               -0.149      +0.247      +2.641      +0.097
+``u_lex_store`` 0 and 1     +0.044,     -0.052,     +1.627,     +0.097,
                             -0.038      +0.169      +0.912      +0.121
-``u_lm_unit`` arcs          +0.010      +0.135      +0.965      +0.105      -0.30 ns
-``u_lm_unit`` back-off      -0.001      +1.618      +0.905      +0.135      none
-``g_set[0]``, four          +0.034 to   +1.292 to   +0.082 to   +0.080 to   none
+``u_lm_unit`` arcs          +0.010      +0.135      +0.965      +0.105
+``u_lm_unit`` back-off      -0.001      +1.618      +0.905      +0.135
+``g_set[0]``, four          +0.034 to   +1.292 to   +0.082 to   +0.080 to
 memories                    +0.054      +1.402      +0.611      +0.096
-``g_set[1]``, four          -0.054 to   +1.317 to   -0.205 to   +0.081 to   none
+``g_set[1]``, four          -0.054 to   +1.317 to   -0.205 to   +0.081 to
 memories                    +0.007      +1.404      +0.304      +0.103
-=========================== =========== =========== =========== =========== ========
+=========================== =========== =========== =========== ===========
 
-An offset of -0.30 ns leaves each early memory's inputs at least 0.6 ns of
-the 1.3 layout's slack and adds 0.30 ns to its input hold slack, so that
-fewer delay cells sit on its input paths. The set controller memories keep
-their clocks: their reads have over 1.2 ns to spare, while their addresses
-and enables carry cycle 7 of the set controller (section 7.2) and miss at
-7.692 ns in the 1.3 layout. A later clock for them would need a delay cell
-in the tree and would take the same time from the hold of those inputs,
-which already have delay cells for hold, so they are left to the timing
-repair at the grade's period. The LM back-off memory has margin both ways.
+The offsets come from the grade's own first layout, synthesized, placed,
+repaired and routed at 7.692 ns with no schedule (run grade-1), because the
+repair at the grade's period changes the input paths and the tree. Each
+memory's offset gives its read 0.35 ns of slack: it is the memory's clock
+offset in that layout less what its read lacks of 0.35 ns, with the 5% of
+variation divided out, since the schedule measures nominal arrivals. The
+table below gives the derivation (slow corner, with variation, in ns, but
+the offset).
+
+=========================== =========== =========== ===========
+Memory                      Clock,      Read,       Planned
+                            grade-1     grade-1     offset
+=========================== =========== =========== ===========
+``u_score_in`` 0            -0.152      +0.157      -0.33
+``u_score_in`` 1            -0.110      +0.107      -0.34
+``u_lattice``               -0.126      +0.334      -0.14
+``u_lex_store`` 0           +0.076      +0.041      -0.22
+``u_lex_store`` 1           -0.033      +0.271      -0.11
+``u_lm_unit`` arcs          +0.073      +0.181      -0.09
+=========================== =========== =========== ===========
+
+The inputs of these memories kept at least 2.09 ns of setup slack in run
+grade-1, so an offset and a landing up to 0.2 ns early leave them over
+1.4 ns. At the fast corner the tree's buffers are about 0.54 times as slow,
+so an offset gives the memory's input hold about half its value, less what
+the slower clock edge of a higher net adds to the macro's hold time. No hold
+result is taken from the schedule until the hold repair after it shows it.
+Both clock pins of a two-port score memory (port A written from the score
+input, port B read by the lanes) move together.
+
+The set controller memories keep their clocks: their reads have over 1.2 ns
+to spare, while their addresses and enables carry cycle 7 of the set
+controller (section 7.2) and missed at 7.692 ns in the 1.3 layout. A later
+clock for them would need a delay cell in the tree and would take the same
+time from the hold of those inputs, which already have delay cells for hold.
+The repair at the grade's period closed them in run grade-1 (worst input
++0.816 ns). The LM back-off memory has margin both ways.
+
+The two logic paths that missed at 7.692 ns in the 1.3 layout, the lane's
+access cost (-0.257 ns, a capture clock 0.12 ns ahead of the launch under
+one gate) and the set controller's address (-0.205 ns), and the LM unit's
+next address (the arcs memory's input, +0.965 ns) are left to synthesis and
+repair at the grade's period, with the first layout as the gate: run
+grade-1 met them all (worst setup +0.026 ns at sign-off, on a token feed
+path). Had one missed there, the next step would have been to balance the
+capture leaf under its gate, and then an RTL patch (the issue's route).
 
 14.4 Clock schedule
 -------------------
 
-The tree builder balances every sink of a clock. After the tree is built,
-``flow/clock_schedule.tcl`` moves the clock pin of each scheduled memory up
+The tree builder balances every sink of a clock. Right after the tree and
+the AXI root matching, before the setup and hold repair,
+``flow/clock_schedule.tcl`` moves each clock pin of each scheduled memory up
 its own tree: it tries the pin's leaf net and each net toward the root,
-measures the pin's slow-corner arrival with the placement's wire estimate,
-and keeps the net whose arrival comes nearest the registers' mean plus the
-offset, with a clock slew of at most 0.3 ns. It finds the macros by their
-master, never goes above the clock gate that drives a memory, so that the
-gating stays as synthesized, and adds no cell. A leaf buffer that drove only
-the moved pin is removed. The tree levels are about 0.2 ns apart, so a pin
-lands within about 0.1 ns of its target, and the script reports the target
-and the arrival of every pin.
+measures the pin's nominal slow-corner arrival with the placement's wire
+estimate, and keeps the latest net whose arrival is not later than the
+registers' mean plus the offset (0.03 ns of tolerance), so that the read gets
+at least its slack. A net qualifies with a clock slew of at most 0.3 ns and
+an arrival no earlier than the latest register leaf less the memory window;
+where no qualifying net is early enough, the earliest of them is kept. It
+finds the macros by their master and never takes a net driven by a clock
+gate or the clock port, only nets of the tree's buffers below them, so the
+gating stays as synthesized and no gate drives a memory wire. It adds no
+cell, and a leaf buffer that drove only the moved pin is removed. The tree
+levels are about 0.2 ns apart, so a pin lands up to 0.2 ns before its
+target. The script reports each pin's target and arrival and the registers'
+mean and latest arrival after the moves, which load the higher nets. No
+later stage repairs clock nets.
 
 The skew limit of 0.6 ns counts every clock pin, the memories' included. It
-is split into 0.30 ns for the register leaves, which the 1.3 tree spread
-over 0.39 ns, and 0.30 ns by which a memory pin may precede the earliest
-register. The check of ``scripts/check_clock.tcl`` reports the register
-leaves, the memory pins and each memory's offset apart, and fails on a skew
-over 0.6 ns across all of them.
+is split into a share of 0.30 ns for the register leaves and a window of
+0.55 ns below the latest register leaf for the memory pins, which keeps
+0.05 ns for routing. Both are measured on nominal arrivals at the slow
+corner, as the clock check measures them. ``scripts/check_clock.tcl``
+reports the register leaves, the memory pins and each memory's offset apart,
+and fails on a skew over 0.6 ns, on register leaves over their share and on
+a memory pin outside its window; it fails on a copy of the layout with a
+lexicon memory's clock pin on the root net (``make clock-shares-fault``).
 
 No hand trunk is built toward the token block. The binding logic paths of
 the 1.3 layout (the lane's access cost, the set controller's cycle 7) start
@@ -1757,5 +1807,8 @@ scan ports in functional mode     7.692 - 3.3 - 0.25                   4.14 ns
 
 Every port has a register beside its pin (section 9), so the port paths
 keep more than 2 ns. The AXI domain keeps its tree matched to the core
-tree's mean latency within 0.1 ns, and its paths to and from the core are
-timed on the shared edges of the two clocks.
+tree's mean latency within 0.1 ns. A path between the two domains is timed
+at one core period with no exception, from a core edge to the next AXI edge
+or from an AXI edge to the next core edge, because the core side of the
+handshake changes on any core edge. The two trees share no buffer, so the
+variation of both counts in full.
