@@ -13,18 +13,18 @@ METAL_LIBS    := --lib $(SLOW_LIB) $(foreach m,$(FUNC_MACROS),--lef $(SRAM_LEF)/
 # proof is held to four cores here
 METAL_CPUS    ?= 0-3
 
-.PHONY: eco-metal metal-names-fault metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
-        metal-paths metal-paths-fault metal-repair-trial
+.PHONY: eco-metal metal-names-fault metal-equiv metal-equiv-fault metal-flop-equiv-fault metal-frozen metal-bench \
+        metal-bench-fault metal-paths metal-paths-fault metal-repair-trial metal-flop
 
 # The 1.2 RTL and the A step are read as built and never remade from here:
 # make func-rtl and make eco-spares build them. A stamp also hashes these
-# files, so that a new A step reruns the ECO.
+# files, and a third argument, so that a new A step or form reruns the ECO.
 define metal_stamp
 	@mkdir -p $(@D)
 	@for file in $(2); do \
 	    test -f $$file || { echo "$$file is missing: build the A step first"; exit 1; }; \
 	done
-	@sha256sum $(filter-out FORCE,$^) $(2) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(2); $(if $(3),echo "$(3)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -80,15 +80,16 @@ metal-names-fault: $(METAL)/patch.tsv
 
 # A register that synthesis makes of another kind keeps its cell and is
 # rewired. METAL_FLOPS=spare puts a spare flop on the register's clock leaf
-# net in its place instead, which the trial's proof left undecided: it pairs
-# the RTL register with the old cell by name and the spare flop with none.
-# That also opens a clock net, which the frozen clock tree refuses.
+# net in its place instead, and pairs.tsv gives the proof that flop for the
+# RTL register, which it would pair with the old cell by name. The joined
+# flop is a new sink of the frozen clock tree, so that form has its own
+# sign-off configuration.
 METAL_FLOPS ?= rewire
 METAL_MAP_ARGS = $(METAL_LIBS) --layout $(SPARES)/final/vdec.v --new $(METAL)/synth/vdec.paired.v \
                  --patch $(METAL)/patch.tsv --registers $(METAL)/registers.tsv --ports $(METAL)/map/ports.tsv
 
 $(METAL)/map.inputs: $(METAL)/patch.tsv eco/metal_map.py eco/spare_plan.py tools/map_spares.sh FORCE
-	$(call metal_stamp,,$(SPARES)/final/vdec.v $(SPARES)/final/vdec.def)
+	$(call metal_stamp,,$(SPARES)/final/vdec.v $(SPARES)/final/vdec.def,flops $(METAL_FLOPS))
 
 $(METAL)/metal.tsv: $(METAL)/map.inputs
 	@rm -rf $(METAL)/map; mkdir -p $(METAL)/map
@@ -99,7 +100,8 @@ $(METAL)/metal.tsv: $(METAL)/map.inputs
 	                                                rm -f $(METAL)/map/mapped_$$name.v; }; \
 	done < $(METAL)/map/subsets.txt
 	python3 eco/metal_map.py assign $(METAL_MAP_ARGS) --mapped-dir $(METAL)/map --flops $(METAL_FLOPS) \
-	    --def $(SPARES)/final/vdec.def --cell-lef $(STD_LEF) --out $@ --report $(METAL)/metal.txt
+	    --def $(SPARES)/final/vdec.def --cell-lef $(STD_LEF) --out $@ --report $(METAL)/metal.txt \
+	    --pairs $(METAL)/pairs.tsv
 
 # ------------------------------------------------------------------------------
 # Wiring, repair and views
@@ -140,8 +142,8 @@ eco-metal: $(METAL)/final/vdec.gds
 # The trial's layout netlist against the patched RTL. Unused spares need no
 # entry: their outputs drive nothing, so the proof drops them.
 metal-equiv: $(METAL)/final/vdec.def
-	$(call run_logged,taskset -c $(METAL_CPUS) $(EQUIV_RUN) $(METAL)/equiv $(METAL)/final/vdec.v $(METAL)/synth/hints \
-	    $(METAL_RTL),$(METAL)/equiv.log)
+	$(call run_logged,EQUIV_PAIRS=$(METAL)/pairs.tsv taskset -c $(METAL_CPUS) $(EQUIV_RUN) $(METAL)/equiv \
+	    $(METAL)/final/vdec.v $(METAL)/synth/hints $(METAL_RTL),$(METAL)/equiv.log)
 	@tail -n 1 $(METAL)/equiv.log
 
 # The same proof must fail once one spare XNOR of the patch is an XOR, and
@@ -150,15 +152,28 @@ metal-equiv: $(METAL)/final/vdec.def
 metal-equiv-fault: $(METAL)/final/vdec.def
 	python3 tests/eco_metal/flip_spare_gate.py $(METAL)/metal.tsv $(METAL)/final/vdec.v $(METAL)/fault.v \
 	    > $(METAL)/fault_gate.txt
-	! taskset -c $(METAL_CPUS) $(EQUIV_RUN) $(METAL)/equiv_fault $(METAL)/fault.v $(METAL)/synth/hints $(METAL_RTL) \
-	    > $(METAL)/equiv_fault.log 2>&1
+	! EQUIV_PAIRS=$(METAL)/pairs.tsv taskset -c $(METAL_CPUS) $(EQUIV_RUN) $(METAL)/equiv_fault $(METAL)/fault.v \
+	    $(METAL)/synth/hints $(METAL_RTL) > $(METAL)/equiv_fault.log 2>&1
 	grep -o "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\) (exit [0-9])" $(METAL)/equiv_fault.log
-	grep -o "suspect: $$(cut -d ' ' -f 2 $(METAL)/fault_gate.txt) ([^)]*)" $(METAL)/equiv_fault.log
+	grep -o "suspect: $$(cut -d ' ' -f 2 $(METAL)/fault_gate.txt) ([^)]*)" $(METAL)/equiv_fault/equiv.log
+
+# With the spare-flop form, the proof under the same pairs must find the
+# difference once that flop's D is on the wrong net, and name the flop
+metal-flop-equiv-fault: $(METAL)/final/vdec.def
+	python3 tests/eco_metal/miswire_spare_flop.py $(METAL)/pairs.tsv $(METAL)/final/vdec.v $(METAL)/flop_fault.v \
+	    > $(METAL)/flop_fault.txt
+	! EQUIV_PAIRS=$(METAL)/pairs.tsv taskset -c $(METAL_CPUS) $(EQUIV_RUN) $(METAL)/equiv_flop_fault \
+	    $(METAL)/flop_fault.v $(METAL)/synth/hints $(METAL_RTL) > $(METAL)/equiv_flop_fault.log 2>&1
+	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(METAL)/equiv_flop_fault.log
+	grep -o "suspect: [^ ]*$$(cut -d ' ' -f 2 $(METAL)/flop_fault.txt) ([^)]*) net at its data" \
+	    $(METAL)/equiv_flop_fault/equiv.log
 
 # Sign-off's frozen check with the base layers: cells and fill of the A step
 # unchanged
+METAL_SIGNOFF = signoff/vdec_metal$(if $(filter spare,$(METAL_FLOPS)),_flop).toml
+
 metal-frozen: $(METAL)/final/vdec.gds
-	$(call run_logged,signoff run signoff/vdec_metal.toml -D metal=$(METAL) --only frozen --out $(METAL)/signoff \
+	$(call run_logged,signoff run $(METAL_SIGNOFF) -D metal=$(METAL) --only frozen --out $(METAL)/signoff \
 	    -j $(METAL_THREADS),$(METAL)/frozen.log)
 	@tail -n 1 $(METAL)/frozen.log
 
@@ -244,3 +259,15 @@ metal-repair-trial: $(METAL)/final/vdec.def
 	    REPORT_METAL=$(METAL)/metal.tsv REPORT_REPAIR=$(METAL_TRIAL)/repair.tsv REPORT_SETUP_UNCERTAINTY=4.5 \
 	    REPORT_HOLD_UNCERTAINTY=0.45 $(OPENROAD) eco/metal_paths.tcl,$(METAL_TRIAL)/paths.log)
 	@grep -h "^metal_paths:" $(METAL_TRIAL)/paths.log
+
+# The spare-flop form in a folder of its own, with its checks, so that the
+# default trial's outputs stay as they are
+METAL_FLOP_CHECKS := eco-metal metal-equiv metal-equiv-fault metal-flop-equiv-fault metal-frozen metal-bench \
+                     metal-bench-fault metal-paths metal-paths-fault
+
+metal-flop:
+	@status=0; \
+	for check in $(METAL_FLOP_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check METAL=build/metal_flop METAL_FLOPS=spare || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

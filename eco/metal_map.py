@@ -10,7 +10,7 @@ Usage: metal_map.py registers --lib LIB --layout LAYOUT.v --new NEW.v
        metal_map.py module    COMMON --module PATCH.v --subsets SUBSETS.txt
        metal_map.py assign    COMMON --mapped-dir DIR --def LAYOUT.def
                               --cell-lef CELLS.lef [--flops rewire|spare]
-                              --out METAL.tsv --report METAL.txt
+                              --out METAL.tsv --report METAL.txt --pairs PAIRS.tsv
 COMMON is --lib LIB ... --lef MACRO.lef ... --layout LAYOUT.v --new PAIRED.v
           --patch PATCH.tsv --registers REGISTERS.tsv --ports PORTS.tsv
 DIR holds one mapping of the module for each line of SUBSETS.txt, written
@@ -959,6 +959,13 @@ def write_patch(args, metal, change, assigned, flop_rows, checked, realized, map
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
+    # Register of the RTL and the spare flop that now holds it, for the
+    # equivalence proof, which would pair the register with the old cell
+    with open(args.pairs, "w") as out:
+        out.write("# RTL register, cell that holds it\n")
+        for old, spare, *_ in flop_rows:
+            out.write(f"{register_base(old)}\t{spare}\n")
+
     # Loads and drivers of each used spare after the patch
     pins_on = {}
     for (inst, pin), net in metal.moves.items():
@@ -1079,6 +1086,7 @@ def main():
     assign.add_argument("--flops", choices=("rewire", "spare"), default="rewire")
     assign.add_argument("--out", required=True)
     assign.add_argument("--report", required=True)
+    assign.add_argument("--pairs", required=True)
 
     args = parser.parse_args()
     {"registers": command_registers, "module": command_module, "assign": command_assign}[args.command](args)

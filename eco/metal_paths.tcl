@@ -59,6 +59,14 @@ foreach file [list $::env(REPORT_METAL) $::env(REPORT_REPAIR)] {
     }
     close $table
 }
+
+# The database marks no master as sequential in OpenROAD, so the spare
+# flops are found among the timer's register data pins
+set register_data [dict create]
+foreach pin [all_registers -data_pins] {
+    dict set register_data [get_full_name $pin] 1
+}
+
 set through {}
 set flops {}
 set constants 0
@@ -69,7 +77,7 @@ foreach name $names {
         incr constants
         continue
     }
-    if {[[$inst getMaster] isSequential]} { lappend flops $name/D }
+    if {[dict exists $register_data $name/D]} { lappend flops $name/D }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend through [get_pins $name/[[$iterm getMTerm] getName]]
@@ -83,16 +91,25 @@ puts "metal_paths: [llength $through] spare outputs and [llength $flops] spare f
 # Worst paths and misses
 # ------------------------------------------------------------------------------
 
+# Slack and endpoint of each path are read at once, because reading the
+# paths of one search after the next one crashed the timer
+proc path_list {args} {
+    set found {}
+    foreach path [find_timing_paths {*}$args] {
+        lappend found [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    return $found
+}
+
 proc patch_paths {delay scene count slack_max} {
     global through flops
-    set paths [find_timing_paths -through $through -path_delay $delay -scene $scene \
-                   -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max]
+    set options [list -path_delay $delay -scene $scene -group_path_count $count -endpoint_path_count 1 \
+                     -slack_max $slack_max]
+    set paths [path_list -through $through {*}$options]
     if {[llength $flops]} {
-        lappend paths {*}[find_timing_paths -to [get_pins $flops] -path_delay $delay -scene $scene \
-                              -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max]
+        lappend paths {*}[path_list -to [get_pins $flops] {*}$options]
     }
-    return [lsort -real -command {apply {{a b} {
-        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths]
+    return [lsort -real -index 0 $paths]
 }
 
 set misses 0
@@ -100,13 +117,12 @@ foreach {scene delay} {slow max fast max slow min fast min} {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     set paths [patch_paths $delay $scene 1 1e30]
     if {![llength $paths]} { error "metal_paths: no $check path through the patch at $scene" }
-    set worst [lindex $paths 0]
-    puts [format "metal_paths: %s %s worst slack %.3f ns at %s" $scene $check \
-        [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    lassign [lindex $paths 0] slack endpoint
+    puts [format "metal_paths: %s %s worst slack %.3f ns at %s" $scene $check $slack $endpoint]
     foreach path [patch_paths $delay $scene 1000 0] {
-        if {[get_property $path slack] >= 0} continue
-        puts [format "FAIL metal_paths: %s %s miss %.3f ns at %s" $scene $check \
-            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        lassign $path slack endpoint
+        if {$slack >= 0} continue
+        puts [format "FAIL metal_paths: %s %s miss %.3f ns at %s" $scene $check $slack $endpoint]
         incr misses
     }
 }
