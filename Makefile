@@ -357,7 +357,7 @@ signoff: place-check final eco-func eco-spares
 	python3 scripts/cell_classes.py $(ECO)/final/vdec.def --csv build/signoff/cells_b.csv || status=1; \
 	$(MAKE) b-trial || status=1; \
 	for check in eco-metal metal-names-fault metal-equiv metal-equiv-fault metal-frozen metal-bench metal-bench-fault \
-	             metal-paths metal-paths-fault metal-repair-trial; do \
+	             metal-paths metal-paths-fault metal-repair-trial metal-flop; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	$(MAKE) grade-130-checks || status=1; \
