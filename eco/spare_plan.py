@@ -475,15 +475,26 @@ def main():
         if len(slew_sites) == SLEW_PINS:
             break
     hold_sites = [(pin, slack, x, y, "hold") for pin, slack, x, y, _ in hold]
-    while True:
-        plan = clusters(slew_sites + hold_sites, units)
+
+    def plan_cost(sites):
+        plan = clusters(sites, units)
         cost = 0
         for cluster in plan:
             pins = len(cluster["pins"]) + 1
             cost += pins + math.ceil(pins / TIE_FANOUT)
+        return plan, cost
+
+    while True:
+        plan, cost = plan_cost(slew_sites + hold_sites)
         if cost <= left or len(hold_sites) <= 1:
             break
         hold_sites = hold_sites[:-1]
+
+    # Where the logic groups leave too little even for one hold spare, the
+    # slew pins of lowest transition give up theirs
+    while cost > left and len(slew_sites) > 1:
+        slew_sites = slew_sites[:-1]
+        plan, cost = plan_cost(slew_sites + hold_sites)
     if cost > left:
         fail(f"{len(groups)} logic groups leave no room for hold spares in {budget} cells")
 
