@@ -22,6 +22,7 @@ CLASSES = (
     "antenna diodes",
     "synthesis buffers and inverters",
     "logic",
+    "spare cells",
 )
 
 COMPONENT = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) "
@@ -105,6 +106,8 @@ def read_def(path):
 def classify(name, master, drives_clock=False):
     """Class of one standard cell, first matching rule."""
     buffer = master.startswith(("sg13g2_buf_", "sg13g2_inv_"))
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith(("sg13g2_slgcp_", "sg13g2_lgcp_")):
         return "clock gates"
     if name.startswith(("clock_", "clkbuf", "clkload", "cts")) or (buffer and drives_clock):

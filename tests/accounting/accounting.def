@@ -7,7 +7,7 @@ BUSBITCHARS "[]" ;
 DESIGN accounting ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 30000 ) ;
-COMPONENTS 28 ;
+COMPONENTS 29 ;
     - FILLER_0_0 sg13g2_fill_2 + SOURCE DIST + PLACED ( 0 3780 ) N ;
     - FILLER_0_2 sg13g2_decap_4 + SOURCE DIST + PLACED ( 960 3780 ) N ;
     - FILLER_0_4 sg13g2_fill_1 + SOURCE DIST + PLACED ( 2880 3780 ) N ;
@@ -33,6 +33,7 @@ COMPONENTS 28 ;
     - ANTENNA_1 sg13g2_antennanp + PLACED ( 26400 11340 ) N ;
     - _101_ sg13g2_buf_1 + PLACED ( 27360 11340 ) N ;
     - _102_ sg13g2_nand2_1 + PLACED ( 29280 11340 ) N ;
+    - spare_g00_nand2 sg13g2_nand2_1 + PLACED ( 33120 11340 ) N ;
     - _103_ sg13g2_a21oi_1 + PLACED ( 31200 11340 ) N ;
     - u_core.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 15120 ) N ;
     - u_score.u_sram\[0\].u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 30000 15120 ) N ;

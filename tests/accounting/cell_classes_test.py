@@ -29,7 +29,8 @@ EXPECTED = {
     "antenna diodes": 1,
     "synthesis buffers and inverters": 1,
     "logic": 2,
-    "placed": 23,
+    "spare cells": 1,
+    "placed": 24,
     "macros": 2,
 }
 
@@ -63,7 +64,7 @@ broken = {
     "truncated": (text[:text.index("    - _102_")], "truncated"),
     "no components": (text[:component_start] + text[component_end:], "no complete COMPONENTS section"),
     "count": (text.replace("    - _103_ sg13g2_a21oi_1 + PLACED ( 31200 11340 ) N ;\n", ""),
-              "COMPONENTS declares 28 cells, 27 read"),
+              "COMPONENTS declares 29 cells, 28 read"),
     "garbled": (text.replace("fanout4 sg13g2_buf_2 + SOURCE TIMING + PLACED", "fanout4 sg13g2_buf_2 PLACED"),
                 "unparsed component line"),
 }
