@@ -756,6 +756,7 @@ grade-130-place: func-rtl build/flow/1_floorplan.def
 	$(MAKE) GRADE=130 build/g130/design.json place-check
 else
 $(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vdec_$(GRADE)_func.sdc
+	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $(FUNC)/design.json constraints/vdec_$(GRADE)_func.sdc $@
 
 grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png

@@ -20,8 +20,15 @@ def fail(message):
     sys.exit(1)
 
 
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
 def def_view(path):
-    text = open(path).read()
+    text = read(path)
     die = re.search(r"^DIEAREA (.*?) ;", text, re.M)
     if not die:
         fail(f"{path} has no DIEAREA")
@@ -48,7 +55,7 @@ def def_view(path):
 
 
 def lef_view(path):
-    text = open(path).read()
+    text = read(path)
     size = re.search(r"^\s*SIZE (.*?) ;", text, re.M)
     if not size:
         fail(f"{path} has no SIZE")
