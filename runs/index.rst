@@ -292,3 +292,63 @@ next commits land.
      - not read
      - 0
      - 29,458 and 877 spares, 37 in use
+   * - metal-3
+     - 7ee096e + tree
+     - metal-only trial with a spare flop in place of the register (``make metal-flop``), not shipped
+     - 2
+     - +0.07 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - not read
+     - 0
+     - 29,458 and 877 spares, 38 in use
+   * - grade-1
+     - 7ee096e + tree
+     - 130 MHz grade, no clock schedule, routed; sign-off timing only
+     - 2
+     - +0.026
+     - 0.00
+     - +0.070 (fast)
+     - not read
+     - 0
+     - 20,502 synthesized
+   * - grade-2
+     - 0bdeca9
+     - 130 MHz grade, one memory clock offset (-0.30 ns), routed, spares; whole sign-off (29 passed, record not written)
+     - 2
+     - +0.415
+     - 0.00
+     - +0.067 (fast)
+     - not read
+     - 0
+     - 29,434 and 877 spares
+   * - grade-3
+     - e8d04cd + tree
+     - 130 MHz grade, derived offsets, nearest net, routed; flow and own checks only
+     - 2
+     - +0.16 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - not read
+     - 0
+     - not counted
+   * - grade-4
+     - c831d9c
+     - 130 MHz grade, derived offsets, latest net not later than the target, routed, spares
+     - 2
+     - +0.12 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - not read
+     - 0
+     - 29,387 and 876 spares
+   * - signoff-12
+     - c831d9c
+     - sign-off of the grade of run grade-4 with ``--record`` (PASS, 29 passed)
+     - 2
+     - +0.123
+     - 0.00
+     - +0.073 (fast)
+     - not read
+     - 0
+     - 29,387 and 876 spares

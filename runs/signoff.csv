@@ -16,6 +16,23 @@ vdec,setup_slack_ns,0.383682
 vdec,synth_cells,20437
 vdec,timed_endpoints,33378
 vdec,wire_length_um,2.97057e+06
+vdec_130,bench_cycles,49220
+vdec_130,bench_frame_cycles,1304
+vdec_130,bench_lanes,2
+vdec_130,cell_area_um2,597319
+vdec_130,core_area_um2,4.08763e+06
+vdec_130,die_area_um2,4.18177e+06
+vdec_130,excepted_endpoints,1342
+vdec_130,exceptions,7
+vdec_130,hold_slack_ns,0.07342
+vdec_130,lane_cycles,2608
+vdec_130,max_delays_ns,28
+vdec_130,period_ns,7.692
+vdec_130,power_mw,26.0408
+vdec_130,setup_slack_ns,0.123245
+vdec_130,synth_cells,20487
+vdec_130,timed_endpoints,33378
+vdec_130,wire_length_um,3.0118e+06
 vdec_b,bench_cycles,49220
 vdec_b,bench_frame_cycles,1304
 vdec_b,bench_lanes,2
