@@ -1540,12 +1540,13 @@ come from a tie net, and a constant 1 through a spare inverter. A register
 that changes kind, as when it loses its reset, keeps its cell and is
 rewired. With ``METAL_FLOPS=spare`` a spare flop takes its place instead,
 its clock pin joined to the leaf net of the register it replaces, which is
-then the only clock net routed again. That form of the trial routed clean,
-but its equivalence proof ended undecided, because the proof pairs the
-register of the RTL with the old cell by name, and sign-off's frozen check
-counts the joined flop as a change of the clock tree. It is therefore not
-the default, and the use of a spare flop stays open (README, section 4).
-Where the repair cannot mend a miss, the miss is listed and ``make
+then the only clock net routed again. The mapping writes the pairing of
+each replaced register with its spare, because the proof would otherwise
+pair the register of the RTL with the old cell by name, and the proof under
+that pairing is decided. Sign-off's frozen check counts the joined flop as a
+change of the clock tree, so that form has its own configuration with an
+``except`` entry for the spare flops (run metal-3, ``make metal-flop``). The
+rewire form stays the default, because it opens no clock net. Where the repair cannot mend a miss, the miss is listed and ``make
 metal-paths`` fails.
 
 13.2 Trial
