@@ -779,3 +779,44 @@ Specification section 8 gives the tokens kept for other layouts (LM states
 from an odd base, states at random places). Every update that a word end
 produces carries START_STATE, so all of them go to the set controller that
 START_STATE selects.
+
+13 The 130 MHz grade
+====================
+
+The grade ``vdec_130`` takes the place of the A step on the chip: its die,
+its signal pins (place, layer and shape) and its 15 memories are those of
+the A step, and its abstract LEF has the A step's size and pin shapes
+(``make handoff`` checks it with ``scripts/check_outline.py``). Its
+function and its registers' names are those of the A step, and its
+netlist, cells and routes are its own. The table below gives what differs
+for the chip team.
+
+============================ ================================ ==========
+Item                         Grade ``vdec_130``               Run
+============================ ================================ ==========
+``clk``                      7.692 ns (130 MHz)               signoff-12
+``axi_aclk``                 15.384 ns, two core periods      signoff-12
+scan shift                   50 ns on both clock pins, as the signoff-12
+                             A step
+port delays                  as the A step, in ns (section    signoff-12
+                             3.2); the budgets inside are
+                             0.641 ns shorter on ``clk``
+memory clock pins            score, lattice, lexicon and LM   grade-4
+                             arcs memories 0.12 to 0.43 ns
+                             before the registers' mean
+clock insertion, skew        1.881 ns, 0.542 ns over every    grade-4
+                             clock pin of ``clk``
+hand-off views               ``build/handoff/g130``, the same signoff-12
+                             files as section 11
+spare cells                  876, listed in its own           grade-4
+                             ``vdec_spares.tsv``
+============================ ================================ ==========
+
+The port budgets count from the mean clock arrival at the registers, as
+for the A step, and the memory clock pins do not enter that mean. A chip
+that times the block flat must expect memory clock pins well ahead of the
+registers' mean (specification, section 14.4); the timing models of the
+views hold the same paths. The SDC of the views gives the grade's periods
+and is otherwise that of the A step. The grade is not a stepping of the A
+step: no mask is shared beyond the pins and the memories' places, and a
+metal-only change on it would use its own spares.
