@@ -762,7 +762,7 @@ $(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vd
 grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png
 
 # Picture of the clock wires with the memory clock pins marked
-$(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py
+$(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py eco/layout_picture.py
 	$(call run_logged,klayout -zz -r scripts/image_clock.py -rd def_file=$(SPARES)/final/vdec.def -rd out=$@,$(BUILD)/image_clock.log)
 
 # The grade's own checks on its layout with spares: power sources, scan

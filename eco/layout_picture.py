@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_picture.py    DEF reading and drawing for the ECO pictures
+# layout_picture.py    DEF reading and drawing for the layout pictures (ECO, spares, clock)
 # ==============================================================================
 
 import glob
