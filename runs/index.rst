@@ -352,3 +352,13 @@ next commits land.
      - not read
      - 0
      - 29,387 and 876 spares
+   * - release-1.4
+     - f000c62
+     - release bars of both steppings and the 130 MHz grade (PASS), metal-only trials, hand-off views of all three
+     - 2
+     - +0.384; grade +0.123
+     - 0.00
+     - +0.072 (fast); B +0.066 (fast, 0.06 ns); grade +0.073 (fast)
+     - not read
+     - 0
+     - 29,458 and 877 spares; grade 29,387 and 876 spares
