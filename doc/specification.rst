@@ -1813,3 +1813,207 @@ at one core period with no exception, from a core edge to the next AXI edge
 or from an AXI edge to the next core edge, because the core side of the
 handshake changes on any core edge. The two trees share no buffer, so the
 variation of both counts in full.
+
+15 Square derivative
+====================
+
+15.1 Targets
+------------
+
+The derivative ``vdec_square`` places the decoder into a near-square slot of
+a second chip. The acoustic-model engine lies along the block's south edge,
+the host interconnect along its east edge and the pad ring's clock divider at
+its southwest corner. The block is the same decoder: the release RTL (the set
+hash patch of section 10), the same function, testbench and cases, 15
+memories and two lanes, at the A step's 120 MHz constraints. The outline,
+the pin edges and all that follows from them are its own. The A step, the
+B step and the 130 MHz grade stay as released.
+
+The table below gives the targets where they differ from the A step's.
+Clocks, uncertainty, variation, port budgets, maximum transition, IR drop,
+routing layers, hold, power, cell count, spares and throughput are those of
+the A step.
+
+=================================== ==============================================
+Target                              Derivative ``vdec_square``
+=================================== ==============================================
+outline                             at most 4,240,000 um2, width over height from
+                                    0.95 to 1.05, 52% starting utilization over
+                                    the core
+score stream                        south edge
+lattice stream and AXI4-Lite        east edge
+clocks, resets, test and scan       south edge at its west end
+clock insertion and skew            3.0 ns and 0.6 ns over every clock pin of a
+                                    clock, memory pins included; the AXI tree
+                                    aligned with the core tree as in the A step
+=================================== ==============================================
+
+The derivative is a configuration of the layout flow. ``make square`` runs
+the same stages with ``GRADE=square`` into ``build/gsquare``: synthesis of
+the release RTL with the A step's constraints, then the settings of
+``flow/grade_square.tcl`` on top of the flow's. These square the outline,
+name the pin edges and hand the macro placement to
+``flow/macros_square.tcl``, which finds the memories by master and instance
+path with the A step's procedures (``flow/macro_place.tcl``) and computes
+every place from the core and the channel heights.
+
+15.2 Outline
+------------
+
+The outline is sized as in section 9.2, at an aspect ratio of 1. The table
+below derives it from the netlist of the release RTL.
+
+============================== ===================================== ==============
+Quantity                       Derivation                            Value
+============================== ===================================== ==============
+standard-cell area             scan-inserted netlist                 0.498 mm2
+macro area                     as section 9.2                        1.626 mm2
+core area                      (0.498 + 1.626) / 0.52                4.085 mm2
+core, 1:1                      sqrt(4.085) both ways, on the rows    2,019.84 x
+                               and tracks                            2,022.30 um
+die                            core and a 10 um margin, on the site  2,040.00 x
+                               and row grid                          2,044.98 um
+                                                                     (4.172 mm2,
+                                                                     aspect 0.998)
+============================== ===================================== ==============
+
+15.3 Macro arrangement
+----------------------
+
+The A step's arrangement needs 2,880 um from west to east: the west zone,
+the spine and two memory columns with a gap. A square of the same area is
+2,020 um wide, so the memories are arranged again. The memories are 784 um
+wide at most, so two columns, one at each side of the core, leave a spine
+of 450 um in the middle. Every memory keeps the rules of section 9.3: R0
+(pins south) or MX (pins north), a 20 um keep-out on the pin edge, a 10 um
+gap and a blockage where two rows meet back to back.
+
+The data flow sets the rows. Scores enter from the south and are read by
+both lanes, tokens move between the lanes and the set controllers, and the
+lexicon, LM and lattice memories serve the lanes, the loader and the host.
+The table below gives the regions from south to north.
+
+================= ==================================================================
+Region            Contents
+================= ==================================================================
+score channel     along the south edge; the score input, its pins under the spine,
+                  the clock and reset pins and the test pins at the west end
+score memories    lane 0 in the west column and lane 1 in the east one, R0 facing
+                  the score channel, each at the spine side of its column
+set 0 channel     set controller 0 between the lower (MX) and upper (R0) memories of
+                  its bank 0 and bank 1, way 0 in the west column and way 1 in the
+                  east one
+set 1 channel     set controller 1 between its memories in the same order
+model channel     LM unit, lexicon store, loader, AXI slave and lattice writer
+                  between the lexicon memories (MX) and the memories under the north
+                  edge (R0): LM arc and back-off memory side by side in the
+                  northwest, lattice buffer in the northeast corner
+spine             both lanes, crossbar, token feed and frame control, from the score
+                  channel to the model channel
+================= ==================================================================
+
+The score memories sit under the token rows, back to back with them, so
+that the score channel is the only one open to the south edge. The lattice
+buffer takes the northeast corner so that its writer and the host pins
+meet at the east end of the model channel, which the loader shares with
+the lexicon and LM memories that it fills. The back-off memory is shorter
+than the LM arc memory and stands flush with the north edge, so the model
+channel widens under it.
+
+15.4 Channels
+-------------
+
+The memories block Metal1 to Metal4, so every net between two channels
+runs through the spine, and a net from the spine enters a channel at its
+middle rather than at its west end, as in the A step. The channels share
+the height that the memories leave in proportion to the signal nets that
+end in them, none below 120 um, as in section 9.3. On the square core this
+height is 2,022.30 - 219.77 - 4 x 118.78 - 2 x 191.34 - 3 x 10 = 914.73 um.
+The first floorplan takes the A step's counts for the set and model
+channels and 250 nets for the score channel (67 score pins and the two
+lanes' read ports). The table below gives the split.
+
+============== ======== ============
+Channel        Nets     Height
+============== ======== ============
+score          250      120.0 um
+set 0          319      133.9 um
+set 1          864      362.5 um
+model          711      298.3 um
+============== ======== ============
+
+The spine is 2,019.84 - 2 x 784.48 = 450.88 um wide. Metal2 and Metal4 give
+it 450.88 / 0.48 x 1.45 = 1,362 north-south tracks, against the 553 nets
+that joined the A step's set and model channels (section 9.3) and the
+spine's own logic. The first placement of the derivative is counted again
+by channel, and the counts replace the estimates where they differ by
+more than a tenth.
+
+15.5 Pins
+---------
+
+The table below gives the pin plan by edge. No macro lies within 40 um of
+the south edge, and the east edge is closed only beside the token, lexicon
+and lattice memories, which stand flush with it.
+
+=========================== ====== ====== ===================================================
+Ports                       Pins   Edge   Span
+=========================== ====== ====== ===================================================
+``clk``, ``axi_aclk``,      4      south  from 30 um east of the core's west edge, 9.6 um apart
+``rst_n``, ``axi_aresetn``
+``scan_*``, ``test_mode``   18     south  east of the clock pins to the middle of the west
+                                          column
+``score_*``                 67     south  under the spine, 40 um clear of both score memories
+``lat_*``                   35     east   level with the model channel, 20 um clear of the
+                                          lexicon and lattice memories
+``axi_*``                   114    east   as the lattice stream
+=========================== ====== ====== ===================================================
+
+The host span is 298.3 - 2 x 20 = 258 um long, 1.7 um a pin on Metal3.
+
+15.6 Clock
+----------
+
+Both clocks enter at the southwest corner. The tree builder grows each tree
+from its pin (section 6.1 and the A step's settings), and the AXI root is
+padded to the core tree's mean latency as in the A step. The farthest
+sinks are the lattice buffer and the registers at the east end of the
+model channel, 2,010 + 2,045 = 4,055 um from the clock pins by Manhattan
+distance, against 4,300 um from the A step's pins to its northeast corner.
+The A step reached 2.00 ns of insertion and 0.39 ns of skew over every pin
+of ``clk`` (release 1.4), so the derivative is expected at about 2.0 ns and
+0.4 ns, inside 3.0 and 0.6 ns. Sign-off's 5% variation acts on the clock
+paths after their last common buffer, at most about 1.8 ns each for a path
+that joins the two ends of the tree, so it costs such a path up to
+2 x 0.05 x 1.8 = 0.18 ns.
+
+15.7 Power grid
+---------------
+
+The grid is the A step's (``flow/pdn.tcl``): Metal1 rails, TopMetal1 and
+TopMetal2 straps 3 um wide at a 75.6 um pitch, and Metal5 straps at a 15 um
+pitch over the memories' Metal4 supply columns. The TopMetal2 straps run
+east-west and are fed at both die edges (``scripts/power_sources.py``,
+written to ``signoff/vdec_square.power.toml``). On the square the grid
+carries 27 straps a net of 2,040 um against 19 of 2,881 um, so each strap
+carries 19/27 of the A step's current over 0.71 of its length, and the
+static drop at a strap's middle is expected at about half the A step's
+0.16%.
+
+15.8 Ports and expected figures
+-------------------------------
+
+The port budgets are those of section 7.2. The score pins lie under the
+spine, about 300 um from either score memory's pins, and their registers
+sit beside them. The lattice outputs start at the northeast corner, the
+tree's farthest point, where a register's clock arrives at about 2.0 ns,
+so ``lat_*`` outputs keep about 8.333 - 4.5 - 0.25 - 2.0 - 0.4 - 0.3 =
+0.9 ns (clock, clock to output, wire), the block's tightest port path. The
+AXI ports keep over 6 ns.
+
+The spine feeds each channel at its middle and no memory pin lies farther
+than a memory's width from it, so the signal wires are expected shorter than the A step's
+2.944 m, and the workload power within 0.5 mW of the A step's 23.6 mW,
+with the same clock gates, flops and memories. The scan chains are stitched
+over the new placement as in the A step, eight chains, the last of them on
+``axi_aclk``.
