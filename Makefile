@@ -31,6 +31,17 @@ SYNTH_SRC    = $(RTL_FILES)
 SYNTH_DEPS  := $(RTL_FILES)
 GRADE_FILES :=
 GRADE_FLOORPLAN :=
+GRADE_DESIGN :=
+else ifeq ($(GRADE),square)
+# The square derivative: the release RTL at the A step's constraints, on an
+# outline, macro arrangement and pin plan of its own
+BUILD       := build/gsquare
+SYNTH_SDC   := constraints/vdec_synth.sdc
+SYNTH_SRC    = $(FUNC_RTL)
+SYNTH_DEPS  := build/func/design.json build/func/rtl.inputs
+GRADE_FILES := flow/grade_square.tcl flow/macros_square.tcl
+GRADE_FLOORPLAN :=
+GRADE_DESIGN :=
 else
 BUILD       := build/g$(GRADE)
 SYNTH_SDC   := constraints/vdec_$(GRADE)_synth.sdc
@@ -40,6 +51,7 @@ GRADE_FILES := flow/grade_$(GRADE).tcl constraints/vdec_$(GRADE)_flow.sdc \
                constraints/vdec_$(GRADE)_func.sdc constraints/vdec_$(GRADE)_synth.sdc
 # The A step's floorplan, whose die, macros and pins a grade keeps
 GRADE_FLOORPLAN := build/flow/1_floorplan.def
+GRADE_DESIGN := $(BUILD)/design.json
 endif
 
 export FLOW_GRADE   := $(GRADE)
@@ -52,7 +64,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(GRADE_FILES) \
                constraints/vdec_flow.sdc constraints/vdec_func.sdc constraints/vdec_interfaces.sdc constraints/vdec_reset_assert.sdc
 
-.PHONY: all ci grade-130 grade-130-checks grade-130-place grade grade-checks clock-shares-fault grade-classes outline-fault func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
+.PHONY: all ci grade-130 grade-130-checks grade-130-place square square-checks square-place grade grade-checks clock-shares-fault grade-classes outline-fault func-rtl eco-func func-path-compare eco-spares spares-equiv spares-check spares-check-fault spares-frozen spares-frozen-fault b-trial func-check func-check-fault func-frozen func-frozen-fault func-equiv func-equiv-fault func-points func-points-fault func-cut-equiv func-paths hold-check-fault reset-check reset-check-fault route-repair eco eco-check eco-check-fault eco-equiv eco-equiv-fault handoff scan-shift scan-shift-fault xcheck xcheck-fault synth trial-lanes floorplan place detailed-place place-check place-check-fault equiv cell-classes power-split accounting-fault FORCE
 
 all: place-check
 
@@ -130,7 +142,7 @@ func-rtl: $(FUNC)/design.json
 # Floorplan, macros, pins and power grid
 # ------------------------------------------------------------------------------
 
-$(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/floorplan_ref.tcl flow/macros.tcl \
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/floorplan_ref.tcl flow/macros.tcl flow/macro_place.tcl \
                            flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) $(GRADE_FLOORPLAN) FORCE
 	$(stamp)
 
@@ -675,14 +687,17 @@ place-check: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 	CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a copy of the placed design with a north pin moved
-# over the LM arc memory
+# The check must fail on a copy of the placed design with an AXI pin moved
+# along its edge over the memory in the corner of that edge: the LM arc
+# memory on the A step's north edge, the lattice buffer on the square's east
+# edge
+FAULT_MACRO := $(if $(filter square,$(GRADE)),u_lattice.u_sram.u_macro,u_lm_unit.u_sram_arc.u_macro)
 place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
-	FAULT_IN=$(BUILD)/5_place.def FAULT_OUT=$(BUILD)/fault_pin_over_macro.def \
-	    $(OPENROAD) tests/floorplan/pin_over_macro.tcl > $(BUILD)/fault_pin_over_macro.log 2>&1
+	FAULT_IN=$(BUILD)/5_place.def FAULT_OUT=$(BUILD)/fault_pin_over_macro.def FAULT_PIN="axi_rdata[0]" \
+	    FAULT_MACRO=$(FAULT_MACRO) $(OPENROAD) tests/floorplan/pin_over_macro.tcl > $(BUILD)/fault_pin_over_macro.log 2>&1
 	! CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/fault_pin_over_macro.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault_check.log 2>&1
-	grep "FAIL pins: axi_rdata\[0\] lies on the span of u_lm_unit.u_sram_arc.u_macro" $(BUILD)/fault_check.log
+	grep "FAIL pins: axi_rdata\[0\] lies on the span of $(FAULT_MACRO)" $(BUILD)/fault_check.log
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -754,12 +769,24 @@ grade-130-checks: grade-130
 # The grade through detailed placement, for continuous integration
 grade-130-place: func-rtl build/flow/1_floorplan.def
 	$(MAKE) GRADE=130 build/g130/design.json place-check
+
+# The square derivative builds the same way, once the release RTL is there
+square: func-rtl
+	$(MAKE) GRADE=square grade
+
+square-checks: square
+	$(MAKE) GRADE=square grade-checks grade-classes
+
+square-place: func-rtl
+	$(MAKE) GRADE=square place-check place-check-fault
 else
+ifneq ($(GRADE_DESIGN),)
 $(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vdec_$(GRADE)_func.sdc
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $(FUNC)/design.json constraints/vdec_$(GRADE)_func.sdc $@
+endif
 
-grade: $(BUILD)/design.json place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png
+grade: $(GRADE_DESIGN) place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png
 
 # Picture of the clock wires with the memory clock pins marked
 $(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py eco/layout_picture.py
@@ -767,19 +794,21 @@ $(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py eco/layout_p
 
 # The grade's own checks on its layout with spares: power sources, scan
 # shift, four-state reset, clock, slew, reset timing, floorplan and scan,
-# outline and pins against the A step, and the spare checks
+# outline and pins against the A step (a derivative's floorplan check fails
+# on its own bad pin instead), and the spare checks
+GRADE_POWER := $(if $(filter square,$(GRADE)),signoff/vdec_square.power.toml,signoff/vdec.power.toml)
 grade-checks: grade
 	@status=0; \
 	python3 scripts/power_sources.py $(SPARES)/final/vdec.def $(SPARES)/vdec.power.toml || status=1; \
-	cmp $(SPARES)/vdec.power.toml signoff/vdec.power.toml || \
-	    { echo "FAIL signoff/vdec.power.toml differs from the grade's straps"; status=1; }; \
+	cmp $(SPARES)/vdec.power.toml $(GRADE_POWER) || \
+	    { echo "FAIL $(GRADE_POWER) differs from the layout's straps"; status=1; }; \
 	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(SPARES)/final/vdec.v || status=1; \
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_clock.tcl || status=1; \
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
-	python3 scripts/check_outline.py $(A_STEP_DEF) $(SPARES)/final/vdec.def || status=1; \
-	for check in clock-shares-fault outline-fault spares-check spares-check-fault spares-frozen spares-frozen-fault \
-	             spares-equiv; do \
+	$(if $(GRADE_FLOORPLAN),python3 scripts/check_outline.py $(A_STEP_DEF) $(SPARES)/final/vdec.def || status=1;) \
+	for check in clock-shares-fault $(if $(GRADE_FLOORPLAN),outline-fault,place-check-fault) spares-check \
+	             spares-check-fault spares-frozen spares-frozen-fault spares-equiv; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -66,7 +66,7 @@ foreach layer $track_layers {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-source flow/macros.tcl
+source $macro_script
 source flow/pins.tcl
 if {$fixed_floorplan ne ""} {
     ref_check_macros $fixed_floorplan $macro_masters

@@ -2,60 +2,10 @@
 # macros.tcl    Memory placement by data flow
 # ==============================================================================
 
-set core    [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
+source flow/macro_place.tcl
+
 set scale_x [expr {($core_x1 - $core_x0) / $draft_width}]
 set scale_y [expr {($core_y1 - $core_y0) / $draft_height}]
-
-# The one instance of a master whose path matches, with either separator
-proc find_macro {master path} {
-    set pattern "^[string map {/ {[./]} \[ {\\?\[} \] {\\?\]}} $path]\$"
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "expected one $master at $path, found [llength $found]"
-    }
-    return [lindex $found 0]
-}
-
-proc macro_width {inst} {
-    expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-proc macro_height {inst} {
-    expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-# Lower left corner down onto the site grid and the rows, then a 20 um keep-out on
-# the pin edge, which faces south in R0 and north in MX
-proc put_macro {inst x y orient} {
-    global core_x0 core_y0 site_width row_height macro_halo core_y1
-    set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
-    set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set box   [$inst getBBox]
-    if {$orient eq "R0"} {
-        set y0 [expr {max([$box yMin] - round($macro_halo * $dbu), round($core_y0 * $dbu))}]
-        set y1 [$box yMin]
-    } else {
-        set y0 [$box yMax]
-        set y1 [expr {min([$box yMax] + round($macro_halo * $dbu), round($core_y1 * $dbu))}]
-    }
-    if {$y1 > $y0} {
-        odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1
-    }
-}
 
 # ------------------------------------------------------------------------------
 # West zone
@@ -109,33 +59,8 @@ if {$west_x < $core_x0 + $west_width + $min_spine} {
     error "the spine is under $min_spine um: core too narrow"
 }
 
-# The three channels share the height left by the memories in proportion to
-# the nets that end in them, none below the minimum
-set free_height [expr {$core_y1 - $core_y0 - 4 * $token_height - 2 * $model_height - 2 * $macro_gap}]
-set open_names {south north model}
-set open_height $free_height
-set channel [dict create]
-while {[llength $open_names]} {
-    set wires [tcl::mathop::+ {*}[lmap name $open_names { dict get $channel_wires $name }]]
-    set floored {}
-    foreach name $open_names {
-        if {$open_height * [dict get $channel_wires $name] / $wires < $min_channel} { lappend floored $name }
-    }
-    if {![llength $floored]} {
-        foreach name $open_names {
-            dict set channel $name [expr {$open_height * [dict get $channel_wires $name] / $wires}]
-        }
-        break
-    }
-    foreach name $floored {
-        dict set channel $name $min_channel
-        set open_height [expr {$open_height - $min_channel}]
-    }
-    set open_names [lmap name $open_names { expr {$name in $floored ? [continue] : $name} }]
-}
-foreach name {south north model} {
-    puts [format "Floorplan: %s channel %.1f um" $name [dict get $channel $name]]
-}
+# The three channels share the height left by the memories
+set channel [channel_heights [expr {$core_y1 - $core_y0 - 4 * $token_height - 2 * $model_height - 2 * $macro_gap}]]
 
 # Token rows from the south: MX, R0, MX, R0. Set 0 (banks 0 and 1, its two
 # ways) owns the south channel and set 1 the north one, each way's current
@@ -173,6 +98,12 @@ foreach {below above} $stacked {
 # a macro edge and no cell or fill brings its N-well near a memory's own
 # (rule NW.b1 fired at the memories' corners with 2 um)
 cut_rows -halo_width_x 4.0 -halo_width_y 4.0 -row_min_width 10.0
+
+# Pin spans: the score pins level with the score channel, the lattice and
+# AXI pins over the west zone and the spine, the test pins under the west zone
+set score_span [list [expr {$score_channel_y0 + 5}] [expr {$score_channel_y1 - 5}]]
+set host_span  [list $core_x0 [expr {$west_x - $pin_clearance}]]
+set test_x1    [expr {$core_x0 + $west_width}]
 
 # Every macro of the netlist has a place
 foreach inst [$block getInsts] {

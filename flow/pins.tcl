@@ -51,21 +51,20 @@ foreach inst [$block getInsts] {
 # Interfaces
 # ------------------------------------------------------------------------------
 
-# Score stream on the west edge, level with the score channel
+# Score stream, lattice stream and AXI4-Lite on the edges of the settings,
+# over the spans that the macro placement leaves them
 set score_ports [get_ports {score_valid score_ready score_data[*] score_last}]
 set_io_pin_constraint -pin_names $score_ports \
-    -region [format "left:%.2f-%.2f" [expr {$score_channel_y0 + 5}] [expr {$score_channel_y1 - 5}]]
+    -region [format "%s:%.2f-%.2f" [dict get $pin_sides score] {*}$score_span]
 
-# Lattice stream and AXI4-Lite on the north edge, over the west zone and spine
-set north_ports [get_ports {lat_valid lat_ready lat_data[*] lat_last
-                            axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
-set north_x1 [expr {$west_x - $pin_clearance}]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $core_x0 $north_x1]
+set host_ports [get_ports {lat_valid lat_ready lat_data[*] lat_last
+                           axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set_io_pin_constraint -pin_names $host_ports \
+    -region [format "%s:%.2f-%.2f" [dict get $pin_sides host] {*}$host_span]
 
 # Test ports on the south edge, east of the clock and reset pins
 set test_ports [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 set test_x0 [expr {$pin_x + 20}]
-set test_x1 [expr {$core_x0 + $west_width}]
 set_io_pin_constraint -pin_names $test_ports -region [format "bottom:%.2f-%.2f" $test_x0 $test_x1]
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 10 {*}$excluded

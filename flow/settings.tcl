@@ -43,6 +43,7 @@ set macro_halo       20.0
 set macro_gap        10.0
 set min_channel      120.0
 set min_spine        300.0
+set macro_script     flow/macros.tcl
 
 # Signal nets that end in each channel, from the spine or another channel,
 # counted by scripts/channel_wires.py on the equal channels of run signoff-6.
@@ -77,6 +78,10 @@ set pin_hor_layer    Metal3
 set pin_ver_layer    Metal2
 set pin_clearance    40.0
 set clock_pin_offset 30.0
+
+# Edges of the score stream and of the host ports (lattice stream and
+# AXI4-Lite), by the floorplan's names for them
+set pin_sides        {score left host top}
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -119,6 +119,42 @@ foreach inst [$block getInsts] {
 }
 verdict halos $faults
 
+# No cell between macros that meet with their back edges closer than two
+# halos, where no wire of the cell could reach it
+set faults {}
+set reach [expr {2 * $depth}]
+set gaps {}
+foreach below $macros {
+    set low [$below getBBox]
+    foreach above $macros {
+        if {$above eq $below} continue
+        set high [$above getBBox]
+        set x0 [expr {max([$low xMin], [$high xMin])}]
+        set x1 [expr {min([$low xMax], [$high xMax])}]
+        set gap [expr {[$high yMin] - [$low yMax]}]
+        if {$x0 < $x1 && $gap >= 0 && $gap < $reach && [$below getOrient] eq "R0" && [$above getOrient] eq "MX"} {
+            lappend gaps "[$below getName] and [$above getName]" $x0 [$low yMax] $x1 [$high yMin]
+        }
+        set y0 [expr {max([$low yMin], [$high yMin])}]
+        set y1 [expr {min([$low yMax], [$high yMax])}]
+        set gap [expr {[$high xMin] - [$low xMax]}]
+        if {$y0 < $y1 && $gap >= 0 && $gap < $reach} {
+            lappend gaps "[$below getName] and [$above getName]" [$low xMax] $y0 [$high xMin] $y1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach {pair x0 y0 x1 y1} $gaps {
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend faults "[$inst getName] lies between $pair"
+        }
+    }
+}
+verdict stranded $faults
+puts "  [expr {[llength $gaps] / 5}] back-to-back or side-by-side macro gaps"
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -137,10 +173,17 @@ set score_0 [$block findInst {u_score_in.g_sram\[0\].u_sram.u_macro}]
 set score_1 [$block findInst {u_score_in.g_sram\[1\].u_sram.u_macro}]
 set lattice [$block findInst u_lattice.u_sram.u_macro]
 
-# The score channel runs from the first score memory up to the second, or
-# with one lane up to the lattice buffer
-set score_south [expr {$score_0 eq "NULL" ? 0 : [[$score_0 getBBox] yMax]}]
-set score_north [expr {$score_1 ne "NULL" ? [[$score_1 getBBox] yMin] : [[$lattice getBBox] yMin]}]
+# On a west or east edge the score channel runs from the first score memory
+# up to the second, or with one lane up to the lattice buffer. On a south or
+# north edge it runs between the two memories, which face it side by side.
+set score_side [dict get $pin_sides score]
+if {$score_side in {left right}} {
+    set score_from [expr {$score_0 eq "NULL" ? 0 : [[$score_0 getBBox] yMax]}]
+    set score_to   [expr {$score_1 ne "NULL" ? [[$score_1 getBBox] yMin] : [[$lattice getBBox] yMin]}]
+} else {
+    set score_from [expr {$score_0 eq "NULL" ? 0 : [[$score_0 getBBox] xMax]}]
+    set score_to   [expr {$score_1 eq "NULL" ? 0 : [[$score_1 getBBox] xMin]}]
+}
 set faults {}
 set clearance [expr {round($pin_clearance * [$block getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
@@ -157,12 +200,13 @@ foreach bterm [$block getBTerms] {
         set wanted bottom
         if {[microns [expr {$x - [$die xMin]}]] > 150} { lappend faults "$name is not at the southwest corner" }
     } elseif {[string match score_* $name]} {
-        set wanted left
-        if {$score_0 eq "NULL" || $y < $score_south || $y > $score_north} {
+        set wanted $score_side
+        set along [expr {$score_side in {left right} ? $y : $x}]
+        if {$score_0 eq "NULL" || $along < $score_from || $along > $score_to} {
             lappend faults "$name lies off the score channel"
         }
     } elseif {[string match lat_* $name] || [string match axi_* $name]} {
-        set wanted top
+        set wanted [dict get $pin_sides host]
     } elseif {[string match scan_* $name] || $name eq "test_mode"} {
         set wanted bottom
     } else {
