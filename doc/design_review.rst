@@ -50,7 +50,17 @@ paths said to be timed on shared edges, a reach under the clock gates not
 shown, a hold gain stated at the slow corner's value, the two clock pins of
 the score memories, access figures taken at a sharper clock than the tree
 gives, and an input slack claim that left out the landing tolerance. The
-plan was fixed for every finding before the grade's last layout. The table
+plan was fixed for every finding before the grade's last layout. Release
+1.5 adds the square derivative, whose plan (specification, section 15)
+arranges the memories, channels, pins, clock entry and power grid again. A
+fresh review of that section, with the requirements and a dry floorplan,
+worked the area and pin counts, channel capacity against net counts, the
+clock path to the farthest memory, the port paths at the new edges, the AXI
+alignment, IR drop, and scan order through it, and gave findings 55 to 61:
+channel counts taken from the A step's geometry, a spine crossing that left
+out the spine's own wires, two port figures, an IR estimate for an even
+load, spans computed before the rows snap, a reset region that the square
+stretches, and a cell limit that the plan did not state. The table
 below gives every finding, its severity, the fix now
 in the specification, and the testbench run (``+test=NAME``), model check or
 flow run that covers it. Runs are described in the testbench
@@ -335,3 +345,38 @@ flow run that covers it. Runs are described in the testbench
      - low
      - The offsets now come from the grade's first layout, whose memory inputs kept at least 2.09 ns; section 14.3 states over 1.4 ns with a landing up to 0.2 ns early.
      - runs grade-1 and grade-4
+   * - 55
+     - The channel split rested on the A step's counts by place on run signoff-6, whose spine took in the west zone with the host logic and whose north channel held nets of the A step's own geometry; the estimate of 250 nets for the score channel had no derivation. The first floorplan gave set 0 133.9 um for several hundred nets and set 1 362.5 um.
+     - medium
+     - The first placement of the derivative is counted by unit (``scripts/channel_wires.py --by-unit``), which does not follow the floorplan, and the channels take those counts: 120.0, 178.2, 259.7 and 356.9 um (section 15.4).
+     - runs square-1 (counts by place and by unit) and square-3 (global route)
+   * - 56
+     - The spine's 1,362 north-south tracks were set against 553 nets; every net between the model channel and the rows south of it crosses the lexicon and set 1 rows inside the spine, about 570 to 745 of them, and the spine's own logic adds 300 to 430 more, 64 to 86% of the tracks.
+     - medium
+     - Section 15.4 gives the crossing from the counts by unit (up to about 1,240 nets across the lexicon row) and the global route's outcome instead of a margin; the spine keeps its width.
+     - run square-3 (3 tracks over on 3 gcell edges at the spine's east edge, 17.8% usage)
+   * - 57
+     - The ``lat_*`` figure of 0.9 ns subtracted the full 2.0 ns clock arrival, while port delays count from the mean arrival, so the path keeps about 2.7 ns; the 300 um from the score pins to the score memories was really 608 to 1,090 um.
+     - low
+     - Section 15.8 counts from the mean arrival and drops the distance.
+     - sign-off of ``vdec_square`` (port paths)
+   * - 58
+     - The IR estimate halved the A step's 0.16% for a load spread along each strap, while the spine, 44% of the cell area, lies at the straps' middle, 1,020 um from both feed points.
+     - low
+     - Section 15.7 expects up to the A step's 0.16%.
+     - sign-off of ``vdec_square`` (IR drop)
+   * - 59
+     - The channel heights and pin spans were computed before the macros snap onto the rows: the score channel came out at 117.18 um against its 120 um minimum, and the host span ended 18.56 um from the lattice buffer against 20 um.
+     - low
+     - The score memories go to the next row above the channel's height and the spans start from the placed macros; the floorplan check holds every pin edge to the minimum channel less one row (the A step's set 0 channel is 119.36 um as placed) and fails on a copy with a memory moved 20 um into its channel.
+     - runs square-3 (floorplan check), ``make square-place`` (place-check-fault)
+   * - 60
+     - The first reset copy clears the score input in the score channel and the loader and lexicon store in the model channel, so its clear net spans about 2.0 by 1.8 mm, and section 6.2's rule that a copy is placed with the registers that it clears does not hold for it.
+     - low
+     - Section 15.8 states the span and leaves the copies where the placer puts them, as the A step does; recovery and removal are timed by the reset check.
+     - sign-off of ``vdec_square`` (``scripts/check_reset_timing.tcl``)
+   * - 61
+     - Section 15.1 did not state the cell limit: the A step's target is about 30,000 placed cells besides spares, the derivative's at most 31,500, and whether spares count was left open.
+     - low
+     - Section 15.1 gives at most 31,500 placed cells besides spares, counted by class beside the A step's.
+     - cell classes of ``vdec_square`` (``make square-checks``)

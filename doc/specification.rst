@@ -1846,6 +1846,8 @@ clocks, resets, test and scan       south edge at its west end
 clock insertion and skew            3.0 ns and 0.6 ns over every clock pin of a
                                     clock, memory pins included; the AXI tree
                                     aligned with the core tree as in the A step
+placed cells besides spares         about 30,000, at most 31,500, counted by class
+                                    beside the A step's
 =================================== ==============================================
 
 The derivative is a configuration of the layout flow. ``make square`` runs
@@ -1929,25 +1931,44 @@ middle rather than at its west end, as in the A step. The channels share
 the height that the memories leave in proportion to the signal nets that
 end in them, none below 120 um, as in section 9.3. On the square core this
 height is 2,022.30 - 219.77 - 4 x 118.78 - 2 x 191.34 - 3 x 10 = 914.73 um.
-The first floorplan takes the A step's counts for the set and model
-channels and 250 nets for the score channel (67 score pins and the two
-lanes' read ports). The table below gives the split.
+The first floorplan took the A step's counts for the set and model
+channels and an estimate of 250 nets for the score channel. Its placement
+(run square-1) was counted twice with ``scripts/channel_wires.py``: by the
+place of each cell, as section 9.3 counts the A step, and by the unit of
+each cell (``--by-unit``), with the regions of section 15.3 and each cell
+that synthesis left without a unit name in the region of most of its
+neighbours. A count by place follows the floorplan that it is taken on,
+because the placer fills whatever channel it is given, so the channels are
+sized by the count by unit. The table below gives the counts and the
+heights that they give.
 
-============== ======== ============
-Channel        Nets     Height
-============== ======== ============
-score          250      120.0 um
-set 0          319      133.9 um
-set 1          864      362.5 um
-model          711      298.3 um
-============== ======== ============
+============== ========== ========== ========== ============ ============
+Channel        A step     By place   By unit    First        Adopted
+============== ========== ========== ========== ============ ============
+score          250        287        101        120.0 um     120.0 um
+set 0          319        769        621        133.9 um     178.2 um
+set 1          864        1,174      905        362.5 um     259.7 um
+model          711        874        1,244      298.3 um     356.9 um
+============== ========== ========== ========== ============ ============
+
+The model channel gains the AXI slave, the loader and the lattice writer,
+which the A step keeps in its west zone. The two set controllers are the
+same unit, and their counts by unit differ by the cells without a unit
+name that the count assigns to one or the other; the heights keep the
+measured counts. The score memories are placed on the next row above the
+score channel's height, so that it keeps its 120 um, and every other row
+snaps down by less than a row (3.78 um). The A step's set 0 channel is
+119.36 um as placed, so the floorplan check holds every pin edge to the
+minimum less one row.
 
 The spine is 2,019.84 - 2 x 784.48 = 450.88 um wide. Metal2 and Metal4 give
-it 450.88 / 0.48 x 1.45 = 1,362 north-south tracks, against the 553 nets
-that joined the A step's set and model channels (section 9.3) and the
-spine's own logic. The first placement of the derivative is counted again
-by channel, and the counts replace the estimates where they differ by
-more than a tenth.
+it 450.88 / 0.48 x 1.45 = 1,362 north-south tracks. By unit, 1,244 nets end
+in the model channel, of which 949 come from the spine and 295 from the
+channels south of it, so up to about 1,240 nets cross the lexicon row
+inside the spine, besides the spine's own wires. The global route of the
+adopted floorplan (run square-3) left 3 tracks over capacity on 3 gcell
+edges, at the spine's east edge beside the token and lexicon rows, and
+used 17.8% of the routing resources.
 
 15.5 Pins
 ---------
@@ -1969,7 +1990,9 @@ Ports                       Pins   Edge   Span
 ``axi_*``                   114    east   as the lattice stream
 =========================== ====== ====== ===================================================
 
-The host span is 298.3 - 2 x 20 = 258 um long, 1.7 um a pin on Metal3.
+The spans start from the macros as placed on the rows. The host span is
+the model channel less 20 um at each end, 316.9 um in the adopted
+floorplan, 2.1 um a pin on Metal3.
 
 15.6 Clock
 ----------
@@ -1982,7 +2005,12 @@ model channel, 2,010 + 2,045 = 4,055 um from the clock pins by Manhattan
 distance, against 4,300 um from the A step's pins to its northeast corner.
 The A step reached 2.00 ns of insertion and 0.39 ns of skew over every pin
 of ``clk`` (release 1.4), so the derivative is expected at about 2.0 ns and
-0.4 ns, inside 3.0 and 0.6 ns. Sign-off's 5% variation acts on the clock
+0.4 ns, inside 3.0 and 0.6 ns. At the A step's skew aim of 0.1 ns the tree
+builder balanced the square's tree to 95 ps with two more levels and 897
+leaf buffers, at 2.38 to 2.47 ns, and the latest register reached 3.1 ns
+after global route (run square-2). The derivative's aim is 0.22 ns, the
+one that the builder reports as leaving room, which gave 1.83 to 2.13 ns
+and 0.30 ns with 531 leaf buffers (run square-3). Sign-off's 5% variation acts on the clock
 paths after their last common buffer, at most about 1.8 ns each for a path
 that joins the two ends of the tree, so it costs such a path up to
 2 x 0.05 x 1.8 = 0.18 ns.
@@ -1996,20 +2024,27 @@ pitch over the memories' Metal4 supply columns. The TopMetal2 straps run
 east-west and are fed at both die edges (``scripts/power_sources.py``,
 written to ``signoff/vdec_square.power.toml``). On the square the grid
 carries 27 straps a net of 2,040 um against 19 of 2,881 um, so each strap
-carries 19/27 of the A step's current over 0.71 of its length, and the
-static drop at a strap's middle is expected at about half the A step's
-0.16%.
+carries 19/27 of the A step's current over 0.71 of its length. The spine,
+which holds about 44% of the cell area, lies at the middle of every strap,
+1,020 um from both feed points, so the drop there is expected up to the A
+step's 0.16%, far below 3%.
 
 15.8 Ports and expected figures
 -------------------------------
 
-The port budgets are those of section 7.2. The score pins lie under the
-spine, about 300 um from either score memory's pins, and their registers
-sit beside them. The lattice outputs start at the northeast corner, the
-tree's farthest point, where a register's clock arrives at about 2.0 ns,
-so ``lat_*`` outputs keep about 8.333 - 4.5 - 0.25 - 2.0 - 0.4 - 0.3 =
-0.9 ns (clock, clock to output, wire), the block's tightest port path. The
-AXI ports keep over 6 ns.
+The port budgets are those of section 7.2, counted from the mean clock
+arrival at the registers. The score pins lie under the spine and their
+registers beside them. The lattice outputs start at the northeast corner,
+the tree's farthest point, where a register's clock may arrive about
+0.2 ns after the mean, so ``lat_*`` outputs keep about 8.333 - 4.5 - 0.25 -
+0.2 - 0.4 - 0.3 = 2.7 ns (clock, clock to output, wire). Every port path
+keeps more than 2 ns.
+
+The reset copies stay where the placer puts them (section 6.2). The first
+copy clears the score input in the score channel and the loader and
+lexicon store in the model channel, so its clear net spans about 2.0 by
+1.8 mm, against about 1.2 by 1 mm in the A step. Its recovery and removal
+are timed by the project's reset check on the routed layout.
 
 The spine feeds each channel at its middle and no memory pin lies farther
 than a memory's width from it, so the signal wires are expected shorter than the A step's

@@ -9,7 +9,13 @@ set aspect_ratio 1.0
 set macro_script flow/macros_square.tcl
 set pin_sides    {score bottom host right}
 
-# Signal nets that end in each channel, from the spine or another channel.
-# The set and model channels take the A step's counts (run signoff-6); the
-# score channel's count is estimated until its first placement is counted.
-set channel_wires {score 250 set0 319 set1 864 model 711}
+# Signal nets that end in each channel from the spine or another channel,
+# counted by unit on the first placement (scripts/channel_wires.py
+# --by-unit, run square-1)
+set channel_wires {score 101 set0 621 set1 905 model 1244}
+
+# Clock tree. A skew aim of 0.1 ns made the tree builder balance the
+# square's tree to 95 ps with two more levels, at 2.38 to 2.47 ns, and the
+# latest register reached 3.1 ns after global route; 0.22 ns, the aim that
+# the builder reports leaves room, gave 1.85 to 2.10 ns (run square-2).
+set clock_max_skew 0.22

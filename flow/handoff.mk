@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk    Hand-off views of both steppings and the grade
+# handoff.mk    Hand-off views of the steppings, grade and derivative
 # ==============================================================================
 
 # Signed-off layouts of the A and B steps, and the folder of their views.
@@ -79,11 +79,19 @@ $(HANDOFF)/logs/g130/views.done: $(HANDOFF_G130)/final/vdec.gds $(HANDOFF_INPUTS
 	$(call handoff_views,g130,$(HANDOFF_G130)/eco.odb,$(HANDOFF_G130)/final,,130_)
 	@touch $@
 
+# The square derivative, its layout with spares at the A step's constraints
+HANDOFF_SQUARE ?= build/gsquare/spares
+
+$(HANDOFF)/logs/square/views.done: $(HANDOFF_SQUARE)/final/vdec.gds $(HANDOFF_INPUTS)
+	$(call handoff_views,square,$(HANDOFF_SQUARE)/eco.odb,$(HANDOFF_SQUARE)/final,)
+	@touch $@
+
 # ------------------------------------------------------------------------------
-# Both steps and the grade
+# Both steps, the grade and the derivative
 # ------------------------------------------------------------------------------
 
-handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done $(HANDOFF)/logs/g130/views.done
+handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done $(HANDOFF)/logs/g130/views.done \
+         $(HANDOFF)/logs/square/views.done
 	@if cmp -s $(HANDOFF)/a/vdec.lef $(HANDOFF)/b/vdec.lef; then \
 	    echo "Abstract LEF of the A and B steps: identical"; \
 	else \
@@ -91,7 +99,7 @@ handoff: $(HANDOFF)/logs/a/views.done $(HANDOFF)/logs/b/views.done $(HANDOFF)/lo
 	    diff $(HANDOFF)/a/vdec.lef $(HANDOFF)/b/vdec.lef | head -n 20; \
 	fi
 	python3 scripts/check_outline.py $(HANDOFF)/a/vdec.lef $(HANDOFF)/g130/vdec.lef
-	@for step in a b g130; do \
+	@for step in a b g130 square; do \
 	    echo "$(HANDOFF)/$$step (bytes)"; \
 	    find $(HANDOFF)/$$step -type f -printf "%12s  %f\n" | sort -k 2; \
 	done

@@ -54,7 +54,7 @@ if {$spine_x1 - $spine_x0 < $min_spine} {
 set channel [channel_heights [expr {$core_y1 - $core_y0 - $score_height - 4 * $token_height
                                     - 2 * $model_height - 3 * $macro_gap}]]
 
-set score_y [expr {$core_y0 + [dict get $channel score]}]
+set score_y [expr {$core_y0 + ceil([dict get $channel score] / $row_height - 1e-6) * $row_height}]
 set row_y [list [expr {$score_y + $score_height + $macro_gap}]]
 lappend row_y [expr {[lindex $row_y 0] + $token_height + [dict get $channel set0]}]
 lappend row_y [expr {[lindex $row_y 1] + $token_height + $macro_gap}]
@@ -124,7 +124,9 @@ foreach inst [$block getInsts] {
 
 # Score pins under the spine, between the two score memories; lattice and
 # AXI pins on the east edge level with the model channel, whose east end
-# holds the host logic; test pins under the west half of the west column
+# holds the host logic; test pins under the west half of the west column.
+# The spans start from the macros as placed on the rows.
 set score_span [list [expr {$spine_x0 + $pin_clearance}] [expr {$spine_x1 - $pin_clearance}]]
-set host_span  [list [expr {$lex_y + $model_height + $macro_halo}] [expr {$top_y - $macro_halo}]]
+set host_span  [list [expr {[[$lex_1 getBBox] yMax] / double($dbu) + $macro_halo}] \
+                     [expr {[[$lattice getBBox] yMin] / double($dbu) - $macro_halo}]]
 set test_x1    [expr {$west_x + $token_width / 2}]

@@ -155,6 +155,35 @@ foreach inst [$block getInsts] {
 verdict stranded $faults
 puts "  [expr {[llength $gaps] / 5}] back-to-back or side-by-side macro gaps"
 
+# Every pin edge faces a channel of the minimum height, less the one row by
+# which a macro may snap down onto the rows: another macro's pin edge or,
+# with none between, the core's edge
+set faults {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set least [expr {round($min_channel * [$block getDbUnitsPerMicron]) - $row_height}]
+set narrowest ""
+foreach inst $macros {
+    set box [$inst getBBox]
+    set north [expr {[$inst getOrient] eq "MX"}]
+    set reach [expr {$north ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+    set facing "the core edge"
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box xMin] >= [$box xMax] || [$box xMin] >= [$other_box xMax]} continue
+        set gap [expr {$north ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
+        if {$gap >= 0 && $gap < $reach} {
+            set reach $gap
+            set facing [$other getName]
+        }
+    }
+    if {$reach < $least} {
+        lappend faults [format "%s faces %s across %.2f um" [$inst getName] $facing [microns $reach]]
+    }
+    if {$narrowest eq "" || $reach < [lindex $narrowest 0]} { set narrowest [list $reach [$inst getName]] }
+}
+verdict channels $faults
+puts [format "  narrowest channel %.2f um, at %s" [microns [lindex $narrowest 0]] [lindex $narrowest 1]]
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
