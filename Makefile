@@ -703,7 +703,7 @@ place-check-fault: $(BUILD)/5_place.def $(BUILD)/2_scan_swap.def
 	! CHECK_SCAN_DEF=$(BUILD)/2_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/fault_macros.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault_macros_check.log 2>&1
 	grep -F 'FAIL channels: g_set\[0\].u_set_ctrl.u_sram_0_0.u_macro faces' $(BUILD)/fault_macros_check.log
-	grep -F 'lies between g_set\[0\].u_set_ctrl.u_sram_0_1.u_macro and' $(BUILD)/fault_macros_check.log
+	grep -F 'lies between g_set\[1\].u_set_ctrl.u_sram_0_1.u_macro and u_lex_store.u_sram_0.u_macro' $(BUILD)/fault_macros_check.log
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -368,7 +368,7 @@ flow run that covers it. Runs are described in the testbench
    * - 59
      - The channel heights and pin spans were computed before the macros snap onto the rows: the score channel came out at 117.18 um against its 120 um minimum, and the host span ended 18.56 um from the lattice buffer against 20 um.
      - low
-     - The score memories go to the next row above the channel's height and the spans start from the placed macros; the floorplan check holds every pin edge to the minimum channel less one row (the A step's set 0 channel is 119.36 um as placed) and fails on a copy with a memory moved 20 um into its channel.
+     - The score memories go to the next row above the channel's height and the spans start from the placed macros; the floorplan check holds every pin edge to the minimum channel less one row (the A step's set 0 channel is 119.36 um as placed) and fails on a copy with a memory moved to half the minimum channel from the one it faces and a cell between back-to-back memories.
      - runs square-3 (floorplan check), ``make square-place`` (place-check-fault)
    * - 60
      - The first reset copy clears the score input in the score channel and the loader and lexicon store in the model channel, so its clear net spans about 2.0 by 1.8 mm, and section 6.2's rule that a copy is placed with the registers that it clears does not hold for it.
