@@ -76,7 +76,7 @@ hints: ['in/hints']
 clock_gates: as_enables
 report_json: 'report.json'
 budget_wall_s: 1800
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 YAML
 
 cd "$work"

@@ -12,9 +12,12 @@ PNR_RUN     = $(PNR) -exit
 
 # Simulation and equivalence
 SIM        := poppy
-# Four-state simulation of a netlist or the RTL: files, then --top and plusargs
-SIM_RUN     = $(SIM) sim -nospecify
+# Four-state simulation of a netlist or the RTL: files, then --top and plusargs.
+# Its threads are held to THREADS, because it takes more than two cores by
+# default and CI runs makes side by side.
+SIM_RUN     = $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
 EQUIV      := eqcheck
 EQUIV_RUN   = tools/equiv.sh
+export EQUIV_THREADS = $(THREADS)
 # The ECO netlist against the A-step netlist
 EQUIV_ECO_RUN = tools/equiv_eco.sh
