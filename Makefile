@@ -69,11 +69,13 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(GRADE_FILES) \
 all: place-check
 
 # A stamp holds the hashes of its inputs and is rewritten only when they
-# change, so that a stage reruns on new content and not on new dates
+# change, so that a stage reruns on new content and not on new dates. The
+# hashes go to a file named by the shell's process number first, because CI
+# runs makes side by side that check the same stamps.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # A tool run that fails shows the end of its log
