@@ -341,8 +341,8 @@ accounting-fault:
 # The whole chain: the 1.1 flow from synthesis, the set hash ECO on its
 # routed database, the spare cells, the project's own checks, the sign-off
 # command, then the B step on the spares, its trials at 0.08 and 0.12 ns,
-# the trial of a metal-only functional change, and the 130 MHz grade with
-# its own checks and sign-off. Every step runs, and any
+# the trial of a metal-only functional change, the 130 MHz grade and the
+# square derivative, each with its own checks and sign-off. Every step runs, and any
 # failure fails the target at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: place-check final eco-func eco-spares
@@ -379,6 +379,11 @@ signoff: place-check final eco-func eco-spares
 	python3 scripts/cell_classes.py build/g130/spares/final/vdec.def --csv build/signoff/cells_130.csv || status=1; \
 	python3 scripts/power_split.py build/signoff/vdec_130/power/instances.tsv build/g130/spares/final/vdec.def \
 	    --csv build/signoff/power_130.csv || status=1; \
+	$(MAKE) square-checks || status=1; \
+	signoff run signoff/vdec_square.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/cell_classes.py build/gsquare/spares/final/vdec.def --csv build/signoff/cells_square.csv || status=1; \
+	python3 scripts/power_split.py build/signoff/vdec_square/power/instances.tsv build/gsquare/spares/final/vdec.def \
+	    --csv build/signoff/power_square.csv || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -538,9 +543,14 @@ $(SPARES)/sites.tsv: $(SPARES)/sites.inputs
 $(SPARES)/plan.inputs: $(SPARES)/sites.tsv $(SPARE_SRC)/final/vdec.def eco/spare_plan.py FORCE
 	$(stamp)
 
+# The square's channels need about 74 logic groups, which the A step's
+# budget of 2.9% cannot hold beside a hold spare, so it takes the plan's
+# full 3%
+SPARE_SHARE := $(if $(filter square,$(GRADE)),--share-max 0.030)
+
 $(SPARES)/spares.tsv: $(SPARES)/plan.inputs
 	python3 eco/spare_plan.py --def $(SPARE_SRC)/final/vdec.def --lef $(STD_LEF) --sites $(SPARES)/sites.tsv \
-	    --out $@ --report $(SPARES)/plan.txt
+	    --out $@ --report $(SPARES)/plan.txt $(SPARE_SHARE)
 
 SPARE_SCRIPTS := eco/spares.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
                  flow/load_corners.tcl $(FLOW_COMMON)
@@ -794,7 +804,12 @@ $(BUILD)/design.json: $(FUNC)/design.json scripts/grade_design.py constraints/vd
 	python3 scripts/grade_design.py $(FUNC)/design.json constraints/vdec_$(GRADE)_func.sdc $@
 endif
 
-grade: $(GRADE_DESIGN) place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png
+grade: $(GRADE_DESIGN) place-check $(BUILD)/final/vdec.gds eco-spares $(BUILD)/clock.png \
+       $(if $(filter square,$(GRADE)),$(BUILD)/floorplan.png)
+
+# Picture of a derivative's floorplan with its channels, spine and pins
+$(BUILD)/floorplan.png: $(BUILD)/1_floorplan.def scripts/image_floorplan.py eco/layout_picture.py
+	$(call run_logged,klayout -zz -r scripts/image_floorplan.py -rd def_file=$(BUILD)/1_floorplan.def -rd out=$@,$(BUILD)/image_floorplan.log)
 
 # Picture of the clock wires with the memory clock pins marked
 $(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py eco/layout_picture.py
@@ -802,8 +817,9 @@ $(BUILD)/clock.png: $(SPARES)/final/vdec.def scripts/image_clock.py eco/layout_p
 
 # The grade's own checks on its layout with spares: power sources, scan
 # shift, four-state reset, clock, slew, reset timing, floorplan and scan,
-# outline and pins against the A step (a derivative's floorplan check fails
-# on its own bad pin instead), and the spare checks
+# outline and pins against the A step (a derivative's clock check fails on
+# its placement without a tree, and its floorplan check on its own faults,
+# instead), and the spare checks
 GRADE_POWER := $(if $(filter square,$(GRADE)),signoff/vdec_square.power.toml,signoff/vdec.power.toml)
 grade-checks: grade
 	@status=0; \
@@ -815,7 +831,7 @@ grade-checks: grade
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_slew.tcl || status=1; \
 	CHECK_DEF=$(SPARES)/final/vdec.def CHECK_EXTRACT=1 $(OPENROAD) scripts/check_reset_timing.tcl || status=1; \
 	$(if $(GRADE_FLOORPLAN),python3 scripts/check_outline.py $(A_STEP_DEF) $(SPARES)/final/vdec.def || status=1;) \
-	for check in clock-shares-fault $(if $(GRADE_FLOORPLAN),outline-fault,place-check-fault) spares-check \
+	for check in $(if $(GRADE_FLOORPLAN),clock-shares-fault outline-fault,clock-check-fault hold-check-fault place-check-fault) spares-check \
 	             spares-check-fault spares-frozen spares-frozen-fault spares-equiv; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \

@@ -6,7 +6,7 @@
 eco/spare_sites.tcl lists. Writes the cells, their nets and connections as
 a table for eco/spares.tcl, and a short report.
 Usage: spare_plan.py --def A.def --lef CELLS.lef --sites SITES.tsv
-                     --out SPARES.tsv --report PLAN.txt
+                     --out SPARES.tsv --report PLAN.txt [--share-max SHARE]
 """
 
 import argparse
@@ -366,6 +366,7 @@ def main():
     parser.add_argument("--sites", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--share-max", type=float, default=SHARE_MAX)
     args = parser.parse_args()
 
     sizes, inputs, pin_spans = read_lef(args.lef)
@@ -376,7 +377,7 @@ def main():
     groups = plan_groups(die, rows, logic, units)
     group_inputs = sum(len(inputs[master]) for _, master in GROUP)
     group_size = len(GROUP) + math.ceil(group_inputs / TIE_FANOUT)
-    budget = math.floor(SHARE_MAX * placed / (1 - SHARE_MAX))
+    budget = math.floor(args.share_max * placed / (1 - args.share_max))
 
     rows_out = [f"# Spare cells of the A step, written by eco/spare_plan.py from {args.def_file}"]
     counts = {}

@@ -39,6 +39,18 @@ clock_tree_synthesis -buf_list $clock_buffers \
     -max_slew $clock_max_slew \
     -no_tree_balance
 
+# Roots that the builder left far from their pins go beside them, so that
+# the chip's driver sees a short wire and the root buffer drives the long
+# one. A long port wire into the AXI root delayed the square's AXI tree by
+# 0.2 ns more than its match on global routes allowed for (run square-3).
+foreach port $clock_roots_at_pin {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set root [$iterm getInst]
+        $root setLocation [$pin_box xMin] [expr {[$core yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        puts "Clock: [$root getName] moved beside the $port pin"
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -19,3 +19,13 @@ set channel_wires {score 101 set0 621 set1 905 model 1244}
 # latest register reached 3.1 ns after global route; 0.22 ns, the aim that
 # the builder reports leaves room, gave 1.85 to 2.10 ns (run square-2).
 set clock_max_skew 0.22
+
+# At the flow's 0.25 ns the looser tree left register clock pins at up to
+# 236 ps at placement and 154 ps at the typical corner after routing, over
+# sign-off's 150 ps (run square-3); 0.22 ns gave 206 ps at placement, as the
+# A step's tree has, with 1.73 to 1.94 ns of latency (run square-4)
+set clock_max_slew 0.22
+
+# The AXI root beside its pin, where the tree builder does not put it on
+# the square (run square-3)
+set clock_roots_at_pin {axi_aclk}

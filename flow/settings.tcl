@@ -150,6 +150,7 @@ set clock_max_skew       0.1
 set clock_max_slew       0.25
 set clock_pad_window     0.1
 set clock_pad_passes     40
+set clock_roots_at_pin   {}
 
 # The AXI root is padded with plain buffers, whose delay follows the tree's
 # buffers from corner to corner
