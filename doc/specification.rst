@@ -1546,7 +1546,9 @@ pair the register of the RTL with the old cell by name, and the proof under
 that pairing is decided. Sign-off's frozen check counts the joined flop as a
 change of the clock tree, so that form has its own configuration with an
 ``except`` entry for the spare flops (run metal-3, ``make metal-flop``). The
-rewire form stays the default, because it opens no clock net. Where the repair cannot mend a miss, the miss is listed and ``make
+entry names exactly the flops in use: the mapping writes it to
+``frozen_flops.toml`` in the build folder, which the configuration
+includes. The rewire form stays the default, because it opens no clock net. Where the repair cannot mend a miss, the miss is listed and ``make
 metal-paths`` fails.
 
 13.2 Trial

@@ -83,7 +83,8 @@ metal-names-fault: $(METAL)/patch.tsv
 # net in its place instead, and pairs.tsv gives the proof that flop for the
 # RTL register, which it would pair with the old cell by name. The joined
 # flop is a new sink of the frozen clock tree, so that form has its own
-# sign-off configuration.
+# sign-off configuration, which includes the list of the flops in use from
+# frozen_flops.toml.
 METAL_FLOPS ?= rewire
 METAL_MAP_ARGS = $(METAL_LIBS) --layout $(SPARES)/final/vdec.v --new $(METAL)/synth/vdec.paired.v \
                  --patch $(METAL)/patch.tsv --registers $(METAL)/registers.tsv --ports $(METAL)/map/ports.tsv
@@ -91,7 +92,7 @@ METAL_MAP_ARGS = $(METAL_LIBS) --layout $(SPARES)/final/vdec.v --new $(METAL)/sy
 $(METAL)/map.inputs: $(METAL)/patch.tsv eco/metal_map.py eco/spare_plan.py tools/map_spares.sh FORCE
 	$(call metal_stamp,,$(SPARES)/final/vdec.v $(SPARES)/final/vdec.def,flops $(METAL_FLOPS))
 
-$(METAL)/metal.tsv: $(METAL)/map.inputs
+$(METAL)/metal.tsv $(METAL)/frozen_flops.toml &: $(METAL)/map.inputs
 	@rm -rf $(METAL)/map; mkdir -p $(METAL)/map
 	python3 eco/metal_map.py module $(METAL_MAP_ARGS) --module $(METAL)/map/patch_logic.v --subsets $(METAL)/map/subsets.txt
 	@while read -r name cells; do \
@@ -172,7 +173,7 @@ metal-flop-equiv-fault: $(METAL)/final/vdec.def
 # unchanged
 METAL_SIGNOFF = signoff/vdec_metal$(if $(filter spare,$(METAL_FLOPS)),_flop).toml
 
-metal-frozen: $(METAL)/final/vdec.gds
+metal-frozen: $(METAL)/final/vdec.gds $(METAL)/frozen_flops.toml
 	$(call run_logged,signoff run $(METAL_SIGNOFF) -D metal=$(METAL) --only frozen --out $(METAL)/signoff \
 	    -j $(METAL_THREADS),$(METAL)/frozen.log)
 	@tail -n 1 $(METAL)/frozen.log

@@ -2,7 +2,7 @@
 # vdec_metal_flop.toml    Metal-only ECO trial with a spare flop
 # ==============================================================================
 
-include = ["signoff/vdec.limits.toml", "signoff/vdec.power.toml"]
+include = ["signoff/vdec.limits.toml", "signoff/vdec.power.toml", "$metal/frozen_flops.toml"]
 name    = "vdec_metal_flop"
 design  = "$metal/design.json"
 patience = 4
@@ -24,11 +24,12 @@ gds   = "$metal/final/vdec.gds"
 
 # A metal-only change: every cell, fill included, stays where the A step
 # placed it, and only metal and via layers may differ. The clock tree keeps
-# its buffers and sinks, but for the spare flops that replace registers.
+# its buffers and sinks, but for the spare flops that replace registers:
+# the mapping writes their names as frozen.except into the included
+# frozen_flops.toml of the build folder.
 [frozen]
 start  = "build/spares/final/vdec.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
-except = ["spare_g*_flop"]
 reason = "a functional change on spare cells rewires metal and vias only, so the base layers of the A step stay as taped out. A spare flop that replaces a register is clocked from the leaf net of that register, which gains one sink and is routed again, while no clock buffer or other sink changes."
 
 # The kit's extra DRC rules run on one core for over an hour at this size;
