@@ -414,7 +414,8 @@ $(FUNC)/patch.tsv: $(FUNC)/patch.inputs
 	    --layout $(BUILD)/final/vdec.v --new $(FUNC)/synth/vdec.synth.v --prefix eco_func \
 	    --patch $@ --report $(FUNC)/patch.txt
 
-FUNC_SCRIPTS := eco/func_eco.tcl eco/func_repair.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
+FUNC_SCRIPTS := eco/func_eco.tcl eco/func_repair.tcl eco/patch_nets.tcl eco/finish.tcl eco/routes.tcl flow/reroute.tcl \
+                flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
 
 $(FUNC)/eco.inputs: $(FUNC)/patch.tsv $(BUILD)/final/vdec.def $(BUILD)/final/vdec_slow_1p08V_125C.spef $(FUNC_SCRIPTS) FORCE
 	$(stamp)
@@ -552,7 +553,7 @@ $(SPARES)/spares.tsv: $(SPARES)/plan.inputs
 	python3 eco/spare_plan.py --def $(SPARE_SRC)/final/vdec.def --lef $(STD_LEF) --sites $(SPARES)/sites.tsv \
 	    --out $@ --report $(SPARES)/plan.txt $(SPARE_SHARE)
 
-SPARE_SCRIPTS := eco/spares.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
+SPARE_SCRIPTS := eco/spares.tcl eco/finish.tcl eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl \
                  flow/load_corners.tcl $(FLOW_COMMON)
 
 $(SPARES)/eco.inputs: $(SPARES)/spares.tsv $(SPARE_SRC)/final/vdec.def $(SPARE_SCRIPTS) FORCE

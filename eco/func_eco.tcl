@@ -7,6 +7,7 @@ set stage_input $::env(ECO_START)
 source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
+source eco/patch_nets.tcl
 set_propagated_clock [all_clocks]
 
 set eco_dir $::env(ECO_BUILD)
@@ -19,28 +20,13 @@ set block [ord::get_db_block]
 # Patch
 # ------------------------------------------------------------------------------
 
-proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "patch names net $name, which the database lacks" }
-    return $net
-}
-
-proc find_inst {block name} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "patch names instance $name, which the database lacks" }
-    return $inst
-}
-
 remove_fillers
 set before [snapshot $block]
 
 set added {}
 set touched [dict create]
 set removed 0
-set patch [open $::env(ECO_PATCH)]
-while {[gets $patch line] >= 0} {
-    if {[string match "#*" $line] || $line eq ""} continue
-    set fields [split $line "\t"]
+foreach fields [patch_lines $::env(ECO_PATCH)] {
     switch -- [lindex $fields 0] {
         cell {
             lassign $fields - name master_name
@@ -49,31 +35,16 @@ while {[gets $patch line] >= 0} {
             lappend added [odb::dbInst_create $block $master $name]
         }
         net {
-            set net [odb::dbNet_create $block [lindex $fields 1]]
-            dict set touched [$net getName] $net
+            new_net touched $block [lindex $fields 1]
         }
-        connect {
-            lassign $fields - name pin net_name
-            set iterm [[find_inst $block $name] findITerm $pin]
-            set net [find_net $block $net_name]
-            $iterm connect $net
-            dict set touched $net_name $net
-        }
+        connect -
         endpoint {
             lassign $fields - name pin net_name
-            set iterm [[find_inst $block $name] findITerm $pin]
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                dict set touched [$old getName] $old
-                $iterm disconnect
-            }
-            set net [find_net $block $net_name]
-            $iterm connect $net
-            dict set touched $net_name $net
+            move_pin touched [patch_iterm $block $name $pin] $net_name [patch_find $block Net $net_name]
         }
         remove {
             lassign $fields - name master_name
-            set inst [find_inst $block $name]
+            set inst [patch_find $block Inst $name]
             if {[[$inst getMaster] getName] ne $master_name} {
                 error "instance $name is a [[$inst getMaster] getName], the patch expects $master_name"
             }
@@ -85,22 +56,13 @@ while {[gets $patch line] >= 0} {
             incr removed
         }
         default {
-            error "unparsed patch line: $line"
+            error "unparsed patch line: [join $fields \t]"
         }
     }
 }
-close $patch
 
 # Nets that the removed cells leave without any pin go too
-set dropped 0
-foreach name [dict keys $touched] {
-    set net [dict get $touched $name]
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-        incr dropped
-    }
-}
+set dropped [drop_empty_nets touched]
 global_connect
 puts "ECO: [llength $added] cells added, $removed removed, $dropped nets dropped"
 

@@ -7,12 +7,11 @@ set stage_input $::env(ECO_BUILD)/patch.odb
 source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
+source eco/finish.tcl
 set_propagated_clock [all_clocks]
 set_max_transition $max_transition [current_design]
 
 set eco_dir $::env(ECO_BUILD)
-set final_dir $eco_dir/final
-file mkdir $final_dir
 set block [ord::get_db_block]
 set release_margin 2000
 
@@ -73,13 +72,4 @@ route_held $block [changed_areas $block $before] $release_margin $eco_dir repair
 # ------------------------------------------------------------------------------
 
 foreach inst [$block getInsts] { $inst setDoNotTouch false }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies 1
-check_antennas
-check_routes $eco_dir final
-
-write_db      $eco_dir/eco.odb
-write_def     $final_dir/vdec.def
-write_verilog $final_dir/vdec.v
+finish_eco $eco_dir

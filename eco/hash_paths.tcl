@@ -2,19 +2,8 @@
 # hash_paths.tcl    Worst paths through the patched hash, both corners
 # ==============================================================================
 
-source flow/settings.tcl
-
-foreach lef $lef_files {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $lib_files {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-    read_liberty -corner fast $lib
-}
-read_def $::env(REPORT_DEF)
+set view_def $::env(REPORT_DEF)
+source flow/load_def.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/vdec_func.sdc

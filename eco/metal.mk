@@ -101,15 +101,15 @@ $(METAL)/metal.tsv $(METAL)/frozen_flops.toml &: $(METAL)/map.inputs
 	                                                rm -f $(METAL)/map/mapped_$$name.v; }; \
 	done < $(METAL)/map/subsets.txt
 	python3 eco/metal_map.py assign $(METAL_MAP_ARGS) --mapped-dir $(METAL)/map --flops $(METAL_FLOPS) \
-	    --def $(SPARES)/final/vdec.def --cell-lef $(STD_LEF) --out $@ --report $(METAL)/metal.txt \
-	    --pairs $(METAL)/pairs.tsv
+	    --def $(SPARES)/final/vdec.def --cell-lef $(STD_LEF) --out $(METAL)/metal.tsv --report $(METAL)/metal.txt \
+	    --pairs $(METAL)/pairs.tsv --frozen-except $(METAL)/frozen_flops.toml
 
 # ------------------------------------------------------------------------------
 # Wiring, repair and views
 # ------------------------------------------------------------------------------
 
-METAL_SCRIPTS := eco/metal_eco.tcl eco/metal_repair.tcl eco/spare_wiring.tcl eco/metal_antennas.tcl eco/routes.tcl \
-                 flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
+METAL_SCRIPTS := eco/metal_eco.tcl eco/metal_repair.tcl eco/patch_nets.tcl eco/spare_wiring.tcl eco/metal_antennas.tcl \
+                 eco/routes.tcl flow/reroute.tcl flow/extract.tcl flow/final_report.tcl flow/load_corners.tcl $(FLOW_COMMON)
 
 $(METAL)/eco.inputs: $(METAL)/metal.tsv $(METAL_SCRIPTS) FORCE
 	$(call metal_stamp,,$(SPARES)/eco.odb)

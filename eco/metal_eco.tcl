@@ -8,6 +8,7 @@ source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
 source eco/metal_antennas.tcl
+source eco/patch_nets.tcl
 set_propagated_clock [all_clocks]
 
 set eco_dir $::env(ECO_BUILD)
@@ -22,18 +23,6 @@ proc cell_record {block} {
     return $cells
 }
 
-proc find_inst {block name} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "metal patch names instance $name, which the database lacks" }
-    return $inst
-}
-
-proc find_iterm {block name pin} {
-    set iterm [[find_inst $block $name] findITerm $pin]
-    if {$iterm eq "NULL"} { error "instance $name has no pin $pin" }
-    return $iterm
-}
-
 set cells_before [cell_record $block]
 
 # ------------------------------------------------------------------------------
@@ -45,20 +34,14 @@ set open_clocks {}
 set used 0
 set freed 0
 set moved 0
-set patch [open $::env(ECO_METAL)]
-while {[gets $patch line] >= 0} {
-    if {[string match "#*" $line] || $line eq ""} continue
-    set fields [split $line "\t"]
+foreach fields [patch_lines $::env(ECO_METAL)] {
     switch -- [lindex $fields 0] {
         net {
-            set name [lindex $fields 1]
-            if {[$block findNet $name] ne "NULL"} { error "net $name exists already" }
-            set net [odb::dbNet_create $block $name]
-            dict set touched $name $net
+            new_net touched $block [lindex $fields 1]
         }
         use {
             lassign $fields - name master_name
-            set inst [find_inst $block $name]
+            set inst [patch_find $block Inst $name]
             if {[[$inst getMaster] getName] ne $master_name} {
                 error "spare $name is a [[$inst getMaster] getName], the patch expects $master_name"
             }
@@ -71,27 +54,14 @@ while {[gets $patch line] >= 0} {
         }
         free {
             lassign $fields - name pin
-            set iterm [find_iterm $block $name $pin]
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                dict set touched [$old getName] $old
-                $iterm disconnect
-            }
+            move_pin touched [patch_iterm $block $name $pin]
             incr freed
         }
         pin {
             lassign $fields - name pin net_name
-            set iterm [find_iterm $block $name $pin]
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} { error "metal patch names net $net_name, which the database lacks" }
+            set net [patch_find $block Net $net_name]
             if {[$net isSpecial]} { error "metal patch connects $name/$pin to special net $net_name" }
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                dict set touched [$old getName] $old
-                $iterm disconnect
-            }
-            $iterm connect $net
-            dict set touched $net_name $net
+            move_pin touched [patch_iterm $block $name $pin] $net_name $net
             incr moved
         }
         clock {
@@ -102,22 +72,13 @@ while {[gets $patch line] >= 0} {
             lappend open_clocks [$net getName]
         }
         default {
-            error "unparsed metal patch line: $line"
+            error "unparsed metal patch line: [join $fields \t]"
         }
     }
 }
-close $patch
 
 # Nets that the patch leaves without any pin go
-set dropped 0
-foreach name [dict keys $touched] {
-    set net [dict get $touched $name]
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-        incr dropped
-    }
-}
+set dropped [drop_empty_nets touched]
 global_connect
 puts "ECO: $used spares used, $freed outputs let go, $moved pins moved, $dropped nets dropped"
 puts "ECO: clock nets opened: [expr {[llength $open_clocks] ? [join $open_clocks {, }] : {none}}]"

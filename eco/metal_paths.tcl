@@ -2,20 +2,9 @@
 # metal_paths.tcl    Worst paths through the spares of the metal ECO
 # ==============================================================================
 
-source flow/settings.tcl
+set view_def $::env(REPORT_DEF)
+source flow/load_def.tcl
 set_thread_count $threads
-
-foreach lef $lef_files {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $lib_files {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-    read_liberty -corner fast $lib
-}
-read_def $::env(REPORT_DEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/vdec_func.sdc

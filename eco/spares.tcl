@@ -7,11 +7,10 @@ set stage_input $::env(SPARE_START)
 source flow/load_corners.tcl
 source flow/reroute.tcl
 source eco/routes.tcl
+source eco/finish.tcl
 set_propagated_clock [all_clocks]
 
 set eco_dir $::env(SPARE_BUILD)
-set final_dir $eco_dir/final
-file mkdir $final_dir
 set block [ord::get_db_block]
 
 remove_fillers
@@ -96,13 +95,4 @@ global_connect
 # Fill, checks and views
 # ------------------------------------------------------------------------------
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies 1
-check_antennas
-check_routes $eco_dir final
-
-write_db      $eco_dir/eco.odb
-write_def     $final_dir/vdec.def
-write_verilog $final_dir/vdec.v
+finish_eco $eco_dir

@@ -7,19 +7,8 @@
 # clock gate, a port or the other domain reads it. The timer leaves the
 # clear arcs of flops untimed by default, and sign-off with it, so this
 # check turns them on and times the paths from each region's copy.
-source flow/settings.tcl
-
-foreach lef $lef_files {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $lib_files {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_lib_files {
-    read_liberty -corner fast $lib
-}
-read_def $::env(CHECK_DEF)
+set view_def $::env(CHECK_DEF)
+source flow/load_def.tcl
 
 set ::clock_tree_built 1
 read_sdc $func_sdc
