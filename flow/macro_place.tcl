@@ -23,6 +23,17 @@ proc find_macro {master path} {
     return [lindex $found 0]
 }
 
+# Every instance of a master, in the order of their names
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap entry [lsort -index 0 $found] {lindex $entry 1}
+}
+
 proc macro_width {inst} {
     expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

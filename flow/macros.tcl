@@ -15,13 +15,7 @@ set scale_y [expr {($core_y1 - $core_y0) / $draft_height}]
 # enter on the west edge: the first from the south (pins north), the second
 # from the north (pins south)
 set score_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set scores {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $score_master} {
-        lappend scores [list [$inst getName] $inst]
-    }
-}
-set scores [lmap entry [lsort -index 0 $scores] {lindex $entry 1}]
+set scores [instances_of $score_master]
 if {[llength $scores] < 1 || [llength $scores] > 2} {
     error "the west zone holds one or two score memories, the netlist has [llength $scores]"
 }

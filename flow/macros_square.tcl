@@ -15,13 +15,7 @@ set score_master   RM_IHPSG13_2P_512x32_c2_bm_bist
 # ------------------------------------------------------------------------------
 
 # Score memories by lane, lane 0 in the west column and lane 1 in the east one
-set scores {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $score_master} {
-        lappend scores [list [$inst getName] $inst]
-    }
-}
-set scores [lmap entry [lsort -index 0 $scores] {lindex $entry 1}]
+set scores [instances_of $score_master]
 if {[llength $scores] != 2} {
     error "the square floorplan holds two score memories, the netlist has [llength $scores]"
 }

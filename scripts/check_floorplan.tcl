@@ -108,20 +108,25 @@ foreach inst $macros {
         lappend keep_outs [$inst getName] [$box xMin] [$box yMax] [$box xMax] [expr {min([$box yMax] + $depth, [$core yMax])}]
     }
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach {name x0 y0 x1 y1} $keep_outs {
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            lappend faults "[$inst getName] lies in the halo of $name"
+# Cells that overlap any of the named regions, as faults
+proc cells_in {regions words} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach {name x0 y0 x1 y1} $regions {
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend found "[$inst getName] $words $name"
+            }
         }
     }
+    return $found
 }
+set faults [cells_in $keep_outs "lies in the halo of"]
 verdict halos $faults
 
 # No cell between macros that meet with their back edges closer than two
 # halos, where no wire of the cell could reach it
-set faults {}
 set reach [expr {2 * $depth}]
 set gaps {}
 foreach below $macros {
@@ -143,15 +148,7 @@ foreach below $macros {
         }
     }
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach {pair x0 y0 x1 y1} $gaps {
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            lappend faults "[$inst getName] lies between $pair"
-        }
-    }
-}
+set faults [cells_in $gaps "lies between"]
 verdict stranded $faults
 puts "  [expr {[llength $gaps] / 5}] back-to-back or side-by-side macro gaps"
 
