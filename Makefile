@@ -39,7 +39,8 @@ BUILD       := build/gsquare
 SYNTH_SDC   := constraints/vdec_synth.sdc
 SYNTH_SRC    = $(FUNC_RTL)
 SYNTH_DEPS  := build/func/design.json build/func/rtl.inputs
-GRADE_FILES := flow/grade_square.tcl flow/macros_square.tcl
+GRADE_FILES := flow/grade_square.tcl
+GRADE_MACROS := flow/macros_square.tcl
 GRADE_FLOORPLAN :=
 GRADE_DESIGN :=
 else
@@ -145,7 +146,7 @@ func-rtl: $(FUNC)/design.json
 # ------------------------------------------------------------------------------
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/vdec.synth.v flow/floorplan.tcl flow/floorplan_ref.tcl flow/macros.tcl flow/macro_place.tcl \
-                           flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) $(GRADE_FLOORPLAN) FORCE
+                           flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) $(GRADE_FLOORPLAN) $(GRADE_MACROS) FORCE
 	$(stamp)
 
 $(BUILD)/1_floorplan.def: $(BUILD)/floorplan.inputs
