@@ -820,3 +820,44 @@ views hold the same paths. The SDC of the views gives the grade's periods
 and is otherwise that of the A step. The grade is not a stepping of the A
 step: no mask is shared beyond the pins and the memories' places, and a
 metal-only change on it would use its own spares.
+
+14 The square derivative
+========================
+
+The derivative ``vdec_square`` is the same decoder for a chip with a
+near-square slot: the release RTL, the same registers and ports, the same
+port budgets in ns (section 3.2) and the same clocks, resets, modes and
+test access. Its die, pin places, memory places, netlist, cells and routes
+are its own (specification, section 15). The table below gives what
+differs from the A step for the chip team.
+
+============================ ========================================== ==========
+Item                         Derivative ``vdec_square``                 Run
+============================ ========================================== ==========
+die                          2,040.00 x 2,044.98 um (4.172 mm2, width   square-5
+                             over height 0.998)
+clocks and resets            south edge, Metal2, x 40.32 to 69.12 in    square-5
+                             the A step's order, 9.6 um apart
+``scan_in[7:0]``             south edge, Metal2, x 99.36 to 382.56      square-5
+other test pins              south edge, Metal2, x 392.16 to 401.76     square-5
+score stream                 south edge, Metal2, x 1,107.36 to          square-5
+                             1,205.28
+AXI4-Lite                    east edge, Metal3, y 1,521.66 to 1,641.78  square-5
+``axi_awaddr[1:0]``,         east edge, Metal3, at y 1,504.86 and       square-5
+``axi_araddr[1:0]``          1,819.86
+lattice stream               east edge, Metal3, y 1,730.82 to 1,802.22  square-5
+clock insertion, skew        1.827 ns, 0.261 ns over every clock pin    square-5
+                             of ``clk``; the AXI tree's mean 0.036 ns
+                             before the core tree's
+spare cells                  904, listed in its own ``vdec_spares.tsv`` square-5
+hand-off views               ``build/handoff/square``, the same files   release-1.5
+                             as section 11
+============================ ========================================== ==========
+
+The north edge and the parts of the east edge beside the memories carry no
+pins, and the memories block Metal1 to Metal4 over 78% of the core's
+width in every memory row. The supply pins are TopMetal2 straps on the
+A step's pitch (section 6.1) across the square die, 27 of each net,
+listed in ``signoff/vdec_square.power.toml``. The derivative is not a
+stepping of the A step: it shares no mask with it, and a metal-only change
+on it uses its own spares.

@@ -2054,3 +2054,27 @@ than a memory's width from it, so the signal wires are expected shorter than the
 with the same clock gates, flops and memories. The scan chains are stitched
 over the new placement as in the A step, eight chains, the last of them on
 ``axi_aclk``.
+
+15.9 Results
+------------
+
+The derivative signed off with SIGNOFF PASS (run signoff-13). The table
+below sets the plan's expectations beside the results.
+
+================================= ======================== ========================
+Figure                            Plan                     Result
+================================= ======================== ========================
+clock insertion, skew             about 2.0 ns, 0.4 ns     1.827 ns, 0.261 ns
+static IR drop                    up to 0.16%              0.109%
+``lat_*`` output setup            about 2.7 ns             +2.832 ns
+routed wire length                below the A step's       3.18 m, 7% above the A
+                                  2.97 m                   step's
+workload power                    within 0.5 mW of         23.95 mW, 0.36 mW above
+                                  23.6 mW
+================================= ======================== ========================
+
+The wires are longer because the lanes in the spine reach memory rows from
+the south edge to the north edge, 800 um down to the score memories and
+1,000 um up to the lexicon and LM memories, where the A step's spine met
+its score and lattice memories sideways. The channels of the A step were
+longer, but each was entered from one end by fewer nets (run square-1).

@@ -362,3 +362,63 @@ next commits land.
      - not read
      - 0
      - 29,458 and 877 spares; grade 29,387 and 876 spares
+   * - square-1
+     - c6865c6
+     - square derivative, first floorplan (A step's channel counts) and placement; channels counted by place and by unit
+     - 2
+     - +0.67 (placement)
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 20,452 synthesized
+   * - square-2
+     - c6865c6 + tree
+     - square, channels by place, clock tree at the A step's 0.1 ns skew aim, global route; clock check failed (3.108 ns insertion); trees at 0.22 and 0.30 ns
+     - 2
+     - +0.60 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - 3 tracks
+     - not run
+     - not read
+   * - square-3
+     - 9fdeadb
+     - square, channels by unit, skew aim 0.22 ns, routed, spares, own checks and sign-off (FAIL: clock slew 154 ps at 5 pins; own AXI means 0.201 ns apart)
+     - 2
+     - +0.644
+     - 0.00
+     - +0.068 (fast)
+     - 3 tracks
+     - 0
+     - 29,529 and 881 spares
+   * - square-4
+     - 9fdeadb + tree
+     - square, AXI root beside its pin; spare plan failed at 2.9% (74 groups), passed at 3%; trees at slew aims 0.20, 0.22, 0.25 ns
+     - 2
+     - +0.66 (flow's report)
+     - 0.00
+     - +0.07 (flow's report)
+     - 3 tracks
+     - 0
+     - 29,468 and 909 spares
+   * - square-5
+     - 38fe674
+     - square, slew aim 0.22 ns, routed, spares, every own check passed
+     - 2
+     - +0.79 (flow's report)
+     - 0.00
+     - +0.02 (flow's report)
+     - 8 tracks
+     - 0
+     - 29,317 and 904 spares
+   * - signoff-13
+     - 38fe674
+     - sign-off of the square of run square-5 with ``--record`` (PASS, 29 passed)
+     - 2
+     - +0.787
+     - 0.00
+     - +0.023 (fast)
+     - not read
+     - 0
+     - 29,317 and 904 spares

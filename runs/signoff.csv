@@ -50,3 +50,21 @@ vdec_b,setup_slack_ns,0.383682
 vdec_b,synth_cells,20437
 vdec_b,timed_endpoints,33378
 vdec_b,wire_length_um,2.97057e+06
+vdec_square,bench_cycles,49220
+vdec_square,bench_frame_cycles,1304
+vdec_square,bench_lanes,2
+vdec_square,cell_area_um2,593409
+vdec_square,core_area_um2,4.08472e+06
+vdec_square,die_area_um2,4.17176e+06
+vdec_square,die_aspect,0.997565
+vdec_square,excepted_endpoints,1342
+vdec_square,exceptions,7
+vdec_square,hold_slack_ns,0.022559
+vdec_square,lane_cycles,2608
+vdec_square,max_delays_ns,28
+vdec_square,period_ns,8.333
+vdec_square,power_mw,23.9532
+vdec_square,setup_slack_ns,0.786969
+vdec_square,synth_cells,20437
+vdec_square,timed_endpoints,33378
+vdec_square,wire_length_um,3.17608e+06
