@@ -55,6 +55,13 @@ die                                2,880.96 x 1,451.52    2,040.00 x 2,044.98 um
                                    um                     (aspect 0.998)
 ================================== ====================== ======================
 
+The worst paths of each corner of the functional mode are::
+
+    setup/func/slow_1p08V_125C | 0.78697 ns, u_token_feed.pending[0]$_DFFE_PP0P_/Q to u_token_feed.stage_cost[15]$_DFFE_PP_/D
+    setup/func/fast_1p32V_m40C | 3.0616 ns, lat_ready to clockgate$_17/GATE
+    hold/func/slow_1p08V_125C  | 0.166 ns, u_score_in.beat_data[13]$_DFFE_PP_/Q to u_score_in.g_sram[0].u_sram.u_macro/A_DIN[13]
+    hold/func/fast_1p32V_m40C  | 0.022559 ns, u_score_in.beat_data[13]$_DFFE_PP_/Q to u_score_in.g_sram[0].u_sram.u_macro/A_DIN[13]
+
 The worst hold path is the score memory's data input, which the flow
 repairs to 0.02 ns on routed wires; it is met at +0.023 ns and was not
 raised further. The worst VDD drop is at a clock buffer in the spine
