@@ -2012,7 +2012,13 @@ builder balanced the square's tree to 95 ps with two more levels and 897
 leaf buffers, at 2.38 to 2.47 ns, and the latest register reached 3.1 ns
 after global route (run square-2). The derivative's aim is 0.22 ns, the
 one that the builder reports as leaving room, which gave 1.83 to 2.13 ns
-and 0.30 ns with 531 leaf buffers (run square-3). Sign-off's 5% variation acts on the clock
+and 298 ps with 488 leaf buffers (run square-3). That looser tree left
+five register clock pins at 154 ps of slew at the typical corner, over
+sign-off's 150 ps, so the derivative's tree also aims at 0.22 ns of slew,
+which gave 1.73 to 1.94 ns, 209 ps and 206 ps at the registers (run
+square-4). The AXI root is moved beside its pin before the pads are
+matched, because the tree builder left it 800 um from the pin and the
+routed port wire made the AXI tree 0.2 ns late (run square-3). Sign-off's 5% variation acts on the clock
 paths after their last common buffer, at most about 1.8 ns each for a path
 that joins the two ends of the tree, so it costs such a path up to
 2 x 0.05 x 1.8 = 0.18 ns.
