@@ -422,3 +422,13 @@ next commits land.
      - not read
      - 0
      - 29,317 and 904 spares
+   * - release-1.5
+     - ef493d1
+     - release bars of both steppings, the 130 MHz grade and the square derivative (PASS), metal-only trials, hand-off views of all four
+     - 2
+     - +0.384; grade +0.123; square +0.787
+     - 0.00
+     - +0.072 (fast); B +0.066 (fast, 0.06 ns); grade +0.073 (fast); square +0.023 (fast)
+     - not read
+     - 0
+     - 29,458 and 877 spares; grade 29,387 and 876; square 29,317 and 904
