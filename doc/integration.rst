@@ -269,14 +269,9 @@ Reset            Effect
                  sampled at utterance start.
 ================ =============================================================
 
-The AXI slave learns of a core reset through two flops on ``axi_aclk``. An
-access to a core resource whose response appears once ``rst_n`` has been low
-for four ``axi_aclk`` cycles or more gets SLVERR and has no effect, and one
-answered earlier may be served normally. After ``rst_n`` rises, an access
-accepted at the fourth rising edge of ``axi_aclk`` or later is served. An
-access in flight when the core reset asserts may or may not take effect,
-whatever its response, so the host should repeat any model write that was in
-flight at a core reset.
+The SLVERR window of a core reset and the outcome of an access in flight at
+it are given in section 2.2 of the interface document. The host should repeat
+any model write that was in flight at a core reset.
 
 With ``test_mode`` at 1 the reset pins drive the internal resets directly,
 past the synchronizers and every region copy, so that the tester controls

@@ -172,7 +172,9 @@ above.
 
 Every record is two 32-bit entries, sent in order, the second with
 ``lat_last`` set. ``lat_data`` and ``lat_last`` hold while ``lat_valid`` is set
-and ``lat_ready`` is low. The formats are given in section 5.
+and ``lat_ready`` is low. ``lat_valid`` stays set until the entry is taken,
+except at a core reset (section 2.2), and does not wait for ``lat_ready``. The
+formats are given in section 5.
 
 Records are numbered from 0 at each utterance start in the order in which they
 are sent, frame, continuation and final records included, modulo 65,535. The
@@ -192,9 +194,9 @@ backpointer through word and continuation records until it reaches 0xFFFF.
 -------
 
 The register map is listed in the table below. Addresses are byte addresses;
-``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. Bits not listed read
-as 0 and are ignored on writes. The column Side gives the clock domain that
-holds the register: core registers are core resources.
+``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. Register bits not
+listed read as 0 and are ignored on writes. The column Side gives the clock
+domain that holds the register: core registers are core resources.
 
 ======= ============ ===== ===== ============ ================================
 Address Name         Type  Side  Reset        Fields
@@ -230,8 +232,12 @@ Addresses       Memory     Layout
 
 A write to the low half (+0) of a 64-bit word is held in a staging register,
 which both 64-bit windows share. A write to the high half (+4) writes the whole
-word, with the staged low half. Reading either half reads the memory and
-returns that half. The staging register is cleared by a core reset.
+word, with the staged low half. The staging register keeps its value until the
+next low-half write or a core reset, which clears it, so several high-half
+writes can use one staged low half. Reading either half reads the memory and
+returns that half. A window read returns every bit as written, listed or not;
+the decoder ignores the bits that section 2.3 of the specification does not
+list.
 
 3.2 Responses
 -------------
@@ -257,11 +263,12 @@ FRAMES_END is ignored with START. CONTROL reads as 0.
 3.3 Commands and status
 -----------------------
 
-START clears the token store (256 cycles), clears FRAMES, LM_MISSES,
-EVICTIONS, TOKENS, DONE and the record number, inserts the start token and
-sets ACTIVE. BEAM, START_STATE and LM_SEED are sampled in the cycle in which
-the core takes START, ahead of the clear, so an AXI reset or a register write
-after START has no effect on the utterance.
+START sets ACTIVE and clears DONE, FRAMES, LM_MISSES, EVICTIONS, TOKENS and
+the record number when the core takes it, before START is answered. It then
+clears the token store (256 cycles) and inserts the start token. BEAM,
+START_STATE and LM_SEED are sampled in the cycle in which the core takes START,
+ahead of the clear, so an AXI reset or a register write after START has no
+effect on the utterance.
 
 END gives the number ``N`` of frames in the utterance in FRAMES_END and sets
 END_PENDING. It may be written at any time while ACTIVE is 1, before, during or
@@ -272,7 +279,9 @@ drained, the end scan runs. With ``N`` = 0 the end scan runs as soon as the
 start token has been inserted. Complete frames beyond the ``N``-th stay in the
 score buffer and are decoded after the next START, in order. When the final
 record has been written to the lattice buffer, ACTIVE and END_PENDING fall and
-DONE is set.
+DONE is set. Up to 515 entries of the utterance, the buffer's 512 and three in
+its read stages and output register, can still wait to be sent; the final
+record is the last of the utterance.
 
 When the frames of the next utterance follow in the score stream, END must be
 accepted before the decoder starts the next frame, or it gets SLVERR because
@@ -282,9 +291,11 @@ meets this. An utterance has at most 65,535 frames.
 
 The counters LM_MISSES and EVICTIONS saturate at 0xFFFF. FRAMES counts the
 frames decoded since START. TOKENS is the number of valid tokens read in the
-last frame or end scan. EVICTIONS counts every token that leaves a set of the
-token store during updates (specification, section 3.4). The clears of the
-scan and of START do not count.
+last frame or end scan whose last record (its frame record, or the final
+record) has entered the lattice buffer; it holds during a scan. EVICTIONS
+counts every token that leaves a set of the token store during updates
+(specification, section 3.4). The clears of the scan and of START do not
+count.
 
 4 Ordering and concurrent requests
 ==================================
